@@ -1,0 +1,871 @@
+=========================
+Potomac-VSA specification
+=========================
+
+Potomac-VSA measures the transmit quality of one 802.11ax or 802.11be packet at a
+time. It captures the packet from the front-end, replays it through a CORDIC
+derotator into a block-scaled FFT, and measures every tone: the channel, the
+equalized error, center-tone leakage, flatness and the IQ image. A sequencer
+takes the common phase of each data symbol from its pilots, refits the frequency
+offset and replays the packet until the fit converges, with four passes at most.
+You get an eleven-word summary on the result stream and read the per-tone store
+over AHB-Lite. The block is hardened flat in ASAP7 at 1.0 GHz in the SS corner
+(0.63 V, 100 C).
+
+Ports, registers, the store record and the rules where requests meet are in the
+interface specification. This document gives the design, its numbers and its
+physical plan.
+
+
+Data flow and throughput
+========================
+
+A packet takes five steps, and for a given symbol only one of them is busy at a
+time.
+
+1. Capture writes the packet into the capture buffer at one sample a cycle at
+   most, from the beat with the start flag to the beat with the end flag. At
+   320 MHz a 2x EHT-LTF and two short-guard data symbols take
+   2,560 + 2 x 4,352 = 11,264 samples, which fits the buffer's 12,288.
+2. Replay reads one window of the buffer (the LTF or a data symbol) at one sample
+   a cycle, derotates it by the pass's frequency offset and packs the samples
+   eight to a word into working memory A.
+3. The FFT runs log2 N radix-2 stages, each reading one working memory and writing
+   the other.
+4. The per-tone unit reads the spectrum one tone a cycle in mirror pairs
+   (k, N - k) and updates the per-tone store.
+5. After the last data symbol of a pass, the sequencer refits the offset. It then
+   starts the next pass, or emits the summary once the fit has converged or
+   PASS_CONFIG passes have run.
+
+Only symbols that lie wholly inside the captured samples are measured. The
+capture buffer holds one packet, so the next packet is taken only after the
+summary has left (and, with CTRL.hold_store set, after software has released the
+store).
+
+Symbol cycles
+-------------
+
+With B butterflies (BUTTERFLIES = 1, 2 or 4) a data symbol of N = 2^L tones
+costs the following. A word pair holds eight butterflies, so the butterfly count
+divides the stage time exactly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Step
+     - Cycles
+     - At N = 4,096
+   * - Replay and derotation
+     - N
+     - 4,096
+   * - Butterflies
+     - (N/2) L / B
+     - 24,576 / B
+   * - Stage drains
+     - 7 L
+     - 84
+   * - Pilot pre-sweep and phasor
+     - PILOT_COUNT + 30
+     - 62 (32 pilots)
+   * - Main sweep
+     - N
+     - 4,096
+   * - Pipeline fill (derotator, FFT writer, per-tone unit)
+     - about 30
+     - 30
+   * - Total
+     -
+     - 8,192 + 24,576 / B + 176
+
+That is 32,944, 20,656 and 14,512 cycles for B = 1, 2 and 4. The testbench
+prints the mean over the sustained run's 4,096-point data symbols as
+``FIGURE symbol_cycles`` (from the first replayed sample to the last store
+write of the symbol) and B as ``FIGURE butterflies``. The limit holds
+symbol_cycles / (8,192 + 24,576 / B) at 1.02 or less. That leaves about 480,
+230 and 110 cycles of margin for B = 1, 2 and 4, so at B = 4 the fixed costs
+must not grow.
+
+Sustained run
+-------------
+
+The heaviest load, and the testbench's sustained run, is back-to-back 320 MHz
+4096-QAM packets with four refit passes. At B = 2 one packet keeps the block
+busy as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Step
+     - Cycles
+   * - Capture of 11,264 samples at one a cycle
+     - 11,264
+   * - LTF in each pass (replay 2,048, FFT 11 x 1,024 / 2 + 77, sweep 4,096,
+       fill 30)
+     - 11,883
+   * - Two data symbols in each pass
+     - 41,312
+   * - Refit in each pass
+     - about 100
+   * - Four passes
+     - 213,180
+   * - Summary and release
+     - about 20
+   * - Packet
+     - about 224,500
+
+The next packet's first store writes come about 19 us after ``cap_ready``
+rises (capture, LTF replay and LTF FFT). This run's activity gives the power for
+the IR budget below.
+
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 65 20
+
+   * - Unit
+     - Function
+     - Cells (estimate)
+   * - ``capture``
+     - Stream intake, packet framing, skid register, capture buffer addressing,
+       parity
+     - 1,500
+   * - ``derotator``
+     - Replay addressing, 32-bit phase accumulator, 18-stage CORDIC at one sample
+       a cycle, gain correction and rounding
+     - 7,500
+   * - ``fft``
+     - Stage and address sequencing, B butterflies, twiddle tables, block
+       scaling, word assembly, tone read port
+     - 18,000 at B = 2
+   * - ``tone``
+     - Channel estimate and reciprocal, odd-tone interpolation, equalizer,
+       common-phase correction, slicer, error power, leakage, flatness, mirror
+       product
+     - 13,500
+   * - ``tone_store``
+     - Store access, read-modify-write, arbitration against AHB
+     - 2,500
+   * - ``sequencer``
+     - Passes and windows, pilot phase (CORDIC), offset refit (divider),
+       convergence, buffer release
+     - 3,000
+   * - ``summary``
+     - Summary accumulation and the result stream
+     - 1,000
+   * - ``regs``
+     - Core end of the AHB crossing, registers, interrupt status
+     - 2,000
+   * - ``ahb_port``
+     - AHB-Lite slave on ``hclk``, crossing, reset alignment, ``irq`` register
+     - 1,000
+
+The total is about 50,000 cells at B = 2, and each butterfly with its twiddle
+table adds or removes about 6,000. After the first synthesis B is set to
+whichever of 1, 2 and 4 comes nearest 50,000. Memories, clock gates and
+synchronizers are instantiated through the wrappers ``sram_2048x39``,
+``sram_256x256``, ``clock_gate``, ``sync_bits`` and ``reset_sync``.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 8 50
+
+   * - Memory
+     - Macro
+     - Count
+     - Organization
+   * - Capture buffer
+     - fakeram7_2048x39
+     - 6
+     - Sample address a (0 to 12,287) in bank a[13:11], row a[10:0]
+   * - Working memory A
+     - fakeram7_256x256
+     - 2
+     - Word w (0 to 511) in bank parity(w), row w >> 1
+   * - Working memory B
+     - fakeram7_256x256
+     - 2
+     - As A
+   * - Per-tone store
+     - fakeram7_256x256
+     - 4
+     - Store word s (0 to 1,023) in macro s[9:8], row s[7:0]
+
+The macros are single-port and have no write mask, so every write is a whole
+word. A read issued at edge t gives its data in the following cycle, and the
+data is registered at edge t + 1. The read data is undefined after a write or an
+idle cycle and is never used then. Every chip enable is gated with ``!scan_en``.
+
+A capture word is {parity, eop, sop, Q[17:0], I[17:0]} with the parity in bit 38
+chosen so that the XOR of all 39 bits is 0. Replay checks it and reports a
+mismatch in the summary.
+
+A working-memory word holds eight samples. Lane j (0 to 7) is bits
+[32j + 31 : 32j], with I in the low 16 bits and Q in the high 16 bits. FFT input
+sample n goes to word n >> 3, lane n & 7 of memory A. parity(w) is the XOR of
+the nine bits of w. The two words of a radix-2 pair differ in one address bit,
+so they always lie in different banks and are read in one cycle.
+
+A store word holds two pair records of 128 bits, pair 2s in bits 127:0 and pair
+2s + 1 in bits 255:128. The record is given in the interface specification.
+
+
+FFT
+===
+
+The FFT is radix-2 decimation in frequency with N = 2^L points, L = 8 to 12.
+Stage s (0 to L - 1) has span h = N >> (s + 1). For every i with (i & h) = 0 it
+takes u = a(i) and v = a(i + h) after the stage's input scaling and writes
+
+.. math::
+
+   a(i) = u + v, \qquad a(i + h) = (u - v)\,W^{m}, \qquad
+   m = (i \;\mathrm{mod}\; h) \ll s, \qquad W^{m} = e^{-j 2\pi m / N}.
+
+Stage s reads memory A when s is even and B when s is odd, and writes the other
+at the same word addresses. The result of an L-stage FFT lies in A for even L
+and in B for odd L, in bit-reversed order, with tone t at position
+bitrev_L(t), word bitrev_L(t) >> 3, lane bitrev_L(t) & 7.
+
+For h of 8 or more, a word pair is (w, w + h/8) with bit log2(h/8) of w clear and
+lanes matched. For h below 8 it is (w, w + 1) with w even, and the butterflies
+stay inside each word. The B butterflies of a cycle take B of a pair's eight, so
+the pair is read 8/B times, once for each group, and is never held between
+groups. Both result words are assembled and written once complete.
+
+Twiddles are 16-bit, (round(32,767 cos(2 pi m / N)), round(-32,767 sin(2 pi m /
+N))), from a table at 4,096-point resolution indexed by m x 4,096 / N. Each
+butterfly has its own table, and octant symmetry may be used.
+
+Read to write-back
+------------------
+
+A word is written back at most seven cycles after the read that supplies its
+last operands. The edges are counted from the read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Cycle
+     - Work
+     - Registered at its end
+   * - 1
+     - SRAM access (218 ps clock to output), bus to the logic
+     - Read data
+   * - 2
+     - Operand select and input scaling
+     - Operands
+   * - 3
+     - Add and subtract
+     - Sum and difference
+   * - 4
+     - Twiddle product, first half
+     - Partial products
+   * - 5
+     - Twiddle product, second half
+     - Products
+   * - 6
+     - Rounding, saturation, word assembly
+     - Write register
+   * - 7
+     - Bus to the macro pins (50 ps setup)
+     - Written in the SRAM at edge 7
+
+The two SRAM cycles carry no logic, so the 256-bit buses have most of a cycle to
+cross the channel. With 30 ps of setup uncertainty, the read wire and the read
+register's setup share 1,000 - 218 - 30 = 752 ps, and the write register's clock
+to output and the write wire share 1,000 - 50 - 30 = 920 ps. The macro's hold
+of 50 ps on every input needs hold buffers at the channel mouths. The 218 ps
+and 50 ps come from the macro's only Liberty view, which serves every corner, so
+they are estimates.
+
+A stage drains before the next one reads. The next stage reads the memory that
+this stage writes, and its data depend on every output of this stage through the
+block scaling decision. The last write lands seven cycles after the last read,
+and the macro has one port, so the next stage's first read comes at the eighth
+edge. That costs 7 L cycles a symbol, which the symbol count above includes.
+
+Block scaling
+-------------
+
+A stage scales its inputs by 1/2, as x -> (x + 1) >>> 1 for each component, when
+the largest abs(I) + abs(Q) over all outputs of the previous stage reached
+2^14. For stage 0 the previous stage is the derotator. The block exponent e
+counts the scaled stages, and the true spectrum is the output times 2^e. Every
+output keeps a modulus under 2^15. When the previous stage's largest
+abs(I) + abs(Q) is under 2^14, so is every input's modulus, since that sum bounds
+the modulus. When it is not, the halving brings a modulus under 2^15 under 2^14.
+A radix-2 butterfly at most doubles the modulus and the twiddle keeps it, so no
+output passes full scale. Sums and products saturate to 16 bits all the same,
+and a saturation sets the summary's saturation flag. Products round as
+t = (d W + 2^14) >>> 15 for each component.
+
+
+Precision and error floor
+=========================
+
+Samples enter at 18 bits. The derotator's output and the FFT data are 16 bits
+with a block exponent. The analyzer's own floor must stay at -50 dB or lower on
+a clean 4096-QAM packet, 12 dB under the -38 dB that 4096-QAM needs. The
+testbench prints it as ``FIGURE floor_db``.
+
+Derotator
+---------
+
+The sample at capture address a is turned by the phase phi(a) = (f a) mod 2^32
+in units of 2^-32 turn, where f is the pass's offset per sample. The
+accumulator is loaded with f a0 at the start of each window and again at the
+start of the second copy of a repeated window, then adds f for each sample. The
+phase is therefore tied to the sample's time in the packet, and guard samples
+between the windows count. The output is
+
+.. math::
+
+   y = x\, e^{-j 2\pi \phi / 2^{32}} / 8,
+
+rounded to 16 bits. The CORDIC rotates a quadrant first, then makes 16
+micro-rotations, then corrects its gain K by the factor round(2^16 / (8K)). The
+division by 8 costs one bit against a full-scale component (2^17 / 8 = 2^14 in
+a 16-bit word), and leaves room for the rotation. The largest modulus, a
+full-scale sample at 45 degrees, leaves at 23,170, under 32,767. The residual
+angle of 16 micro-rotations is under atan(2^-15), which is at -90 dB and is left
+out below. The micro-rotations must carry enough guard bits that their rounding
+stays under the output rounding.
+
+Rounding noise in the FFT
+-------------------------
+
+The noise model is the standard one for rounding in a radix-2 FFT with block
+scaling (Formal Analysis and Verification of an OFDM Modem Design, chapter 5).
+The figures below are derived here for this FFT and this packet. Each rounding
+adds an error that is independent of the data, and an error that enters at the
+input of stage s reaches every output through L - s stages, with a power gain of
+2^(L - s) before the later scalings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Rounding
+     - Error power (LSB^2)
+     - Where
+   * - Derotator output
+     - 1/6
+     - Every sample
+   * - Halving
+     - 1/4
+     - Every sample of a scaled stage
+   * - Twiddle product
+     - 1/6
+     - Every difference output where W^m is neither 1 nor -j
+
+The powers are for the complex 16-bit word. A halving leaves an even component
+exact and rounds an odd one up by half an LSB, so half of its power is a mean of
+a quarter LSB. The last two stages have only the twiddles 1 and -j and add no
+product noise.
+
+The packet for the figures is a 320 MHz 4096-QAM packet with 3,984 populated
+tones, a 2x LTF, a flat channel, no offset, and an RMS modulus at capture of
+-12 dBFS (2^15 against a full-scale component of 2^17, with OFDM peaks then
+reaching full scale). On such data about every second stage scales. A
+typical data symbol scales at stages 1, 2, 5, 6, 9 and 11 (e_D = 6), and the
+2,048-point LTF at stages 1, 2, 5 and 7 (e_L = 4). Against the mean power of a
+populated tone, each stage of the data FFT adds the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 35 35
+
+   * - Stage
+     - Scaled
+     - Halving (dB)
+     - Products (dB)
+   * - 0
+     -
+     -
+     - -86.2
+   * - 1
+     - yes
+     - -75.4
+     - -83.2
+   * - 2
+     - yes
+     - -72.4
+     - -80.2
+   * - 3
+     -
+     -
+     - -83.2
+   * - 4
+     -
+     -
+     - -86.3
+   * - 5
+     - yes
+     - -75.4
+     - -83.3
+   * - 6
+     - yes
+     - -72.4
+     - -80.5
+   * - 7
+     -
+     -
+     - -83.8
+   * - 8
+     -
+     -
+     - -87.5
+   * - 9
+     - yes
+     - -75.4
+     - -86.2
+   * - 10
+     -
+     -
+     -
+   * - 11
+     - yes
+     - -75.4
+     -
+
+Referred to the unscaled output, a halving at stage s costs 2^(L - s) 4^k times
+1/4 LSB^2, where k counts the scaled stages up to and including s. With about
+every second stage scaled, the halvings cost about the same wherever they fall,
+and one that directly follows another costs 3 dB more. The halvings dominate,
+and the products add about a fifth as much.
+
+Floor on a clean 4096-QAM packet
+--------------------------------
+
+The equalized tone is Z = Y C 2^(e_D - e_L) Phi, so both the data FFT's error
+and the channel estimate's error appear in it. The odd tones of a 2x LTF average
+two even estimates, which halves their error power, so the LTF counts at 3/4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Source
+     - Error power (dB)
+   * - Derotator output rounding
+     - -80.2
+   * - Data FFT halvings
+     - -66.4
+   * - Data FFT products
+     - -73.4
+   * - LTF FFT (derotator, halvings and products, at 3/4)
+     - -68.5
+   * - Coefficient rounding, 12-bit mantissa of at least 1,024, worst case
+     - -68.0
+   * - Equalizer, phasor and error rounding (8 fractional bits, with EQ_GAIN near
+       52, which maps a unit-power tone onto the 4096-QAM grid)
+     - under -88
+   * - Floor
+     - -62.3
+
+The floor is 12.3 dB under the -50 dB goal. At lower levels the FFT scales
+later, and the products of the unscaled early stages keep their size while the
+signal falls. Below about -20 dBFS the floor therefore rises by up to 1 dB for
+each dB of level. It is -60.8 dB at -24 dBFS and -57.3 dB at
+-30 dBFS, and it reaches -50 dB near -38 dBFS.
+
+.. note::
+
+   The model's measured floor for this packet, and the testbench's
+   ``floor_db``, are kept in runs/ with the run that measured them. The model
+   measures the total in the last row and shows whether any stage saturates.
+   The split between sources is derived only.
+
+The halving's mean of a quarter LSB is not noise for every tone. The mean added
+at stage s lands only in tones 0 to 2^s - 1 and adds coherently in the DC tone,
+where it reads about -37 dB against the mean populated tone on this packet. It
+does not reach the EVM, since DC and its neighbors are null tones, but it is
+the block's floor for center-tone leakage (summary word 5).
+
+Slicer
+------
+
+Z is in grid units, where the constellation points are the odd integers from
+-(M - 1) to M - 1 on each axis, with M = 2^QAM_LEVELS levels an axis. The
+decision is, for each axis,
+
+.. math::
+
+   D = \mathrm{clamp}\left(2 \lfloor Z / 2 \rfloor + 1,\; -(M - 1),\; M - 1\right),
+
+which gives the decision regions of the QAM demapping in Formal Analysis and
+Verification of an OFDM Modem Design, section 4.4, extended from 8 to 64 levels
+an axis. The boundaries are the even integers, and the outer regions are open.
+The error e = Z - D has 8 fractional bits.
+
+
+Per-tone pipeline
+=================
+
+A sweep takes one tone a cycle in pairs of increasing k, tone a = k and then
+tone b = N - k (pair 0 takes tones 0 and N/2). A store word covers two pairs,
+so it is read once before its first tone and written once after its fourth. The
+FFT read port answers three cycles after a request and the store two cycles
+after a read, and the two requests are timed so that a word's data and its
+first tone arrive together. Every word is read and written once a sweep, so the
+read-modify-write needs no bypass. A sweep starts only after the previous one
+has written its last word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Step
+     - Main sweep (data symbol)
+   * - Fetch
+     - Y from the FFT port, and the store word with both tones' coefficients
+   * - Equalize
+     - Y times C, shift by e_D - e_L, times the phasor Phi
+   * - Slice
+     - D and e for each axis, for a populated non-pilot tone
+   * - Accumulate
+     - abs(e)^2 into the tone's sum, abs(Y)^2 for a null tone, power and
+       error sums for the summary, Y_a Y_b after each pair
+   * - Write
+     - Assemble the word with the sums and image re-encoded, write it back
+
+Before the main sweep, the pilot pre-sweep reads Y and C of each pilot table
+entry, one a cycle, and forms P = sum of Y C g pol. The sequencer returns the
+phasor Phi = EQ_GAIN e^(-j angle(P)) from a sequential CORDIC. In the LTF sweep
+the fetch takes the LTF bin and the roles, and the equalize step forms H and
+its reciprocal.
+
+An odd tone after a 2x LTF needs its upper neighbor, which belongs to the next
+pair. The LTF sweep therefore reads word s + 1 before it writes word s, and
+keeps pair 0's estimates and roles for the whole sweep, because tone N/2 is the
+upper neighbor of tone N/2 - 1 and tone 0 that of tone N - 1. The neighbors'
+roles decide the interpolation. An odd tone takes the mean of both even
+neighbors of its own user, the nearer one alone when only one is populated
+(zero-order extrapolation), and no estimate (coefficient 0) when neither is.
+Interpolation never crosses a tone whose role has the user-start bit, and never
+uses a null tone.
+
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 22 14 42
+
+   * - Clock
+     - Port
+     - Functional
+     - Shift
+     - Domain
+   * - Core
+     - ``clk``
+     - 1.0 GHz
+     - 100 MHz
+     - Everything but the AHB slave
+   * - Fabric
+     - ``hclk``
+     - 500 MHz, asynchronous to ``clk``
+     - 100 MHz
+     - ``ahb_port`` and the ``irq`` register
+
+Every flop has a synchronous, active-high reset, because ASAP7's scan flops
+have no asynchronous reset. ``rst_n`` is asynchronous and passes a two-flop
+``reset_sync`` on ``clk`` to become ``core_reset``. It must stay low for at
+least two ``clk`` cycles so that the synchronizer samples it. ``hresetn`` is
+synchronous to ``hclk`` as on any AHB, and ``fabric_reset = !hresetn`` resets
+the slave directly, so the slave leaves reset on the same edge as the bus. One
+``hclk`` cycle low is enough. Each domain also takes the other domain's reset
+through a ``reset_sync`` of its own. Every clock gate is enabled while its
+domain's reset is asserted, so that the synchronous reset reaches the gated
+registers.
+
+A core reset alone clears the whole core: datapath, registers, capture,
+sequencer and summary. The SRAM contents stay as they were. A fabric reset
+alone clears the AHB slave and ``irq``, and the core keeps its measurement and
+its configuration.
+
+The AHB slave holds one transfer at a time. It puts the address, the write flag
+and the write data into holding registers and toggles ``req``, which crosses to
+the core through ``sync_bits``. The core performs the access and toggles
+``ack`` back. Read data and the response stay stable while ``ack`` crosses.
+
+Reset alignment
+---------------
+
+Both ends of the handshake must be clear before a new transfer crosses. Each
+domain keeps a flag, ``core_reset_pending`` and ``fabric_reset_pending``, which
+is 1 from reset and is cleared only after the other domain has acknowledged it
+through a synchronized level.
+
+* While the core's flag, as seen in the fabric domain, or the slave's
+  acknowledge of it is up, the slave clears its ``req`` end and answers every
+  transfer with ERROR, including one cut off in flight.
+* While the fabric's own flag or the core's acknowledge of it is up, the slave
+  holds HREADYOUT low, and it performs the transfer normally once aligned. The
+  core clears its ``ack`` end when it sees the fabric's flag.
+
+A transfer in the first cycle after ``hresetn`` rises is therefore taken with
+wait states, never dropped, and no write is performed twice. Because the flags
+are levels held until acknowledged, any reset pulse that its own domain samples
+gives the whole sequence, however short it is against the other clock.
+
+Modes
+-----
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1, every
+clock runs at 10 ns and only the scan paths are timed. ``scan_en`` is the test
+enable of every clock gate and blocks every SRAM chip enable, so the memories
+neither read nor write during shift.
+
+
+Outline
+=======
+
+The outline is a rectangle 1.5 times as wide as tall, sized for 52% utilization
+of macros and standard cells together at the floorplan, and fixed at RTL
+freeze.
+
+.. math::
+
+   A_{core} = \frac{A_{macros} + A_{cells}}{0.52}, \qquad
+   W = \sqrt{1.5\,A_{core}}, \qquad H = W / 1.5
+
+The cell area A_cells is the one input that changes. It is an estimate now and
+is replaced by the synthesized area after scan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 65 35
+
+   * - Quantity
+     - Value
+   * - A_macros = 8 x 33.25 x 84.0 + 6 x 20.33 x 166.6
+     - 42,666 um^2
+   * - A_cells, standard cells after scan (estimate before synthesis)
+     - 7,500 um^2
+   * - A_core
+     - 96,473 um^2
+   * - Core W x H
+     - 380.4 x 253.6 um
+   * - Three bays with halos and channels
+     - 371.0 um
+   * - Left for the two bay boundaries, W - 371.0
+     - 9.4 um
+
+Floorplan
+---------
+
+The floorplan follows the data flow from west to east in three bays, with the
+macros along the south edge and control along the north. The macros' pins all
+lie on one edge (M4), so every macro faces a pin channel, mirrored (MY) where
+its pins must face east. The macros block M1 to M4 only, so the buses turn up to
+M5 at the pins and cross over the macros on M5 to M7. Every macro has a 2 um
+halo on its sides without pins. Soft blockages cover the 8 um and 12 um pin
+channels, so that only buffers are placed there. The 60 um channel is open to
+placement for the FFT datapath.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 62 24
+
+   * - Bay
+     - Contents
+     - Width (um)
+   * - West
+     - Six capture SRAMs upright, as three mirrored pairs around 8 um pin
+       channels, with capture and the derotator above them by the west pins
+     - 2 + 3 x 48.66 + 2 x 4 + 2 = 158.0
+   * - Center
+     - Four working-memory SRAMs in two columns of two, the west column
+       mirrored, memory A in one column and B in the other, facing a 60 um
+       channel that holds the butterflies, twiddle tables and word registers
+     - 2 + 33.25 + 60 + 33.25 + 2 = 130.5
+   * - East
+     - Four store SRAMs in two columns facing a 12 um pin channel, with the
+       per-tone unit and store logic north of them
+     - 2 + 33.25 + 12 + 33.25 + 2 = 82.5
+
+A capture pair is 20.33 + 8 + 20.33 = 48.66 um, and the pairs stand 4 um apart
+(two halos). The bays total 371.0 um against the core width in the outline
+table (design review, row 5). If the restated width no longer leaves room, the
+floorplan is redesigned, never the outline. The working-memory channel takes 2,048 bus pins and has
+about 6,000 horizontal tracks on M4 and M6 and 3,800 vertical tracks on M3, M5
+and M7 before straps. The sequencer, summary, registers and the AHB slave sit
+in the north strip under their pins. A script places the macros by master and
+instance name and checks pin edges, orientation and halos on every run, and the
+floorplan check in CI holds the placed design to them.
+
+Pins and port budgets
+---------------------
+
+Port budgets count from the mean clock arrival at the block's registers,
+because the front-end and the measurement processor share ``clk`` and balance
+to this block's insertion delay. Every port is driven by BUFx2_ASAP7_75t_R and
+loaded with 5 fF. The clock uncertainty is 30 ps for setup and 8 ps for hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 12 56
+
+   * - Interface
+     - Edge
+     - Clock
+     - Input and output delay
+   * - Capture
+     - West
+     - ``clk``
+     - 0.4 ns
+   * - Results
+     - North
+     - ``clk``
+     - 0.5 ns
+   * - AHB-Lite and ``hresetn``
+     - North
+     - ``hclk``
+     - 1.0 ns
+   * - ``irq``
+     - North
+     - ``hclk``
+     - 1.0 ns (output)
+   * - Clocks and ``rst_n``
+     - North
+     -
+     -
+   * - Scan
+     - South
+     - shift
+     - 5.0 ns
+
+Power grid
+----------
+
+Supply comes only from the package bumps. They lie on a fixed 50 um grid at
+(25 + 50i, 25 + 50j) um from the die's lower-left corner, VDD where i + j is
+even and VSS where it is odd, over the whole die. The estimated outline holds
+8 x 5 bumps, 20 of each net.
+
+* M9 runs north to south. Under each bump, straps of the bump's own net fill
+  its 16 um footprint, in segments one bump long.
+* M8 runs east to west, with straps of both nets alternating, and spreads the
+  current between bumps.
+* M7, M6 and M5 straps bring it down to the M1 and M2 rails and to the SRAMs'
+  M4 supply stripes. Over the working-memory and store channels their pitch is
+  widened to leave tracks for the 256-bit buses, and those channels are fed
+  mainly from the M8 and M9 straps straight above them.
+
+ASAP7 limits M8 and M9 straps to 2 um in width, and sign-off takes 0.4 ohm a
+square on M7 to M9 and 6.3 ohm a V8 cut, so the grid uses many narrow straps
+with full via arrays. Starting widths are 1.6 um on M8 and M9 and 0.544 um on
+M7. Sign-off feeds each rail only at the M9 points of its own bumps, from a
+source file that a script writes from the bump map.
+
+The limit is 3% of supply per rail at 1.25 times the sustained run's power.
+Static drop scales with current, so that is 2.4% (16.8 mV of 0.7 V) at the
+sustained run's power, shared between the layer groups as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 20 25
+
+   * - Layer group
+     - Share
+     - Drop
+   * - M9 and M8, spreading from the bump footprints
+     - 1.2%
+     - 8.4 mV
+   * - M7 to M5 straps
+     - 0.8%
+     - 5.6 mV
+   * - Rails, SRAM supply stripes and via stacks
+     - 0.4%
+     - 2.8 mV
+
+The first share rests on grids of this kind measured in ASAP7, as given in the
+sign-off command's closing notes. With each rail's bumps 50 um apart at
+1.6 W/mm^2, a grid fed at one point a bump dropped 2.7%, and one fed at the strap
+points under a 16 um pad dropped 1.3%. One point a bump would take about the
+whole budget, so every M9 strap point inside a footprint is a source.
+
+The SRAM models carry no power, so each 256x256 counts at 9 mW and each 2048x39
+at 5 mW at full access, as estimates. That is 8 x 9 + 6 x 5 = 102 mW of macros.
+With about 40 mW of standard cells (an estimate until the sustained run's
+activity is read), the block draws about 140 mW, or 1.5 W/mm^2 over the core,
+close to the density of the measured grids.
+
+Clock tree
+----------
+
+``clk`` enters at the middle of the north edge and drives a buffered trunk to
+the die center, then a balanced tree. The trunk uses wide wires on M6 and M7
+with LVT or SLVT buffers, and the tree's wires are estimated on M5 to M7,
+because a stock tree over this outline lands near 350 ps. The farthest sinks,
+in the south corners, lie about 127 + 317 um of wire from the port.
+
+Each of the fourteen SRAM clock pins (25 fF, as much as about 56 flops) is a
+sink of the register tree with a leaf buffer of its own. The leaf buffers are
+placed at the pins before the tree is built, so that the tree builder balances
+them with the flops and never puts the SRAMs on a separate macro tree. Clock
+gates sit beside the registers they gate.
+
+Insertion delay must be 350 ps or less and skew 80 ps or less at every corner,
+counting the registers and the SRAM clock pins. Sign-off's clock figures leave
+the SRAM pins out, so the project's insertion and skew script measures both
+after the clock-tree stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Part of the tree
+     - Insertion
+     - Skew
+   * - Trunk, port to die center
+     - 70 ps
+     - 5 ps
+   * - Balanced tree, center to the bay taps
+     - 150 ps
+     - 20 ps
+   * - Leaf clusters and clock gates
+     - 60 ps
+     - 30 ps
+   * - SRAM leaf buffers against flop leaves
+     -
+     - 15 ps
+   * - Margin
+     - 70 ps
+     - 10 ps
+   * - Limit
+     - 350 ps
+     - 80 ps
+
+``hclk`` has a small tree of its own near the north pins.
+
+Scan
+----
+
+Every flop is a mux-D scan flop. After the floorplan a script swaps the flops
+for SDFH cells, and after global placement it stitches 16 chains by location.
+Chains 0 to 14 hold the core domain, balanced within one flop, and chain 15
+holds the fabric domain. Each chain stays in one clock domain, so no chain
+needs a lockup latch. SDFH has only an inverted output, so a chain delivers its
+input inverted when it holds an odd number of flops, and the shift simulation
+accounts for it. No chain ends on the first stage of a synchronizer.
+``scan_en`` gets a buffer tree.
+
+Threshold voltage
+-----------------
+
+SLVT cells may be at most 28% of the cells, and LVT and RVT are free. The
+project's own script counts the share after each layout stage.
