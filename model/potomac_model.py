@@ -1,0 +1,732 @@
+# Potomac-VSA reference model
+
+import dataclasses
+import math
+
+import numpy as np
+
+MASK32 = (1 << 32) - 1
+MASK64 = (1 << 64) - 1
+CAPTURE_DEPTH = 12288
+
+CORDIC_STAGES = 16
+CORDIC_GUARD_BITS = 2
+CORDIC_ANGLES = [int(math.floor(math.atan(2.0 ** -k) / (2 * math.pi) * 2 ** 32 + 0.5))
+                 for k in range(CORDIC_STAGES)]
+CORDIC_GAIN = math.prod(math.sqrt(1 + 2.0 ** (-2 * k)) for k in range(CORDIC_STAGES))
+GAIN_CORRECTION = int(math.floor(2 ** 16 / (8 * CORDIC_GAIN) + 0.5))
+
+SCALE_THRESHOLD = 1 << 14
+TWIDDLE_POINTS = 4096
+_TWIDDLE_ANGLE = 2 * np.pi * np.arange(TWIDDLE_POINTS // 2) / TWIDDLE_POINTS
+TWIDDLE_RE = np.floor(32767 * np.cos(_TWIDDLE_ANGLE) + 0.5).astype(np.int64)
+TWIDDLE_IM = np.floor(-32767 * np.sin(_TWIDDLE_ANGLE) + 0.5).astype(np.int64)
+
+FLAG_TRUNCATED = 1 << 0
+FLAG_RESTARTED = 1 << 1
+FLAG_SATURATED = 1 << 3
+FLAG_CONVERGED = 1 << 4
+FLAG_SHORT = 1 << 5
+
+ROLE_PILOT = 1 << 2
+ROLE_USER_START = 1 << 3
+
+
+def round_half_up(value):
+    return np.floor(np.asarray(value, dtype=np.float64) + 0.5)
+
+
+def saturate(value, bits):
+    limit = 1 << (bits - 1)
+    clipped = np.clip(value, -limit, limit - 1)
+    return clipped, bool(np.any(clipped != value))
+
+
+def shift_round(value, shift):
+    if shift <= 0:
+        return value << -shift
+    return (value + (1 << (shift - 1))) >> shift
+
+
+def wrap16(value):
+    return ((value + 32768) & 0xFFFF) - 32768
+
+
+def to_signed32(value):
+    value &= MASK32
+    return value - (1 << 32) if value >> 31 else value
+
+
+def bit_reverse(bits):
+    index = np.arange(1 << bits)
+    result = np.zeros_like(index)
+    for bit in range(bits):
+        result |= ((index >> bit) & 1) << (bits - 1 - bit)
+    return result
+
+
+@dataclasses.dataclass
+class Options:
+    """Arithmetic of each stage; anything but "cordic" and "fixed" serves error budgets only."""
+    derotator: str = "cordic"
+    fft: str = "fixed"
+    coef: str = "fixed"
+    equalizer: str = "fixed"
+
+
+FIXED = Options()
+
+
+# Configuration
+
+@dataclasses.dataclass
+class Config:
+    log2_size: int = 12
+    ltf_start: int = 0
+    ltf_2x: bool = False
+    data_start: int = 0
+    symbol_stride: int = 0
+    symbol_count: int = 0
+    freq_offset: int = 0
+    max_passes: int = 4
+    conv_thresh: int = 0
+    qam_levels: int = 6
+    eq_gain: int = 256
+    pilots: list = dataclasses.field(default_factory=list)
+    pilot_polarity: int = 0
+    roles: np.ndarray = None
+    hold_store: bool = False
+
+    @property
+    def size(self):
+        return 1 << self.log2_size
+
+    @property
+    def ltf_length(self):
+        return self.size // 2 if self.ltf_2x else self.size
+
+
+# Capture
+
+@dataclasses.dataclass
+class Packet:
+    i: np.ndarray
+    q: np.ndarray
+    truncated: bool = False
+    restarted: bool = False
+
+    @property
+    def length(self):
+        return len(self.i)
+
+
+def capture(beats):
+    """Split a beat stream (i, q, sop, eop) into the packets that capture holds."""
+    packets = []
+    state = "idle"
+    held = []
+    truncated = restarted = False
+
+    def close():
+        data = np.array(held, dtype=np.int64).reshape(-1, 2)
+        packets.append(Packet(data[:, 0].copy(), data[:, 1].copy(), truncated, restarted))
+
+    for i, q, sop, eop in beats:
+        if state == "discard":
+            if eop:
+                close()
+                state = "idle"
+            continue
+        if sop:
+            restarted = state == "fill"
+            truncated = False
+            held = []
+            state = "fill"
+        if state == "idle":
+            continue
+        if len(held) < CAPTURE_DEPTH:
+            held.append((int(i), int(q)))
+        else:
+            truncated = True
+            state = "discard"
+        if eop:
+            close()
+            state = "idle"
+    return packets
+
+
+# Derotator
+
+def cordic_rotate(x_i, x_q, phase):
+    """Rotate by -phase (2^-32 turn), divide by 8 and round to 16 bits."""
+    angle = (-phase) & MASK32
+    quadrant = ((angle + (1 << 29)) >> 30) & 3
+    residual = ((angle - (quadrant << 30) + (1 << 31)) & MASK32) - (1 << 31)
+
+    # pre-rotate by whole quadrants
+    x = np.select([quadrant == 0, quadrant == 1, quadrant == 2], [x_i, -x_q, -x_i], x_q)
+    y = np.select([quadrant == 0, quadrant == 1, quadrant == 2], [x_q, x_i, -x_q], -x_i)
+    x = x << CORDIC_GUARD_BITS
+    y = y << CORDIC_GUARD_BITS
+
+    # micro-rotations
+    z = residual
+    for k in range(CORDIC_STAGES):
+        up = z >= 0
+        step_x = y >> k
+        step_y = x >> k
+        x = np.where(up, x - step_x, x + step_x)
+        y = np.where(up, y + step_y, y - step_y)
+        z = np.where(up, z - CORDIC_ANGLES[k], z + CORDIC_ANGLES[k])
+
+    # gain correction and rounding
+    shift = 16 + CORDIC_GUARD_BITS
+    out_i, flag_i = saturate(shift_round(x * GAIN_CORRECTION, shift), 16)
+    out_q, flag_q = saturate(shift_round(y * GAIN_CORRECTION, shift), 16)
+    return out_i + 1j * out_q, flag_i or flag_q
+
+
+def derotate(packet, start, length, repeat, offset, mode="cordic"):
+    address = np.tile(np.arange(start, start + length, dtype=np.int64), repeat)
+    phase = (address * (offset & MASK32)) & MASK32
+    x_i = packet.i[address]
+    x_q = packet.q[address]
+    if mode == "cordic":
+        return cordic_rotate(x_i, x_q, phase)
+
+    # exact rotation, rounded to 16 bits ("ideal") or left unrounded ("float")
+    rotated = (x_i + 1j * x_q) * np.exp(-2j * np.pi * phase / 2.0 ** 32) / 8
+    if mode == "float":
+        return rotated, False
+    out_i, flag_i = saturate(round_half_up(rotated.real), 16)
+    out_q, flag_q = saturate(round_half_up(rotated.imag), 16)
+    return out_i + 1j * out_q, flag_i or flag_q
+
+
+# FFT
+
+@dataclasses.dataclass
+class Spectrum:
+    tones: np.ndarray
+    exponent: int
+    saturated: bool
+    peaks: list
+    scaled: list
+
+
+def fft(samples, log2_size, mode="fixed"):
+    """Block-scaled radix-2 DIF FFT; tones come back in natural order."""
+    size = 1 << log2_size
+    if mode == "float":
+        return Spectrum(np.fft.fft(samples), 0, False, [], [])
+
+    re = samples.real.astype(np.int64)
+    im = samples.imag.astype(np.int64)
+    peak = int(np.max(np.abs(re) + np.abs(im)))
+    peaks = [peak]
+    scaled = []
+    exponent = 0
+    saturated = False
+
+    for stage in range(log2_size):
+        span = size >> (stage + 1)
+
+        # scale the stage inputs
+        scale = peak >= SCALE_THRESHOLD
+        scaled.append(scale)
+        if scale:
+            re = (re + 1) >> 1
+            im = (im + 1) >> 1
+            exponent += 1
+
+        # butterflies
+        re = re.reshape(-1, 2, span)
+        im = im.reshape(-1, 2, span)
+        sum_re, flag_a = saturate(re[:, 0, :] + re[:, 1, :], 16)
+        sum_im, flag_b = saturate(im[:, 0, :] + im[:, 1, :], 16)
+        diff_re, flag_c = saturate(re[:, 0, :] - re[:, 1, :], 16)
+        diff_im, flag_d = saturate(im[:, 0, :] - im[:, 1, :], 16)
+        index = (np.arange(span) << stage) * (TWIDDLE_POINTS // size)
+        w_re = TWIDDLE_RE[index]
+        w_im = TWIDDLE_IM[index]
+        prod_re, flag_e = saturate((diff_re * w_re - diff_im * w_im + (1 << 14)) >> 15, 16)
+        prod_im, flag_f = saturate((diff_re * w_im + diff_im * w_re + (1 << 14)) >> 15, 16)
+        saturated |= flag_a or flag_b or flag_c or flag_d or flag_e or flag_f
+        re = np.stack([sum_re, prod_re], axis=1).reshape(-1)
+        im = np.stack([sum_im, prod_im], axis=1).reshape(-1)
+
+        peak = int(np.max(np.abs(re) + np.abs(im)))
+        peaks.append(peak)
+
+    order = bit_reverse(log2_size)
+    return Spectrum((re + 1j * im)[order].astype(np.complex128), exponent, saturated, peaks, scaled)
+
+
+def twiddle_gain(log2_size):
+    """Gain of each output tone from the 32767 twiddle scale (one factor per lower branch)."""
+    tones = np.arange(1 << log2_size)
+    count = np.zeros_like(tones)
+    for bit in range(log2_size):
+        count += (tones >> bit) & 1
+    return (32767 / 32768) ** count
+
+
+# Number formats
+
+def uf10_encode(value):
+    value = np.asarray(value, dtype=np.int64)
+    code = np.full(value.shape, (15 << 6) | 63, dtype=np.int64)
+    done = np.zeros(value.shape, dtype=bool)
+    for exponent in range(16):
+        mantissa = (value + ((1 << exponent) >> 1)) >> exponent
+        fit = ~done & (mantissa <= 63)
+        code = np.where(fit, (exponent << 6) | mantissa, code)
+        done |= fit
+    return code
+
+
+def uf10_decode(code):
+    code = np.asarray(code, dtype=np.int64)
+    return (code & 63) << (code >> 6)
+
+
+def image_encode(value_re, value_im):
+    value_re = np.asarray(value_re, dtype=np.int64)
+    value_im = np.asarray(value_im, dtype=np.int64)
+    out_re = np.clip(value_re >> 15, -511, 511)
+    out_im = np.clip(value_im >> 15, -511, 511)
+    out_exp = np.full(value_re.shape, 15, dtype=np.int64)
+    done = np.zeros(value_re.shape, dtype=bool)
+    for exponent in range(16):
+        half = (1 << exponent) >> 1
+        round_re = (value_re + half) >> exponent
+        round_im = (value_im + half) >> exponent
+        fit = ~done & (np.maximum(np.abs(round_re), np.abs(round_im)) <= 511)
+        out_re = np.where(fit, round_re, out_re)
+        out_im = np.where(fit, round_im, out_im)
+        out_exp = np.where(fit, exponent, out_exp)
+        done |= fit
+    return out_re, out_im, out_exp
+
+
+def image_decode(mantissa_re, mantissa_im, exponent):
+    return mantissa_re << exponent, mantissa_im << exponent
+
+
+def coef_encode(value):
+    """Quantize 1/H to a 12-bit mantissa pair with a shared exponent."""
+    out_re = np.zeros(value.shape, dtype=np.int64)
+    out_im = np.zeros(value.shape, dtype=np.int64)
+    out_exp = np.zeros(value.shape, dtype=np.int64)
+    done = value == 0
+    for exponent in range(15, -1, -1):
+        scale = 2.0 ** (exponent + 14)
+        round_re = round_half_up(value.real * scale).astype(np.int64)
+        round_im = round_half_up(value.imag * scale).astype(np.int64)
+        fit = ~done & (np.maximum(np.abs(round_re), np.abs(round_im)) <= 2047)
+        out_re = np.where(fit, round_re, out_re)
+        out_im = np.where(fit, round_im, out_im)
+        out_exp = np.where(fit, exponent, out_exp)
+        done |= fit
+
+    # saturate what even exponent 0 cannot hold
+    rest = ~done
+    if np.any(rest):
+        out_re[rest] = np.clip(round_half_up(value.real[rest] * 2.0 ** 14), -2047, 2047)
+        out_im[rest] = np.clip(round_half_up(value.imag[rest] * 2.0 ** 14), -2047, 2047)
+    return out_re, out_im, out_exp
+
+
+def coef_decode(mantissa_re, mantissa_im, exponent):
+    return (mantissa_re + 1j * mantissa_im) * 2.0 ** -(exponent + 14)
+
+
+def pair_tones(size):
+    pair = np.arange(size // 2)
+    return pair, np.where(pair == 0, size // 2, size - pair)
+
+
+# Per-tone store
+
+class ToneStore:
+    def __init__(self):
+        self.role = np.zeros(4096, dtype=np.int64)
+        self.coef_re = np.zeros(4096, dtype=np.int64)
+        self.coef_im = np.zeros(4096, dtype=np.int64)
+        self.coef_exp = np.zeros(4096, dtype=np.int64)
+        self.coef = np.zeros(4096, dtype=np.complex128)
+        self.flat = np.zeros(4096, dtype=np.int64)
+        self.total = np.zeros(4096, dtype=np.int64)
+        self.image_re = np.zeros(2048, dtype=np.int64)
+        self.image_im = np.zeros(2048, dtype=np.int64)
+        self.image_exp = np.zeros(2048, dtype=np.int64)
+
+    def write_roles(self, roles):
+        self.role[:len(roles)] = roles
+
+    def pair_record(self, size, pair):
+        tone_a = pair
+        tone_b = size // 2 if pair == 0 else size - pair
+        fields = [
+            (0, 4, self.role[tone_a]), (4, 4, self.role[tone_b]),
+            (8, 12, self.coef_re[tone_a]), (20, 12, self.coef_im[tone_a]),
+            (32, 12, self.coef_re[tone_b]), (44, 12, self.coef_im[tone_b]),
+            (56, 4, self.coef_exp[tone_a]), (60, 4, self.coef_exp[tone_b]),
+            (64, 10, self.flat[tone_a]), (74, 10, self.flat[tone_b]),
+            (84, 10, self.total[tone_a]), (94, 10, self.total[tone_b]),
+            (104, 10, self.image_re[pair]), (114, 10, self.image_im[pair]),
+            (124, 4, self.image_exp[pair]),
+        ]
+        record = 0
+        for position, width, value in fields:
+            record |= (int(value) & ((1 << width) - 1)) << position
+        return record
+
+    def words(self, log2_size):
+        size = 1 << log2_size
+        return [self.pair_record(size, 2 * word) | (self.pair_record(size, 2 * word + 1) << 128)
+                for word in range(size // 4)]
+
+
+# Per-tone unit
+
+@dataclasses.dataclass
+class LtfResult:
+    populated_count: int
+    flat_max: int
+    flat_min: int
+    flat_sum: int
+
+
+def ltf_sweep(store, spectrum, config, options=FIXED):
+    size = config.size
+    tone = np.arange(size)
+    roles = config.roles[:size]
+    reference = roles & 3
+    populated = (reference == 1) | (reference == 3)
+    sign = np.where(reference == 3, -1.0, 1.0)
+    user_start = (roles & ROLE_USER_START) != 0
+
+    # map LTF bins onto tones
+    if not config.ltf_2x or size == 256:
+        ltf = spectrum.tones
+    else:
+        ltf = np.zeros(size, dtype=np.complex128)
+        ltf[0::2] = spectrum.tones
+
+    # twice the channel estimate, so interpolated tones stay integer
+    direct = populated & ((tone % 2 == 0) | (not config.ltf_2x))
+    doubled = np.where(direct, 2 * sign * ltf, 0)
+    estimate = direct.copy()
+    if config.ltf_2x:
+        before = (tone - 1) % size
+        after = (tone + 1) % size
+        odd = populated & (tone % 2 == 1)
+        use_before = odd & populated[before] & ~user_start
+        use_after = odd & populated[after] & ~user_start[after]
+        both = use_before & use_after
+        interpolated = np.where(both, (doubled[before] + doubled[after]) / 2,
+                                np.where(use_before, doubled[before], doubled[after]))
+        doubled = np.where(odd, np.where(use_before | use_after, interpolated, 0), doubled)
+        estimate |= use_before | use_after
+    estimate &= doubled != 0
+
+    # flatness
+    power4 = doubled.real ** 2 + doubled.imag ** 2
+    if options.fft == "fixed":
+        power4 = power4.astype(np.int64)
+        flat_store = np.where(estimate, uf10_encode((power4 + 2048) >> 12), 0)
+        flat_summary = (power4 + 512) >> 10
+    else:
+        flat_store = np.where(estimate, uf10_encode(round_half_up(power4 / 4096)), 0)
+        flat_summary = round_half_up(power4 / 1024).astype(np.int64)
+
+    # coefficients
+    coef = np.zeros(size, dtype=np.complex128)
+    coef[estimate] = 2 / doubled[estimate]
+    coef_re, coef_im, coef_exp = coef_encode(coef)
+    store.coef_re[:size] = coef_re
+    store.coef_im[:size] = coef_im
+    store.coef_exp[:size] = coef_exp
+    store.coef[:size] = coef if options.coef == "float" else coef_decode(coef_re, coef_im, coef_exp)
+    store.flat[:size] = flat_store
+    store.total[:size] = 0
+    store.image_re[:size // 2] = 0
+    store.image_im[:size // 2] = 0
+    store.image_exp[:size // 2] = 0
+
+    counted = estimate & populated
+    values = flat_summary[counted]
+    return LtfResult(int(np.count_nonzero(counted)),
+                     int(values.max()) if values.size else 0,
+                     int(values.min()) if values.size else 0,
+                     int(values.sum()))
+
+
+@dataclasses.dataclass
+class SymbolResult:
+    theta: int
+    error_sum: float
+    tone_count: int
+    dc_power: int
+    tone_power: int
+    image_re: int
+    image_im: int
+
+
+def pilot_angle(pilot_sum):
+    if pilot_sum == 0:
+        return 0
+    return wrap16(int(math.floor(math.atan2(pilot_sum.imag, pilot_sum.real) / (2 * math.pi) * 65536 + 0.5)))
+
+
+def scaled_power(value, exponent):
+    return shift_round(int(value) << (2 * exponent), 16)
+
+
+def data_sweep(store, spectrum, exponent_ltf, config, symbol, options=FIXED):
+    size = config.size
+    tones = spectrum.tones
+    roles = config.roles[:size]
+    reference = roles & 3
+    populated = (reference == 1) | (reference == 3)
+    pilot = (roles & ROLE_PILOT) != 0
+    coef = store.coef[:size]
+    fixed = options == FIXED
+
+    # pilot pre-sweep and phasor
+    polarity = -1 if (config.pilot_polarity >> symbol) & 1 else 1
+    pilot_sum = 0j
+    for tone, negative in config.pilots:
+        pilot_sum += tones[tone] * coef[tone] * (-1 if negative else 1) * polarity
+    theta = pilot_angle(pilot_sum) if config.pilots else 0
+    if not config.pilots:
+        phasor = config.eq_gain / 256
+    elif options.equalizer == "fixed":
+        angle = 2 * math.pi * theta / 65536
+        phasor = (math.floor(config.eq_gain * math.cos(angle) + 0.5)
+                  + 1j * math.floor(-config.eq_gain * math.sin(angle) + 0.5)) / 256
+    else:
+        phasor = config.eq_gain / 256 * np.exp(-1j * np.angle(pilot_sum))
+
+    # equalize and slice
+    equalized = tones * coef * 2.0 ** (spectrum.exponent - exponent_ltf) * phasor
+    if options.equalizer == "fixed":
+        equalized = (round_half_up(equalized.real * 256) + 1j * round_half_up(equalized.imag * 256)) / 256
+    limit = (1 << config.qam_levels) - 1
+    decision = (np.clip(2 * np.floor(equalized.real / 2) + 1, -limit, limit)
+                + 1j * np.clip(2 * np.floor(equalized.imag / 2) + 1, -limit, limit))
+    error = equalized - decision
+    error_power = (error.real ** 2 + error.imag ** 2) * 65536
+    data = populated & ~pilot
+    null = ~populated
+
+    # running sums in the store
+    tone_power = tones.real ** 2 + tones.imag ** 2
+    increment_data = round_half_up(error_power / 256).astype(np.int64)
+    increment_null = round_half_up(tone_power / 1024).astype(np.int64)
+    increment = np.where(data, increment_data, np.where(null, increment_null, 0))
+    updated = uf10_encode(uf10_decode(store.total[:size]) + increment)
+    store.total[:size] = np.where(data | null, updated, store.total[:size])
+
+    # mirror products
+    tone_a, tone_b = pair_tones(size)
+    product = tones[tone_a] * tones[tone_b]
+    old_re, old_im = image_decode(store.image_re[:size // 2], store.image_im[:size // 2],
+                                  store.image_exp[:size // 2])
+    new_re, new_im, new_exp = image_encode(old_re + round_half_up(product.real / 65536).astype(np.int64),
+                                           old_im + round_half_up(product.imag / 65536).astype(np.int64))
+    store.image_re[:size // 2] = new_re
+    store.image_im[:size // 2] = new_im
+    store.image_exp[:size // 2] = new_exp
+
+    # symbol results
+    exponent = spectrum.exponent
+    error_sum = float(np.sum(error_power[data]))
+    if fixed:
+        error_sum = int(error_sum)
+    return SymbolResult(
+        theta=theta,
+        error_sum=error_sum,
+        tone_count=int(np.count_nonzero(data)),
+        dc_power=scaled_power(round(tone_power[0]), exponent),
+        tone_power=scaled_power(round(np.sum(tone_power[populated])), exponent),
+        image_re=scaled_power(round(np.sum(product.real)), exponent),
+        image_im=scaled_power(round(np.sum(product.imag)), exponent),
+    )
+
+
+# Sequencer
+
+@dataclasses.dataclass
+class PassRecord:
+    offset: int
+    delta: int
+    exponent_ltf: int
+    exponent_data: list
+    thetas: list
+    raw_thetas: list
+    ltf_peaks: list
+    data_peaks: list
+    ltf: LtfResult
+    symbols: list
+
+
+@dataclasses.dataclass
+class PacketResult:
+    words: list
+    passes: list
+    symbol_windows: int
+    flags: int
+    packet: Packet
+    config: Config
+
+    @property
+    def evm_db(self):
+        levels = 1 << self.config.qam_levels
+        count = self.words[4] >> 32
+        if count == 0 or self.words[3] == 0:
+            return None
+        return 10 * math.log10(self.words[3] / 65536 / (count * 2 / 3 * (levels * levels - 1)))
+
+    @property
+    def error_ratio(self):
+        levels = 1 << self.config.qam_levels
+        last = self.passes[-1] if self.passes else None
+        if not last or not last.symbols:
+            return None
+        total = sum(symbol.error_sum for symbol in last.symbols) / 65536
+        count = sum(symbol.tone_count for symbol in last.symbols)
+        return total / (count * 2 / 3 * (levels * levels - 1))
+
+
+def symbol_windows(config, length):
+    count = 0
+    while count < config.symbol_count:
+        if config.data_start + count * config.symbol_stride + config.size > length:
+            break
+        count += 1
+    return count
+
+
+def refit(thetas, spans):
+    numerator = 65536 * sum(span * theta for span, theta in zip(spans, thetas))
+    denominator = sum(span * span for span in spans)
+    if not thetas or denominator == 0:
+        return 0
+    magnitude = (2 * abs(numerator) + denominator) // (2 * denominator)
+    return magnitude if numerator >= 0 else -magnitude
+
+
+def symbol_cycles(config, butterflies=2):
+    size = config.size
+    return (2 * size + size // 2 * config.log2_size // butterflies + 7 * config.log2_size
+            + len(config.pilots) + 30)
+
+
+def replay_ltf(packet, config, offset, options):
+    if config.ltf_2x and config.size == 256:
+        samples, flag = derotate(packet, config.ltf_start, 128, 2, offset, options.derotator)
+        log2_size = 8
+    elif config.ltf_2x:
+        samples, flag = derotate(packet, config.ltf_start, config.size // 2, 1, offset, options.derotator)
+        log2_size = config.log2_size - 1
+    else:
+        samples, flag = derotate(packet, config.ltf_start, config.size, 1, offset, options.derotator)
+        log2_size = config.log2_size
+    return samples, flag, log2_size
+
+
+def measure(packet, config, store, number, options=FIXED):
+    flags = (FLAG_TRUNCATED if packet.truncated else 0) | (FLAG_RESTARTED if packet.restarted else 0)
+    size = config.size
+    header = ((number & 0xFFFF) << 48) | ((config.log2_size & 15) << 28) | (packet.length & 0x3FFF)
+
+    # short packet
+    if packet.length < config.ltf_start + config.ltf_length:
+        flags |= FLAG_SHORT
+        words = [header | (flags << 32), (config.freq_offset & MASK32) << 32] + [0] * 9
+        return PacketResult(words, [], 0, flags, packet, config)
+
+    windows = symbol_windows(config, packet.length)
+    spans = [config.data_start + s * config.symbol_stride - config.ltf_start for s in range(windows)]
+    offset = config.freq_offset & MASK32
+    passes = []
+    saturated = False
+    converged = False
+
+    while True:
+        # channel estimate
+        samples, flag, log2_ltf = replay_ltf(packet, config, offset, options)
+        saturated |= flag
+        spectrum_ltf = fft(samples, log2_ltf, options.fft)
+        saturated |= spectrum_ltf.saturated
+        ltf = ltf_sweep(store, spectrum_ltf, config, options)
+
+        # data symbols
+        symbols = []
+        thetas = []
+        raw = []
+        exponents = []
+        data_peaks = []
+        previous = 0
+        for s in range(windows):
+            samples, flag = derotate(packet, config.data_start + s * config.symbol_stride, size, 1,
+                                     offset, options.derotator)
+            saturated |= flag
+            spectrum = fft(samples, config.log2_size, options.fft)
+            saturated |= spectrum.saturated
+            result = data_sweep(store, spectrum, spectrum_ltf.exponent, config, s, options)
+            symbols.append(result)
+            raw.append(result.theta)
+            previous += wrap16(result.theta - previous)
+            thetas.append(previous)
+            exponents.append(spectrum.exponent)
+            data_peaks.append(spectrum.peaks)
+
+        # offset refit
+        delta = refit(thetas, spans)
+        passes.append(PassRecord(offset, delta, spectrum_ltf.exponent, exponents, thetas, raw,
+                                 spectrum_ltf.peaks, data_peaks, ltf, symbols))
+        converged = abs(delta) <= (config.conv_thresh & MASK32)
+        if converged or len(passes) >= config.max_passes:
+            break
+        offset = (offset + delta) & MASK32
+
+    # summary words
+    last = passes[-1]
+    flags |= (FLAG_CONVERGED if converged else 0) | (FLAG_SATURATED if saturated else 0)
+    words = [0] * 11
+    words[0] = header | (flags << 32) | ((len(passes) & 15) << 24) | ((windows & 0xFF) << 16)
+    words[1] = (last.offset << 32) | (last.delta & MASK32)
+    words[2] = (((symbol_cycles(config) * windows * len(passes)) & MASK32) << 32
+                | ((last.exponent_ltf & 0xFF) << 24) | ((windows * len(passes)) & 0xFFFF))
+    words[3] = int(sum(symbol.error_sum for symbol in last.symbols)) & MASK64
+    words[4] = ((sum(symbol.tone_count for symbol in last.symbols) & MASK32) << 32
+                | (last.ltf.populated_count & 0xFFFF))
+    words[5] = sum(symbol.dc_power for symbol in last.symbols) & MASK64
+    words[6] = sum(symbol.tone_power for symbol in last.symbols) & MASK64
+    words[7] = sum(symbol.image_re for symbol in last.symbols) & MASK64
+    words[8] = sum(symbol.image_im for symbol in last.symbols) & MASK64
+    words[9] = ((last.ltf.flat_max & MASK32) << 32) | (last.ltf.flat_min & MASK32)
+    words[10] = last.ltf.flat_sum & MASK64
+    return PacketResult(words, passes, windows, flags, packet, config)
+
+
+class Analyzer:
+    """Capture, measurement and store across the packets of one stream."""
+
+    def __init__(self, options=FIXED):
+        self.options = options
+        self.store = ToneStore()
+        self.packet_number = 0
+
+    def run(self, beats, configs):
+        results = []
+        packets = capture(beats)
+        for index, packet in enumerate(packets):
+            config = configs[min(index, len(configs) - 1)]
+            self.store.write_roles(config.roles)
+            results.append(measure(packet, config, self.store, self.packet_number, self.options))
+            self.packet_number += 1
+        return results
