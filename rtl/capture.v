@@ -250,19 +250,27 @@ module capture (
         end
     end
 
+    // Check parity a cycle after the word is registered, because the bank
+    // outputs arrive late from across the west bay
+    logic        parity_pending;
+    logic        read_parity;
+
     always_ff @(posedge clk) begin
         if (reset) begin
-            replay_valid <= 1'b0;
-            parity_error <= 1'b0;
+            replay_valid   <= 1'b0;
+            parity_pending <= 1'b0;
+            parity_error   <= 1'b0;
         end else begin
-            replay_valid <= read_pending;
-            parity_error <= read_pending & (^read_word);
+            replay_valid   <= read_pending;
+            parity_pending <= read_pending;
+            parity_error   <= parity_pending & (^{read_parity, replay_data});
         end
     end
 
     always_ff @(posedge clk) begin
         if (read_pending) begin
             replay_data <= read_word[37:0];
+            read_parity <= read_word[38];
         end
     end
 

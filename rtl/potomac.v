@@ -1,7 +1,7 @@
 // Potomac-VSA top level
 
 module potomac #(
-    parameter BUTTERFLIES = 2
+    parameter BUTTERFLIES = 1
 ) (
     input  logic        clk,
     input  logic        rst_n,

@@ -1,0 +1,128 @@
+# Potomac-VSA build
+
+include tools/tools.mk
+
+DESIGN := potomac
+BUTTERFLIES ?= 1
+RTL_FILES ?= $(sort $(wildcard rtl/*.v))
+BUILD_DIR ?= build/$(DESIGN)
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_CORES ?= 4
+
+export DESIGN BUTTERFLIES BUILD_DIR RTL_FILES SYNTH_THREADS EQUIV_THREADS
+
+SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl flow/platform.tcl constraints/func.sdc tools/tools.mk Makefile
+COMMON := flow/platform.tcl flow/common.tcl constraints/func.sdc constraints/scan.sdc tools/tools.mk Makefile
+SYNTH_DIR := $(BUILD_DIR)/synth
+NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+
+.PHONY: all synth floorplan pdn scan global_place stitch place ci-flow equivalence early \
+        check-floorplan image cts route gds signoff clean
+
+all: place
+
+# Run a stage unless the hash of its inputs, its command and the tool versions equals the one
+# that its last good run left: $(1) stage, $(2) input files, $(3) command
+define stage
+	@mkdir -p $(BUILD_DIR)
+	@key=$$( { sha256sum $(2); echo '$(3) $(TOOL_VERSIONS) BUTTERFLIES=$(BUTTERFLIES)'; } | sha256sum | cut -c1-64 ); \
+	if [ -f $(BUILD_DIR)/$(1).key ] && [ "$$(cat $(BUILD_DIR)/$(1).key)" = "$$key" ]; then \
+		echo "$(1): up to date"; \
+	else \
+		rm -f $(BUILD_DIR)/$(1).key; \
+		echo "$(1): running, log in $(BUILD_DIR)/$(1).log"; \
+		start=$$(date +%s); \
+		if ! ( $(3) ) > $(BUILD_DIR)/$(1).log 2>&1; then \
+			tail -20 $(BUILD_DIR)/$(1).log; \
+			echo "$(1): FAILED"; \
+			exit 1; \
+		fi; \
+		echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+		echo $$key > $(BUILD_DIR)/$(1).key; \
+	fi
+endef
+
+synth:
+	$(call stage,synth,$(SYNTH_INPUTS),\
+		mkdir -p $(SYNTH_DIR) && SYNTH_DIR=$(SYNTH_DIR) $(SYNTHESIZE))
+	@grep -h "cells," $(BUILD_DIR)/synth.log | tail -1
+
+floorplan: synth
+	$(call stage,floorplan,$(BUILD_DIR)/synth.key flow/floorplan.tcl flow/settings/floorplan.tcl $(COMMON),\
+		NETLIST=$(NETLIST) $(LAYOUT) flow/floorplan.tcl)
+	@grep -h "^Floorplan:" $(BUILD_DIR)/floorplan.log
+
+pdn: floorplan
+	$(call stage,pdn,$(BUILD_DIR)/floorplan.key flow/pdn.tcl flow/settings/pdn.tcl flow/settings/floorplan.tcl $(COMMON),\
+		$(LAYOUT) flow/pdn.tcl)
+
+scan: pdn
+	$(call stage,scan,$(BUILD_DIR)/pdn.key flow/scan_swap.tcl flow/settings/scan.tcl $(COMMON),\
+		$(LAYOUT) flow/scan_swap.tcl)
+
+global_place: scan
+	$(call stage,global_place,$(BUILD_DIR)/scan.key flow/global_place.tcl flow/settings/global_place.tcl $(COMMON),\
+		$(LAYOUT) flow/global_place.tcl)
+
+stitch: global_place
+	$(call stage,stitch,$(BUILD_DIR)/global_place.key flow/stitch.tcl flow/settings/scan.tcl flow/settings/global_place.tcl $(COMMON),\
+		$(LAYOUT) flow/stitch.tcl)
+
+place: stitch
+	$(call stage,place,$(BUILD_DIR)/stitch.key flow/detail_place.tcl flow/settings/detail_place.tcl flow/settings/global_place.tcl $(COMMON),\
+		$(LAYOUT) flow/detail_place.tcl)
+	@cat $(BUILD_DIR)/reports/6_place_timing.txt | head -4
+
+# Continuous integration goes through global placement, stitching and legalization
+ci-flow: place
+
+# Prove the last netlist equal to the RTL
+equivalence: place
+	$(call stage,equivalence,$(BUILD_DIR)/place.key $(BUILD_DIR)/synth.key tools/equiv.sh tools/equiv.yaml flow/platform.tcl $(RTL_FILES),\
+		NETLIST=$(BUILD_DIR)/6_place.v STAGES=$(SYNTH_DIR)/stages OUT=$(BUILD_DIR)/equivalence $(EQUIVALENCE))
+	@tail -1 $(BUILD_DIR)/equivalence.log
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(BUILD_DIR)/6_place.def
+
+check-floorplan: place
+	DEF=$(BUILD_DIR)/6_place.def openroad -no_init -exit scripts/check_floorplan.tcl
+
+image: place
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD_DIR)/6_place.def IMAGE=$(BUILD_DIR)/layout_full.png WIDTH=2400 \
+		openroad -no_init -exit scripts/layout_image.tcl
+	convert $(BUILD_DIR)/layout_full.png -resize 800x $(BUILD_DIR)/layout.png
+
+# Own checks: unknown outputs after reset, scan flush, Vt share, clock tree, IR map
+CHECK_NETLIST ?= $(BUILD_DIR)/6_place.v
+CHECK_DEF ?= $(BUILD_DIR)/6_place.def
+CTS_DEF ?= $(BUILD_DIR)/4_cts.def
+SPEF ?=
+
+.PHONY: reset-x reset-x-netlist scan-shift vt-share clock-tree ir-map
+
+reset-x: $(RTL_FILES) tb/reset_x_tb.sv tb/models/fakeram7_2048x39.v tb/models/fakeram7_256x256.v
+	SIM_FOURSTATE=$(SIM_FOURSTATE) python3 scripts/reset_x_check.py --seed 1 --work $(BUILD_DIR)/reset_x
+
+reset-x-netlist: place
+	SIM_FOURSTATE=$(SIM_FOURSTATE) python3 scripts/reset_x_check.py $(CHECK_NETLIST) --seed 1 --work $(BUILD_DIR)/reset_x_netlist
+
+scan-shift: place
+	SIM_FOURSTATE=$(SIM_FOURSTATE) python3 scripts/scan_shift_check.py $(CHECK_NETLIST) \
+		--chains $(BUILD_DIR)/reports/scan_chains.txt --seed 1 --work $(BUILD_DIR)/scan_shift
+
+vt-share: place
+	python3 scripts/vt_share_check.py $(CHECK_DEF)
+
+clock-tree: cts
+	LAYOUT=$(CTS_DEF) SPEF=$(SPEF) openroad -threads 4 -no_init -exit scripts/clock_tree_check.tcl
+
+ir-map:
+	python3 scripts/ir_map.py --folder build/signoff/$(DESIGN)/ir --out $(BUILD_DIR)/ir_map
+
+cts route gds signoff:
+	@echo "$@: not built yet; the flow ends at detailed placement" >&2
+	@exit 1
+
+clean:
+	rm -rf $(BUILD_DIR)

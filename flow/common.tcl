@@ -1,0 +1,143 @@
+# Shared steps of the layout stages
+
+source flow/platform.tcl
+
+set design $::env(DESIGN)
+set build $::env(BUILD_DIR)
+set reports $build/reports
+file mkdir $reports
+
+# Read the layout views and the three corners, SS first for setup
+proc read_views {{with_lef 1}} {
+    global tech_lef cell_lefs macro_lefs macro_libs
+    if {$with_lef} {
+        read_lef $tech_lef
+        foreach lef [concat $cell_lefs $macro_lefs] {
+            read_lef $lef
+        }
+    }
+    define_corners SS TT FF
+    foreach corner {SS TT FF} {
+        foreach file [concat [corner_libs $corner] $macro_libs] {
+            read_liberty -corner $corner $file
+        }
+    }
+}
+
+# Read the constraints, the wire values and the cells that repair leaves alone
+proc read_constraints {} {
+    global rc_file dont_use_cells reports
+    tee -quiet -file $reports/constraints.log {
+        eval {
+            read_sdc constraints/func.sdc
+            read_sdc constraints/scan.sdc
+        }
+    }
+    source $rc_file
+    set_dont_use $dont_use_cells
+}
+
+# Stop on a constraint that names nothing
+proc check_constraints {} {
+    global reports
+    set log [read [set channel [open $reports/constraints.log]]]
+    close $channel
+    set unmatched [regexp -all -line {^.*(not found|names nothing).*$} $log]
+    if {$unmatched} {
+        error "$unmatched constraints match no object, see $reports/constraints.log"
+    }
+}
+
+# Stop on an endpoint without a clock or delay. The synchronizers of rst_n are bounded by
+# set_max_delay alone, and SI pins stay open until the chains are stitched.
+proc check_endpoints {} {
+    global reports
+    tee -quiet -file $reports/check_setup.txt {
+        check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+    }
+    set bounded [lmap pin [get_fanout -from [get_ports rst_n] -endpoints_only] {get_full_name $pin}]
+    set block [ord::get_db_block]
+    set found {}
+    set channel [open $reports/check_setup.txt]
+    foreach line [split [read $channel] \n] {
+        set word [string trim $line]
+        if {$word eq "" || [string match {\[*} $word] || [regexp {^Warning: There (is|are) \d+ unconstrained endpoint} $word]} continue
+        if {$word in $bounded} continue
+        set iterm [$block findITerm $word]
+        if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} continue
+        lappend found $word
+    }
+    close $channel
+    if {[llength $found]} {
+        puts [join [lrange $found 0 19] \n]
+        error "check_setup found [llength $found] problems, see $reports/check_setup.txt"
+    }
+}
+
+# Stop on a supply net in several pieces, or a supply pin on no net. The bumps feed the grid
+# from outside, so the nets have no ports of their own.
+proc check_supplies {{placed 1}} {
+    global reports
+    foreach net {VDD VSS} {
+        set options [list -net $net -dont_require_terminals -error_file $reports/grid_$net.rpt]
+        if {!$placed} {
+            lappend options -floorplanning
+        }
+        if {[catch {check_power_grid {*}$options} message]} {
+            error "supply $net is not connected: $message"
+        }
+    }
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                error "[$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
+            }
+        }
+    }
+}
+
+# Stop on a macro that is unplaced, off the grid, outside the core or overlapping another
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            error "macro $name is not fixed"
+        }
+        set box [$inst getBBox]
+        foreach value [list [$box xMin] [$box yMin]] {
+            if {$value % $grid} {
+                error "macro $name is off the manufacturing grid"
+            }
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            error "macro $name lies outside the core"
+        }
+        foreach {other other_box} $boxes {
+            if {[$box xMin] < [lindex $other_box 2] && [lindex $other_box 0] < [$box xMax] &&
+                [$box yMin] < [lindex $other_box 3] && [lindex $other_box 1] < [$box yMax]} {
+                error "macros $name and $other overlap"
+            }
+        }
+        lappend boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
+# Connect the supply pins of every cell, new ones too
+proc connect_supplies {} {
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+    global_connect
+}
+
+# Write the database and a DEF of a finished stage
+proc save_stage {name} {
+    global build
+    write_db $build/$name.odb
+    write_def $build/$name.def
+}

@@ -1,0 +1,62 @@
+# Routing
+
+source flow/common.tcl
+source flow/settings/global_place.tcl
+source flow/settings/cts.tcl
+source flow/settings/route.tcl
+
+read_db $build/7_cts.odb
+read_views 0
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+    source $::env(LAYOUT_HOOKS)
+}
+set_routing_layers -signal $signal_layers -clock $clock_tree_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+
+# Route globally and stop on overflow, with the congestion report kept for the reason
+if {[catch {global_route -congestion_report_file $reports/8_congestion.rpt} message]} {
+    error "global routing overflows, see $reports/8_congestion.rpt: $message"
+}
+
+# Repair on the global routes, then legalize and reroute what moved
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1 > $reports/8_global_route_timing.txt
+report_worst_slack -min -digits 1 >> $reports/8_global_route_timing.txt
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+connect_supplies
+global_route -end_incremental -congestion_report_file $reports/8_congestion.rpt
+
+# Stop before detailed routing when setup is still far from met
+estimate_parasitics -global_routing
+report_tns -digits 1 >> $reports/8_global_route_timing.txt
+report_wns -digits 1 >> $reports/8_global_route_timing.txt
+report_worst_slack -max -digits 1 >> $reports/8_global_route_timing.txt
+report_worst_slack -min -digits 1 >> $reports/8_global_route_timing.txt
+report_checks -path_delay max -corner SS -group_path_count $report_paths -format end >> $reports/8_global_route_timing.txt
+report_checks -path_delay min -corner FF -group_path_count $report_paths -format end >> $reports/8_global_route_timing.txt
+report_checks -path_delay max -corner SS -fields {slew cap fanout} -digits 1 > $reports/8_global_route_worst.txt
+save_stage 8_global_route
+set setup_slack [sta::worst_slack -max]
+if {$setup_slack < $route_setup_limit} {
+    error "setup misses by [format %.1f [expr {-$setup_slack}]] ps on the global routes, see $reports/8_global_route_worst.txt"
+}
+
+# Route in detail
+set_thread_count $route_threads
+detailed_route -output_drc $reports/9_route_drc.rpt -droute_end_iter $route_iterations \
+    -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1] \
+    -verbose 1
+set_thread_count 4
+
+# Check antennas; the kit has no rules, so this counts for a change of kit
+check_antennas -report_file $reports/9_antenna.txt
+
+# Write the routed database and DEF before any extraction, which drops the router's patches
+save_stage 9_route

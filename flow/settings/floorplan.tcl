@@ -1,0 +1,37 @@
+# Floorplan settings
+
+# Outline
+set utilization 0.52
+set aspect_ratio 1.5
+set core_margin 2.16
+
+# Macro groups by master and instance name
+set capture_master fakeram7_2048x39
+set working_master fakeram7_256x256
+set capture_pattern capture.*
+set memory_a_pattern fft.memory_a*
+set memory_b_pattern fft.memory_b*
+set store_pattern tone_store.*
+
+# Pin channels between facing macros, and the gap between stacked ones
+set capture_channel 8.0
+set butterfly_channel 60.0
+set store_channel 12.0
+set stack_gap 2.16
+
+# Keep-out around every macro. Row pieces narrower than a tap spacing beside a macro get no
+# tap, so they are dropped, which leaves the capture and store channels and the gaps between
+# macros to routing.
+set macro_halo 2.0
+set row_min_width 14.0
+
+# Depth of the soft blockage along the pins in the butterfly channel
+set pin_keepout 6.0
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Pin layers
+set horizontal_pin_layer M4
+set vertical_pin_layer M5
