@@ -91,7 +91,7 @@ Sustained run
 -------------
 
 The heaviest load, and the testbench's sustained run, is back-to-back 320 MHz
-4096-QAM packets with four refit passes. At B = 2 one packet keeps the block
+4096-QAM packets with four refit passes. At B = 1 one packet keeps the block
 busy as follows.
 
 .. list-table::
@@ -102,21 +102,21 @@ busy as follows.
      - Cycles
    * - Capture of 11,264 samples at one a cycle
      - 11,264
-   * - LTF in each pass (replay 2,048, FFT 11 x 1,024 / 2 + 77, sweep 4,096,
+   * - LTF in each pass (replay 2,048, FFT 11 x 1,024 + 77, sweep 4,096,
        fill 30)
-     - 11,883
+     - 17,515
    * - Two data symbols in each pass
-     - 41,312
+     - 65,888
    * - Refit in each pass
      - about 100
    * - Four passes
-     - 213,180
+     - 334,012
    * - Summary and release
      - about 20
    * - Packet
-     - about 224,500
+     - about 345,300
 
-The next packet's first store writes come about 19 us after ``cap_ready``
+The next packet's first store writes come about 25 us after ``cap_ready``
 rises (capture, LTF replay and LTF FFT). This run's activity gives the power for
 the IR budget below.
 
@@ -126,48 +126,63 @@ Units
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 65 20
+   :widths: 15 55 15 15
 
    * - Unit
      - Function
      - Cells (estimate)
+     - Cells (synthesized alone)
    * - ``capture``
      - Stream intake, packet framing, skid register, capture buffer addressing,
        parity
      - 1,500
+     - 821
    * - ``derotator``
      - Replay addressing, 32-bit phase accumulator, 18-stage CORDIC at one sample
        a cycle, gain correction and rounding
      - 7,500
+     - 6,670
    * - ``fft``
      - Stage and address sequencing, B butterflies, twiddle tables, block
        scaling, word assembly, tone read port
      - 18,000 at B = 2
+     - 11,152 at B = 1
    * - ``tone``
      - Channel estimate and reciprocal, odd-tone interpolation, equalizer,
        common-phase correction, slicer, error power, leakage, flatness, mirror
        product
      - 13,500
+     - 23,585
    * - ``tone_store``
      - Store access, read-modify-write, arbitration against AHB
      - 2,500
+     - 2,497
    * - ``sequencer``
      - Passes and windows, pilot phase (CORDIC), offset refit (divider),
        convergence, buffer release
      - 3,000
+     - 5,869
    * - ``summary``
      - Summary accumulation and the result stream
      - 1,000
+     - 3,051
    * - ``regs``
      - Core end of the AHB crossing, registers, interrupt status
      - 2,000
+     - 3,113
    * - ``ahb_port``
      - AHB-Lite slave on ``hclk``, crossing, reset alignment, ``irq`` register
      - 1,000
+     - 344
 
-The total is about 50,000 cells at B = 2, and each butterfly with its twiddle
-table adds or removes about 6,000. After the first synthesis B is set to
-whichever of 1, 2 and 4 comes nearest 50,000. Memories, clock gates and
+The estimate was about 50,000 cells at B = 2, with about 6,000 for each
+butterfly and its twiddle table. The first synthesis of the whole design gave
+63,257 cells at B = 2, 57,500 at B = 1 and 74,411 at B = 4 (one butterfly and
+its table is about 5,000 to 8,000 cells), so BUTTERFLIES is 1, the count nearest
+50,000. The per-tone unit is the main excess over the estimate, because its
+reciprocal, two complex multipliers, slicer and store-word assembly are each
+pipelined for 1.0 GHz. The last column comes from synthesizing each unit
+alone at the SS corner, so its sum differs slightly from the whole design. Memories, clock gates and
 synchronizers are instantiated through the wrappers ``sram_2048x39``,
 ``sram_256x256``, ``clock_gate``, ``sync_bits`` and ``reset_sync``.
 
@@ -642,8 +657,10 @@ freeze.
    A_{core} = \frac{A_{macros} + A_{cells}}{0.52}, \qquad
    W = \sqrt{1.5\,A_{core}}, \qquad H = W / 1.5
 
-The cell area A_cells is the one input that changes. It is an estimate now and
-is replaced by the synthesized area after scan.
+The cell area A_cells is the one input that changes with the RTL. The plan's
+estimate of 7,500 um^2 gave a core of 380.4 x 253.6 um. The table gives the
+synthesized area after scan, which the floorplan stage derives on every run
+until the outline is fixed at RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -653,16 +670,17 @@ is replaced by the synthesized area after scan.
      - Value
    * - A_macros = 8 x 33.25 x 84.0 + 6 x 20.33 x 166.6
      - 42,666 um^2
-   * - A_cells, standard cells after scan (estimate before synthesis)
-     - 7,500 um^2
+   * - A_cells, standard cells after scan (synthesis at B = 1, 8,156 um^2 of
+       cells and 790 um^2 for the scan flops)
+     - 8,946 um^2
    * - A_core
-     - 96,473 um^2
+     - 99,254 um^2
    * - Core W x H
-     - 380.4 x 253.6 um
+     - 385.9 x 257.3 um
    * - Three bays with halos and channels
      - 371.0 um
    * - Left for the two bay boundaries, W - 371.0
-     - 9.4 um
+     - 14.9 um
 
 Floorplan
 ---------
