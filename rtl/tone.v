@@ -328,17 +328,17 @@ module tone (
     // Connect the reciprocal to the shared multipliers
     wire signed [17:0] estimate_i;
     wire signed [17:0] estimate_q;
-    wire signed [13:0] top_next_i;
-    wire signed [13:0] top_next_q;
-    wire signed [13:0] top_held_i;
-    wire signed [13:0] top_held_q;
+    wire signed [15:0] top_next_i;
+    wire signed [15:0] top_next_q;
+    wire signed [15:0] top_held_i;
+    wire signed [15:0] top_held_q;
 
     // Set the equalizer shift to 12 - e_D + e_L, plus the phasor normalization
     reg [5:0] shift_base;
     reg signed [15:0] phasor_raw_i;
     reg signed [15:0] phasor_raw_q;
-    reg signed [13:0] phasor_normal_i;
-    reg signed [13:0] phasor_normal_q;
+    reg signed [15:0] phasor_normal_i;
+    reg signed [15:0] phasor_normal_q;
     reg [3:0] phasor_shift;
 
     function [3:0] leading_16;
@@ -358,13 +358,9 @@ module tone (
     wire [3:0] phasor_leading = leading_16(phasor_magnitude);
     wire [5:0] base_plain = 6'd12 - {2'd0, data_exponent} + {2'd0, ltf_exponent};
 
-    // Round the normalized phasor to 14 bits
+    // Shift the phasor up to bit 14 without rounding
     wire signed [15:0] phasor_shifted_i = phasor_raw_i <<< phasor_shift;
     wire signed [15:0] phasor_shifted_q = phasor_raw_q <<< phasor_shift;
-    wire signed [16:0] phasor_biased_i = phasor_shifted_i + 17'sd2;
-    wire signed [16:0] phasor_biased_q = phasor_shifted_q + 17'sd2;
-    wire signed [16:0] phasor_rounded_i = phasor_biased_i >>> 2;
-    wire signed [16:0] phasor_rounded_q = phasor_biased_q >>> 2;
 
     always @(posedge datapath_clock) begin
         if (state == PHASOR_WAIT && phasor_valid) begin
@@ -378,8 +374,8 @@ module tone (
             phasor_normal_i <= top_held_i;
             phasor_normal_q <= top_held_q;
         end else if (state == NORMALIZE_SHIFT) begin
-            phasor_normal_i <= (phasor_rounded_i > 17'sd8191) ? 14'sd8191 : phasor_rounded_i[13:0];
-            phasor_normal_q <= (phasor_rounded_q > 17'sd8191) ? 14'sd8191 : phasor_rounded_q[13:0];
+            phasor_normal_i <= phasor_shifted_i;
+            phasor_normal_q <= phasor_shifted_q;
         end
         if (state == NORMALIZE_SHIFT) begin
             shift_base <= base_plain + {2'd0, phasor_shift};
@@ -395,9 +391,9 @@ module tone (
     wire signed [16:0] z_q;
     wire z_saturated;
 
-    wire signed [16:0] inverse_next;
-    wire signed [33:0] product_i;
-    wire signed [33:0] product_q;
+    wire signed [19:0] inverse_next;
+    wire signed [35:0] product_i;
+    wire signed [35:0] product_q;
 
     tone_equalizer equalizer (
         .clk(datapath_clock),
@@ -481,8 +477,8 @@ module tone (
             y_q_pipe[stage] <= y_q_pipe[stage - 1];
         end
         if (sweep_ltf) begin
-            y_i_pipe[9] <= {{2{top_next_i[13]}}, top_next_i};
-            y_q_pipe[9] <= {{2{top_next_q[13]}}, top_next_q};
+            y_i_pipe[9] <= top_next_i;
+            y_q_pipe[9] <= top_next_q;
         end
     end
 
@@ -755,14 +751,14 @@ module tone (
         .h_q(error_q),
         .top_next_i(top_next_i),
         .top_next_q(top_next_q),
-        .top_i(y_i_pipe[9][13:0]),
-        .top_q(y_q_pipe[9][13:0]),
-        .power(y_power_11[27:0]),
+        .top_i(y_i_pipe[9]),
+        .top_q(y_q_pipe[9]),
+        .power(y_power_11),
         .inverse_next(inverse_next),
         .top_held_i(top_held_i),
         .top_held_q(top_held_q),
-        .product_i(product_i[30:0]),
-        .product_q(product_q[30:0]),
+        .product_i(product_i[33:0]),
+        .product_q(product_q[33:0]),
         .coef_i(coef_i_12),
         .coef_q(coef_q_12),
         .coef_exp(coef_exp_12)

@@ -2,22 +2,22 @@
 module tone_equalizer (
     input clk,
     input ltf_sweep,
-    input signed [16:0] inverse,
+    input signed [19:0] inverse,
     input signed [15:0] y_i,
     input signed [15:0] y_q,
     input signed [11:0] coef_i,
     input signed [11:0] coef_q,
     input [3:0] coef_exp,
     input [5:0] shift_base,
-    input signed [13:0] phasor_i,
-    input signed [13:0] phasor_q,
+    input signed [15:0] phasor_i,
+    input signed [15:0] phasor_q,
     output reg signed [19:0] w_i,
     output reg signed [19:0] w_q,
     output reg signed [16:0] z_i,
     output reg signed [16:0] z_q,
     output reg z_saturated,
-    output signed [33:0] product_i,
-    output signed [33:0] product_q
+    output signed [35:0] product_i,
+    output signed [35:0] product_q
 );
 
     // Multiply by the coefficient mantissa
@@ -81,7 +81,7 @@ module tone_equalizer (
     // multiply by the normalized estimate.
     always @(posedge clk) begin
         if (ltf_sweep) begin
-            w_i <= {{3{inverse[16]}}, inverse};
+            w_i <= inverse;
         end else if (wide_i) begin
             w_i <= negative_i ? -20'sd524288 : 20'sd524287;
         end else if (high_i) begin
@@ -90,7 +90,7 @@ module tone_equalizer (
             w_i <= rounded_i[19:0];
         end
         if (ltf_sweep) begin
-            w_q <= {{3{inverse[16]}}, inverse};
+            w_q <= inverse;
         end else if (wide_q) begin
             w_q <= negative_q ? -20'sd524288 : 20'sd524287;
         end else if (high_q) begin
@@ -102,10 +102,10 @@ module tone_equalizer (
     end
 
     // Rotate by the phasor
-    reg signed [33:0] rotated_ii;
-    reg signed [33:0] rotated_qq;
-    reg signed [33:0] rotated_iq;
-    reg signed [33:0] rotated_qi;
+    reg signed [35:0] rotated_ii;
+    reg signed [35:0] rotated_qq;
+    reg signed [35:0] rotated_iq;
+    reg signed [35:0] rotated_qi;
     reg saturated_rotated;
 
     always @(posedge clk) begin
@@ -119,19 +119,19 @@ module tone_equalizer (
     assign product_i = rotated_ii;
     assign product_q = rotated_qq;
 
-    reg signed [34:0] sum_i;
-    reg signed [34:0] sum_q;
+    reg signed [36:0] sum_i;
+    reg signed [36:0] sum_q;
     reg saturated_sum;
 
     always @(posedge clk) begin
-        sum_i <= rotated_ii - rotated_qq + 35'sd4096;
-        sum_q <= rotated_iq + rotated_qi + 35'sd4096;
+        sum_i <= rotated_ii - rotated_qq + 37'sd16384;
+        sum_q <= rotated_iq + rotated_qi + 37'sd16384;
         saturated_sum <= saturated_rotated;
     end
 
     // Round to eight fraction bits and saturate to 17 bits
-    wire signed [21:0] grid_i = sum_i[34:13];
-    wire signed [21:0] grid_q = sum_q[34:13];
+    wire signed [21:0] grid_i = sum_i[36:15];
+    wire signed [21:0] grid_q = sum_q[36:15];
     wire high_grid_i = grid_i > 22'sd65535;
     wire low_grid_i = grid_i < -22'sd65536;
     wire high_grid_q = grid_q > 22'sd65535;

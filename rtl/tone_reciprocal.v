@@ -3,16 +3,16 @@ module tone_reciprocal (
     input clk,
     input signed [17:0] h_i,
     input signed [17:0] h_q,
-    output signed [13:0] top_next_i,
-    output signed [13:0] top_next_q,
-    input signed [13:0] top_i,
-    input signed [13:0] top_q,
-    input [27:0] power,
-    output signed [16:0] inverse_next,
-    output reg signed [13:0] top_held_i,
-    output reg signed [13:0] top_held_q,
-    input signed [30:0] product_i,
-    input signed [30:0] product_q,
+    output signed [15:0] top_next_i,
+    output signed [15:0] top_next_q,
+    input signed [15:0] top_i,
+    input signed [15:0] top_q,
+    input [31:0] power,
+    output signed [19:0] inverse_next,
+    output reg signed [15:0] top_held_i,
+    output reg signed [15:0] top_held_q,
+    input signed [33:0] product_i,
+    input signed [33:0] product_q,
     output reg signed [11:0] coef_i,
     output reg signed [11:0] coef_q,
     output reg [3:0] coef_exp
@@ -53,12 +53,16 @@ module tone_reciprocal (
         zero_1 <= (h_i == 18'sd0) && (h_q == 18'sd0);
     end
 
-    // Keep the top 14 bits, larger part in [2^12, 2^13]
+    // Round to the top 16 bits, larger part in [2^14, 2^15]
+    // Round rather than truncate, because a flat channel gives every tone nearly the same
+    // estimate and a bias here would become a gain error common to all tones.
     wire signed [17:0] normal_i = held_i <<< shift_1;
     wire signed [17:0] normal_q = held_q <<< shift_1;
+    wire signed [18:0] rounded_top_i = {normal_i[17], normal_i} + 19'sd2;
+    wire signed [18:0] rounded_top_q = {normal_q[17], normal_q} + 19'sd2;
 
-    assign top_next_i = normal_i[17:4];
-    assign top_next_q = normal_q[17:4];
+    assign top_next_i = (rounded_top_i[18:17] == 2'b01) ? 16'sd32767 : rounded_top_i[17:2];
+    assign top_next_q = (rounded_top_q[18:17] == 2'b01) ? 16'sd32767 : rounded_top_q[17:2];
 
     reg [4:0] shift_2;
     reg zero_2;
@@ -69,12 +73,12 @@ module tone_reciprocal (
     end
 
     // Carry the estimate while its squares are formed
-    reg signed [13:0] top_i_3;
-    reg signed [13:0] top_q_3;
+    reg signed [15:0] top_i_3;
+    reg signed [15:0] top_q_3;
     reg [4:0] shift_3;
     reg zero_3;
-    reg signed [13:0] top_i_4;
-    reg signed [13:0] top_q_4;
+    reg signed [15:0] top_i_4;
+    reg signed [15:0] top_q_4;
     reg [4:0] shift_4;
     reg zero_4;
 
@@ -89,36 +93,41 @@ module tone_reciprocal (
         zero_4 <= zero_3;
     end
 
-    // Tabulate 1/m for m in [1, 2) in 64 intervals, 15 fraction bits
-    wire [15:0] start_table [0:63];
-    wire [8:0] slope_table [0:63];
+    // Tabulate 1/m for m in [1, 2) in 128 intervals, 18 fraction bits
+    // Each chord is lowered by half its largest gap to the curve, 2^22 / M^3 at M = 128 m,
+    // so that the interpolation error is centered on zero.
+    wire [17:0] start_table [0:127];
+    wire [10:0] slope_table [0:127];
 
     genvar entry;
     generate
-        for (entry = 0; entry < 64; entry = entry + 1) begin : table_entry
-            assign start_table[entry] = (2 ** 22 / (64 + entry) + 1) / 2;
-            assign slope_table[entry] = (2 ** 22 / (64 + entry) + 1) / 2 - (2 ** 22 / (65 + entry) + 1) / 2;
+        for (entry = 0; entry < 128; entry = entry + 1) begin : table_entry
+            localparam [63:0] M = 64'd128 + entry;
+            localparam [63:0] HEAD = ((64'd1 << 26) * M * M - (64'd1 << 23) + M * M * M) / (64'd2 * M * M * M);
+            localparam [63:0] TAIL = ((64'd1 << 26) * M * M * M - (64'd1 << 23) * (M + 64'd1) + (M + 64'd1) * M * M * M) / (64'd2 * (M + 64'd1) * M * M * M);
+            assign start_table[entry] = HEAD[17:0];
+            assign slope_table[entry] = 11'(HEAD - TAIL);
         end
     endgenerate
 
     // Normalize the power to [1, 2) and look up the interval
-    wire [1:0] octave = power[27] ? 2'd3 : power[26] ? 2'd2 : power[25] ? 2'd1 : 2'd0;
-    wire [27:0] power_normal = power << (2'd3 - octave);
-    wire [5:0] interval = power_normal[26:21];
+    wire [1:0] octave = power[31] ? 2'd3 : power[30] ? 2'd2 : power[29] ? 2'd1 : 2'd0;
+    wire [31:0] power_normal = power << (2'd3 - octave);
+    wire [6:0] interval = power_normal[30:24];
 
-    reg [15:0] start_5;
-    reg [8:0] slope_5;
-    reg [5:0] offset_5;
+    reg [17:0] start_5;
+    reg [10:0] slope_5;
+    reg [9:0] offset_5;
     reg [1:0] octave_5;
-    reg signed [13:0] top_i_5;
-    reg signed [13:0] top_q_5;
+    reg signed [15:0] top_i_5;
+    reg signed [15:0] top_q_5;
     reg [4:0] shift_5;
     reg zero_5;
 
     always @(posedge clk) begin
         start_5 <= start_table[interval];
         slope_5 <= slope_table[interval];
-        offset_5 <= power_normal[20:15];
+        offset_5 <= power_normal[23:14];
         octave_5 <= octave;
         top_i_5 <= top_i_4;
         top_q_5 <= top_q_4;
@@ -126,8 +135,8 @@ module tone_reciprocal (
         zero_5 <= zero_4;
     end
 
-    reg [14:0] step_6;
-    reg [15:0] start_6;
+    reg [20:0] step_6;
+    reg [17:0] start_6;
     reg [1:0] octave_6;
     reg [4:0] shift_6;
     reg zero_6;
@@ -143,7 +152,9 @@ module tone_reciprocal (
     end
 
     // Interpolate the inverse, handed to the multiplier with the held estimate
-    assign inverse_next = {1'b0, start_6} - {2'd0, (step_6 + 15'd32) >> 6};
+    wire [20:0] step_rounded = step_6 + 21'd512;
+
+    assign inverse_next = {2'd0, start_6} - {9'd0, step_rounded[20:10]};
 
     reg [1:0] octave_7;
     reg [4:0] shift_7;
@@ -161,12 +172,12 @@ module tone_reciprocal (
         zero_8 <= zero_7;
     end
 
-    // Find the leading bit of the product, between 25 and 28
-    wire [30:0] result_magnitude = (product_i ^ {31{product_i[30]}}) | (product_q ^ {31{product_q[30]}});
-    wire [1:0] result_leading = result_magnitude[28] ? 2'd3 : result_magnitude[27] ? 2'd2 : result_magnitude[26] ? 2'd1 : 2'd0;
+    // Find the leading bit of the product, between 30 and 32
+    wire [33:0] result_magnitude = (product_i ^ {34{product_i[33]}}) | (product_q ^ {34{product_q[33]}});
+    wire [1:0] result_leading = result_magnitude[32] ? 2'd2 : result_magnitude[31] ? 2'd1 : 2'd0;
 
-    reg signed [30:0] scaled_i_9;
-    reg signed [30:0] scaled_q_9;
+    reg signed [33:0] scaled_i_9;
+    reg signed [33:0] scaled_q_9;
     reg [1:0] result_leading_9;
     reg [1:0] octave_9;
     reg [4:0] shift_9;
@@ -182,16 +193,16 @@ module tone_reciprocal (
     end
 
     // Round to 12 bits
-    wire [4:0] mantissa_shift = 5'd14 + {3'd0, result_leading_9};
-    wire signed [30:0] halves_i = scaled_i_9 >>> mantissa_shift;
-    wire signed [30:0] halves_q = scaled_q_9 >>> mantissa_shift;
-    wire signed [30:0] round_i = {30'd0, halves_i[0]};
-    wire signed [30:0] round_q = {30'd0, halves_q[0]};
-    wire signed [30:0] rounded_i = (halves_i >>> 1) + round_i;
-    wire signed [30:0] rounded_q = (halves_q >>> 1) + round_q;
+    wire [4:0] mantissa_shift = 5'd19 + {3'd0, result_leading_9};
+    wire signed [33:0] halves_i = scaled_i_9 >>> mantissa_shift;
+    wire signed [33:0] halves_q = scaled_q_9 >>> mantissa_shift;
+    wire signed [33:0] round_i = {33'd0, halves_i[0]};
+    wire signed [33:0] round_q = {33'd0, halves_q[0]};
+    wire signed [33:0] rounded_i = (halves_i >>> 1) + round_i;
+    wire signed [33:0] rounded_q = (halves_q >>> 1) + round_q;
 
     function signed [11:0] clamp;
-        input signed [30:0] number;
+        input signed [33:0] number;
         begin
             if (number > 2047) begin
                 clamp = 12'sd2047;
@@ -203,7 +214,7 @@ module tone_reciprocal (
         end
     endfunction
 
-    // Form the exponent 38 - (25 + leading) - shift + octave
+    // Form the exponent 43 - (30 + leading) - shift + octave
     wire signed [7:0] exponent_raw = 8'sd13 - {6'd0, result_leading_9} - {3'd0, shift_9} + {6'd0, octave_9};
 
     reg signed [11:0] mantissa_i_10;
