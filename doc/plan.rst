@@ -354,8 +354,17 @@ division by 8 costs one bit against a full-scale component (2^17 / 8 = 2^14 in
 a 16-bit word), and leaves room for the rotation. The largest modulus, a
 full-scale sample at 45 degrees, leaves at 23,170, under 32,767. The residual
 angle of 16 micro-rotations is under atan(2^-15), which is at -90 dB and is left
-out below. The micro-rotations must carry enough guard bits that their rounding
-stays under the output rounding.
+out below.
+
+The quadrant is the phase rounded to the nearest quarter turn, with a phase
+half-way between two quadrants going to the higher one, and the residual is the
+rest of the phase truncated to 2^-24 turn. The micro-rotations work on 24-bit
+words that hold the sample with 4 guard bits, and their shifts truncate.
+Micro-rotation k (0 to 15) uses atan(2^-k) rounded to 2^-24 turn. It turns the
+sample clockwise when the remaining residual is zero or positive, and
+counterclockwise when it is negative. The gain correction multiplies by 4,975,
+and the product is divided by 2^20 and rounded half up. These rules fix the
+derotator's output to the bit.
 
 Rounding noise in the FFT
 -------------------------
@@ -507,6 +516,25 @@ at stage s lands only in tones 0 to 2^s - 1 and adds coherently in the DC tone,
 where it reads about -37 dB against the mean populated tone on this packet. It
 does not reach the EVM, since DC and its neighbors are null tones, but it is
 the block's floor for center-tone leakage (summary word 5).
+
+Phasor
+------
+
+The sequencer forms the phasor without an angle in between. A CORDIC in
+vectoring mode turns the pilot sum P onto the positive real axis, and every turn
+that it makes is applied to the gain as well. P is scaled by the largest power
+of two that keeps both parts within a 20-bit word, truncated, and given 2 guard
+bits. A quarter turn then brings it into the right half-plane, and 16
+micro-rotations follow with truncating shifts. The quarter turn and each
+micro-rotation are clockwise when the imaginary part is zero or positive, and
+the quarter turn negates a part by inverting its bits. The gain starts on the
+real axis as EQ_GAIN times 39,797 (round(2^16 / K)), which is EQ_GAIN / K with
+16 fractional bits after the lowest 8 bits are dropped, and the rotations
+restore the factor K. The phasor is the result rounded half up to 8 fractional
+bits and saturated to 16 bits, which is EQ_GAIN e^(-j angle(P)) within the
+residual angle atan(2^-15). With no pilots, or with P = 0, the phasor is
+EQ_GAIN. The pilot phase theta for the refit is the sum of the turns' angles,
+taken at 2^-20 turn (atan(2^-k) rounded) and rounded to 2^-16 turn.
 
 Slicer
 ------

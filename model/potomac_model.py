@@ -10,11 +10,17 @@ MASK64 = (1 << 64) - 1
 CAPTURE_DEPTH = 12288
 
 CORDIC_STAGES = 16
-CORDIC_GUARD_BITS = 2
-CORDIC_ANGLES = [int(math.floor(math.atan(2.0 ** -k) / (2 * math.pi) * 2 ** 32 + 0.5))
+CORDIC_GUARD_BITS = 4
+CORDIC_ANGLES = [int(math.floor(math.atan(2.0 ** -k) / (2 * math.pi) * 2 ** 24 + 0.5))
                  for k in range(CORDIC_STAGES)]
 CORDIC_GAIN = math.prod(math.sqrt(1 + 2.0 ** (-2 * k)) for k in range(CORDIC_STAGES))
 GAIN_CORRECTION = int(math.floor(2 ** 16 / (8 * CORDIC_GAIN) + 0.5))
+
+PHASOR_BITS = 20
+PHASOR_GUARD_BITS = 2
+PHASOR_ANGLES = [int(math.floor(math.atan(2.0 ** -k) / (2 * math.pi) * 2 ** 20 + 0.5))
+                 for k in range(CORDIC_STAGES)]
+INVERSE_GAIN = int(math.floor(2 ** 16 / CORDIC_GAIN + 0.5))
 
 SCALE_THRESHOLD = 1 << 14
 TWIDDLE_POINTS = 4096
@@ -159,25 +165,24 @@ def capture(beats):
 
 def cordic_rotate(x_i, x_q, phase):
     """Rotate by -phase (2^-32 turn), divide by 8 and round to 16 bits."""
-    angle = (-phase) & MASK32
-    quadrant = ((angle + (1 << 29)) >> 30) & 3
-    residual = ((angle - (quadrant << 30) + (1 << 31)) & MASK32) - (1 << 31)
+    quadrant = ((phase >> 30) + ((phase >> 29) & 1)) & 3
+    residual = (((phase >> 8) + (1 << 21)) & ((1 << 22) - 1)) - (1 << 21)
 
     # pre-rotate by whole quadrants
-    x = np.select([quadrant == 0, quadrant == 1, quadrant == 2], [x_i, -x_q, -x_i], x_q)
-    y = np.select([quadrant == 0, quadrant == 1, quadrant == 2], [x_q, x_i, -x_q], -x_i)
+    x = np.select([quadrant == 0, quadrant == 1, quadrant == 2], [x_i, x_q, -x_i], -x_q)
+    y = np.select([quadrant == 0, quadrant == 1, quadrant == 2], [x_q, -x_i, -x_q], x_i)
     x = x << CORDIC_GUARD_BITS
     y = y << CORDIC_GUARD_BITS
 
-    # micro-rotations
+    # rotate clockwise while the residual is zero or positive
     z = residual
     for k in range(CORDIC_STAGES):
-        up = z >= 0
+        down = z >= 0
         step_x = y >> k
         step_y = x >> k
-        x = np.where(up, x - step_x, x + step_x)
-        y = np.where(up, y + step_y, y - step_y)
-        z = np.where(up, z - CORDIC_ANGLES[k], z + CORDIC_ANGLES[k])
+        x = np.where(down, x + step_x, x - step_x)
+        y = np.where(down, y - step_y, y + step_y)
+        z = np.where(down, z - CORDIC_ANGLES[k], z + CORDIC_ANGLES[k])
 
     # gain correction and rounding
     shift = 16 + CORDIC_GUARD_BITS
@@ -315,26 +320,19 @@ def image_decode(mantissa_re, mantissa_im, exponent):
 
 def coef_encode(value):
     """Quantize 1/H to a 12-bit mantissa pair with a shared exponent."""
-    out_re = np.zeros(value.shape, dtype=np.int64)
-    out_im = np.zeros(value.shape, dtype=np.int64)
-    out_exp = np.zeros(value.shape, dtype=np.int64)
-    done = value == 0
-    for exponent in range(15, -1, -1):
-        scale = 2.0 ** (exponent + 14)
-        round_re = round_half_up(value.real * scale).astype(np.int64)
-        round_im = round_half_up(value.imag * scale).astype(np.int64)
-        fit = ~done & (np.maximum(np.abs(round_re), np.abs(round_im)) <= 2047)
-        out_re = np.where(fit, round_re, out_re)
-        out_im = np.where(fit, round_im, out_im)
-        out_exp = np.where(fit, exponent, out_exp)
-        done |= fit
+    largest = np.maximum(np.abs(value.real), np.abs(value.imag))
 
-    # saturate what even exponent 0 cannot hold
-    rest = ~done
-    if np.any(rest):
-        out_re[rest] = np.clip(round_half_up(value.real[rest] * 2.0 ** 14), -2047, 2047)
-        out_im[rest] = np.clip(round_half_up(value.imag[rest] * 2.0 ** 14), -2047, 2047)
-    return out_re, out_im, out_exp
+    # pick the exponent before rounding, larger part in [1024, 2048)
+    exponent = np.zeros(value.shape, dtype=np.int64)
+    for candidate in range(1, 16):
+        exponent = np.where(largest * 2.0 ** (candidate + 14) < 2048, candidate, exponent)
+
+    # clamp at 2047 a part that rounds up to 2048 or that even exponent 0 cannot hold
+    scale = 2.0 ** (exponent + 14)
+    out_re = np.clip(round_half_up(value.real * scale), -2047, 2047).astype(np.int64)
+    out_im = np.clip(round_half_up(value.imag * scale), -2047, 2047).astype(np.int64)
+    zero = value == 0
+    return np.where(zero, 0, out_re), np.where(zero, 0, out_im), np.where(zero, 0, exponent)
 
 
 def coef_decode(mantissa_re, mantissa_im, exponent):
@@ -474,10 +472,50 @@ class SymbolResult:
     image_im: int
 
 
-def pilot_angle(pilot_sum):
+def normalize(pilot_sum):
+    """Scale both parts by the largest power of two that keeps them in a 20-bit word, and truncate."""
+    top = 1 << (PHASOR_BITS - 1)
+    values = (pilot_sum.real, pilot_sum.imag)
+
+    def fits(shift):
+        return all(-top <= math.floor(math.ldexp(value, shift)) < top for value in values)
+
+    shift = PHASOR_BITS - max(math.frexp(value)[1] for value in values)
+    while fits(shift + 1):
+        shift += 1
+    while not fits(shift):
+        shift -= 1
+    return [math.floor(math.ldexp(value, shift)) << PHASOR_GUARD_BITS for value in values]
+
+
+def pilot_phasor(pilot_sum, gain):
+    """Vector the pilot sum onto the real axis and turn EQ_GAIN by the same micro-rotations."""
     if pilot_sum == 0:
-        return 0
-    return wrap16(int(math.floor(math.atan2(pilot_sum.imag, pilot_sum.real) / (2 * math.pi) * 65536 + 0.5)))
+        return 0, gain, 0
+    start_x, start_y = normalize(pilot_sum)
+    start_gain = (gain * INVERSE_GAIN) >> 8
+
+    # turn a quarter into the right half-plane
+    # Invert rather than negate, which leaves the part a quarter lsb low, to match the hardware bit for bit.
+    if start_y >= 0:
+        x, y, z, u, v = start_y, ~start_x, 1 << 18, 0, ~start_gain
+    else:
+        x, y, z, u, v = ~start_y, start_x, -(1 << 18), 0, start_gain
+
+    # rotate toward a zero imaginary part
+    for k in range(CORDIC_STAGES):
+        if y >= 0:
+            x, y, z = x + (y >> k), y - (x >> k), z + PHASOR_ANGLES[k]
+            u, v = u + (v >> k), v - (u >> k)
+        else:
+            x, y, z = x - (y >> k), y + (x >> k), z - PHASOR_ANGLES[k]
+            u, v = u - (v >> k), v + (u >> k)
+
+    # round the angle to 2^-16 turn and the phasor to 2^-8
+    theta = wrap16(((z + 8) & ((1 << 20) - 1)) >> 4)
+    phasor_i = int(np.clip((u + 128) >> 8, -32768, 32767))
+    phasor_q = int(np.clip((v + 128) >> 8, -32768, 32767))
+    return theta, phasor_i, phasor_q
 
 
 def scaled_power(value, exponent):
@@ -499,14 +537,13 @@ def data_sweep(store, spectrum, exponent_ltf, config, symbol, options=FIXED):
     pilot_sum = 0j
     for tone, negative in config.pilots:
         pilot_sum += tones[tone] * coef[tone] * (-1 if negative else 1) * polarity
-    theta = pilot_angle(pilot_sum) if config.pilots else 0
     if not config.pilots:
-        phasor = config.eq_gain / 256
+        theta, phasor = 0, config.eq_gain / 256
     elif options.equalizer == "fixed":
-        angle = 2 * math.pi * theta / 65536
-        phasor = (math.floor(config.eq_gain * math.cos(angle) + 0.5)
-                  + 1j * math.floor(-config.eq_gain * math.sin(angle) + 0.5)) / 256
+        theta, phasor_i, phasor_q = pilot_phasor(pilot_sum, config.eq_gain)
+        phasor = (phasor_i + 1j * phasor_q) / 256
     else:
+        theta = pilot_phasor(pilot_sum, config.eq_gain)[0]
         phasor = config.eq_gain / 256 * np.exp(-1j * np.angle(pilot_sum))
 
     # equalize and slice
