@@ -492,9 +492,10 @@ two even estimates, which halves their error power, so the LTF counts at 3/4.
      - -68.5
    * - Coefficient rounding, 12-bit mantissa of at least 1,024, worst case
      - -68.0
-   * - Equalizer, phasor and error rounding (8 fractional bits, with EQ_GAIN near
-       52, which maps a unit-power tone onto the 4096-QAM grid)
-     - under -88
+   * - Equalizer, phasor and error rounding (8 fractional bits, and 2^-14 for
+       Y C 2^(e_D - e_L), with EQ_GAIN near 52, which maps a unit-power tone
+       onto the 4096-QAM grid)
+     - -86.1
    * - Floor
      - -62.3
 
@@ -535,6 +536,17 @@ bits and saturated to 16 bits, which is EQ_GAIN e^(-j angle(P)) within the
 residual angle atan(2^-15). With no pilots, or with P = 0, the phasor is
 EQ_GAIN. The pilot phase theta for the refit is the sum of the turns' angles,
 taken at 2^-20 turn (atan(2^-k) rounded) and rounded to 2^-16 turn.
+
+Equalizer
+---------
+
+The equalizer shifts the phasor left by s bits, so that the highest bit of
+either part that differs from its sign bit lands on bit 14 (s = 14 when there is
+none). Y C 2^(e_D - e_L) is rounded half up to 2^(s - 15) and saturated to 20
+bits, and its product with the shifted phasor is rounded half up to 2^-8 and
+saturated to 17 bits to give Z. The pilot sum P adds the first rounding's values
+at s = 0, and a saturation in either step on a data tone sets the summary's
+saturation flag.
 
 Slicer
 ------
@@ -915,3 +927,36 @@ Threshold voltage
 
 SLVT cells may be at most 28% of the cells, and LVT and RVT are free. The
 project's own script counts the share after each layout stage.
+
+
+Mutants that no test can show
+=============================
+
+The sign-off mutant check runs the testbench on one-bit changes to the RTL. The
+mutants below survive it because no input at the ports can make them change an
+output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Why no port shows it
+   * - 13, ``derotator.rounded_q[14]`` stuck at 0 in ``rounded_q > 32767``
+     - Bit 14 cannot decide that comparison for any value, and the derotator's
+       output never comes near full scale.
+   * - 18, ``tone.qam[2]`` stuck at 0 in the slicer's ``3'd3`` item
+     - Only a QAM_LEVELS of 7 reaches it, and the register resets to 6 and
+       refuses 7.
+   * - 93, ``replay_read`` stuck at 1 in a capture bank enable
+     - It adds reads of the capture buffer while replay is idle, and their
+       data is never taken, because the read data register still follows
+       ``replay_read``.
+   * - 102, ``state == IDLE && start`` stuck at 1 for ``derotator.length``
+     - The sequencer changes the window length only in the cycle in which it
+       starts the derotator, which is idle then, so the length held is the same.
+   * - 110, ``symbol_result_valid && result_ltf`` stuck at 1 for
+       ``summary.ltf_flat_max``
+     - The per-tone unit's largest flatness changes only in an LTF sweep, and
+       each pass's LTF result loads it after its pass start has cleared it. The
+       extra loads after each data result repeat the same value.

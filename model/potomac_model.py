@@ -22,6 +22,9 @@ PHASOR_ANGLES = [int(math.floor(math.atan(2.0 ** -k) / (2 * math.pi) * 2 ** 20 +
                  for k in range(CORDIC_STAGES)]
 INVERSE_GAIN = int(math.floor(2 ** 16 / CORDIC_GAIN + 0.5))
 
+EQUALIZER_BITS = 20
+SLICER_BITS = 17
+
 SCALE_THRESHOLD = 1 << 14
 TWIDDLE_POINTS = 4096
 _TWIDDLE_ANGLE = 2 * np.pi * np.arange(TWIDDLE_POINTS // 2) / TWIDDLE_POINTS
@@ -46,6 +49,11 @@ def saturate(value, bits):
     limit = 1 << (bits - 1)
     clipped = np.clip(value, -limit, limit - 1)
     return clipped, bool(np.any(clipped != value))
+
+
+def saturate_each(value, bits):
+    limit = 1 << (bits - 1)
+    return np.clip(value, -limit, limit - 1), (value < -limit) | (value >= limit)
 
 
 def shift_round(value, shift):
@@ -470,6 +478,7 @@ class SymbolResult:
     tone_power: int
     image_re: int
     image_im: int
+    saturated: bool = False
 
 
 def normalize(pilot_sum):
@@ -518,6 +527,25 @@ def pilot_phasor(pilot_sum, gain):
     return theta, phasor_i, phasor_q
 
 
+def phasor_shift(phasor_i, phasor_q):
+    """Left shift that brings the phasor's highest bit below the sign to bit 14."""
+    magnitude = (phasor_i if phasor_i >= 0 else ~phasor_i) | (phasor_q if phasor_q >= 0 else ~phasor_q)
+    return 14 - max(magnitude.bit_length() - 1, 0)
+
+
+def equalizer_grid(product, shift):
+    """Scale Y C by 2^-shift, round half up and saturate to 20 bits, per element."""
+    halves = np.where(shift <= 1, np.left_shift(product, np.maximum(1 - shift, 0)),
+                      product >> np.maximum(shift - 1, 0))
+    value = (halves + 1) >> 1
+    limit = 1 << (EQUALIZER_BITS - 1)
+
+    # Flag a value that lies up to half an lsb under the range as well, although it clips to the
+    # same word, because the hardware tests the range before it rounds.
+    wide = (halves < -2 * limit) | (value >= limit)
+    return np.clip(value, -limit, limit - 1), wide
+
+
 def scaled_power(value, exponent):
     return shift_round(int(value) << (2 * exponent), 16)
 
@@ -530,33 +558,53 @@ def data_sweep(store, spectrum, exponent_ltf, config, symbol, options=FIXED):
     populated = (reference == 1) | (reference == 3)
     pilot = (roles & ROLE_PILOT) != 0
     coef = store.coef[:size]
+    data = populated & ~pilot
+    null = ~populated
     fixed = options == FIXED
+
+    # Y times the coefficient mantissa, and the shift that puts Y C 2^(e_D - e_L) on 2^-15
+    y_re = tones.real.astype(np.int64)
+    y_im = tones.imag.astype(np.int64)
+    weighted_re = y_re * store.coef_re[:size] - y_im * store.coef_im[:size]
+    weighted_im = y_re * store.coef_im[:size] + y_im * store.coef_re[:size]
+    base_shift = store.coef_exp[:size] - 1 - spectrum.exponent + exponent_ltf
 
     # pilot pre-sweep and phasor
     polarity = -1 if (config.pilot_polarity >> symbol) & 1 else 1
     pilot_sum = 0j
-    for tone, negative in config.pilots:
-        pilot_sum += tones[tone] * coef[tone] * (-1 if negative else 1) * polarity
-    if not config.pilots:
-        theta, phasor = 0, config.eq_gain / 256
-    elif options.equalizer == "fixed":
-        theta, phasor_i, phasor_q = pilot_phasor(pilot_sum, config.eq_gain)
-        phasor = (phasor_i + 1j * phasor_q) / 256
-    else:
-        theta = pilot_phasor(pilot_sum, config.eq_gain)[0]
-        phasor = config.eq_gain / 256 * np.exp(-1j * np.angle(pilot_sum))
-
-    # equalize and slice
-    equalized = tones * coef * 2.0 ** (spectrum.exponent - exponent_ltf) * phasor
     if options.equalizer == "fixed":
-        equalized = (round_half_up(equalized.real * 256) + 1j * round_half_up(equalized.imag * 256)) / 256
+        pilot_re, _ = equalizer_grid(weighted_re, base_shift)
+        pilot_im, _ = equalizer_grid(weighted_im, base_shift)
+        for tone, negative in config.pilots:
+            pilot_sum += complex(int(pilot_re[tone]), int(pilot_im[tone])) * (-1 if negative else 1) * polarity
+    else:
+        for tone, negative in config.pilots:
+            pilot_sum += tones[tone] * coef[tone] * (-1 if negative else 1) * polarity
+    theta, phasor_i, phasor_q = pilot_phasor(pilot_sum, config.eq_gain)
+
+    # equalize
+    saturated = False
+    if options.equalizer == "fixed":
+        # Round Y C 2^(e_D - e_L) to the grid that the normalized phasor leaves, as the hardware does.
+        shift = phasor_shift(phasor_i, phasor_q)
+        w_re, wide_re = equalizer_grid(weighted_re, base_shift + shift)
+        w_im, wide_im = equalizer_grid(weighted_im, base_shift + shift)
+        p_re = phasor_i << shift
+        p_im = phasor_q << shift
+        z_re, high_re = saturate_each((w_re * p_re - w_im * p_im + (1 << 14)) >> 15, SLICER_BITS)
+        z_im, high_im = saturate_each((w_re * p_im + w_im * p_re + (1 << 14)) >> 15, SLICER_BITS)
+        saturated = bool(np.any((wide_re | wide_im | high_re | high_im) & data))
+        equalized = (z_re + 1j * z_im) / 256
+    else:
+        phasor = config.eq_gain / 256 * np.exp(-1j * np.angle(pilot_sum))
+        equalized = tones * coef * 2.0 ** (spectrum.exponent - exponent_ltf) * phasor
+
+    # slice
     limit = (1 << config.qam_levels) - 1
     decision = (np.clip(2 * np.floor(equalized.real / 2) + 1, -limit, limit)
                 + 1j * np.clip(2 * np.floor(equalized.imag / 2) + 1, -limit, limit))
     error = equalized - decision
     error_power = (error.real ** 2 + error.imag ** 2) * 65536
-    data = populated & ~pilot
-    null = ~populated
 
     # running sums in the store
     tone_power = tones.real ** 2 + tones.imag ** 2
@@ -590,6 +638,7 @@ def data_sweep(store, spectrum, exponent_ltf, config, symbol, options=FIXED):
         tone_power=scaled_power(round(np.sum(tone_power[populated])), exponent),
         image_re=scaled_power(round(np.sum(product.real)), exponent),
         image_im=scaled_power(round(np.sum(product.imag)), exponent),
+        saturated=saturated,
     )
 
 
@@ -714,6 +763,7 @@ def measure(packet, config, store, number, options=FIXED):
             spectrum = fft(samples, config.log2_size, options.fft)
             saturated |= spectrum.saturated
             result = data_sweep(store, spectrum, spectrum_ltf.exponent, config, s, options)
+            saturated |= result.saturated
             symbols.append(result)
             raw.append(result.theta)
             previous += wrap16(result.theta - previous)
