@@ -18,3 +18,6 @@ TOOL_VERSIONS := $(shell gatesyn --version 2>&1; laypnr --version 2>&1; eqcheck 
 
 # Four-state simulation of a file list: FILE_LIST TOP SEED, registers unknown at the start
 SIM_FOURSTATE = tools/sim_fourstate.sh
+
+# Layout commands of the layout tool's own, which the stage scripts call when the hook is set
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
