@@ -17,7 +17,7 @@ SYNTH_DIR := $(BUILD_DIR)/synth
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 
 .PHONY: all synth floorplan pdn scan global_place stitch place ci-flow equivalence early \
-        check-floorplan image cts route gds signoff clean
+        check-floorplan image cts route gds routed-signoff eco signoff clean
 
 all: place
 
@@ -55,6 +55,8 @@ floorplan: synth
 pdn: floorplan
 	$(call stage,pdn,$(BUILD_DIR)/floorplan.key flow/pdn.tcl flow/settings/pdn.tcl flow/settings/floorplan.tcl $(COMMON),\
 		$(LAYOUT) flow/pdn.tcl)
+	@cmp -s $(BUILD_DIR)/reports/power_sources.toml signoff/power_sources.toml || \
+		{ echo "pdn: the bump sources differ from signoff/power_sources.toml; copy the new file after review"; exit 1; }
 
 scan: pdn
 	$(call stage,scan,$(BUILD_DIR)/pdn.key flow/scan_swap.tcl flow/settings/scan.tcl $(COMMON),\
@@ -115,14 +117,49 @@ vt-share: place
 	python3 scripts/vt_share_check.py $(CHECK_DEF)
 
 clock-tree: cts
-	LAYOUT=$(CTS_DEF) SPEF=$(SPEF) openroad -threads 4 -no_init -exit scripts/clock_tree_check.tcl
+	LAYOUT=$(CTS_DEF) $(if $(SPEF),SPEF=$(SPEF)) $(if $(SPEF_SS),SPEF_SS=$(SPEF_SS) SPEF_TT=$(SPEF_TT) SPEF_FF=$(SPEF_FF)) \
+		openroad -threads 4 -no_init -exit scripts/clock_tree_check.tcl
 
 ir-map:
 	python3 scripts/ir_map.py --folder build/signoff/$(DESIGN)/ir --out $(BUILD_DIR)/ir_map
 
-cts route gds signoff:
-	@echo "$@: not built yet; the flow ends at detailed placement" >&2
-	@exit 1
+cts: place
+	$(call stage,cts,$(BUILD_DIR)/place.key flow/cts.tcl flow/settings/cts.tcl flow/settings/global_place.tcl $(LAYOUT_HOOKS) $(COMMON),\
+		$(LAYOUT) flow/cts.tcl)
+	@head -4 $(BUILD_DIR)/reports/7_cts_timing.txt
+
+route: cts
+	$(call stage,route,$(BUILD_DIR)/cts.key flow/route.tcl flow/settings/route.tcl flow/settings/cts.tcl flow/settings/global_place.tcl $(LAYOUT_HOOKS) $(COMMON),\
+		$(LAYOUT) flow/route.tcl)
+	@head -4 $(BUILD_DIR)/reports/9_route_timing.txt
+
+gds: route
+	$(call stage,gds,$(BUILD_DIR)/route.key flow/finish.tcl flow/gds_merge.py flow/settings/finish.tcl flow/settings/cts.tcl $(COMMON),\
+		$(LAYOUT) flow/finish.tcl)
+
+# Extract and time the routed design once, for the ECO's parasitics
+ROUTED_SIGNOFF := build/signoff/$(DESIGN)-routed
+routed-signoff: gds
+	$(call stage,routed-signoff,$(BUILD_DIR)/gds.key $(SIGNOFF_CONFIG) constraints/func.sdc constraints/shift.sdc,\
+		signoff run $(SIGNOFF_CONFIG) -D final=10_final -j $(SIGNOFF_CORES) --only slack,electrical --out $(ROUTED_SIGNOFF); \
+		test -f $(ROUTED_SIGNOFF)/parasitics/SS.spef -a -f $(ROUTED_SIGNOFF)/parasitics/TT.spef -a -f $(ROUTED_SIGNOFF)/parasitics/FF.spef)
+
+eco: routed-signoff
+	$(call stage,eco,$(BUILD_DIR)/routed-signoff.key flow/eco.tcl flow/gds_merge.py flow/settings/route.tcl flow/settings/cts.tcl flow/settings/finish.tcl flow/settings/global_place.tcl $(LAYOUT_HOOKS) $(COMMON),\
+		PARASITICS=$(ROUTED_SIGNOFF)/parasitics $(LAYOUT) flow/eco.tcl)
+	@head -4 $(BUILD_DIR)/reports/11_eco_timing.txt
+
+# Rebuild everything and run the whole sign-off and the project's own checks
+SIGNOFF_OUT := build/signoff/$(DESIGN)
+signoff: eco
+	@mkdir -p $(SIGNOFF_OUT); status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD_DIR)/signoff.log || status=1; \
+	$(MAKE) reset-x reset-x-netlist scan-shift vt-share clock-tree ir-map \
+		CHECK_NETLIST=$(BUILD_DIR)/11_eco.v CHECK_DEF=$(BUILD_DIR)/11_eco.def CTS_DEF=$(BUILD_DIR)/11_eco.def \
+		SPEF_SS=$(SIGNOFF_OUT)/parasitics/SS.spef SPEF_TT=$(SIGNOFF_OUT)/parasitics/TT.spef \
+		SPEF_FF=$(SIGNOFF_OUT)/parasitics/FF.spef || status=1; \
+	grep -h "^SIGNOFF" $(BUILD_DIR)/signoff.log; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD_DIR)

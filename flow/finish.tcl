@@ -1,19 +1,19 @@
 # Fill and GDS
 
 source flow/common.tcl
+source flow/settings/cts.tcl
 source flow/settings/finish.tcl
 
-set source [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "9_route"}]
-read_db $build/$source.odb
+read_db $build/9_route.odb
 read_views 0
 
-# Fill the rows and tie the new cells to the supply
-filler_placement $fill_cells
+# Fill what the rows still leave open and tie the new cells to the supply
+filler_placement $gap_fill_cells
 connect_supplies
 check_placement -verbose
 check_supplies
 
-# Count the taps that the floorplan placed, which every row still needs
+# Stop if the taps are gone, since the deck wants every n-well tied
 set taps 0
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
@@ -31,6 +31,6 @@ write_verilog $build/10_final.v
 
 # Stream the DEF with the cells' layouts
 set lefs [concat $tech_lef $cell_lefs $macro_lefs]
-exec klayout -zz -r flow/gds_merge.py -rd def=$build/10_final.def -rd tech=$klayout_tech \
+exec klayout -zz -r flow/gds_merge.py -rd def_file=$build/10_final.def -rd tech=$klayout_tech \
     -rd lefs=$lefs -rd gds=$cell_gds_files -rd allow_empty=[join $empty_cells |] \
     -rd out=$build/10_final.gds >@ stdout 2>@ stderr

@@ -40,10 +40,16 @@ set row_height 0.27
 set site_width 0.054
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+puts [format "Floorplan: cells %.0f um2, scan %.0f um2 on %d flops, macros %.0f um2" $cell_area $scan_area $flops $macro_area]
+puts [format "Floorplan: %.0f%% gives a core of %.2f x %.2f um" [expr {100 * $utilization}] $core_width $core_height]
+
+# Keep the outline fixed at RTL freeze, and report the utilization that it now gives
+set core_width $frozen_core_width
+set core_height $frozen_core_height
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "Floorplan: cells %.0f um2, scan %.0f um2 on %d flops, macros %.0f um2" $cell_area $scan_area $flops $macro_area]
-puts [format "Floorplan: core %.2f x %.2f um, die %.2f x %.2f um at %.0f%%" $core_width $core_height $die_width $die_height [expr {100 * $utilization}]]
+puts [format "Floorplan: core %.2f x %.2f um, die %.2f x %.2f um, %.1f%% of the core" $core_width $core_height $die_width $die_height \
+    [expr {100 * ($cell_area + $scan_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \

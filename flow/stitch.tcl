@@ -95,8 +95,10 @@ proc scan_input_net {port} {
     foreach iterm [$net getITerms] {
         return [[[$iterm getInst] findITerm Y] getNet]
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] ${port}_buffer]
-    set buffered [odb::dbNet_create $block ${port}_buffered]
+    # Name the buffer without brackets, which the extracted parasitics cannot match
+    set stem [string map {[ _ ] ""} $port]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] ${stem}_buffer]
+    set buffered [odb::dbNet_create $block ${stem}_buffered]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $buffered
     place_near $buffer $bterm
@@ -121,7 +123,8 @@ proc drive_output {port net} {
         }
         $iterm disconnect
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] ${port}_buffer]
+    set stem [string map {[ _ ] ""} $port]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] ${stem}_buffer]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $port_net
     place_near $buffer $bterm

@@ -1,9 +1,14 @@
-include = "signoff/potomac.limits.toml"
+include = ["signoff/potomac.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
+
+# The signed-off layout is the ECO stage's; the ECO reads the routed stage's parasitics
+[vars]
+final = "11_eco"
 
 [files]
 synth = "build/potomac/synth/potomac.v"
-def = "build/potomac/6_place.def"
+def = "build/potomac/$final.def"
+gds = "build/potomac/$final.gds"
 
 [[mode]]
 name = "func"

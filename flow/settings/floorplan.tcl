@@ -5,6 +5,10 @@ set utilization 0.52
 set aspect_ratio 1.5
 set core_margin 2.16
 
+# Core fixed at RTL freeze: 52% of the cells after scan and the macros, 1.5 times as wide as tall
+set frozen_core_width 386.424
+set frozen_core_height 257.85
+
 # Macro groups by master and instance name
 set capture_master fakeram7_2048x39
 set working_master fakeram7_256x256

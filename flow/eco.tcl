@@ -1,0 +1,132 @@
+# Timing ECO on the routed design
+
+source flow/common.tcl
+source flow/settings/global_place.tcl
+source flow/settings/cts.tcl
+source flow/settings/route.tcl
+source flow/settings/finish.tcl
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+    source $::env(LAYOUT_HOOKS)
+}
+
+read_db $build/10_final.odb
+read_views 0
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_tree_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+
+# Write the timing of a stage: setup at SS, hold at FF, and the limits
+proc report_stage {stem} {
+    global reports report_paths
+    report_tns -digits 1 > $reports/${stem}_timing.txt
+    report_wns -digits 1 >> $reports/${stem}_timing.txt
+    report_worst_slack -max -digits 1 >> $reports/${stem}_timing.txt
+    report_worst_slack -min -digits 1 >> $reports/${stem}_timing.txt
+    report_checks -path_delay max -corner SS -group_path_count $report_paths -format end >> $reports/${stem}_timing.txt
+    report_checks -path_delay min -corner FF -group_path_count $report_paths -format end >> $reports/${stem}_timing.txt
+    report_checks -path_delay max -corner SS -fields {slew cap fanout} -digits 1 > $reports/${stem}_worst.txt
+    report_checks -path_delay min -corner FF -fields {slew cap fanout} -digits 1 >> $reports/${stem}_worst.txt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stem}_electrical.txt
+}
+
+# Time the design on the sign-off parasitics, one file a corner
+set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "build/signoff/$design/parasitics"}]
+foreach corner {SS TT FF} {
+    read_spef -corner $corner $parasitics/$corner.spef
+}
+report_stage 11_eco_before
+
+# Note where every cell stands and what it is, to find what the repair changes
+set block [ord::get_db_block]
+set standing [dict create]
+foreach inst [$block getInsts] {
+    dict set standing [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+
+# Repair with the fillers out of the way. Each repair runs only where timing fails, because
+# hold repair also pads ends that already meet the margin.
+remove_fillers
+global_route -start_incremental
+repair_design
+if {[sta::worst_slack -max] < $eco_setup_margin} {
+    repair_timing -setup -setup_margin $eco_setup_margin
+}
+if {[sta::worst_slack -min] < $eco_hold_margin} {
+    repair_timing -hold -hold_margin $eco_hold_margin
+}
+
+# Legalize with the unchanged cells locked, so that only new and resized cells move
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $standing $name] || [lindex [dict get $standing $name] 0] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $standing $name]} {
+        lassign [dict get $standing $name] master location status
+        $inst setPlacementStatus $status
+        if {[$inst getLocation] ne $location && $inst ni $changed} {
+            lappend changed $inst
+        }
+    }
+}
+puts "ECO: [llength $changed] cells new, resized or moved"
+
+# Refill the rows, then take up the wires of every net whose pins changed or moved
+filler_placement $fill_cells
+connect_supplies
+set nets [dict create]
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set nets [$net getName] $net
+        }
+    }
+}
+dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "ECO: [dict size $nets] nets to route again"
+global_route -end_incremental -congestion_report_file $reports/11_eco_congestion.rpt
+
+# Route the changed nets in detail
+set threads [thread_count]
+set_thread_count $route_threads
+detailed_route -output_drc $reports/11_eco_drc.rpt -droute_end_iter $route_iterations \
+    -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1] \
+    -verbose 1
+set_thread_count $threads
+filler_placement $gap_fill_cells
+connect_supplies
+check_placement -verbose
+check_supplies
+
+# Write the database and DEF before extraction, then the netlist and the GDS
+save_stage 11_eco
+write_verilog $build/11_eco.v
+set lefs [concat $tech_lef $cell_lefs $macro_lefs]
+exec klayout -zz -r flow/gds_merge.py -rd def_file=$build/11_eco.def -rd tech=$klayout_tech \
+    -rd lefs=$lefs -rd gds=$cell_gds_files -rd allow_empty=[join $empty_cells |] \
+    -rd out=$build/11_eco.gds >@ stdout 2>@ stderr
+
+# Time the result on its own extraction
+dict for {layer ohms} $cut_resistance {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/11_eco.spef
+read_spef $build/11_eco.spef
+report_stage 11_eco
