@@ -186,6 +186,15 @@ alone at the SS corner, so its sum differs slightly from the whole design. Memor
 synchronizers are instantiated through the wrappers ``sram_2048x39``,
 ``sram_256x256``, ``clock_gate``, ``sync_bits`` and ``reset_sync``.
 
+RTL freeze
+----------
+
+The RTL is frozen. The last change before the freeze rounded the per-tone
+reciprocal and kept the phasor's eighth fraction bit, after the sustained run's
+error sums read 15.8% over the model (runs/ keeps the record). From the freeze
+on, an RTL change needs a reason from a report, a review or a failing test, and
+the outline and the bump sources stay as the frozen RTL set them.
+
 
 Memories
 ========
@@ -699,8 +708,11 @@ freeze.
 
 The cell area A_cells is the one input that changes with the RTL. The plan's
 estimate of 7,500 um^2 gave a core of 380.4 x 253.6 um. The table gives the
-synthesized area after scan, which the floorplan stage derives on every run
-until the outline is fixed at RTL freeze.
+synthesized area after scan of the frozen RTL, and the outline is now fixed at
+the core it gives: 386.424 x 257.850 um (99,639 um^2) inside a die of
+390.744 x 262.170 um (102,441 um^2), with a 2.16 um margin on every side. The
+floorplan stage still derives the 52% core from each synthesis and reports the
+utilization that the fixed core gives (51.9% for the frozen RTL).
 
 .. list-table::
    :header-rows: 1
@@ -710,17 +722,17 @@ until the outline is fixed at RTL freeze.
      - Value
    * - A_macros = 8 x 33.25 x 84.0 + 6 x 20.33 x 166.6
      - 42,666 um^2
-   * - A_cells, standard cells after scan (synthesis at B = 1, 8,156 um^2 of
-       cells and 790 um^2 for the scan flops)
-     - 8,946 um^2
+   * - A_cells, standard cells after scan (synthesis at B = 1, 8,298 um^2 of
+       cells and 793 um^2 for the scan flops)
+     - 9,091 um^2
    * - A_core
-     - 99,254 um^2
-   * - Core W x H
-     - 385.9 x 257.3 um
+     - 99,533 um^2
+   * - Core W x H, snapped to rows and sites
+     - 386.4 x 257.9 um
    * - Three bays with halos and channels
      - 371.0 um
    * - Left for the two bay boundaries, W - 371.0
-     - 14.9 um
+     - 15.4 um
 
 Floorplan
 ---------
