@@ -535,6 +535,20 @@ module potomac_tb;
     expect_pushed++;
   endfunction
 
+  // Queue a summary that the bench derives itself, numbered in turn
+  function automatic void expect_derived(logic [63:0] words [0:10], string tag);
+    logic [63:0] word;
+    for (int w = 0; w < 11; w++) begin
+      word = words[w];
+      if (w == 0)
+        word[63:48] = 16'(expect_pushed);
+      expect_words.push_back(word);
+    end
+    expect_mask.push_back('1);
+    expect_tag.push_back(tag);
+    expect_pushed++;
+  endfunction
+
   function automatic real unsigned_real(logic [63:0] value);
     return real'(longint'({32'h0, value[63:32]})) * 4294967296.0 + real'(longint'({32'h0, value[31:0]}));
   endfunction
@@ -1106,6 +1120,165 @@ module potomac_tb;
     end
   endtask
 
+  // Impulse packet
+
+  // Impulses at window samples 0 and 128 keep every nonzero butterfly on W^0, so both spectra
+  // are exact. The 2x LTF holds 4096 and 2048 + 2048j there, which derotate to 512 and
+  // 256 + 256j, and gives H = 768 + 256j on tones 0 mod 4, 256 - 256j on tones 2 mod 4 and 512
+  // on every odd tone, so tone N/2 differs from its neighbours in both parts. The data symbol's
+  // one sample 4104 + 4104j gives Y = 513 + 513j on every tone.
+  localparam int IMPULSE_LOG2N = 9;
+  localparam int IMPULSE_Y = 513;
+
+  function automatic void impulse_channel(int tone, output int h_i, output int h_q);
+    if (tone % 2 == 1) begin
+      h_i = 512;
+      h_q = 0;
+    end else if (tone % 4 == 0) begin
+      h_i = 768;
+      h_q = 256;
+    end else begin
+      h_i = 256;
+      h_q = -256;
+    end
+  endfunction
+
+  task automatic run_impulse_packet();
+    int points;
+    int length;
+    int target;
+    int reference[3];
+    logic [37:0] beat;
+    logic [255:0] word;
+    logic [63:0] expected [0:10];
+    longint tone_power;
+    longint flat_sum;
+    int h_i;
+    int h_q;
+    int checked;
+    int class_failures;
+
+    points = 1 << IMPULSE_LOG2N;
+    length = points / 2 + points;
+    step("impulse packet: tone N/2 populated, odd tones equalized onto a rounding tie");
+
+    // Configure one pass of one symbol, no pilot table, unit gain
+    reg_write(FFT_SIZE, IMPULSE_LOG2N);
+    reg_write(LTF_START, 32'd0);
+    reg_write(LTF_MODE, 32'd1);
+    reg_write(DATA_START, points / 2);
+    reg_write(SYMBOL_STRIDE, points);
+    reg_write(SYMBOL_COUNT, 32'd1);
+    reg_write(FREQ_OFFSET, 32'd0);
+    reg_write(PASS_CONFIG, 32'd1);
+    reg_write(CONV_THRESH, 32'd0);
+    reg_write(QAM_LEVELS, 32'd2);
+    reg_write(EQ_GAIN, 32'h100);
+    reg_write(PILOT_COUNT, 32'd0);
+
+    // Make even tones pilots and odd tones data, all with reference +1
+    for (int s = 0; s < points / 4; s++) begin
+      reg_write(STORE + 16'(s * 32), 32'h55);
+      reg_write(STORE + 16'(s * 32 + 16), 32'h11);
+    end
+
+    // Build the expected summary
+    tone_power = 2 * IMPULSE_Y * IMPULSE_Y;
+    flat_sum = 0;
+    for (int t = 0; t < points; t++) begin
+      impulse_channel(t, h_i, h_q);
+      flat_sum += (h_i * h_i + h_q * h_q) / 256;
+    end
+    foreach (expected[w])
+      expected[w] = '0;
+    expected[0][32 + FLAG_CONVERGED] = 1'b1;
+    expected[0][31:28] = 4'(IMPULSE_LOG2N);
+    expected[0][27:24] = 4'd1;
+    expected[0][23:16] = 8'd1;
+    expected[0][13:0] = 14'(length);
+    expected[2][15:0] = 16'd1;
+
+    // Y C on an odd tone is 513/512 on each axis, half an lsb over 2^-8, and rounds up to
+    // 257/256. Every odd tone then adds exactly 2 to word 3.
+    expected[3] = 64'(2 * (points / 2));
+    expected[4] = {32'(points / 2), 16'd0, 16'(points)};
+    expected[5] = 64'((tone_power + 32768) >> 16);
+    expected[6] = 64'((points * tone_power + 32768) >> 16);
+    expected[8] = 64'((points / 2 * tone_power + 32768) >> 16);
+    expected[9] = {32'((768 * 768 + 256 * 256) / 256), 32'(2 * 256 * 256 / 256)};
+    expected[10] = 64'(flat_sum);
+
+    // Stream the packet
+    for (int n = 0; n < length; n++) begin
+      beat = '0;
+      if (n == 0)
+        beat[17:0] = 18'd4096;
+      if (n == points / 4)
+        beat[35:0] = {18'd2048, 18'd2048};
+      if (n == points / 2)
+        beat[35:0] = {18'(8 * IMPULSE_Y), 18'(8 * IMPULSE_Y)};
+      beat[36] = n == 0;
+      beat[37] = n == length - 1;
+      u_source.push(beat);
+    end
+    target = summaries_checked + 1;
+    expect_derived(expected, "impulse packet");
+    wait_summaries(target, 200000, "impulse packet");
+
+    // Compare every word but the cycle count exactly
+    for (int w = 1; w < 11; w++) begin
+      if (w == 2 ? last_summary[w][31:0] !== expected[w][31:0] : last_summary[w] !== expected[w])
+        fail($sformatf("impulse packet: summary word %0d is 0x%016h, expected exactly 0x%016h", w,
+                       last_summary[w], expected[w]));
+    end
+
+    // Check 1/H on every tone, and one coefficient for each channel value
+    step("impulse packet: reading the store");
+    reference = '{-1, -1, -1};
+    checked = 0;
+    class_failures = 0;
+    for (int s = 0; s < points / 4; s++) begin
+      read_store_word(s, word);
+      for (int side = 0; side < 4; side++) begin
+        int pair;
+        int tone;
+        int group;
+        logic [127:0] record;
+        logic [27:0] coefficient;
+        real coef_i;
+        real coef_q;
+        real product_i;
+        real product_q;
+        pair = 2 * s + side / 2;
+        record = word[128 * (side / 2) +: 128];
+        tone = side % 2 == 0 ? pair : (pair == 0 ? points / 2 : points - pair);
+        coefficient = side % 2 == 0 ? {record[59:56], record[31:8]} : {record[63:60], record[55:32]};
+        coef_i = real'($signed(coefficient[11:0])) / real'(1 << (coefficient[27:24] + 14));
+        coef_q = real'($signed(coefficient[23:12])) / real'(1 << (coefficient[27:24] + 14));
+        impulse_channel(tone, h_i, h_q);
+        product_i = coef_i * real'(h_i) - coef_q * real'(h_q);
+        product_q = coef_i * real'(h_q) + coef_q * real'(h_i);
+        if (magnitude(product_i - 1.0) > 1.0 / 1024.0 || magnitude(product_q) > 1.0 / 1024.0) begin
+          class_failures++;
+          if (class_failures <= 8)
+            fail($sformatf("impulse packet: tone %0d coefficient 0x%07h times H = (%0d, %0d) is (%0.5f, %0.5f)",
+                           tone, coefficient, h_i, h_q, product_i, product_q));
+        end
+        group = tone % 2 == 1 ? 0 : (tone % 4 == 0 ? 1 : 2);
+        if (reference[group] < 0) begin
+          reference[group] = int'(coefficient);
+        end else if (coefficient !== 28'(reference[group])) begin
+          class_failures++;
+          if (class_failures <= 8)
+            fail($sformatf("impulse packet: tone %0d coefficient 0x%07h, other tones with H = (%0d, %0d) 0x%07h",
+                           tone, coefficient, h_i, h_q, reference[group]));
+        end
+        checked++;
+      end
+    end
+    step($sformatf("impulse packet: %0d tones checked, %0d coefficients wrong", checked, class_failures));
+  endtask
+
   // Runs
 
   task automatic run_workload();
@@ -1154,6 +1327,8 @@ module potomac_tb;
                    odd_tone_failures));
     if (odd_tones_checked == 0)
       fail("no odd tone was compared");
+    run_impulse_packet();
+    check_quiet(300, "ltf2x");
   endtask
 
   task automatic run_impair();
