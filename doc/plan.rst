@@ -972,3 +972,12 @@ output.
      - The per-tone unit's largest flatness changes only in an LTF sweep, and
        each pass's LTF result loads it after its pass start has cleared it. The
        extra loads after each data result repeat the same value.
+
+One surviving mutant does change an output, and is a known weakness of the
+testbench. Mutant 4 (``tone.reciprocal.step_6[10]`` stuck at 0) raises the
+reciprocal's inverse by one 2^-18 step, which moves about one coefficient in 400
+by one LSB. The specification does not fix the reciprocal's table to the bit, so
+the store comparison must allow one LSB, and the unmutated RTL already differs
+from the model by one LSB in 16 coefficient parts of the 2x LTF run. Fixing the
+reciprocal's table, chord and rounding in this specification and the model would
+let the store check compare coefficients exactly and catch it.
