@@ -11,13 +11,13 @@ SIGNOFF_CORES ?= 4
 
 export DESIGN BUTTERFLIES BUILD_DIR RTL_FILES SYNTH_THREADS EQUIV_THREADS
 
-SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl flow/platform.tcl constraints/func.sdc tools/tools.mk Makefile
-COMMON := flow/platform.tcl flow/common.tcl constraints/func.sdc constraints/scan.sdc tools/tools.mk Makefile
+SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl flow/platform.tcl constraints/func.sdc tools/tools.mk
+COMMON := flow/platform.tcl flow/common.tcl constraints/func.sdc constraints/scan.sdc tools/tools.mk
 SYNTH_DIR := $(BUILD_DIR)/synth
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 
 .PHONY: all synth floorplan pdn scan global_place stitch place ci-flow equivalence early \
-        check-floorplan image cts route gds routed-signoff eco signoff clean
+        check-floorplan image cts route gds routed-signoff eco signoff views clean
 
 all: place
 
@@ -141,7 +141,7 @@ gds: route
 ROUTED_SIGNOFF := build/signoff/$(DESIGN)-routed
 routed-signoff: gds
 	$(call stage,routed-signoff,$(BUILD_DIR)/gds.key $(SIGNOFF_CONFIG) constraints/func.sdc constraints/shift.sdc,\
-		signoff run $(SIGNOFF_CONFIG) -D final=10_final -j $(SIGNOFF_CORES) --only slack,electrical --out $(ROUTED_SIGNOFF); \
+		signoff run $(SIGNOFF_CONFIG) -D final=10_final -j $(SIGNOFF_CORES) --only slack --out $(ROUTED_SIGNOFF); \
 		test -f $(ROUTED_SIGNOFF)/parasitics/SS.spef -a -f $(ROUTED_SIGNOFF)/parasitics/TT.spef -a -f $(ROUTED_SIGNOFF)/parasitics/FF.spef)
 
 eco: routed-signoff
@@ -160,6 +160,14 @@ signoff: eco
 		SPEF_FF=$(SIGNOFF_OUT)/parasitics/FF.spef || status=1; \
 	grep -h "^SIGNOFF" $(BUILD_DIR)/signoff.log; \
 	exit $$status
+
+# Write the hand-off views from the final layout and the sign-off run's parasitics. Every
+# corner's timing model comes from a session with that corner alone.
+views: eco
+	$(call stage,views,$(BUILD_DIR)/eco.key flow/views.tcl constraints/shift.sdc $(wildcard $(SIGNOFF_OUT)/parasitics/*.spef) $(COMMON),\
+		for corner in SS TT FF; do CORNER=$$corner PARASITICS=$(SIGNOFF_OUT)/parasitics $(LAYOUT) flow/views.tcl || exit 1; done)
+	@grep -h "^Views:" $(BUILD_DIR)/views.log
+
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -22,21 +22,27 @@ The Makefile builds every view from a clean checkout.
    * - GDS
      - Full layout, macros merged
    * - LEF
-     - Outline, pins, obstructions on M1 to M7, supply pins on M8 and M9
+     - Outline, signal pins, the whole VDD and VSS grid as supply pins, and one
+       obstruction over the die on every layer in use, M8 and M9 included
    * - Liberty
      - Timing model at SS, TT and FF, one file a corner
    * - Netlist
-     - Scan-inserted netlist with the chain order
+     - Scan-inserted netlist (each chain's length and end flops are in the
+       layout's scan chain report)
    * - SPEF
      - Extracted parasitics, one file a corner
    * - SDC
-     - ``func`` and ``shift`` constraints
+     - ``func`` and ``shift`` constraints. They take the port budgets from the
+       mean clock arrival through the sign-off command's ``at_mean_arrival``, so
+       you need that helper or a fixed latency in its place
    * - IR map
      - Static drop of each rail at the sustained run's power
 
 The SRAM macros have one timing view for every corner and no power data. Timing
 through a macro rests on that view and the macro power on the full-access
-estimates, so both are estimates in every view above.
+estimates, so both are estimates in every view above. The timing models leave out path
+exceptions with -through or -to, so ``hresetn`` is timed as a one-cycle ``clk``
+path there, which is pessimistic.
 
 Clocks
 ======
