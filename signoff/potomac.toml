@@ -93,3 +93,9 @@ reason = "address, write flag and write data stay in their holding registers fro
 scheme = "qualified"
 from = ["regs.response_error*", "regs.response_data*"]
 reason = "response and read data stay in their registers from before the acknowledge toggle until the next request"
+
+# HTRANS[0] tells SEQ from NONSEQ, and the slave takes both kinds alike
+[[allow]]
+what = "unread_input"
+names = ["ahb_trans[0]"]
+reason = "the slave holds one transfer at a time, so a sequential transfer is taken like a non-sequential one and only HTRANS[1] is read"
