@@ -69,3 +69,13 @@ record named in the last column gives the cause and the fix.
      - 0
      - 9,697
      - routing.rst
+   * - Whole sign-off of the frozen design
+     - 88606bc
+     - ECO, whole sign-off (partly read)
+     - +49.8
+     - 0
+     - +12.1
+     - 0
+     - 0 (flow's router check)
+     - not read
+     - whole-signoff.rst

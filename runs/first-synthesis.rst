@@ -44,3 +44,22 @@ The synthesis estimate's misses of 23 and 27 ps count wires and port buffers
 that the layout adds. Placed timing at SS met in both cases, with a worst setup
 slack of +38.0 ps at two butterflies (``sequencer.ltf_length[0]`` to
 ``sequencer.ltf_end[12]``) and +34.4 ps at one.
+
+Placed timing of the frozen RTL
+-------------------------------
+
+After the reciprocal fix the frozen RTL synthesized to 58,558 cells, and its
+placed timing at SS (ideal clocks, 5% OCV, 30 ps uncertainty) met with +39.9 ps.
+The worst path runs through the equalizer's rotation multiplier (build of commit
+88606bc, ``build/potomac/reports/6_place_worst.txt``, middle stages cut)::
+
+    Startpoint: tone.phasor_normal_q[2]$_DFFE_PP_
+    Endpoint: tone.equalizer.rotated_qq[28]$_DFF_P_
+         0.0    0.0 ^ tone.phasor_normal_q[2]$_DFFE_PP_/CLK (SDFHx4_ASAP7_75t_L)
+        56.0   56.0 v tone.phasor_normal_q[2]$_DFFE_PP_/QN (SDFHx4_ASAP7_75t_L)
+        27.1  291.2 ^ _099534_/Y (INVx5_ASAP7_75t_L)
+        79.6  625.4 v _109808_/SN (FAx1_ASAP7_75t_L)
+        42.3  816.0 v _111737_/Y (AO22x1_ASAP7_75t_L)
+         0.0  887.7 ^ tone.equalizer.rotated_qq[28]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)
+             927.6   data required time
+              39.9   slack (MET)
