@@ -58,6 +58,21 @@ gain. The next grid keeps the narrow pitch on M5 and M6 over the channel's lower
 half, or adds M7 straps there, and is judged at global route for the buses'
 overflow.
 
-Not read at this commit: the run had not finished drc, routing, gatesim,
-coverage, mutants, goals and the VSS drop when the work was committed, so their
-results are not claimed here. CI runs coverage and mutants on every landing.
+Later in the same run::
+
+    PASS  coverage     3 of 3 items passed, 2230 s
+    PASS  routing      6 of 6 items passed, 2417 s
+    FAIL  gatesim      18 of 20 items passed, 2680 s
+            fail synth/test=ahb: fails from seed1, seed2, seed3, ones: BENCH FAIL:
+            1 failures in run ahb, after: [5798.30 ns] FAIL register 0x8000 after
+            refused writes reads 0x31c463fa, expected 0x00000000
+
+The VSS drop was 15.1 mV (2.16%), within the limit. The gatesim failure is the
+testbench's: it expected store word 0 to read 0 after refused writes, but SRAM
+contents are not reset and gate-level runs fill them at random. The testbench
+now reads the word before the refused writes and expects it unchanged. That
+passes on the RTL and has not yet been run on the netlists.
+
+Not read at this commit: drc, mutants and goals had not reported when the work
+was committed, so no result is claimed for them. CI runs mutants on every
+landing.

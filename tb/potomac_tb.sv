@@ -1379,6 +1379,7 @@ module potomac_tb;
     bit ok;
     logic [31:0] data;
     logic [31:0] build;
+    logic [31:0] store_before;
     logic [255:0] word;
     logic response;
     bit cut;
@@ -1493,6 +1494,8 @@ module potomac_tb;
     check_reg(PILOT_COUNT, 11, "after out-of-range writes");
 
     step("bad size and unaligned address");
+    // Take the store word as it is, because SRAM contents are not reset
+    reg_read(STORE, store_before);
     reg_write(CTRL, 32'h2, ERROR, 3'b000);
     reg_write(CTRL, 32'h2, ERROR, 3'b001);
     reg_write(CTRL, 32'h2, ERROR, 3'b011);
@@ -1508,7 +1511,7 @@ module potomac_tb;
     reg_read(STORE + 16'd1, data, ERROR);
     check_reg(CTRL, 32'h0, "after refused writes");
     check_reg(FFT_SIZE, 9, "after refused writes");
-    check_reg(STORE, 32'h0, "after refused writes");
+    check_reg(STORE, store_before, "after refused writes");
 
     step("unmapped and read-only addresses");
     foreach (unmapped[k]) begin

@@ -31,14 +31,14 @@ signed off** yet (see Open items).
 | Core-clock insertion delay, registers and SRAM clock pins | 350 ps at every corner | 312.5 ps at SS, 237.3 at TT, 195.1 at FF | own check `make clock-tree` |
 | Core-clock skew, registers and SRAM clock pins | 80 ps at every corner | 49.0 ps at SS, 32.6 at TT, 25.9 at FF | own check `make clock-tree` |
 | 0.00% of 66,237 cells (LVT 22.5%, RVT 77.5%) share of cells | 28% at most | 0.00% of 66,237 cells (LVT 22.5%, RVT 77.5%) | own check `make vt-share` |
-| Static IR drop per rail at 1.25 x the sustained run's power | 3% (2.4% at that power) | VDD 16.94 mV, **2.42%**, a miss of 0.02 points (map `doc/ir_vdd.png`); VSS not read at this commit | whole sign-off run, `ir` |
+| Static IR drop per rail at 1.25 x the sustained run's power | 3% (2.4% at that power) | VDD 16.94 mV, **2.42%**, a miss of 0.02 points (map `doc/ir_vdd.png`); VSS 15.1 mV, 2.16% | whole sign-off run, `ir` |
 | Sustained run, cycles per 4,096-point symbol | 1.02 x (8,192 + 24,576 / B) | 32,983 at B = 1, ratio 1.0066 | bench, `FIGURE symbol_cycles` |
 | Error floor on a clean 4096-QAM packet | -50 dB or lower | -62.48 dB | bench, `FIGURE floor_db` |
 | Synthesized cells | 150,000 (1.5 x the planned 100,000) | 58,558 | synthesis |
 | Starting utilization, cells and macros over the core | 52% | 51.9% at the floorplan (core fixed at freeze) | floorplan stage |
 | Coverage, lines and branches | 90% | 98.6% and 97.0% | CI, coverage |
 | Mutants caught, all and control | 85% and 70% | 90% and 85% | CI, mutants |
-| Routing, DRC and LVS | no violation | LVS 7 of 7 passed; the router's own check found no violation in the flow (0 markers); the sign-off routing and DRC checks were not read at this commit | whole sign-off run |
+| Routing, DRC and LVS | no violation | routing 6 of 6 and LVS 7 of 7 passed; DRC had not reported at this commit | whole sign-off run |
 
 
 ## Using the repository
@@ -90,14 +90,20 @@ Other targets:
   had passed: lock, size, placement, design, equiv, crossings, grid, lvs,
   electrical, parasitics, slack, corners, power and rtl; structure failed only on
   the unread `ahb_trans[0]`, which is now listed under `[[allow]]` with its
-  reason. The VDD drop misses its limit (below), and drc,
-  routing, gatesim, the VSS drop, coverage, mutants and goals had not reported.
+  reason. Coverage, routing and VSS drop passed later in the
+  same run. The VDD drop misses its limit (below), gatesim failed in the ahb run
+  (below), and drc, mutants and goals had not reported.
   CI runs coverage and mutants on every landing (98.6% of lines, 97.0% of
   branches, 27 of 30 and 17 of 20 mutants caught).
 - The static drop on VDD is 2.42% of 0.7 V against 2.4% at the sustained run's
   power (153 mW). The worst drop sits in the butterfly channel, where the grid's
   M5 to M7 pitch is widened for the 256-bit buses. This stands in
   `signoff/pending`, and `runs/whole-signoff.rst` gives the planned fix.
+- Gatesim failed the ahb run on both netlists because the testbench expected
+  store word 0 to read 0 after refused writes, although SRAM contents are not
+  reset and gate-level runs start them at random. The testbench now compares
+  with the word read before those writes. That fix has passed on the RTL but has
+  not yet been run on the netlists, so it stands in `signoff/pending`.
 - The two lower per-tone store SRAMs have no row within 78 to 88 um of their
   clock pins, so their leaf buffers sit far away and the pin slew at TT read 61
   and 88 ps on the first routed layout, over the plan's 60 ps for SRAM clock pins
