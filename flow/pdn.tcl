@@ -63,11 +63,14 @@ proc channel_of {master patterns} {
     list [tcl::mathfunc::max {*}$left] [tcl::mathfunc::min {*}$bottom] [tcl::mathfunc::min {*}$right] [tcl::mathfunc::max {*}$top]
 }
 
+# Each channel as {left bottom right top factors}, where factors gives, for each strap layer,
+# how many strap pairs share one that crosses the channel
 set channels [list \
-    [channel_of $working_master [list $memory_a_pattern $memory_b_pattern]] \
-    [channel_of $working_master $store_pattern]]
+    [concat [channel_of $working_master [list $memory_a_pattern $memory_b_pattern]] [list $butterfly_channel_factors]] \
+    [concat [channel_of $working_master $store_pattern] [list $store_channel_factors]]]
 foreach channel $channels {
-    puts [format "Grid: wider strap pitch over the channel %.2f-%.2f um, up to %.2f um" [lindex $channel 0] [lindex $channel 2] [lindex $channel 3]]
+    puts [format "Grid: channel %.2f-%.2f um, up to %.2f um, one strap pair in %s crossing it" \
+        [lindex $channel 0] [lindex $channel 2] [lindex $channel 3] [lindex $channel 4]]
 }
 
 # Find the macro pin edges, which vertical straps keep clear of
@@ -89,11 +92,11 @@ proc on_track {layer direction position} {
     expr {double($origin + $step * int(ceil(double($units - $origin) / $step))) / $dbu}
 }
 
-# Draw the straps of one layer, a VDD and a VSS strap in each pitch. Only every
-# channel_pitch_factor-th pair crosses a pin channel; the others stop at the top of its macros
-# (vertical straps) or at its sides (horizontal ones).
+# Draw the straps of one layer, a VDD and a VSS strap in each pitch. Over a pin channel only
+# one pair in the channel's factor for the layer crosses; the others stop at the top of its
+# macros (vertical straps) or at its sides (horizontal ones).
 proc draw_straps {layer direction width pitch} {
-    global core_left core_bottom core_right core_top channels channel_pitch_factor pin_edges
+    global core_left core_bottom core_right core_top channels pin_edges
     if {$direction eq "vertical"} {
         set start $core_left
         set end $core_right
@@ -107,7 +110,6 @@ proc draw_straps {layer direction width pitch} {
         set center [on_track $layer $direction [expr {$start + ($index + 0.5) * $step}]]
         set low [expr {$center - $width / 2}]
         set high [expr {$center + $width / 2}]
-        set crossing [expr {($index / 2) % $channel_pitch_factor == 0}]
         if {$direction eq "vertical"} {
             set clear 1
             foreach edge $pin_edges {
@@ -118,7 +120,8 @@ proc draw_straps {layer direction width pitch} {
             if {!$clear} continue
             set from $core_bottom
             foreach channel $channels {
-                lassign $channel left bottom right top
+                lassign $channel left bottom right top factors
+                set crossing [expr {($index / 2) % [dict get $factors $layer] == 0}]
                 if {!$crossing && $center > $left && $center < $right} {
                     set from $top
                 }
@@ -127,7 +130,8 @@ proc draw_straps {layer direction width pitch} {
         } else {
             set from $core_left
             foreach channel [lsort -real -index 0 $channels] {
-                lassign $channel left bottom right top
+                lassign $channel left bottom right top factors
+                set crossing [expr {($index / 2) % [dict get $factors $layer] == 0}]
                 if {!$crossing && $center < $top} {
                     draw $net $layer $from $low $left $high
                     set from $right

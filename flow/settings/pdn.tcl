@@ -20,12 +20,18 @@ set m8_width 1.6
 set m8_pitch 8.0
 
 # M5 to M7 straps down to the rails and the SRAM pins, as {width pitch}. Each pitch holds one
-# strap of each net, and over the butterfly and store pin channels only one pair in
-# channel_pitch_factor crosses.
+# strap of each net.
 set m7_strap {0.544 10.8}
 set m6_strap {0.288 5.4}
 set m5_strap {0.12 5.4}
-set channel_pitch_factor 3
+
+# Over a pin channel only one strap pair in this many crosses, for each layer. The butterfly
+# channel holds the FFT datapath, whose rails need the core's M5 and M6 pitch: with one pair
+# in three on every layer, VDD dropped 2.42% there against 2.4%, and with one in two 2.44%;
+# with every M5 and M6 pair and one M7 pair in three, 1.59%. The store channel's rows need
+# every M5 pair to reach a strap.
+set butterfly_channel_factors {M5 1 M6 1 M7 3}
+set store_channel_factors {M5 1 M6 3 M7 3}
 
 # Via arrays that keep the cut spacing of the deck
 set m6_m7_cut_pitch 0.078
