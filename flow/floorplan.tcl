@@ -148,6 +148,7 @@ set x [expr {$channel_left + $store_channel}]
 foreach name [lrange $store 2 3] y [list $core_bottom $upper] {
     place_macro -macro_name $name -location [list $x $y] -orientation R0
 }
+soft_blockage $channel_left $core_bottom $x $stack_top
 check_macros
 
 # Block placement in each macro's halo and in the gaps between macros that are too narrow for

@@ -23,11 +23,12 @@ set butterfly_channel 60.0
 set store_channel 12.0
 set stack_gap 2.16
 
-# Keep-out around every macro. Row pieces narrower than a tap spacing beside a macro get no
-# tap, so they are dropped, which leaves the capture and store channels and the gaps between
-# macros to routing.
+# Keep-out around every macro. Row pieces narrower than row_min_width are dropped, which
+# leaves the capture channels and the gaps between macros that stand back to back to routing.
+# The store channel keeps its rows (8 um between the halos, with a tap at each end) for the
+# SRAMs' clock leaf buffers and hold buffers, under a soft blockage.
 set macro_halo 2.0
-set row_min_width 14.0
+set row_min_width 7.0
 
 # Depth of the soft blockage along the pins in the butterfly channel
 set pin_keepout 6.0
