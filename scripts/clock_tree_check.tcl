@@ -19,6 +19,9 @@ set clock_name [setting CLOCK clk]
 set insertion_limit [setting INSERTION_LIMIT 350]
 set skew_limit [setting SKEW_LIMIT 80]
 set macro_pattern [setting MACRO_PATTERN fakeram7_*]
+# Slew bar at the SRAM clock pins, at its corner (design review, finding 10)
+set sram_slew_limit [setting SRAM_SLEW_LIMIT 60]
+set sram_slew_corner [setting SRAM_SLEW_CORNER TT]
 set corners {SS TT FF}
 
 if {$layout eq "" || ![file isfile $layout]} {
@@ -111,8 +114,21 @@ proc arrival {pin corner} {
     stop "no rising $clock_name arrival at [get_full_name $pin] in $corner: [string trim $text]"
 }
 
+# Return the worst transition at a pin in a corner, in ps
+proc worst_slew {pin corner} {
+    tee -quiet -variable text [list report_slews -scene $corner -digits 3 $pin]
+    set pattern {^(\S+) \^ ([0-9.]+):([0-9.]+) v ([0-9.]+):([0-9.]+)$}
+    foreach line [split $text \n] {
+        if {[regexp $pattern [string trim $line] -> name rise_min rise_max fall_min fall_max]} {
+            return [expr {max($rise_max, $fall_max)}]
+        }
+    }
+    stop "no transition at [get_full_name $pin] in $corner: [string trim $text]"
+}
+
 # Measure each corner
 set missed {}
+set slow_pins {}
 puts [format "clock_tree_check: %-6s %10s %10s %10s %12s %12s  %s" corner earliest latest skew "SRAM early" "SRAM late" result]
 foreach corner $corners {
     set earliest {}
@@ -153,6 +169,19 @@ foreach corner $corners {
     puts [format "clock_tree_check: %-6s %10.1f %10.1f %10.1f %12s %12s  %s" $corner [lindex $earliest 0] \
         $insertion $skew {*}$sram_range $result]
     puts "clock_tree_check: $corner: earliest at [lindex $earliest 1], latest at [lindex $latest 1]"
+    set worst {}
+    foreach pin $macro_pins {
+        set slew [worst_slew [get_pins $pin] $corner]
+        if {$worst eq "" || $slew > [lindex $worst 0]} {
+            set worst [list $slew $pin]
+        }
+        if {$corner eq $sram_slew_corner && $slew > $sram_slew_limit} {
+            lappend slow_pins [format "%s %.1f ps" $pin $slew]
+        }
+    }
+    if {$worst ne ""} {
+        puts [format "clock_tree_check: %s: worst SRAM clock pin slew %.1f ps at %s" $corner {*}$worst]
+    }
     if {$insertion > $insertion_limit} {
         puts [format "clock_tree_check: %s: insertion delay %.1f ps is over the limit of %s ps" $corner $insertion $insertion_limit]
     }
@@ -161,7 +190,14 @@ foreach corner $corners {
     }
 }
 
+foreach pin $slow_pins {
+    puts "clock_tree_check: $sram_slew_corner: SRAM clock pin slew over $sram_slew_limit ps: $pin"
+}
 if {[llength $missed]} {
     stop "$clock_name misses its insertion or skew limit at [join $missed {, }]"
 }
-puts "clock_tree_check: PASS, insertion at most $insertion_limit ps and skew at most $skew_limit ps at every corner"
+if {[llength $slow_pins]} {
+    stop "[llength $slow_pins] SRAM clock pins have a slew over $sram_slew_limit ps at $sram_slew_corner"
+}
+puts "clock_tree_check: PASS, insertion at most $insertion_limit ps and skew at most $skew_limit ps at every corner,\
+    SRAM clock pin slew at most $sram_slew_limit ps at $sram_slew_corner"
