@@ -8,6 +8,8 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 BUILD_DIR ?= build/$(DESIGN)
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_CORES ?= 4
+# Extra sign-off options for the whole run, such as --record to renew runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 export DESIGN BUTTERFLIES BUILD_DIR RTL_FILES SYNTH_THREADS EQUIV_THREADS
 
@@ -153,7 +155,7 @@ eco: routed-signoff
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 signoff: eco
 	@mkdir -p $(SIGNOFF_OUT); status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD_DIR)/signoff.log || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD_DIR)/signoff.log || status=1; \
 	$(MAKE) reset-x reset-x-netlist scan-shift vt-share clock-tree ir-map \
 		CHECK_NETLIST=$(BUILD_DIR)/11_eco.v CHECK_DEF=$(BUILD_DIR)/11_eco.def CTS_DEF=$(BUILD_DIR)/11_eco.def \
 		SPEF_SS=$(SIGNOFF_OUT)/parasitics/SS.spef SPEF_TT=$(SIGNOFF_OUT)/parasitics/TT.spef \
