@@ -6,6 +6,10 @@ FF for hold, in ps, in the functional mode; placement rows use ideal clocks.
 Cell area is the standard cells' (macros, taps and fill aside), in um^2. The
 record named in the last column gives the cause and the fix.
 
+``signoff.csv`` holds the main figures of the last whole sign-off run. The
+sign-off command writes it (``make signoff SIGNOFF_FLAGS=--record``), and its
+``record`` check holds later runs to it within 2%; it is not edited by hand.
+
 .. list-table::
    :header-rows: 1
 
@@ -79,3 +83,43 @@ record named in the last column gives the cause and the fix.
      - 0 (flow's router check)
      - not read
      - whole-signoff.rst
+   * - Grid trial A, one strap pair in two over the butterfly channel
+     - frozen netlist of 23bfe60, grid settings as named
+     - Routed, sign-off ``ir``
+     - +32.3 (flow)
+     - 0
+     - +5.9 (flow)
+     - 0
+     - 0 (flow's router check)
+     -
+     - grid-channel.rst
+   * - Grid trial B, every M5 and M6 pair over the butterfly channel
+     - as above
+     - Routed, sign-off ``ir``
+     - +32.1 (flow)
+     - 0
+     - +13.0 (flow)
+     - 0
+     - 0 (flow's router check)
+     -
+     - grid-channel.rst
+   * - Grid trial C, B with rows in the store channel
+     - as above
+     - Routed, sign-off ``ir`` and ``drc``
+     - +31.6 (flow)
+     - 0
+     - +12.7 (flow)
+     - 0
+     - 0
+     -
+     - grid-channel.rst
+   * - Whole sign-off, SIGNOFF PASS
+     - e433b60
+     - ECO, whole sign-off and own checks
+     - +39.7
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 9,780
+     - signoff-pass.rst

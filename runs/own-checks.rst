@@ -30,6 +30,11 @@ kept.
    * - Clock insertion and skew
      - a limit of 1 ps; a missing layout, SPEF or clock name
      - failed at every corner; each missing input failed
+   * - SRAM clock pin slew (part of the clock check)
+     - the routed layout of commit 88606bc with its sign-off extraction, where
+       the lower store SRAMs' leaf buffers sit 80 to 88 um from their pins
+     - "2 SRAM clock pins have a slew over 60 ps at TT" (65.9 and 92.3 ps),
+       exit 1
    * - Vt share
      - NAND2 cells renamed to SLVT in a small DEF; truncated DEF and netlist
      - 43.48% against 28% failed; the truncated files failed
@@ -43,3 +48,7 @@ kept.
    * - Bump source check (``make pdn``)
      - no committed ``signoff/power_sources.toml``
      - "the bump sources differ", exit 1
+   * - Supply connection check at the end of the grid stage
+     - the store channel's rows with only one M5 strap pair in three crossing
+       the channel, so that their rails reach no strap
+     - "supply VDD is not connected", 315 parts cut off, exit 1
