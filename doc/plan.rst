@@ -742,9 +742,13 @@ macros along the south edge and control along the north. The macros' pins all
 lie on one edge (M4), so every macro faces a pin channel, mirrored (MY) where
 its pins must face east. The macros block M1 to M4 only, so the buses turn up to
 M5 at the pins and cross over the macros on M5 to M7. Every macro has a 2 um
-halo on its sides without pins. Soft blockages cover the 8 um and 12 um pin
-channels, so that only buffers are placed there. The 60 um channel is open to
-placement for the FFT datapath.
+halo on its sides without pins. The 8 um capture channels leave 4 um between
+the halos, too narrow for rows, and are left to routing. The 12 um store
+channel keeps its rows (8 um between the halos, a tap at each end) under a soft
+blockage, which keeps global placement out and leaves them to the SRAM clock
+leaf buffers and to what repair and legalization put there. The 60 um channel
+is open to placement for the FFT datapath, with soft blockages 6 um deep along
+its pins.
 
 .. list-table::
    :header-rows: 1
@@ -831,9 +835,13 @@ even and VSS where it is odd, over the whole die. The estimated outline holds
 * M8 runs east to west, with straps of both nets alternating, and spreads the
   current between bumps.
 * M7, M6 and M5 straps bring it down to the M1 and M2 rails and to the SRAMs'
-  M4 supply stripes. Over the working-memory and store channels their pitch is
-  widened to leave tracks for the 256-bit buses, and those channels are fed
-  mainly from the M8 and M9 straps straight above them.
+  M4 supply stripes. Every M5 and M6 strap pair crosses the butterfly channel,
+  whose FFT datapath draws the densest current, and one M7 pair in three, which
+  leaves vertical tracks for the 256-bit buses. Every M5 pair crosses the store
+  channel, so that the rails of its rows are fed, and one M6 and M7 pair in
+  three. A first grid with one pair in three on every layer over both channels
+  dropped 2.42% in the butterfly channel (run record "Supply straps over the
+  butterfly channel and rows in the store channel").
 
 ASAP7 limits M8 and M9 straps to 2 um in width, and sign-off takes 0.4 ohm a
 square on M7 to M9 and 6.3 ohm a V8 cut, so the grid uses many narrow straps

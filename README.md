@@ -12,34 +12,39 @@ block is hardened flat in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with 14 SRAMs.
 
 ![Placed layout](doc/layout.png)
 
-The placed cells of the frozen design (commit 88606bc, `make place`): the six capture SRAMs in the west bay, the working memories around the 60 um butterfly channel in the centre, the per-tone store in the east, and the logic in the north strip and the butterfly channel. Die 390.7 x 262.2 um.
+The placed cells of the frozen design (build of commit e433b60, `make image`): the six capture SRAMs in the west bay, the working memories around the 60 um butterfly channel in the centre, the per-tone store in the east with its 12 um pin channel, and the logic in the north strip and the butterfly channel. Die 390.7 x 262.2 um.
 
 ## Targets and results
 
-All figures come from the build of commit 88606bc (`make signoff` on a clean
-build folder) unless the row names another run. The sign-off command is the
-project's sign-off; only SIGNOFF PASS is signed off, and the design is **not
-signed off** yet (see Open items).
+All figures come from the build of commit e433b60 (`make signoff
+SIGNOFF_FLAGS=--record`, run record "Whole sign-off after the grid and
+store-channel fix" in `runs/`) unless the row names another run. The sign-off
+command is the project's sign-off; only SIGNOFF PASS is signed off. That run
+ended in **SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt, levels,
+faults and record not applicable), and the project's own checks passed.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock setup, SS 0.63 V 100 C, `func` | 1.0 GHz, 30 ps uncertainty, 5% OCV | +49.8 ps worst (FFT twiddle register to the multiplier's product register), TNS 0 | whole sign-off run |
-| Hold, FF, `func` and `shift` | 8 ps uncertainty | +12.1 ps at FF in both modes | whole sign-off run |
-| Fabric clock `hclk`, asynchronous | 500 MHz | met within the setup figure above | whole sign-off run |
-| Scan shift, `shift` mode | 100 MHz | +4.53 ns setup at SS, hold +12.1 ps at FF | whole sign-off run |
+| Core clock setup, SS 0.63 V 100 C, `func` | 1.0 GHz, 30 ps uncertainty, 5% OCV | +39.7 ps worst (per-tone coefficient register to the equalizer's product register), TNS 0 | whole sign-off run, `slack` |
+| Hold, FF, `func` and `shift` | 8 ps uncertainty | +9.2 ps at FF in both modes (`scan_in[10]` to a scan input) | whole sign-off run, `slack` |
+| Fabric clock `hclk`, asynchronous | 500 MHz | met within the setup figure above | whole sign-off run, `slack` |
+| Scan shift, `shift` mode | 100 MHz | +4.48 ns setup at SS, hold +9.2 ps at FF | whole sign-off run, `slack` |
 | Port budgets from the mean clock arrival | capture 400 ps, results 500 ps, AHB and irq 1.0 ns | constrained 19 of 19, sdc 21 of 21, exceptions 3 of 3, clocks 16 of 16 (port skew within the bar) | whole sign-off run, early sign-off in CI |
-| Core-clock insertion delay, registers and SRAM clock pins | 350 ps at every corner | 312.5 ps at SS, 237.3 at TT, 195.1 at FF | own check `make clock-tree` |
-| Core-clock skew, registers and SRAM clock pins | 80 ps at every corner | 49.0 ps at SS, 32.6 at TT, 25.9 at FF | own check `make clock-tree` |
-| 0.00% of 66,237 cells (LVT 22.5%, RVT 77.5%) share of cells | 28% at most | 0.00% of 66,237 cells (LVT 22.5%, RVT 77.5%) | own check `make vt-share` |
-| Static IR drop per rail at 1.25 x the sustained run's power | 3% (2.4% at that power) | VDD 16.94 mV, **2.42%**, a miss of 0.02 points (map `doc/ir_vdd.png`); VSS 15.1 mV, 2.16% | whole sign-off run, `ir` |
-| Sustained run, cycles per 4,096-point symbol | 1.02 x (8,192 + 24,576 / B) | 32,983 at B = 1, ratio 1.0066 | bench, `FIGURE symbol_cycles` |
-| Error floor on a clean 4096-QAM packet | -50 dB or lower | -62.48 dB | bench, `FIGURE floor_db` |
-| Synthesized cells | 150,000 (1.5 x the planned 100,000) | 58,558 | synthesis |
-| Starting utilization, cells and macros over the core | 52% | 51.9% at the floorplan (core fixed at freeze) | floorplan stage |
-| Coverage, lines and branches | 90% | 98.6% and 97.0% | CI, coverage |
-| Mutants caught, all and control | 85% and 70% | 90% and 85% | CI, mutants |
-| Routing, DRC and LVS | no violation | routing 6 of 6 and LVS 7 of 7 passed; DRC had not reported at this commit | whole sign-off run |
-
+| Core-clock insertion delay, registers and SRAM clock pins | 350 ps at every corner | 337.4 ps at SS, 254.9 at TT, 208.1 at FF | own check `make clock-tree` |
+| Core-clock skew, registers and SRAM clock pins | 80 ps at every corner | 52.4 ps at SS, 42.7 at TT, 36.8 at FF | own check `make clock-tree` |
+| SRAM clock pin slew at TT (design review, finding 10) | 60 ps | 19.6 ps worst (25.6 at SS, 16.6 at FF) | own check `make clock-tree` |
+| Register clock pin slew at TT | 60 ps | 36.1 ps worst | whole sign-off run, `clocks` |
+| SLVT share of cells | 28% at most | 0.00% of 65,884 cells (LVT 19.16%, RVT 80.84%) | own check `make vt-share` |
+| Static IR drop per rail at 1.25 x the sustained run's power | 3% (2.4% at that power) | VDD 10.97 mV, 1.57% (map `doc/ir_vdd.png`); VSS 8.73 mV, 1.25% | whole sign-off run, `ir` |
+| Power of the sustained run, TT | none (input to the drop limit) | 153.3 mW, 141.7 mW of it the SRAMs' estimates | whole sign-off run, `power` |
+| Sustained run, cycles per 4,096-point symbol | 1.02 x (8,192 + 24,576 / B) | 32,983 at B = 1, ratio 1.0066 | bench, `goals` |
+| Error floor on a clean 4096-QAM packet | -50 dB or lower | -62.48 dB | bench, `goals` |
+| Synthesized cells | 150,000 (1.5 x the planned 100,000) | 58,544 (synthesis log: 58,558 with its own count) | whole sign-off run, `size` |
+| Starting utilization, cells and macros over the core | 52% | 51.9% at the floorplan (core fixed at freeze); 52.9% placed after the tree and repair | floorplan stage, `placement` |
+| Coverage, lines and branches | 90% | 98.6% and 97.0% | whole sign-off run and CI, `coverage` |
+| Mutants caught, all and control | 85% and 70% | 90% (27 of 30) and 85% (17 of 20) | whole sign-off run and CI, `mutants` |
+| Bench on the synthesized and final netlists | every run, three random starts and all ones | 20 of 20 | whole sign-off run, `gatesim` |
+| Routing, DRC and LVS | no violation | routing 6 of 6, DRC 0 beyond the stock blocks' rules (on the 216 of 1,080 windows that the command draws), LVS 7 of 7 | whole sign-off run |
 
 ## Using the repository
 
@@ -85,31 +90,15 @@ Other targets:
 
 ## Open items
 
-- The whole sign-off run of the frozen design (`make signoff`, build of commit
-  88606bc) had not finished every check at the time of this commit. Checks that
-  had passed: lock, size, placement, design, equiv, crossings, grid, lvs,
-  electrical, parasitics, slack, corners, power and rtl; structure failed only on
-  the unread `ahb_trans[0]`, which is now listed under `[[allow]]` with its
-  reason. Coverage, routing and VSS drop passed later in the
-  same run. The VDD drop misses its limit (below), gatesim failed in the ahb run
-  (below), and drc, mutants and goals had not reported.
-  CI runs coverage and mutants on every landing (98.6% of lines, 97.0% of
-  branches, 27 of 30 and 17 of 20 mutants caught).
-- The static drop on VDD is 2.42% of 0.7 V against 2.4% at the sustained run's
-  power (153 mW). The worst drop sits in the butterfly channel, where the grid's
-  M5 to M7 pitch is widened for the 256-bit buses. This stands in
-  `signoff/pending`, and `runs/whole-signoff.rst` gives the planned fix.
-- Gatesim failed the ahb run on both netlists because the testbench expected
-  store word 0 to read 0 after refused writes, although SRAM contents are not
-  reset and gate-level runs start them at random. The testbench now compares
-  with the word read before those writes. That fix has passed on the RTL but has
-  not yet been run on the netlists, so it stands in `signoff/pending`.
-- The two lower per-tone store SRAMs have no row within 78 to 88 um of their
-  clock pins, so their leaf buffers sit far away and the pin slew at TT read 61
-  and 88 ps on the first routed layout, over the plan's 60 ps for SRAM clock pins
-  (design review, row 10). The sign-off slew check counts registers only, and the
-  project's clock script does not report slew yet. This stands in
-  `signoff/pending` as `sram_clock_slew`.
+The design is signed off (SIGNOFF PASS, build of commit e433b60), and
+`signoff/pending` is empty. What remains is listed here.
+
+- The clock insertion delay at SS is 337.4 ps against 350 ps, 12.6 ps of
+  margin; the latest sink is the lower west store SRAM's clock pin. An SLVT
+  clock tree (`clock_flavour` in the clock-tree settings) is expected to shorten
+  it; it has not been tried on this layout.
+- The drc check ran on the 216 windows of 10 um that the sign-off command
+  draws, a fifth of the die; no other seed was run.
 - One surviving mutant (the per-tone reciprocal's internal step) changes an
   output by less than the store comparison's one-LSB allowance; see the
   specification's mutant section.
@@ -122,6 +111,11 @@ Other targets:
   still 12 dB under the goal.
 - The placer puts the capture and derotator logic in the north centre rather than
   above the capture SRAMs, so the capture wires run long; timing meets.
+- The SRAM models carry no power, so the power and IR drop figures rest on the
+  plan's estimates of 9 mW for each 256x256 and 5 mW for each 2048x39 SRAM.
+- The store channel's soft blockage was meant to leave its rows to buffers, but
+  the final layout has 287 logic cells there beside 327 buffers and inverters
+  (counted on the ECO stage's database). Timing and routing pass with them.
 
 Runs and their records are in `runs/`. The tools, their versions and which tool
 runs each step are in `tools/README.rst`.
