@@ -89,3 +89,9 @@ max = 1.02
 [[goal]]
 figure = "bench_floor_db"
 max = -50.0
+
+# outline fixed at RTL freeze: die 390.744 x 262.170 um, 1.5:1 at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 102390.0
+max = 102490.0
