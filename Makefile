@@ -151,16 +151,25 @@ eco: routed-signoff
 		PARASITICS=$(ROUTED_SIGNOFF)/parasitics $(LAYOUT) flow/eco.tcl)
 	@head -4 $(BUILD_DIR)/reports/11_eco_timing.txt
 
-# Rebuild everything and run the whole sign-off and the project's own checks
+# Rebuild everything and run the whole sign-off and the project's own checks. The run's exit
+# status goes through a file, because a pipe into tee would hand make the status of tee.
 SIGNOFF_OUT := build/signoff/$(DESIGN)
+OWN_CHECKS ?= reset-x reset-x-netlist scan-shift vt-share clock-tree ir-map
 signoff: eco
-	@mkdir -p $(SIGNOFF_OUT); status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD_DIR)/signoff.log || status=1; \
-	$(MAKE) reset-x reset-x-netlist scan-shift vt-share clock-tree ir-map \
+	@mkdir -p $(SIGNOFF_OUT); status=0; rm -f $(BUILD_DIR)/signoff.status; \
+	{ signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); \
+		echo $$? > $(BUILD_DIR)/signoff.status; } 2>&1 | tee $(BUILD_DIR)/signoff.log; \
+	run_status=$$(cat $(BUILD_DIR)/signoff.status 2>/dev/null || echo missing); \
+	verdict=$$(grep -h "^SIGNOFF " $(BUILD_DIR)/signoff.log | tail -1 | cut -d' ' -f2); \
+	$(MAKE) $(OWN_CHECKS) \
 		CHECK_NETLIST=$(BUILD_DIR)/11_eco.v CHECK_DEF=$(BUILD_DIR)/11_eco.def CTS_DEF=$(BUILD_DIR)/11_eco.def \
 		SPEF_SS=$(SIGNOFF_OUT)/parasitics/SS.spef SPEF_TT=$(SIGNOFF_OUT)/parasitics/TT.spef \
-		SPEF_FF=$(SIGNOFF_OUT)/parasitics/FF.spef || status=1; \
-	grep -h "^SIGNOFF" $(BUILD_DIR)/signoff.log; \
+		SPEF_FF=$(SIGNOFF_OUT)/parasitics/FF.spef || { echo "signoff: an own check failed"; status=1; }; \
+	case "$$run_status:$$verdict" in \
+		0:PASS) echo "signoff: SIGNOFF PASS" ;; \
+		0:OPEN) echo "signoff: SIGNOFF OPEN, every failure is in signoff/pending" ;; \
+		*) echo "signoff: the sign-off run failed or could not be read (exit $$run_status, verdict '$$verdict')"; status=1 ;; \
+	esac; \
 	exit $$status
 
 # Write the hand-off views from the final layout and the sign-off run's parasitics. Every
