@@ -39,7 +39,7 @@ faults and record not applicable), and the project's own checks passed.
 | Power of the sustained run, TT | none (input to the drop limit) | 153.3 mW, 141.7 mW of it the SRAMs' estimates | whole sign-off run, `power` |
 | Sustained run, cycles per 4,096-point symbol | 1.02 x (8,192 + 24,576 / B) | 32,983 at B = 1, ratio 1.0066 | bench, `goals` |
 | Error floor on a clean 4096-QAM packet | -50 dB or lower | -62.48 dB | bench, `goals` |
-| Synthesized cells | 150,000 (1.5 x the planned 100,000) | 58,544 (synthesis log: 58,558 with its own count) | whole sign-off run, `size` |
+| Synthesized cells | Plan: about 50,000 cells, restated at the first synthesis as 57,500 at B = 1 (specification, Units). Sign-off bar: 150,000, which is 1.5 x the limits file's `cells` setting of 100,000 | 58,544 (synthesis log: 58,558 with its own count) | whole sign-off run, `size` |
 | Starting utilization, cells and macros over the core | 52% | 51.9% at the floorplan (core fixed at freeze); 52.9% placed after the tree and repair | floorplan stage, `placement` |
 | Coverage, lines and branches | 90% | 98.6% and 97.0% | whole sign-off run and CI, `coverage` |
 | Mutants caught, all and control | 85% and 70% | 90% (27 of 30) and 85% (17 of 20) | whole sign-off run and CI, `mutants` |
