@@ -308,12 +308,12 @@ def polarity_bits(seed):
 def case_workload():
     layout = single_user(12, 32, seed=101)
     stream = Stream()
-    for seed, cfo in ((110, 39.3e3), (112, 39.6e3)):
+    for seed, cfo in ((110, 39.3e3), (112, 39.65e3)):
         wave = Waveform(layout, qam_levels=6, symbols=2, cfo_hz=cfo, polarity=polarity_bits(102), seed=seed)
         stream.add(*synthesize(wave))
     config = wave_config(wave, offset_hz=39.0e3, max_passes=4, conv_thresh=0)
     return Case("workload", "two back-to-back 320 MHz 4096-QAM packets, 2x LTF, 32 pilots, four passes",
-                stream, [config], offsets=[39.3e3, 39.6e3])
+                stream, [config], offsets=[39.3e3, 39.65e3])
 
 
 def case_floor():
@@ -569,7 +569,13 @@ def check_margins(case, results):
 
             # convergence decision and pilot phase unwrapping
             margin = abs(abs(record.delta) - config.conv_thresh)
-            if record.thetas and config.pilots and margin < max(48, config.conv_thresh // 8):
+            needed = max(48, config.conv_thresh // 8)
+            if config.conv_thresh == 0:
+                # Only a delta of exactly 0 converges here, and a converged fit leaves deltas of a few
+                # phase steps. Keep delta clear of 0 by more than one pilot phase step in every symbol.
+                spans = model.symbol_spans(config, result.symbol_windows)
+                needed = math.ceil(65536 * sum(abs(span) for span in spans) / sum(span * span for span in spans)) + 1
+            if record.thetas and config.pilots and margin < needed:
                 problems.append(f"packet {number} pass {index}: delta {record.delta} near threshold")
             previous = 0
             for raw in record.raw_thetas:
@@ -605,6 +611,9 @@ def describe(case, results):
 
         # impairment figures from the summary words
         words = result.words
+        if case.floor and words[6]:
+            lines.append(f"    center tone: word 5 = {words[5]}, {10 * math.log10(max(words[5], 1) / words[6]):.1f} dBc"
+                         f" with word 5 taken as at least 1")
         if case.impairments and words[6]:
             figures = case.impairments
             image = math.hypot(signed64(words[7]), signed64(words[8])) / words[6]
@@ -652,21 +661,6 @@ def floor_budget(case):
     return lines
 
 
-def scaling_bias(log2_size, scaled):
-    """Propagate the +1/4 lsb mean of each input halving through the later stages."""
-    size = 1 << log2_size
-    values = np.zeros(size, dtype=np.complex128)
-    for stage, scale in enumerate(scaled):
-        span = size >> (stage + 1)
-        if scale:
-            values = values / 2 + 0.25 + 0.25j
-        values = values.reshape(-1, 2, span)
-        twiddle = np.exp(-2j * np.pi * (np.arange(span) << stage) / size)
-        values = np.stack([values[:, 0, :] + values[:, 1, :],
-                           (values[:, 0, :] - values[:, 1, :]) * twiddle], axis=1).reshape(-1)
-    return np.sum(np.abs(values) ** 2)
-
-
 def fft_noise(case):
     """Compare the fixed-point FFT with an exact DFT of the same derotated samples."""
     packet = model.capture(case.stream.beats())[0]
@@ -683,17 +677,15 @@ def fft_noise(case):
         noise = np.sum(np.abs(spectrum.tones * 2.0 ** spectrum.exponent - reference) ** 2)
         signal = np.sum(np.abs(reference) ** 2)
 
-        # zero-mean rounding: doubled by each later stage, quartered by each scaling
+        # zero-mean rounding: a halving's error passes through its own butterfly, a product's does not
         variance = 0.0
         for scaled in spectrum.scaled:
-            variance = variance * (2 / 4 if scaled else 2) + (0.25 if scaled else 0.0) + 1 / 12
+            variance = (variance / 4 + 0.25 if scaled else variance) * 2 + 1 / 12
         random = (1 << log2_size) * variance
-        coherent = scaling_bias(log2_size, spectrum.scaled)
         gain = 4.0 ** spectrum.exponent / signal
         lines.append(f"    {label:7s} N={1 << log2_size:5d} e={spectrum.exponent:2d}"
                      f" measured {10 * math.log10(noise / signal):6.1f} dB,"
-                     f" standard analysis {10 * math.log10(random * gain):6.1f} dB,"
-                     f" with halving bias {10 * math.log10((random + coherent) * gain):6.1f} dB")
+                     f" standard analysis {10 * math.log10(random * gain):6.1f} dB")
     return lines
 
 

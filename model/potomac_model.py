@@ -62,6 +62,11 @@ def shift_round(value, shift):
     return (value + (1 << (shift - 1))) >> shift
 
 
+def halve(value):
+    # round half to even, so that the halving adds no mean
+    return (value + ((value >> 1) & value & 1)) >> 1
+
+
 def wrap16(value):
     return ((value + 32768) & 0xFFFF) - 32768
 
@@ -248,8 +253,8 @@ def fft(samples, log2_size, mode="fixed"):
         scale = peak >= SCALE_THRESHOLD
         scaled.append(scale)
         if scale:
-            re = (re + 1) >> 1
-            im = (im + 1) >> 1
+            re = halve(re)
+            im = halve(im)
             exponent += 1
 
         # butterflies
@@ -695,6 +700,12 @@ def symbol_windows(config, length):
     return count
 
 
+def symbol_spans(config, windows):
+    # measure between window centers, since a window's phase belongs to its center
+    shift = (config.size - config.ltf_length) // 2
+    return [config.data_start + s * config.symbol_stride - config.ltf_start + shift for s in range(windows)]
+
+
 def refit(thetas, spans):
     numerator = 65536 * sum(span * theta for span, theta in zip(spans, thetas))
     denominator = sum(span * span for span in spans)
@@ -735,7 +746,7 @@ def measure(packet, config, store, number, options=FIXED):
         return PacketResult(words, [], 0, flags, packet, config)
 
     windows = symbol_windows(config, packet.length)
-    spans = [config.data_start + s * config.symbol_stride - config.ltf_start for s in range(windows)]
+    spans = symbol_spans(config, windows)
     offset = config.freq_offset & MASK32
     passes = []
     saturated = False
