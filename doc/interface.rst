@@ -581,17 +581,79 @@ f = FREQ_OFFSET.
 
 A pass ends with a refit from the pilot phases. theta_s, the angle of data
 symbol s's pilot sum in 2^-16 turn, is unwrapped against the previous symbol,
-with 0 for the LTF. With dt_s = DATA_START + s x SYMBOL_STRIDE - LTF_START, the
-correction is
+with 0 for the LTF. A residual offset turns every sample of a window, and the
+transform averages that turn, so the phase that a window's tones show is the
+phase at the window's center. The refit therefore measures time between window
+centers. With N_L the LTF window's length (N/2 with LTF_MODE set, otherwise N),
+
+.. math::
+
+   dt_s = \mathrm{DATA\_START} + s \cdot \mathrm{SYMBOL\_STRIDE} + N/2
+          - \mathrm{LTF\_START} - N_L/2,
+
+which adds N/4 to the distance between window starts when LTF_MODE is set. A
+repeated 20 MHz LTF counts as one window of N/2 samples, because both copies
+start at the same phase. The correction is
 
 .. math::
 
    \delta = \mathrm{round}\left(2^{16}\,
    \frac{\sum_s dt_s\,\theta_s}{\sum_s dt_s^2}\right)
 
-in 2^-32 turn a sample. The pass has converged when abs(delta) is at most
-CONV_THRESH. The summary is sent when the pass has converged or PASS_CONFIG
-passes have run, and otherwise the next pass uses f + delta.
+in 2^-32 turn a sample, rounded half away from zero and saturated to
++/-(2^31 - 1). The sums are exact. Every measured window lies in the 12,288
+captured samples, so abs(dt_s) is at most 12,288 - (N + N_L)/2, which is
+12,096 at N = 256 and 9,216 at N = 4,096. With the 127 symbols that
+SYMBOL_COUNT can hold, sum(dt_s^2) stays under 2^35 and abs(theta_s) under
+2^22, and abs(sum(dt_s theta_s)) stays under 2^43. The pass has converged when
+abs(delta) is at most CONV_THRESH. The summary is sent when the pass has
+converged or PASS_CONFIG passes have run, and otherwise the next pass uses
+f + delta.
+
+Refit convergence
+-----------------
+
+Timed from window centers, the fit is unbiased, so the first pass removes the
+offset error up to what the data tones leak into the pilots, and the second
+pass only confirms it. A 2x-LTF packet with a known offset error converges in
+two passes when that residual is within CONV_THRESH. Timed from window starts,
+each correction would overshoot by 1 + (N/4) sum(dt) / sum(dt^2), which is
+1.185 on the packet below, and the packet would need three passes.
+
+The packet is the floor packet: 320 MHz, 2x LTF, 4096-QAM, 32 pilots, two data
+symbols, clean, and with a true offset of 0x00083127 (40,000.007 Hz). It is
+measured with CONV_THRESH 0x800 (152.6 Hz) and PASS_CONFIG 4, with
+FREQ_OFFSET set below the true offset by the error in the table. The offset
+error is the pass's offset minus the true offset, in 2^-32 turn a sample.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 20 20 22
+
+   * - FREQ_OFFSET (error)
+     - Passes run
+     - Pass 2 offset error
+     - Pass 2 delta
+     - Timed from starts
+   * - 0x0007FCB9 (1 kHz)
+     - 2, converged
+     - 97 (7.2 Hz)
+     - -95
+     - 3 passes, pass 2 error 2,614 (194.8 Hz)
+   * - 0x000793DE (3 kHz)
+     - 2, converged
+     - 302 (22.5 Hz)
+     - -288
+     - 3 passes, pass 2 error 7,838 (584.0 Hz)
+
+A testbench holds the 1 kHz run to this: the summary shows 2 passes with the
+converged flag, and the offset of the last pass (word 1[63:32]) lies within
+268 (20 Hz, 2% of the error) of the true offset. The residual after one pass is
+0.7% of the error in both runs, and the bound leaves room for the hardware's
+pilot phases to differ from the model's by a step. You get these figures from
+``python3 model/refit_passes.py --error-hz 1000`` (and ``--error-hz 3000``) at
+commit 16c5d51, and the last column from the same script run on the model of
+commit 7be6f45.
 
 The pilot table's first PILOT_COUNT entries give the tones and signs whose
 equalized values set each data symbol's common phase. Bit s of PILOT_POLARITY

@@ -322,9 +322,10 @@ edge. That costs 7 L cycles a symbol, which the symbol count above includes.
 Block scaling
 -------------
 
-A stage scales its inputs by 1/2, as x -> (x + 1) >>> 1 for each component, when
-the largest abs(I) + abs(Q) over all outputs of the previous stage reached
-2^14. For stage 0 the previous stage is the derotator. The block exponent e
+A stage scales its inputs by 1/2 when the largest abs(I) + abs(Q) over all
+outputs of the previous stage reached 2^14. Each component is halved and
+rounded half to even, as x -> (x + (x[1] & x[0])) >>> 1, so an odd value goes
+to the even one of its two neighbours and the halving adds no mean. For stage 0 the previous stage is the derotator. The block exponent e
 counts the scaled stages, and the true spectrum is the output times 2^e. Every
 output keeps a modulus under 2^15. When the previous stage's largest
 abs(I) + abs(Q) is under 2^14, so is every input's modulus, since that sum bounds
@@ -403,9 +404,9 @@ input of stage s reaches every output through L - s stages, with a power gain of
      - Every difference output where W^m is neither 1 nor -j
 
 The powers are for the complex 16-bit word. A halving leaves an even component
-exact and rounds an odd one up by half an LSB, so half of its power is a mean of
-a quarter LSB. The last two stages have only the twiddles 1 and -j and add no
-product noise.
+exact and moves an odd one by half an LSB, up or down with equal chance, so its
+error has no mean. The last two stages have only the twiddles 1 and -j and add
+no product noise.
 
 The packet for the figures is a 320 MHz 4096-QAM packet with 3,984 populated
 tones, a 2x LTF, a flat channel, no offset, and an RMS modulus at capture of
@@ -478,6 +479,49 @@ every second stage scaled, the halvings cost about the same wherever they fall,
 and one that directly follows another costs 3 dB more. The halvings dominate,
 and the products add about a fifth as much.
 
+The reference model measures the FFT's own error against an exact DFT of the
+same derotated samples of the floor packet (the clean 320 MHz 4096-QAM packet
+at an offset of exactly FREQ_OFFSET, 40 kHz), after removing the gain of
+32,767/32,768 that each lower branch adds. You get these figures from
+``python3 model/make_cases.py --out tests/cases`` at commit 16c5d51. The
+analysis column takes the stages that the window actually scaled and counts
+product noise in every stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 10 22 22 20
+
+   * - Window
+     - N
+     - e
+     - Measured (dB)
+     - Analysis (dB)
+     - Measured with round half up (dB)
+   * - LTF
+     - 2,048
+     - 5
+     - -67.1
+     - -66.5
+     - -64.7
+   * - Data 0
+     - 4,096
+     - 5
+     - -66.0
+     - -65.8
+     - -63.9
+   * - Data 1
+     - 4,096
+     - 5
+     - -66.8
+     - -66.5
+     - -64.8
+
+The analysis now matches the measurement within 0.6 dB, and it errs high
+because it counts product noise in the last two stages. The last column is the
+same measurement with the halving rounded half up (the model at commit
+7be6f45). Its mean of a quarter LSB adds coherently on tones whose index has
+few bits set, which made up the 2 dB.
+
 Floor on a clean 4096-QAM packet
 --------------------------------
 
@@ -508,7 +552,14 @@ two even estimates, which halves their error power, so the LTF counts at 3/4.
    * - Floor
      - -62.3
 
-The floor is 12.3 dB under the -50 dB goal. At lower levels the FFT scales
+The floor is 12.3 dB under the -50 dB goal. The model measures -62.9 dB
+(-62.94) on the floor packet, where the FFT's share is -64.3 dB, and the
+testbench compares its ``floor_db`` with the same packet. The derived floor is
+0.6 dB higher because it takes the coefficient rounding at its worst case.
+With the halving rounded half up the measured floor was -62.5 dB (-62.48), and
+the FFT's share -63.7 dB. Both measured figures come from
+``python3 model/make_cases.py --out tests/cases`` (commit 16c5d51 and
+7be6f45). At lower levels the FFT scales
 later, and the products of the unscaled early stages keep their size while the
 signal falls. Below about -20 dBFS the floor therefore rises by up to 1 dB for
 each dB of level. It is -60.8 dB at -24 dBFS and -57.3 dB at
@@ -521,11 +572,57 @@ each dB of level. It is -60.8 dB at -24 dBFS and -57.3 dB at
    measures the total in the last row and shows whether any stage saturates.
    The split between sources is derived only.
 
-The halving's mean of a quarter LSB is not noise for every tone. The mean added
-at stage s lands only in tones 0 to 2^s - 1 and adds coherently in the DC tone,
-where it reads about -37 dB against the mean populated tone on this packet. It
-does not reach the EVM, since DC and its neighbors are null tones, but it is
-the block's floor for center-tone leakage (summary word 5).
+Center-tone leakage floor
+-------------------------
+
+Summary word 5 is the center-tone reading, and word 5 over word 6 gives the LO
+leakage in dBc of the populated tones' power. On a clean packet with no
+leakage the DC tone holds only rounding error. Tone 0 takes the sum output of
+every butterfly, so no product rounding reaches it. Its error is the
+derotator's and the halvings' share of the per-tone error above, which is
+-66.2 dB against the mean populated tone for the typical data symbol (-66.4 dB
+from the halvings and -80.2 dB from the derotator). With 3,984 populated tones
+that is an expected reading of -102.2 dBc. Because the halvings have no mean,
+this error is noise like that of any other tone and does not add up
+coherently at DC.
+
+Word 5 is rounded to its unit for each symbol, so one count is 2^16 / 4^e_D
+in mantissa^2. At e_D = 5 a count is 64, while the DC error power that the
+analysis gives for the floor packet's two data symbols is 14.7 and 12.7
+(scaled stages 1, 3, 4, 6 and 9, and 1, 3, 5, 7 and 8). Word 5 of a clean
+packet therefore mostly reads 0.
+
+.. list-table:: Center-tone reading of the floor packet
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Round half to even
+     - Round half up
+   * - Word 5
+     - 0
+     - 299
+   * - Word 5 over word 6
+     - below -99.4 dBc (one count)
+     - -74.6 dBc
+   * - Bound that a testbench holds
+     - word 5 at most 4 (-93.4 dBc)
+     -
+
+The figures are those of the committed summary of the floor packet, written by
+``python3 model/make_cases.py --out tests/cases`` at commit 16c5d51 (and
+7be6f45 for round half up), which also prints the reading. Word 6 of the
+packet is 8,682,020,314.
+
+The bound is derived from the analysis. The DC error of a symbol is complex
+Gaussian, so abs(Y_0)^2 is exponential, and the sum X over two symbols, each
+taken at the larger mean of 15, exceeds x with the probability
+e^(-x/15) (1 + x/15). Each symbol's rounding adds at most half a count, so word
+5 reaches 5 only when X reaches 4 x 64 = 256, and that happens with a
+probability of 7 x 10^-7. A word 5 of 5 or more on this packet therefore shows
+a mean in the FFT or the derotator, or a wrong DC sum. The same reading on
+a packet with LO leakage is the leakage, and the impaired 64-QAM test packet
+at -35.0 dBc reads -34.9 dBc.
 
 Phasor
 ------
