@@ -323,11 +323,12 @@ Block scaling
 -------------
 
 A stage scales its inputs by 1/2 when the largest abs(I) + abs(Q) over all
-outputs of the previous stage reached 2^14. Each component is halved and
-rounded half to even, as x -> (x + (x[1] & x[0])) >>> 1, so an odd value goes
-to the even one of its two neighbours and the halving adds no mean. For stage 0 the previous stage is the derotator. The block exponent e
-counts the scaled stages, and the true spectrum is the output times 2^e. Every
-output keeps a modulus under 2^15. When the previous stage's largest
+outputs of the previous stage reached 2^14. For stage 0 the previous stage is
+the derotator. Each component is halved and rounded half to even, as
+x -> (x + (x[1] & x[0])) >>> 1, so an odd value goes to the even one of its
+two neighbours and the halving adds no mean. The block exponent e counts the
+scaled stages, and the true spectrum is the output times 2^e. Every output
+keeps a modulus under 2^15. When the previous stage's largest
 abs(I) + abs(Q) is under 2^14, so is every input's modulus, since that sum bounds
 the modulus. When it is not, the halving brings a modulus under 2^15 under 2^14.
 A radix-2 butterfly at most doubles the modulus and the twiddle keeps it, so no
