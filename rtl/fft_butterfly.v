@@ -83,9 +83,11 @@ module fft_butterfly #(
         end
     endfunction
 
+    // Halve with round half to even. Rounding half up would add a quarter LSB of mean,
+    // which gathers in the DC tone and sets the floor of the center-tone reading.
     function automatic logic [15:0] halve(input logic [15:0] value);
         logic [16:0] rounded;
-        rounded = {value[15], value} + 17'd1;
+        rounded = {value[15], value} + {16'd0, value[1] & value[0]};
         halve = rounded[16:1];
     endfunction
 

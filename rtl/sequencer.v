@@ -422,6 +422,8 @@ module sequencer (
         .angle(angle),
         .symbol_finish(symbol_finish),
         .symbol_distance(symbol_distance),
+        .symbol_length(symbol_size),
+        .ltf_length(ltf_length),
         .compute(refit_compute),
         .threshold(conv_thresh),
         .busy(refit_busy),

@@ -11,6 +11,8 @@ module sequencer_refit (
     input  logic [15:0] angle,
     input  logic        symbol_finish,
     input  logic [14:0] symbol_distance,
+    input  logic [12:0] symbol_length,
+    input  logic [12:0] ltf_length,
     input  logic        compute,
     input  logic [31:0] threshold,
     output logic        busy,
@@ -29,6 +31,8 @@ module sequencer_refit (
     logic               gate_enable;
     logic               gated_clk;
 
+    logic [11:0]        center_shift;
+    logic signed [14:0] center_distance;
     logic [15:0]        measured_angle;
     logic signed [23:0] phase;
     logic [15:0]        phase_step;
@@ -101,14 +105,26 @@ module sequencer_refit (
         end
     end
 
+    // Measure between window centers. A 2x LTF window is N/2 long, so its center lies
+    // N/4 nearer the window start than a data window's does.
+    always_ff @(posedge gated_clk) begin
+        if (reset) begin
+            center_shift <= 12'd0;
+        end else if (pass_start) begin
+            center_shift <= 12'((symbol_length - ltf_length) >> 1);
+        end
+    end
+
+    assign center_distance = symbol_distance + {3'd0, center_shift};
+
     // Unwrap against the previous symbol
     assign phase_next = phase + {{8{phase_step[15]}}, phase_step};
 
     always_ff @(posedge gated_clk) begin
         if (symbol_finish) begin
             phase_step <= measured_angle - phase[15:0];
-            distance_negative <= symbol_distance[14];
-            distance_magnitude <= symbol_distance[14] ? 14'(-symbol_distance) : symbol_distance[13:0];
+            distance_negative <= center_distance[14];
+            distance_magnitude <= center_distance[14] ? 14'(-center_distance) : center_distance[13:0];
         end
     end
 
