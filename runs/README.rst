@@ -123,3 +123,13 @@ sign-off command writes it (``make signoff SIGNOFF_FLAGS=--record``), and its
      - 0
      - 9,780
      - signoff-pass.rst
+   * - Bench, whole, zero-mean halving and centered refit
+     - 3ef5ba1 (and its RTL with either fix taken back)
+     - RTL simulation, synthesis
+     -
+     -
+     -
+     -
+     -
+     -
+     - halving-refit.rst
