@@ -711,7 +711,7 @@ def refit(thetas, spans):
     denominator = sum(span * span for span in spans)
     if not thetas or denominator == 0:
         return 0
-    magnitude = (2 * abs(numerator) + denominator) // (2 * denominator)
+    magnitude = min((2 * abs(numerator) + denominator) // (2 * denominator), (1 << 31) - 1)
     return magnitude if numerator >= 0 else -magnitude
 
 
