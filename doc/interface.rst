@@ -610,6 +610,13 @@ abs(delta) is at most CONV_THRESH. The summary is sent when the pass has
 converged or PASS_CONFIG passes have run, and otherwise the next pass uses
 f + delta.
 
+The pilot table's first PILOT_COUNT entries give the tones and signs whose
+equalized values set each data symbol's common phase. Bit s of PILOT_POLARITY
+inverts the pilots of data symbol s. The phasor applied to a symbol is
+EQ_GAIN e^(-j theta), with theta the angle of the pilot sum, or EQ_GAIN alone
+when PILOT_COUNT is 0. EQ_GAIN maps the equalized tone onto the constellation
+grid, where the points are the odd integers from -(M - 1) to M - 1 on each axis.
+
 Refit convergence
 -----------------
 
@@ -649,18 +656,11 @@ error is the pass's offset minus the true offset, in 2^-32 turn a sample.
 A testbench holds the 1 kHz run to this: the summary shows 2 passes with the
 converged flag, and the offset of the last pass (word 1[63:32]) lies within
 268 (20 Hz, 2% of the error) of the true offset. The residual after one pass is
-0.7% of the error in both runs, and the bound leaves room for the hardware's
+under 0.8% of the error in both runs, and the bound leaves room for the hardware's
 pilot phases to differ from the model's by a step. You get these figures from
 ``python3 model/refit_passes.py --error-hz 1000`` (and ``--error-hz 3000``) at
 commit 16c5d51, and the last column from the same script run on the model of
 commit 7be6f45.
-
-The pilot table's first PILOT_COUNT entries give the tones and signs whose
-equalized values set each data symbol's common phase. Bit s of PILOT_POLARITY
-inverts the pilots of data symbol s. The phasor applied to a symbol is
-EQ_GAIN e^(-j theta), with theta the angle of the pilot sum, or EQ_GAIN alone
-when PILOT_COUNT is 0. EQ_GAIN maps the equalized tone onto the constellation
-grid, where the points are the odd integers from -(M - 1) to M - 1 on each axis.
 
 Interrupt
 ---------
