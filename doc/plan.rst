@@ -610,10 +610,10 @@ packet therefore mostly reads 0.
      - word 5 at most 4 (-93.4 dBc)
      -
 
-The figures are those of the committed summary of the floor packet, written by
-``python3 model/make_cases.py --out tests/cases`` at commit 16c5d51 (and
-7be6f45 for round half up), which also prints the reading. Word 6 of the
-packet is 8,682,020,314.
+The figures are words 5 and 6 of the floor packet's committed summary, which
+``python3 model/make_cases.py --out tests/cases`` writes (commit 16c5d51, and
+7be6f45 for round half up). From 16c5d51 on, the command also prints the
+reading. Word 6 of the packet is 8,682,020,314.
 
 The bound is derived from the analysis. The DC error of a symbol is complex
 Gaussian, so abs(Y_0)^2 is exponential, and the sum X over two symbols, each
