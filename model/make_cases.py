@@ -470,8 +470,25 @@ def case_malformed():
                 stream, [config])
 
 
+def case_center():
+    floor = case_floor()
+    return Case("center", "the floor packet again, for the center-tone reading of a clean packet without leakage",
+                floor.stream, floor.configs, offsets=floor.offsets)
+
+
+def case_converge():
+    floor = case_floor()
+
+    # program the floor packet 1 kHz below its true offset and let the refit run up to four passes
+    true_offset = floor.configs[0].freq_offset
+    programmed = hz_to_offset(offset_to_hz(true_offset, 12) - 1.0e3, 12)
+    config = dataclasses.replace(floor.configs[0], freq_offset=programmed, max_passes=4, conv_thresh=1 << 11)
+    return Case("converge", "the floor packet with FREQ_OFFSET 1 kHz below its offset, refit over a 2x LTF",
+                floor.stream, [config], offsets=floor.offsets)
+
+
 CASES = [case_workload, case_floor, case_sizes, case_ltf2x, case_ltf2x20, case_impair, case_overflow,
-         case_malformed]
+         case_malformed, case_center, case_converge]
 
 
 # Files

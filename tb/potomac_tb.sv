@@ -1309,6 +1309,79 @@ module potomac_tb;
       if (db > -50.0)
         fail($sformatf("error floor %0.2f dB is above -50 dB", db));
     end
+    run_center();
+    run_converge();
+  endtask
+
+  // Floor packet limits
+
+  localparam longint CENTER_TONE_MAX = 4;
+  localparam logic [31:0] CONVERGE_FREQ_OFFSET = 32'h0007_FCB9;
+  localparam logic [31:0] CONVERGE_THRESHOLD = 32'h0000_0800;
+  localparam logic [31:0] CONVERGE_PASS_LIMIT = 32'd4;
+  localparam logic [31:0] CONVERGE_TRUE_OFFSET = 32'h0008_3127;
+  localparam int CONVERGE_PASSES = 2;
+  localparam int CONVERGE_TOLERANCE = 268;
+
+  // Run one case and report whether its summary arrived
+  task automatic run_case_counted(string name, output bit arrived);
+    int earlier;
+    earlier = summaries_checked;
+    run_case(name);
+    arrived = summaries_checked == earlier + 1;
+    if (!arrived)
+      fail($sformatf("%s: %0d summaries, expected one", name, summaries_checked - earlier));
+  endtask
+
+  // Center-tone reading of the clean floor packet. A halving that rounds half up leaves a mean
+  // that adds up in tone 0 and reads hundreds of counts here, far above rounding noise.
+  task automatic run_center();
+    bit arrived;
+    real ratio;
+    string reading;
+    run_case_counted("center", arrived);
+    if (!arrived)
+      return;
+
+    // Word 5 of 0 reads as below one count
+    ratio = unsigned_real(last_summary[5] == 0 ? 64'd1 : last_summary[5]) / unsigned_real(last_summary[6]);
+    reading = $sformatf("%0.1f dBc", 10.0 * $log10(ratio));
+    if (last_summary[5] == 0)
+      reading = {"below ", reading};
+    step($sformatf("center: word 5 is %0d (%s), at most %0d allowed", last_summary[5], reading, CENTER_TONE_MAX));
+    if (last_summary[5] > CENTER_TONE_MAX)
+      fail($sformatf("center: center-tone reading %0d counts (%0.1f dBc) on a clean packet, above %0d",
+                     last_summary[5], 10.0 * $log10(ratio), CENTER_TONE_MAX));
+  endtask
+
+  // Refit of the floor packet programmed 1 kHz below its true offset
+  task automatic run_converge();
+    bit arrived;
+    int passes;
+    int error;
+    int delta;
+    run_case_counted("converge", arrived);
+    if (!arrived)
+      return;
+
+    // Check the case configuration
+    if (case_value(FREQ_OFFSET, '0) !== CONVERGE_FREQ_OFFSET || case_value(CONV_THRESH, '0) !== CONVERGE_THRESHOLD ||
+        case_value(PASS_CONFIG, '0) !== CONVERGE_PASS_LIMIT)
+      fail($sformatf("converge: case writes FREQ_OFFSET 0x%08h, CONV_THRESH 0x%08h, PASS_CONFIG %0d",
+                     case_value(FREQ_OFFSET, '0), case_value(CONV_THRESH, '0), case_value(PASS_CONFIG, '0)));
+
+    // Compare passes and the last pass's offset with the true one
+    passes = int'(last_summary[0][27:24]);
+    error = int'(last_summary[1][63:32] - CONVERGE_TRUE_OFFSET);
+    delta = int'(last_summary[1][31:0]);
+    step($sformatf("converge: %0d passes, converged %0b, last offset 0x%08h, error %0d, last delta %0d", passes,
+                   last_summary[0][32 + FLAG_CONVERGED], last_summary[1][63:32], error, delta));
+    if (passes != CONVERGE_PASSES || !last_summary[0][32 + FLAG_CONVERGED])
+      fail($sformatf("converge: %0d passes with converged %0b, expected %0d converged", passes,
+                     last_summary[0][32 + FLAG_CONVERGED], CONVERGE_PASSES));
+    if (error > CONVERGE_TOLERANCE || error < -CONVERGE_TOLERANCE)
+      fail($sformatf("converge: last offset 0x%08h is %0d from the true 0x%08h, more than %0d",
+                     last_summary[1][63:32], error, CONVERGE_TRUE_OFFSET, CONVERGE_TOLERANCE));
   endtask
 
   task automatic run_sizes();
@@ -1983,7 +2056,7 @@ module potomac_tb;
   function automatic real watchdog_ns(string name);
     case (name)
       "workload": return 4.0e6;
-      "sizes", "ltf2x", "impair", "overflow", "malformed": return 2.0e6;
+      "floor", "sizes", "ltf2x", "impair", "overflow", "malformed": return 2.0e6;
       default: return 1.0e6;
     endcase
   endfunction
