@@ -186,6 +186,34 @@ proc run_checks {} {
     result "macro halos" [expr {![llength $intruders]}] \
         "[llength $intruders] cells within $macro_halo um of a macro [lrange $intruders 0 4]"
 
+    # Capture and the derotator above the capture SRAMs
+    set capture_right 0
+    set capture_top 0
+    foreach inst $macros {
+        if {[string match $capture_macro_pattern [$inst getName]]} {
+            set capture_right [expr {max($capture_right, [[$inst getBBox] xMax])}]
+            set capture_top [expr {max($capture_top, [[$inst getBBox] yMax])}]
+        }
+    }
+    set named 0
+    set strays {}
+    foreach cell $cells {
+        set matched 0
+        foreach pattern $capture_region_units {
+            if {[string match $pattern [$cell getName]]} {
+                set matched 1
+            }
+        }
+        if {!$matched} continue
+        incr named
+        set cell_box [$cell getBBox]
+        if {[$cell_box xMax] > $capture_right || [$cell_box yMin] < $capture_top} {
+            lappend strays [$cell getName]
+        }
+    }
+    result "capture placement" [expr {$named && ![llength $strays]}] \
+        "[llength $strays] of $named cells of $capture_region_units outside the area above the capture SRAMs [lrange $strays 0 4]"
+
     # Soft blockages along the butterfly channel's pins
     set soft 0
     foreach blockage [$block getBlockages] {
