@@ -19,9 +19,9 @@ foreach flavour [lsort -unique [concat $flavours $clock_flavour]] {
     }
 }
 
-# Detailed routing
+# Detailed routing. ROUTE_THREADS lowers the router's thread count where a run shares the machine.
 set route_iterations 64
-set route_threads 8
+set route_threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 8}]
 
 # Repair margins of the ECO on the sign-off parasitics, in ps. These parasitics are the final
 # ones, so the ECO mends only what fails.
