@@ -103,7 +103,7 @@ CHECK_DEF ?= $(BUILD_DIR)/6_place.def
 CTS_DEF ?= $(BUILD_DIR)/4_cts.def
 SPEF ?=
 
-.PHONY: reset-x reset-x-netlist scan-shift vt-share clock-tree ir-map
+.PHONY: reset-x reset-x-netlist scan-shift vt-share clock-tree ir-map capture-figures
 
 reset-x: $(RTL_FILES) tb/reset_x_tb.sv tb/models/fakeram7_2048x39.v tb/models/fakeram7_256x256.v
 	SIM_FOURSTATE=$(SIM_FOURSTATE) python3 scripts/reset_x_check.py --seed 1 --work $(BUILD_DIR)/reset_x
@@ -124,6 +124,14 @@ clock-tree: cts
 
 ir-map:
 	python3 scripts/ir_map.py --folder build/signoff/$(DESIGN)/ir --out $(BUILD_DIR)/ir_map
+
+# Capture placement figures at placement, and on a global route of the clock tree stage
+capture-figures: cts
+	@for stage in 6_place 7_cts; do \
+		STAGE=$$stage $(LAYOUT) scripts/capture_figures.tcl > $(BUILD_DIR)/capture_figures_$$stage.log 2>&1 || \
+			{ tail -5 $(BUILD_DIR)/capture_figures_$$stage.log; echo "capture-figures: $$stage FAILED"; exit 1; }; \
+		echo "capture-figures: $$stage"; cat $(BUILD_DIR)/reports/capture_figures_$$stage.txt; \
+	done
 
 cts: place
 	$(call stage,cts,$(BUILD_DIR)/place.key flow/cts.tcl flow/settings/cts.tcl flow/settings/global_place.tcl $(LAYOUT_HOOKS) $(COMMON),\
