@@ -781,6 +781,25 @@ in the north strip under their pins. A script places the macros by master and
 instance name and checks pin edges, orientation and halos on every run, and the
 floorplan check in CI holds the placed design to them.
 
+Capture and the derotator are held above the capture SRAMs by a placement
+region, because the placer alone pulls the derotator to the north centre
+toward the sequencer and the FFT. Global placement derives the region from the
+capture SRAMs and the ``cap_*`` pins. It spans the west bay from the core's
+west edge to the east edge of the last capture SRAM, and rises from the SRAMs'
+halo to the highest capture pin, or further if its cells would fill more than
+half of it. Its members are the cells named ``capture.*`` and ``derotator.*``
+and the unnamed logic and port buffers that drive only members. Cells of other
+units may enter it. The floorplan check fails when a named cell of either unit
+lies outside the area above the capture SRAMs. You find the region's box and
+fill in the global placement log, on the line that begins ``Capture region:``.
+
+Note that the SRAMs' read data pins (``rd_out``) lie on the lowest 68 um of
+each capture SRAM, so the read data climbs the capture channels to the region.
+This makes the capture SRAM nets about 15% longer than where the placer would
+put the read registers, at the south end of the butterfly channel, while
+timing and routing close as before (run record "Capture and the derotator over
+the capture SRAMs").
+
 Pins and port budgets
 ---------------------
 

@@ -123,3 +123,13 @@ sign-off command writes it (``make signoff SIGNOFF_FLAGS=--record``), and its
      - 0
      - 9,780
      - signoff-pass.rst
+   * - Capture and derotator region
+     - 1684803
+     - ECO, sign-off ``slack``
+     - +42.9
+     - 0
+     - +10.5
+     - 0
+     - 0 (flow's router check)
+     - 9,846
+     - capture-placement.rst

@@ -12,7 +12,7 @@ block is hardened flat in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with 14 SRAMs.
 
 ![Placed layout](doc/layout.png)
 
-The placed cells of the frozen design (build of commit e433b60, `make image`): the six capture SRAMs in the west bay, the working memories around the 60 um butterfly channel in the centre, the per-tone store in the east with its 12 um pin channel, and the logic in the north strip and the butterfly channel. Die 390.7 x 262.2 um.
+The placed cells of the frozen design (build of commit 1684803, `make image`): the six capture SRAMs in the west bay with capture and the derotator in the shaded region above them, the working memories around the 60 um butterfly channel in the centre, the per-tone store in the east with its 12 um pin channel, and the other logic in the north strip and the butterfly channel. Die 390.7 x 262.2 um.
 
 ## Targets and results
 
@@ -109,8 +109,11 @@ The design is signed off (SIGNOFF PASS, build of commit e433b60), and
   offset near DC. It sets the leakage measurement's own floor at about -72 dBc of
   total power and costs about a quarter of the clean-packet error floor, which is
   still 12 dB under the goal.
-- The placer puts the capture and derotator logic in the north centre rather than
-  above the capture SRAMs, so the capture wires run long; timing meets.
+- A placement region holds capture and the derotator above the capture SRAMs.
+  Their read data pins lie low on the SRAMs, so the capture SRAM nets are about
+  15% longer than where the placer alone put the read registers (run record
+  "Capture and the derotator over the capture SRAMs"). Timing and routing
+  close, and the whole sign-off has not yet run on this placement.
 - The SRAM models carry no power, so the power and IR drop figures rest on the
   plan's estimates of 9 mW for each 256x256 and 5 mW for each 2048x39 SRAM.
 - The store channel's soft blockage was meant to leave its rows to buffers, but
