@@ -133,3 +133,13 @@ sign-off command writes it (``make signoff SIGNOFF_FLAGS=--record``), and its
      -
      -
      - halving-refit.rst
+   * - Capture and derotator region
+     - 1684803
+     - ECO, sign-off ``slack``
+     - +42.9
+     - 0
+     - +10.5
+     - 0
+     - 0 (flow's router check)
+     - 9,846
+     - capture-placement.rst
