@@ -163,12 +163,29 @@ signoff: eco
 	grep -h "^SIGNOFF" $(BUILD_DIR)/signoff.log; \
 	exit $$status
 
-# Write the hand-off views from the final layout and the sign-off run's parasitics. Every
-# corner's timing model comes from a session with that corner alone.
+# Write the hand-off views from the final layout and the whole sign-off run, then load each back
+VIEWS_DIR := $(BUILD_DIR)/views
+PYTHON_EXE ?= python3
+VIEWS_RUN := $(SIGNOFF_OUT)/report.json $(foreach corner,SS TT FF,$(SIGNOFF_OUT)/parasitics/$(corner).spef) \
+	$(foreach net,VDD VSS,$(SIGNOFF_OUT)/ir/$(net).voltage.csv $(SIGNOFF_OUT)/ir/$(net).current.csv)
+VIEWS_SCRIPTS := flow/views.tcl scripts/resolve_sdc.tcl scripts/ir_map.py scripts/views_check.py scripts/views_check.tcl \
+	constraints/shift.sdc $(COMMON)
+
+# The views sessions are short reads of the final database, so two threads serve. The setting
+# is private, because the stages before keep their own thread count in their keys.
+views: private LAYOUT_THREADS = 2
 views: eco
-	$(call stage,views,$(BUILD_DIR)/eco.key flow/views.tcl constraints/shift.sdc $(wildcard $(SIGNOFF_OUT)/parasitics/*.spef) $(COMMON),\
-		for corner in SS TT FF; do CORNER=$$corner PARASITICS=$(SIGNOFF_OUT)/parasitics $(LAYOUT) flow/views.tcl || exit 1; done)
-	@grep -h "^Views:" $(BUILD_DIR)/views.log
+	@for file in $(VIEWS_RUN); do \
+		test -s $$file || { echo "views: $$file is missing, make signoff writes it"; exit 1; }; \
+	done
+	$(call stage,views,$(BUILD_DIR)/eco.key $(VIEWS_RUN) $(VIEWS_SCRIPTS),\
+		rm -rf $(VIEWS_DIR) $(BUILD_DIR)/views_work && \
+		for corner in SS TT FF; do for mode in func shift; do \
+			CORNER=$$corner MODE=$$mode SIGNOFF_RUN=$(SIGNOFF_OUT) $(LAYOUT) flow/views.tcl || exit 1; \
+		done; done && \
+		python3 scripts/ir_map.py --folder $(SIGNOFF_OUT)/ir --out $(VIEWS_DIR) && \
+		$(PYTHON_EXE) scripts/views_check.py --views $(VIEWS_DIR) --work $(BUILD_DIR)/views_work --signoff $(SIGNOFF_OUT))
+	@cat $(VIEWS_DIR)/model_vs_layout.txt
 
 
 clean:

@@ -3,7 +3,9 @@
 
 import argparse
 import csv
+import shutil
 import struct
+import subprocess
 import sys
 import zlib
 from pathlib import Path
@@ -81,9 +83,20 @@ parser.add_argument("--folder", type=Path, default=ROOT / "build" / "signoff" / 
 parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
 parser.add_argument("--supply", type=float, default=0.70, help="supply in volts at the power corner (TT)")
 parser.add_argument("--pixel", type=float, default=1.0, help="map pixel in um")
+parser.add_argument("--scale", type=float, default=1.25,
+                    help="power of the map over the power of the sign-off run, which is the sustained run's")
 parser.add_argument("--out", type=Path, default=ROOT / "build" / "potomac" / "ir_map")
 arguments = parser.parse_args()
 arguments.out.mkdir(parents=True, exist_ok=True)
+
+# Find the caption font before the long reads
+convert = shutil.which("convert")
+if convert is None:
+    fail("ImageMagick's convert is not on PATH, so the caption cannot be drawn")
+font = subprocess.run(["fc-match", "-f", "%{file}", "DejaVu Sans"], capture_output=True, text=True).stdout.strip()
+if not font or not Path(font).is_file():
+    fail("fc-match finds no DejaVu Sans font for the caption")
+summary = []
 
 for net in arguments.nets:
     # Read the pin voltages and the grid segments
@@ -100,14 +113,19 @@ for net in arguments.nets:
     ground = volts.mean() < arguments.supply / 2
     if not ground and volts.max() > arguments.supply * 1.0001:
         fail(f"{net} reaches {volts.max():.4f} V, above the supply of {arguments.supply} V: give --supply")
-    drop = np.abs(volts) if ground else arguments.supply - volts
+    # The grid is linear, so the drop at another power is the run's drop scaled by the same factor
+    drop = arguments.scale * (np.abs(volts) if ground else arguments.supply - volts)
     worst = int(np.argmax(drop))
     worst_mv = 1e3 * drop[worst]
     print(f"{TAG}: {net}: {len(volts)} supply pins, {len(segments['Current'])} grid segments, "
           f"{'ground' if ground else 'power'} rail", flush=True)
-    print(f"{TAG}: {net}: worst drop {worst_mv:.2f} mV ({100 * drop[worst] / arguments.supply:.2f}% of "
-          f"{arguments.supply} V) at {instances[worst]} ({x[worst]:.2f}, {y[worst]:.2f}) um, "
-          f"mean {1e3 * drop.mean():.2f} mV", flush=True)
+    worst_pct = 100 * drop[worst] / arguments.supply
+    mean_mv = 1e3 * drop.mean()
+    print(f"{TAG}: {net}: at {arguments.scale} times the run's power, worst drop {worst_mv:.2f} mV "
+          f"({worst_pct:.2f}% of {arguments.supply} V) at {instances[worst]} ({x[worst]:.2f}, {y[worst]:.2f}) um, "
+          f"mean {mean_mv:.2f} mV", flush=True)
+    summary.append(f"{net}\t{arguments.scale}\t{worst_mv:.2f}\t{worst_pct:.2f}\t{mean_mv:.2f}\t"
+                   f"{100 * drop.mean() / arguments.supply:.2f}\t{instances[worst]}\t{x[worst]:.2f}\t{y[worst]:.2f}")
 
     # Rasterize the grid nodes and the worst drop in each pixel
     nodes_x = np.concatenate([segments["Node0 X location"], segments["Node1 X location"]])
@@ -139,10 +157,30 @@ for net in arguments.nets:
     image = np.concatenate([image, gap, bar], axis=1)
     zoom = max(1, 1200 // image.shape[1])
     image = np.repeat(np.repeat(image, zoom, axis=0), zoom, axis=1)
-    picture = arguments.out / f"{net}.png"
-    write_png(picture, image, {
+    picture = arguments.out / f"ir_{net.lower()}.png"
+    plain = arguments.out / f"ir_{net.lower()}_map.png"
+    write_png(plain, image, {
         "Title": f"Static IR drop of {net}",
         "Description": f"colour scale 0 to {worst_mv:.2f} mV, {arguments.pixel} um a pixel before x{zoom}",
+        "Software": "scripts/ir_map.py",
+        "Source": f"{arguments.folder} at {arguments.scale:g} times its power",
     })
-    print(f"{TAG}: {net}: wrote {picture} ({image.shape[1]} x {image.shape[0]}), colour scale 0 to "
+
+    # Add the caption below the map
+    caption = (f"{net} static drop at {arguments.scale:g} x the sustained run's power\n"
+               f"worst {worst_mv:.2f} mV ({worst_pct:.2f}% of {arguments.supply} V), mean {mean_mv:.2f} mV, "
+               f"blue 0 to red worst")
+    result = subprocess.run([convert, str(plain), "-background", "white", "-fill", "black", "-font", font,
+                             "-pointsize", "16", f"label:{caption}", "-gravity", "west", "-append", "-define", "png:exclude-chunks=date,time", str(picture)],
+                            capture_output=True, text=True)
+    if result.returncode != 0 or not picture.is_file():
+        fail(f"convert could not add the caption: {result.stderr.strip()}")
+    plain.unlink()
+    print(f"{TAG}: {net}: wrote {picture} ({image.shape[1]} x {image.shape[0]} and the caption), colour scale 0 to "
           f"{worst_mv:.2f} mV, dark grey where the rail has no pin", flush=True)
+
+# Write the figures of every rail
+table = arguments.out / "ir_drop.tsv"
+table.write_text("net\tscale\tworst_mv\tworst_pct\tmean_mv\tmean_pct\tworst_at\tx_um\ty_um\n"
+                 + "\n".join(summary) + "\n")
+print(f"{TAG}: wrote {table}", flush=True)
