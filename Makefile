@@ -97,13 +97,13 @@ image: place
 		openroad -no_init -exit scripts/layout_image.tcl
 	convert $(BUILD_DIR)/layout_full.png -resize 800x $(BUILD_DIR)/layout.png
 
-# Own checks: unknown outputs after reset, scan flush, Vt share, clock tree, IR map
+# Own checks: unknown outputs after reset, scan flush, Vt share, clock-gated share, clock tree, IR map
 CHECK_NETLIST ?= $(BUILD_DIR)/6_place.v
 CHECK_DEF ?= $(BUILD_DIR)/6_place.def
 CTS_DEF ?= $(BUILD_DIR)/4_cts.def
 SPEF ?=
 
-.PHONY: reset-x reset-x-netlist scan-shift vt-share clock-tree ir-map
+.PHONY: reset-x reset-x-netlist scan-shift vt-share clock-gate-share clock-tree ir-map
 
 reset-x: $(RTL_FILES) tb/reset_x_tb.sv tb/models/fakeram7_2048x39.v tb/models/fakeram7_256x256.v
 	SIM_FOURSTATE=$(SIM_FOURSTATE) python3 scripts/reset_x_check.py --seed 1 --work $(BUILD_DIR)/reset_x
@@ -117,6 +117,9 @@ scan-shift: place
 
 vt-share: place
 	python3 scripts/vt_share_check.py $(CHECK_DEF)
+
+clock-gate-share: place
+	python3 scripts/clock_gate_share.py $(CHECK_NETLIST)
 
 clock-tree: cts
 	LAYOUT=$(CTS_DEF) $(if $(SPEF),SPEF=$(SPEF)) $(if $(SPEF_SS),SPEF_SS=$(SPEF_SS) SPEF_TT=$(SPEF_TT) SPEF_FF=$(SPEF_FF)) \
@@ -156,7 +159,7 @@ SIGNOFF_OUT := build/signoff/$(DESIGN)
 signoff: eco
 	@mkdir -p $(SIGNOFF_OUT); status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD_DIR)/signoff.log || status=1; \
-	$(MAKE) reset-x reset-x-netlist scan-shift vt-share clock-tree ir-map \
+	$(MAKE) reset-x reset-x-netlist scan-shift vt-share clock-gate-share clock-tree ir-map \
 		CHECK_NETLIST=$(BUILD_DIR)/11_eco.v CHECK_DEF=$(BUILD_DIR)/11_eco.def CTS_DEF=$(BUILD_DIR)/11_eco.def \
 		SPEF_SS=$(SIGNOFF_OUT)/parasitics/SS.spef SPEF_TT=$(SIGNOFF_OUT)/parasitics/TT.spef \
 		SPEF_FF=$(SIGNOFF_OUT)/parasitics/FF.spef || status=1; \
