@@ -4,6 +4,7 @@ module ahb_port (
     input  logic        hclk,
     input  logic        fabric_reset,
     input  logic        core_in_reset,
+    input  logic        scan_en,
     input  logic        ahb_sel,
     input  logic [15:0] ahb_addr,
     /* verilator lint_off UNUSEDSIGNAL */
@@ -96,7 +97,6 @@ module ahb_port (
             state          <= IDLE;
             ahb_readyout   <= 1'b1;
             ahb_resp       <= 1'b0;
-            ahb_rdata      <= '0;
             request_toggle <= 1'b0;
         end else begin
             case (state)
@@ -136,9 +136,6 @@ module ahb_port (
                         end else begin
                             state        <= IDLE;
                             ahb_readyout <= 1'b1;
-                            if (~request_write) begin
-                                ahb_rdata <= response_data;
-                            end
                         end
                     end
                 end
@@ -156,14 +153,36 @@ module ahb_port (
         end
     end
 
+    // Gate the holding registers
+    logic read_return;
+    logic holding_clk;
+
+    assign read_return = (state == WAIT) & ~error_mode & (ack_seen == request_toggle) & ~response_error & ~request_write;
+
+    clock_gate holding_gate (
+        .clk         (hclk),
+        .enable      (start | (state == CAPTURE) | read_return | fabric_reset),
+        .test_enable (scan_en),
+        .gated_clk   (holding_clk)
+    );
+
     // Hold address, direction and data
-    always_ff @(posedge hclk) begin
+    always_ff @(posedge holding_clk) begin
         if (start) begin
             request_address <= ahb_addr;
             request_write   <= ahb_write;
         end
         if (state == CAPTURE) begin
             request_write_data <= ahb_wdata;
+        end
+    end
+
+    // Return read data
+    always_ff @(posedge holding_clk) begin
+        if (fabric_reset) begin
+            ahb_rdata <= '0;
+        end else if (read_return) begin
+            ahb_rdata <= response_data;
         end
     end
 

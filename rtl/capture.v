@@ -44,15 +44,28 @@ module capture (
         end
     end
 
-    always_ff @(posedge clk) begin
-        port_sop <= cap_sop;
-        port_eop <= cap_eop;
-        port_i   <= cap_i;
-        port_q   <= cap_q;
-    end
-
     logic port_beat;
+    logic take_skid;
+    logic sample_clk;
     assign port_beat = port_valid & port_ready;
+
+    // Gate the sample path between packets. The port word now loads only with
+    // cap_valid, which changes nothing because it is read only behind port_valid.
+    clock_gate sample_gate (
+        .clk         (clk),
+        .enable      (cap_valid | port_beat | take_skid | reset),
+        .test_enable (scan_en),
+        .gated_clk   (sample_clk)
+    );
+
+    always_ff @(posedge sample_clk) begin
+        if (cap_valid) begin
+            port_sop <= cap_sop;
+            port_eop <= cap_eop;
+            port_i   <= cap_i;
+            port_q   <= cap_q;
+        end
+    end
 
     // Keep the beat after an end flag
     logic        held;
@@ -62,7 +75,6 @@ module capture (
     logic [17:0] skid_i;
     logic [17:0] skid_q;
 
-    logic take_skid;
     logic take_port;
     logic fill_skid;
     logic skid_next;
@@ -81,7 +93,7 @@ module capture (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge sample_clk) begin
         if (fill_skid) begin
             skid_sop <= port_sop;
             skid_eop <= port_eop;
@@ -117,7 +129,7 @@ module capture (
     assign store_beat = restart | (beat & in_packet & ~discarding & ~overflow);
     assign finish     = beat & beat_eop & (in_packet | beat_sop);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge sample_clk) begin
         if (reset) begin
             in_packet        <= 1'b0;
             discarding       <= 1'b0;
@@ -192,7 +204,7 @@ module capture (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge sample_clk) begin
         if (store_beat) begin
             write_address <= restart ? 14'd0 : count;
             write_data    <= {^{beat_eop, beat_sop, beat_q, beat_i}, beat_eop, beat_sop, beat_q, beat_i};
@@ -267,7 +279,16 @@ module capture (
         end
     end
 
-    always_ff @(posedge clk) begin
+    logic replay_clk;
+
+    clock_gate replay_gate (
+        .clk         (clk),
+        .enable      (read_pending | reset),
+        .test_enable (scan_en),
+        .gated_clk   (replay_clk)
+    );
+
+    always_ff @(posedge replay_clk) begin
         if (read_pending) begin
             replay_data <= read_word[37:0];
             read_parity <= read_word[38];

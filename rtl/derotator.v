@@ -105,8 +105,19 @@ module derotator (
 
     assign busy = (state != IDLE);
 
+    // Gate the window and address registers outside the multiply and the reads. The
+    // product and step are then cleared by the start edge instead of in every idle cycle.
+    logic window_clk;
+
+    clock_gate window_gate (
+        .clk         (clk),
+        .enable      ((state == IDLE & start) | (state == MULTIPLY) | (state == READ) | reset),
+        .test_enable (scan_en),
+        .gated_clk   (window_clk)
+    );
+
     // Latch the window on start
-    always_ff @(posedge clk) begin
+    always_ff @(posedge window_clk) begin
         if (state == IDLE && start) begin
             start_address <= window_address;
             length        <= window_length;
@@ -120,7 +131,7 @@ module derotator (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge window_clk) begin
         if (state == IDLE) begin
             base_phase <= '0;
             step       <= '0;
@@ -131,7 +142,7 @@ module derotator (
     end
 
     // Count addresses and reload for the copy
-    always_ff @(posedge clk) begin
+    always_ff @(posedge window_clk) begin
         if (state == MULTIPLY) begin
             replay_address <= start_address;
             remaining      <= length;
@@ -176,7 +187,16 @@ module derotator (
 
     assign phase = copy_start[1] ? base_phase : phase_accumulator;
 
-    always_ff @(posedge clk) begin
+    logic phase_clk;
+
+    clock_gate phase_gate (
+        .clk         (clk),
+        .enable      (replay_valid | reset),
+        .test_enable (scan_en),
+        .gated_clk   (phase_clk)
+    );
+
+    always_ff @(posedge phase_clk) begin
         if (replay_valid) begin
             phase_accumulator <= phase + increment;
         end

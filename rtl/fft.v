@@ -67,6 +67,7 @@ module fft #(
         .BUTTERFLIES (BUTTERFLIES)
     ) control (
         .clk            (clk),
+        .datapath_clk   (datapath_clk),
         .reset          (reset),
         .start          (start),
         .log2_size      (log2_size),
@@ -132,6 +133,15 @@ module fft #(
 
     // Address the working memories, indexed {memory, bank} with A as memory 0
     logic       tone_bank;
+    logic       address_clk;
+
+    clock_gate address_gate (
+        .clk         (clk),
+        .enable      (read_request | write_request | input_write | (tone_read & ~busy) | reset),
+        .test_enable (scan_en),
+        .gated_clk   (address_clk)
+    );
+
     logic [7:0] tone_row;
     logic [3:0] bank_enable;
     logic [3:0] bank_write;
@@ -161,7 +171,7 @@ module fft #(
             end
         end
 
-        always_ff @(posedge clk) begin
+        always_ff @(posedge address_clk) begin
             if (stage_write) begin
                 bank_address[bank] <= HALF ? write_row1 : write_row0;
             end else if (stage_read) begin
@@ -286,6 +296,7 @@ module fft #(
     fft_tone_port tone_port (
         .clk          (clk),
         .reset        (reset),
+        .scan_en      (scan_en),
         .size         (size),
         .tone_read    (tone_read),
         .tone_index   (tone_index),

@@ -4,6 +4,7 @@ module fft_control #(
     parameter BUTTERFLIES = 2
 ) (
     input  logic                   clk,
+    input  logic                   datapath_clk,
     input  logic                   reset,
     input  logic                   start,
     input  logic [3:0]             log2_size,
@@ -78,7 +79,7 @@ module fft_control #(
     assign span_next = span - 4'd1;
 
     // Step through the phases
-    always_ff @(posedge clk) begin
+    always_ff @(posedge datapath_clk) begin
         if (reset) begin
             state       <= IDLE;
             stage       <= 4'd0;
@@ -109,7 +110,7 @@ module fft_control #(
     end
 
     // Set the span of the first stage, then halve it every stage
-    always_ff @(posedge clk) begin
+    always_ff @(posedge datapath_clk) begin
         if (state == IDLE && start) begin
             span       <= log2_size - 4'd1;
             mode       <= 2'd0;
@@ -126,7 +127,7 @@ module fft_control #(
     end
 
     // Count pairs and groups
-    always_ff @(posedge clk) begin
+    always_ff @(posedge datapath_clk) begin
         if (setup) begin
             pair  <= 8'd0;
             group <= 3'd0;
@@ -182,7 +183,7 @@ module fft_control #(
     logic [7:0]     pair_issued;
     logic           valid_flags;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge datapath_clk) begin
         if (reset) begin
             valid_pipeline <= '0;
             valid_flags    <= 1'b0;
@@ -192,7 +193,7 @@ module fft_control #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge datapath_clk) begin
         last_pipeline     <= {last_pipeline[DEPTH-1:0], group == 3'(GROUPS - 1)};
         first_pipeline    <= {first_pipeline[0], pair == 8'd0 && group == 3'd0};
         memory_pipeline   <= {memory_pipeline[DEPTH-1:0], stage[0]};
@@ -246,7 +247,7 @@ module fft_control #(
     assign slot_peak_any = valid_flags && (|slot_peak);
     assign slot_saturated_any = valid_flags && (|slot_saturated);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge datapath_clk) begin
         if (reset || (state == IDLE && start)) begin
             peak_seen       <= 1'b0;
             saturation_seen <= 1'b0;

@@ -42,7 +42,7 @@ module fft_input (
     assign count_last = 12'((16'd1 << size) - 16'd1);
     assign last = load && count == count_last;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge datapath_clk) begin
         if (reset || !loading) begin
             count <= 12'd0;
         end else if (load) begin

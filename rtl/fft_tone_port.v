@@ -3,6 +3,7 @@
 module fft_tone_port (
     input  logic         clk,
     input  logic         reset,
+    input  logic         scan_en,
     input  logic [3:0]   size,
     input  logic         tone_read,
     input  logic [11:0]  tone_index,
@@ -74,14 +75,28 @@ module fft_tone_port (
     always_ff @(posedge clk) begin
         if (reset) begin
             tone_valid <= 1'b0;
-            tone_i     <= 16'd0;
-            tone_q     <= 16'd0;
         end else begin
             tone_valid <= data_valid;
-            if (data_valid) begin
-                tone_i <= sample[15:0];
-                tone_q <= sample[31:16];
-            end
+        end
+    end
+
+    // Gate the tone register between reads
+    logic tone_clk;
+
+    clock_gate tone_gate (
+        .clk         (clk),
+        .enable      (data_valid | reset),
+        .test_enable (scan_en),
+        .gated_clk   (tone_clk)
+    );
+
+    always_ff @(posedge tone_clk) begin
+        if (reset) begin
+            tone_i <= 16'd0;
+            tone_q <= 16'd0;
+        end else if (data_valid) begin
+            tone_i <= sample[15:0];
+            tone_q <= sample[31:16];
         end
     end
 

@@ -440,6 +440,7 @@ module potomac #(
     ) regs (
         .clk                (clk),
         .reset              (core_reset),
+        .scan_en            (scan_en),
         .fabric_in_reset    (fabric_in_reset),
         .request_toggle     (request_toggle),
         .request_address    (request_address),
@@ -494,6 +495,7 @@ module potomac #(
         .hclk               (hclk),
         .fabric_reset       (fabric_reset),
         .core_in_reset      (core_in_reset),
+        .scan_en            (scan_en),
         .ahb_sel            (ahb_sel),
         .ahb_addr           (ahb_addr),
         .ahb_trans          (ahb_trans),

@@ -5,6 +5,7 @@ module regs #(
 ) (
     input  logic         clk,
     input  logic         reset,
+    input  logic         scan_en,
     input  logic         fabric_in_reset,
     input  logic         request_toggle,
     /* verilator lint_off UNUSEDSIGNAL */
@@ -165,7 +166,33 @@ module regs #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    // Gate the access, response and forwarding registers
+    logic access_clk;
+    logic response_clk;
+    logic forward_clk;
+
+    clock_gate access_gate (
+        .clk         (clk),
+        .enable      ((state == IDLE) | reset),
+        .test_enable (scan_en),
+        .gated_clk   (access_clk)
+    );
+
+    clock_gate response_gate (
+        .clk         (clk),
+        .enable      (finish | reset),
+        .test_enable (scan_en),
+        .gated_clk   (response_clk)
+    );
+
+    clock_gate forward_gate (
+        .clk         (clk),
+        .enable      (store_start | reset),
+        .test_enable (scan_en),
+        .gated_clk   (forward_clk)
+    );
+
+    always_ff @(posedge access_clk) begin
         if (state == IDLE) begin
             access_write   <= request_write;
             access_address <= request_address[15:2];
@@ -175,7 +202,7 @@ module regs #(
 
     // Reset the response to ERROR, so that one sampled across a core reset
     // is never taken as OKAY.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge response_clk) begin
         if (reset) begin
             response_error <= 1'b1;
             response_data  <= '0;
@@ -297,7 +324,7 @@ module regs #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge forward_clk) begin
         if (store_start) begin
             bus_write      <= access_write;
             bus_address    <= access_address[14:5];
@@ -326,8 +353,18 @@ module regs #(
         end
     end
 
+    // Gate the configuration and pilot registers
+    logic config_clk;
+
+    clock_gate config_gate (
+        .clk         (clk),
+        .enable      (register_write | reset),
+        .test_enable (scan_en),
+        .gated_clk   (config_clk)
+    );
+
     // Write configuration registers
-    always_ff @(posedge clk) begin
+    always_ff @(posedge config_clk) begin
         if (reset) begin
             enable         <= 1'b0;
             hold_store     <= 1'b0;
@@ -373,7 +410,7 @@ module regs #(
     end
 
     // Write the pilot table
-    always_ff @(posedge clk) begin
+    always_ff @(posedge config_clk) begin
         if (reset) begin
             for (int j = 0; j < 32; j++) begin
                 pilot[j] <= '0;

@@ -147,8 +147,38 @@ module sequencer (
         end
     end
 
+    // Find the cycles in which the sequence moves
+    logic step_event;
+    logic step_pulse;
+    logic step_clk;
+
+    always_comb begin
+        case (state)
+            IDLE: step_event = packet_done;
+            LTF_TRANSFORM, DATA_TRANSFORM: step_event = fft_done;
+            LTF_SWEEP, DATA_SWEEP: step_event = tone_done;
+            PASS_END: step_event = !refit_busy && !result_pending;
+            SOLVE: step_event = refit_computed;
+            DRAIN: step_event = summary_done;
+            HELD: step_event = release_command;
+            default: step_event = 1'b1;
+        endcase
+    end
+
+    assign step_pulse = buffer_release | derotator_start | fft_start | tone_start | summary_packet_start
+                      | summary_pass_start | summary_emit | refit_compute | data_begin | symbol_finish;
+
+    // Gate the sequence registers while waiting. A start pulse also needs the clock
+    // in the next cycle, which clears it.
+    clock_gate step_gate (
+        .clk         (clk),
+        .enable      (step_event | step_pulse | reset),
+        .test_enable (scan_en),
+        .gated_clk   (step_clk)
+    );
+
     // Run the passes and symbols
-    always_ff @(posedge clk) begin
+    always_ff @(posedge step_clk) begin
         if (reset) begin
             state <= IDLE;
             active <= 1'b0;
@@ -374,7 +404,16 @@ module sequencer (
     end
 
     // Count data symbol cycles
-    always_ff @(posedge clk) begin
+    logic cycle_clk;
+
+    clock_gate cycle_gate (
+        .clk         (clk),
+        .enable      (symbol_active | advance | summary_packet_start | reset),
+        .test_enable (scan_en),
+        .gated_clk   (cycle_clk)
+    );
+
+    always_ff @(posedge cycle_clk) begin
         if (reset) begin
             symbol_active <= 1'b0;
             symbol_cycles <= 32'd0;

@@ -215,12 +215,28 @@ module summary (
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            sending <= 1'b0;
-            word_index <= 4'd0;
             done <= 1'b0;
-            packet_count <= 32'd0;
         end else begin
             done <= res_valid & res_ready & res_last;
+        end
+    end
+
+    // Gate the word counter and the packet count between summaries
+    logic count_clk;
+
+    clock_gate count_gate (
+        .clk(clk),
+        .enable(done | emit | (sending & load) | reset),
+        .test_enable(scan_en),
+        .gated_clk(count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
+        if (reset) begin
+            sending <= 1'b0;
+            word_index <= 4'd0;
+            packet_count <= 32'd0;
+        end else begin
             if (done) begin
                 packet_count <= packet_count + 32'd1;
             end

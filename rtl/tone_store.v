@@ -168,8 +168,20 @@ module tone_store (
         end
     end
 
+    // Gate the request and read lane registers between bus transfers
+    wire bus_take = (bus_state == BUS_IDLE) & bus_request;
+    wire bus_answer = (bus_state == BUS_READ_DATA) & ~bus_is_write;
+    wire bus_clock;
+
+    clock_gate bus_gate (
+        .clk(clk),
+        .enable(bus_take | bus_answer | reset),
+        .test_enable(scan_en),
+        .gated_clk(bus_clock)
+    );
+
     // Hold the request
-    always @(posedge clk) begin
+    always @(posedge bus_clock) begin
         if (bus_state == BUS_IDLE && bus_request) begin
             bus_is_write <= bus_write;
             bus_word <= bus_address;
@@ -179,7 +191,7 @@ module tone_store (
     end
 
     // Pick the lane of a read
-    always @(posedge clk) begin
+    always @(posedge bus_clock) begin
         if (bus_state == BUS_READ_DATA && !bus_is_write) begin
             bus_read_data <= read_record[32 * bus_slot +: 32];
         end
