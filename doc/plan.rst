@@ -665,6 +665,267 @@ and the write data into holding registers and toggles ``req``, which crosses to
 the core through ``sync_bits``. The core performs the access and toggles
 ``ack`` back. Read data and the response stay stable while ``ack`` crosses.
 
+Clock gating
+------------
+
+Every register group that holds its value on most cycles is clocked through a
+``clock_gate`` instance. The enable of a gate is the condition under which some
+register of its group can change, taken from the registers' own enables, and it
+always includes the domain's reset. The registers keep their own enables, so a
+gate that is open while its group holds (in reset, or with ``scan_en`` high)
+changes nothing. A group of a few flops that loads every cycle stays on the
+free clock, since its gate would be open in nearly every cycle.
+
+.. list-table:: Gated groups (flops from the synthesized netlist)
+   :header-rows: 1
+   :widths: 12 20 40 22 6
+
+   * - Unit
+     - Gate
+     - Registers
+     - Enable
+     - Flops
+   * - ``regs``
+     - ``config_gate``
+     - Configuration registers and the pilot table
+     - ``register_write``
+     - 633
+   * - ``regs``
+     - ``access_gate``
+     - ``access_write``, ``access_address``, ``access_data``
+     - ``state == IDLE``
+     - 47
+   * - ``regs``
+     - ``forward_gate``
+     - ``bus_write``, ``bus_address``, ``bus_lane``, ``bus_write_data``
+     - ``store_start``
+     - 46
+   * - ``regs``
+     - ``response_gate``
+     - ``response_error``, ``response_data``
+     - ``finish``
+     - 33
+   * - ``ahb_port``
+     - ``holding_gate``
+     - ``request_address``, ``request_write``, ``request_write_data``, ``ahb_rdata``
+     - ``start``, ``state == CAPTURE`` or a read that completes (``read_return``)
+     - 79
+   * - ``capture``
+     - ``sample_gate``
+     - Port and skid words, packet framing, ``write_address``, ``write_data``
+     - ``cap_valid``, ``port_beat`` or ``take_skid``
+     - 147
+   * - ``capture``
+     - ``replay_gate``
+     - ``replay_data``, ``read_parity``
+     - ``read_pending``
+     - 39
+   * - ``derotator``
+     - ``pipeline_gate``
+     - CORDIC pipeline and output samples
+     - ``busy``
+     - 1,209
+   * - ``derotator``
+     - ``window_gate``
+     - Window, multiply and read address registers
+     - ``start`` in IDLE, MULTIPLY or READ
+     - 171
+   * - ``derotator``
+     - ``phase_gate``
+     - ``phase_accumulator``
+     - ``replay_valid``
+     - 32
+   * - ``fft``
+     - ``datapath_gate``
+     - Butterflies, twiddles, assembly, read words, the control's sequencing,
+       counters, tag pipelines and flags, and the input count
+     - ``busy | start``
+     - 1,828
+   * - ``fft``
+     - ``address_gate``
+     - ``bank_address``
+     - a stage read or write, an input write, or a tone read while idle
+     - 32
+   * - ``fft``
+     - ``tone_port.tone_gate``
+     - ``tone_i``, ``tone_q``
+     - ``data_valid``
+     - 32
+   * - ``sequencer``
+     - ``step_gate``
+     - Sequence state, windows, offsets, counts and start pulses
+     - a state's exit condition (``step_event``) or a pulse to clear (``step_pulse``)
+     - 226
+   * - ``sequencer``
+     - ``cycle_gate``
+     - ``symbol_active``, ``symbol_cycles``
+     - ``symbol_active``, ``advance`` or ``summary_packet_start``
+     - 33
+   * - ``sequencer``
+     - ``cordic``, ``refit`` and ``divider`` gates
+     - Their datapaths
+     - Unchanged
+     - 648
+   * - ``summary``
+     - ``accumulate_gate``, ``stream_gate``
+     - Sums and the result register
+     - Unchanged
+     - 603
+   * - ``summary``
+     - ``count_gate``
+     - ``sending``, ``word_index``, ``packet_count``
+     - ``done``, ``emit`` or ``sending & load``
+     - 37
+   * - ``tone``
+     - ``datapath_gate``
+     - Per-tone datapath
+     - Unchanged
+     - 4,109
+   * - ``tone_store``
+     - ``read_gate``, ``record_gate``
+     - Read and merge records
+     - Unchanged
+     - 512
+   * - ``tone_store``
+     - ``bus_gate``
+     - ``bus_is_write``, ``bus_word``, ``bus_slot``, ``bus_data``, ``bus_read_data``
+     - A request taken in BUS_IDLE, or a read in BUS_READ_DATA
+     - 78
+
+Every other flop stays on the free clock.
+
+.. list-table:: Groups on the free clock
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - Unit
+     - Registers
+     - Reason
+   * - Reset synchronizers, ``regs.fabric_sync``, ``ahb_port.core_sync``
+     - Two flops for each synchronized bit
+     - Synchronizer
+   * - ``regs``
+     - ``state``, ``ack_toggle``, ``abandoned``, ``request_seen``, ``core_pending``,
+       ``bus_request``, ``irq_status``, ``irq_level``
+     - Small control, loads every cycle
+   * - ``ahb_port``
+     - ``state``, ``ahb_readyout``, ``ahb_resp``, ``request_toggle``, ``ack_seen``,
+       ``fabric_pending``, ``irq``
+     - Small control, loads every cycle
+   * - ``capture``
+     - Valid, ready and hold flags, ``write_enable``, ``read_pending``,
+       ``read_bank_held``, parity flags
+     - Loads every cycle
+   * - ``derotator``
+     - ``state``, ``replay_read``, ``drain_count``, ``copy_start``, ``valid``, ``saturated``
+     - Loads every cycle
+   * - ``fft``
+     - ``bank_enable``, ``bank_write``, the control's ``done``, ``saturated`` and
+       ``exponent``, ``held_valid``, the tone port's valid flags and lane tags
+     - Loads every cycle (``done`` must fall in the first idle cycle)
+   * - ``sequencer``
+     - ``next_end``, ``symbol_available``, ``next_fits``, ``symbol_distance``,
+       ``result_pending``, the control of ``cordic``, ``refit`` and ``divider``
+     - Loads every cycle
+   * - ``summary``
+     - ``done``, ``pending``, ``parity_seen``, ``saturation_seen``
+     - Loads every cycle
+   * - ``tone``
+     - State, valid pipelines, counters and tags (118 flops)
+     - Control of the per-tone unit, not reviewed for gating
+   * - ``tone_store``
+     - ``bus_state``, ``bus_done``, read tags and valid flags
+     - Loads every cycle
+
+Three groups hold a value that the free clock would have replaced, and none of
+these values reaches a port. The capture port word loads only with
+``cap_valid``, because it is read only behind ``port_valid``. The derotator's
+``base_phase`` and ``step`` keep the last product until the start edge clears
+them. The FFT control's tag pipelines hold while idle, when their sources hold
+and every valid bit is 0. Note that the hold branches of the gated registers are
+now taken only in reset. Branch coverage (``signoff run signoff/potomac.toml
+--only lock,design,bench,coverage``) fell from 97.0% at commit e433b60 to 96.7%
+at commit b40b03c for that reason.
+
+You can measure the share with ``make clock-gate-share``, which runs
+``scripts/clock_gate_share.py`` on ``CHECK_NETLIST``. The check traces each
+flop's clock through buffers and inverters to a clock port or a clock gate.
+It fails when the netlist cannot be read, when a clock cannot be traced, or when
+fewer than 97% of all flops are gated. The free groups above hold about 300
+flops (2.8%), so the floor catches the loss of any gate of about 25 flops or
+more.
+
+.. list-table:: Gated share of the flops (``scripts/clock_gate_share.py``)
+   :header-rows: 1
+   :widths: 16 14 14 14 14
+
+   * - Unit
+     - Flops
+     - Before, synthesized
+     - Before, final
+     - After, synthesized
+   * - ``ahb_port``
+     - 96
+     - 0.0%
+     - 0.0%
+     - 82.3%
+   * - ``capture``
+     - 201
+     - 0.0%
+     - 0.0%
+     - 92.5%
+   * - ``derotator``
+     - 1,441
+     - 83.9%
+     - 83.9%
+     - 98.0%
+   * - ``fft``
+     - 1,918
+     - 82.0%
+     - 82.0%
+     - 98.6%
+   * - ``regs``
+     - 779
+     - 0.0%
+     - 0.0%
+     - 97.4%
+   * - ``sequencer``
+     - 968
+     - 66.9%
+     - 66.9%
+     - 93.7%
+   * - ``summary``
+     - 644
+     - 93.6%
+     - 93.6%
+     - 99.4%
+   * - ``tone``
+     - 4,227
+     - 97.2%
+     - 97.2%
+     - 97.2%
+   * - ``tone_store``
+     - 599
+     - 85.5%
+     - 85.5%
+     - 98.5%
+   * - Reset synchronizers
+     - 6
+     - 0.0%
+     - 0.0%
+     - 0.0%
+   * - Total
+     - 10,879
+     - 79.5%
+     - 79.5%
+     - 97.2%
+
+The before figures come from commit e433b60, on its synthesized netlist
+(``synth/potomac.v``) and its final netlist after the ECO (``11_eco.v``). The
+after figures come from ``make synth SYNTH_THREADS=2`` at commit b40b03c. The
+final netlist of the gated design has not been built yet, so its share is not
+given.
+
 Reset alignment
 ---------------
 
