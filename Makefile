@@ -97,7 +97,7 @@ image: place
 		openroad -no_init -exit scripts/layout_image.tcl
 	convert $(BUILD_DIR)/layout_full.png -resize 800x $(BUILD_DIR)/layout.png
 
-# Own checks: unknown outputs after reset, scan flush, Vt share, clock tree, IR map
+# Own checks: unknown outputs after reset, scan flush, Vt share, clock-gated share, clock tree, IR map
 CHECK_NETLIST ?= $(BUILD_DIR)/6_place.v
 CHECK_DEF ?= $(BUILD_DIR)/6_place.def
 CTS_DEF ?= $(BUILD_DIR)/4_cts.def
@@ -117,6 +117,9 @@ scan-shift: place
 
 vt-share: place
 	python3 scripts/vt_share_check.py $(CHECK_DEF)
+
+clock-gate-share: place
+	python3 scripts/clock_gate_share.py $(CHECK_NETLIST)
 
 clock-tree: cts
 	LAYOUT=$(CTS_DEF) $(if $(SPEF),SPEF=$(SPEF)) $(if $(SPEF_SS),SPEF_SS=$(SPEF_SS) SPEF_TT=$(SPEF_TT) SPEF_FF=$(SPEF_FF)) \
@@ -162,7 +165,7 @@ eco: routed-signoff
 # Rebuild everything and run the whole sign-off and the project's own checks. The run's exit
 # status goes through a file, because a pipe into tee would hand make the status of tee.
 SIGNOFF_OUT := build/signoff/$(DESIGN)
-OWN_CHECKS ?= reset-x reset-x-netlist scan-shift vt-share clock-tree ir-map
+OWN_CHECKS ?= reset-x reset-x-netlist scan-shift vt-share clock-gate-share clock-tree ir-map
 signoff: eco
 	@mkdir -p $(SIGNOFF_OUT); status=0; rm -f $(BUILD_DIR)/signoff.status; \
 	{ signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); \
