@@ -42,10 +42,60 @@ proc keep_on_layers {net layers} {
     }
 }
 
+# Split the trunk into one tap above each bay of SRAMs, on the edge where their clock pins lie.
+# Every load of clk goes to the tap of the bay that its x falls in, with the edges half-way
+# between neighbouring bays, and the tree builder balances the taps against each other.
+set bays {}
+foreach {bay pattern} $clock_bays {
+    set x1 {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] || ![string match $pattern [$inst getName]]} continue
+        set box [$inst getBBox]
+        if {$x1 eq ""} {
+            lassign [list [$box xMin] [$box xMax] [$box yMax]] x1 x2 y2
+        }
+        set x1 [expr {min($x1, [$box xMin])}]
+        set x2 [expr {max($x2, [$box xMax])}]
+        set y2 [expr {max($y2, [$box yMax])}]
+    }
+    if {$x1 eq ""} {
+        error "no macro matches $pattern for the $bay clock tap"
+    }
+    lappend bays [list $bay $x1 $x2 $y2]
+}
+set bays [lsort -integer -index 1 $bays]
+
+set edges {}
+foreach west [lrange $bays 0 end-1] east [lrange $bays 1 end] {
+    lappend edges [expr {([lindex $west 2] + [lindex $east 1]) / 2}]
+}
+foreach bay $bays {
+    set tap_loads([lindex $bay 0]) {}
+}
+foreach pin [get_pins -of_objects [get_nets clk] -filter "direction == input"] {
+    set x [[[$block findITerm [get_full_name $pin]] getBBox] xCenter]
+    set index 0
+    while {$index < [llength $edges] && $x >= [lindex $edges $index]} {
+        incr index
+    }
+    lappend tap_loads([lindex $bays $index 0]) $pin
+}
+
+foreach bay $bays {
+    lassign $bay name x1 x2 y2
+    set location [nearest_row_point [expr {($x1 + $x2) / 2.0 / $dbu}] [expr {double($y2) / $dbu + $tap_clearance}]]
+    set tap [insert_buffer -buffer_cell $trunk_buffer -load_pins $tap_loads($name) -location $location \
+        -buffer_name clock_$name -net_name clock_$name]
+    set_dont_touch $tap
+    puts "Clock tree: $name tap at $location um drives [llength $tap_loads($name)] loads"
+}
+keep_on_layers [get_nets clk] $trunk_layers
+
 # Give every SRAM clock pin a leaf buffer of its own on the row nearest the pin, so that the
 # tree builder balances the pin with the flops. dont_touch keeps the builder from taking it out
 # again, and skipping its output net keeps the builder from putting a second buffer behind it.
 set sram_leaves {}
+set leaf_pins {}
 foreach inst [$block getInsts] {
     if {![string match $sram_master_pattern [[$inst getMaster] getName]]} continue
     set box [[$inst findITerm clk] getBBox]
@@ -58,22 +108,20 @@ foreach inst [$block getInsts] {
     set leaf [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
     keep_on_layers $leaf $sram_leaf_layers
     lappend sram_leaves $leaf
+    lappend leaf_pins [get_full_name $buffer] [list [$box xCenter] [$box yCenter]]
 }
 set_cts_config -skip_nets $sram_leaves
 puts "Clock tree: [llength $sram_leaves] SRAM leaf buffers"
-
-# End the trunk at the die centre, or at the nearest row where a macro covers it. The tree
-# builder drives the trunk from a root buffer at the clk pin and builds the balanced tree
-# below the centre buffer.
-set die [$block getDieArea]
-set centre [nearest_row_point [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}] \
-    [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]]
-set trunk_end [insert_buffer -buffer_cell $trunk_buffer -net clk -location $centre \
-    -buffer_name clock_trunk -net_name clock_centre]
-set_dont_touch $trunk_end
-keep_on_layers [get_nets -of_objects [get_pins -of_objects $trunk_end -filter "direction == input"]] $trunk_layers
-puts "Clock tree: trunk ends at $centre um"
 detailed_placement
+
+# Stop when legalization has pushed a leaf buffer away from its SRAM clock pin
+foreach {name pin} $leaf_pins {
+    set box [[$block findInst $name] getBBox]
+    set distance [expr {(abs([$box xCenter] - [lindex $pin 0]) + abs([$box yCenter] - [lindex $pin 1])) / double($dbu)}]
+    if {$distance > $sram_leaf_reach} {
+        error [format "leaf buffer %s stands %.1f um from its SRAM clock pin" $name $distance]
+    }
+}
 
 # Build the trees of clk and hclk
 set tree_options [list -buf_list $tree_buffers -root_buf $tree_root_buffer]
