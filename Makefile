@@ -100,7 +100,7 @@ image: place
 # Own checks: unknown outputs after reset, scan flush, Vt share, clock tree, IR map
 CHECK_NETLIST ?= $(BUILD_DIR)/6_place.v
 CHECK_DEF ?= $(BUILD_DIR)/6_place.def
-CTS_DEF ?= $(BUILD_DIR)/4_cts.def
+CTS_DEF ?= $(BUILD_DIR)/7_cts.def
 SPEF ?=
 
 .PHONY: reset-x reset-x-netlist scan-shift vt-share clock-tree ir-map

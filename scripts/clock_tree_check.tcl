@@ -77,6 +77,8 @@ foreach corner $corners {
 if {$estimated} {
     puts "clock_tree_check: no SPEF for every corner, so wires are estimated from placement"
     source $rc_file
+    source flow/settings/cts.tcl
+    set_wire_rc -clock -layer $clock_wire_layer
     estimate_parasitics -placement
 }
 
