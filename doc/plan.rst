@@ -885,48 +885,73 @@ close to the density of the measured grids.
 Clock tree
 ----------
 
-``clk`` enters at the middle of the north edge and drives a buffered trunk to
-the die center, then a balanced tree. The trunk uses wide wires on M6 and M7
-with LVT or SLVT buffers, and the tree's wires are estimated on M5 to M7,
-because a stock tree over this outline lands near 350 ps. The farthest sinks,
-in the south corners, lie about 127 + 317 um of wire from the port.
+``clk`` enters at the middle of the north edge. Its trunk ends in three taps,
+one above each bay of SRAMs, 2.5 um above the bay's macros and at the middle of
+the bay: over the middle capture pair's channel (84.0, 171.2 um), over the
+butterfly channel (238.0, 174.7 um) and at the top of the store channel
+(349.3, 174.7 um). Every SRAM clock pin lies on its macro's top edge, so each
+tap stands beside its bay's pins and below the registers of the north strip.
+Every clock pin on ``clk`` is driven from the tap of the bay that its x falls
+in, with the edges half-way between neighbouring bays. The tree builder drives
+the taps from a root buffer at the port, balances them against each other and
+builds the tree below each tap. The trunk and the upper levels of the tree use
+LVT buffers and wider wires (the tree builder's non-default rule), routed mostly
+on M5 to M7, and the tree's wires are estimated on M5.
+
+The farthest sinks are the lower store SRAMs' clock pins at the foot of the
+store channel, about 154 + 176 um from the port. From the east tap they lie 89 um
+straight down the channel. A trunk that ended at the die center stood in the
+butterfly channel below most of the sinks, so the branches to the lower SRAMs
+ran south twice, over about 460 um of wire (run record "Clock insertion at the
+lower store SRAMs").
 
 Each of the fourteen SRAM clock pins (25 fF, as much as about 56 flops) is a
 sink of the register tree with a leaf buffer of its own. The leaf buffers are
 placed at the pins before the tree is built, so that the tree builder balances
-them with the flops and never puts the SRAMs on a separate macro tree. Clock
-gates sit beside the registers they gate.
+them with the flops and never puts the SRAMs on a separate macro tree. The
+clock-tree stage stops if legalization moves a leaf buffer more than 10 um from
+its pin. Clock gates sit beside the registers they gate. Most registers are
+behind a gate, and the gated branches set the depth of the tree, so the
+ungated registers and the SRAM pins are delayed to meet them.
 
 Insertion delay must be 350 ps or less and skew 80 ps or less at every corner,
 counting the registers and the SRAM clock pins. Sign-off's clock figures leave
-the SRAM pins out, so the project's insertion and skew script measures both
-after the clock-tree stage.
+the SRAM pins out, so the project's insertion and skew script measures both.
+At the clock-tree stage it estimates wires from placement and reads 40 to 50 ps
+high at SS, so the figure that counts is the one on routed parasitics.
+
+The tree is budgeted by the latest arrival at SS at each point along it, and
+aims at 320 ps at the sinks, which leaves 30 ps for a rebuild to move. The
+tree builder is held to 40 ps of skew, which leaves the rest of the 80 ps to
+routing. The last column comes from ``make eco`` on commit da930e8 and
+the script on the parasitics of the routed timing run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 40 20 40
 
-   * - Part of the tree
-     - Insertion
-     - Skew
-   * - Trunk, port to die center
-     - 70 ps
-     - 5 ps
-   * - Balanced tree, center to the bay taps
-     - 150 ps
-     - 20 ps
-   * - Leaf clusters and clock gates
-     - 60 ps
-     - 30 ps
-   * - SRAM leaf buffers against flop leaves
-     -
-     - 15 ps
-   * - Margin
-     - 70 ps
-     - 10 ps
-   * - Limit
+   * - Point in the tree
+     - Latest arrival
+     - Routed, SS
+   * - Outputs of the bay taps
+     - 200 ps
+     - 101.3 to 195.0 ps
+   * - Outputs of the clock gates
+     - 230 ps
+     - 136.6 to 216.1 ps
+   * - SRAM clock pins
+     - 320 ps
+     - 255.4 to 274.9 ps
+   * - Register clock pins
+     - 320 ps
+     - 243.7 to 283.1 ps
+   * - Limit at every sink
      - 350 ps
-     - 80 ps
+     -
+
+The centre tap is the earliest because the gated branches below it are the
+deepest. On the same run the skew was 39.4 ps at SS, 29.6 ps at TT and 24.7 ps
+at FF, and the insertion 211.6 ps at TT and 172.6 ps at FF.
 
 ``hclk`` has a small tree of its own near the north pins.
 

@@ -123,3 +123,13 @@ sign-off command writes it (``make signoff SIGNOFF_FLAGS=--record``), and its
      - 0
      - 9,780
      - signoff-pass.rst
+   * - Clock trunk split into bay taps
+     - da930e8
+     - ECO, routed timing run (``slack``) and clock-tree check
+     - +35.2
+     - 0
+     - +10.3
+     - 0
+     - 0 (flow's router check)
+     - 9,752
+     - clock-insertion.rst

@@ -93,10 +93,13 @@ Other targets:
 The design is signed off (SIGNOFF PASS, build of commit e433b60), and
 `signoff/pending` is empty. What remains is listed here.
 
-- The clock insertion delay at SS is 337.4 ps against 350 ps, 12.6 ps of
-  margin; the latest sink is the lower west store SRAM's clock pin. An SLVT
-  clock tree (`clock_flavour` in the clock-tree settings) is expected to shorten
-  it; it has not been tried on this layout.
+- The clock trunk now ends in a tap above each bay of SRAMs. On the routed
+  layout of commit da930e8, with the parasitics of the routed timing run, the
+  clock insertion delay is 283.1 ps at SS (skew 39.4 ps), against 337.4 ps in
+  the whole sign-off of e433b60. The whole sign-off has not been run on it, so
+  the table above still gives the figures of e433b60, and the next whole run
+  must renew `runs/signoff.csv` (`SIGNOFF_FLAGS=--record`), because setup and
+  hold moved by more than 2%.
 - The drc check ran on the 216 windows of 10 um that the sign-off command
   draws, a fifth of the die; no other seed was run.
 - One surviving mutant (the per-tone reciprocal's internal step) changes an
