@@ -5,7 +5,9 @@ Design review
 Each row is a fault in the plan, shown by a case that fails, with the fix that
 the specification now carries or the reason for none. Rows 1 to 12 and the two
 near misses came from working concrete cases through the plan before design
-work. Rows 13 to 16 came later from reading the plan against the requirements.
+work. Rows 13 to 16 came later from reading the plan against the requirements,
+and rows 17 to 24 from reading the signed-off design of commit 2002666 against
+them.
 The last column names the testbench run, the flow stage or the check that
 covers the row.
 
@@ -168,3 +170,68 @@ covers the row.
        answers ERROR after a core reset and holds wait states after a fabric
        reset until both ends are clear.
      - reset_core, reset_fabric
+   * - 17
+     - Clock gating did not reach every unit. Capture, the configuration
+       registers, the AHB slave, the FFT's control and ports, the sequencer's
+       own registers and part of the summary ran on the free clock with
+       enables, so 20.5% of the synthesized netlist's flops toggled their
+       clock pins on every cycle.
+     - Medium
+     - Every register group that holds on most cycles sits behind a
+       ``clock_gate`` whose enable is the group's own load condition with the
+       reset. The specification lists the groups that stay free and why.
+     - own check ``make clock-gate-share``, bench, reset X check
+   * - 18
+     - The FFT's halving rounded half up. Its mean added coherently in the DC
+       tone, so a clean packet read -74.6 dBc of center-tone leakage, which set
+       the floor of the LO leakage measurement.
+     - Medium
+     - Every halving rounds half to even, in the RTL and the model. The clean
+       floor packet now reads 0 (under -99.4 dBc), held to 4 counts.
+     - center
+   * - 19
+     - The refit timed every window from its start. With a 2x LTF, whose
+       window is half as long, each correction overshot by 1.19 and
+       convergence took one pass more.
+     - Medium
+     - The refit adds (N - N_L)/2 to every symbol distance, so it times the
+       windows from their centres. The floor packet 1 kHz off converges in two
+       passes within 20 Hz.
+     - converge, sizes, impair
+   * - 20
+     - Placement pulled capture and the derotator to the north centre, away
+       from the west pins and the capture SRAMs, because their nets to the
+       sequencer and the FFT outnumber those to the pins.
+     - Low
+     - A placement region, derived from the capture SRAMs and the ``cap_*``
+       pins, holds both units above the capture bay.
+     - floorplan check, layout picture
+   * - 21
+     - The ``clk`` insertion delay was 337.4 ps at SS against 350 ps. The
+       trunk ended at the die centre below most sinks, and the tree doubled
+       back to reach the lower store SRAMs through weak buffers.
+     - Medium
+     - The trunk ends in a tap above each SRAM bay, placed from the macros'
+       positions, and the tree builder balances the taps.
+     - own check ``make clock-tree``
+   * - 22
+     - The drc check drew 216 of the 1,080 windows of 10 um, so four fifths of
+       the final layout had no rule check beyond the router's.
+     - Medium
+     - Four more draws of windows (seeds 2 to 5) ran on the final layout, with
+       the mutants of the same draws.
+     - ``signoff run --only drc`` and ``--only mutants`` with seeds 2 to 5
+   * - 23
+     - ``make signoff`` took the status of ``tee``, so a failed or unreadable
+       sign-off run passed whenever the own checks passed.
+     - High
+     - The recipe passes the run's status through a file and reads the last
+       verdict line. Only PASS or OPEN with exit 0 pass.
+     - ``make signoff`` on a refused option
+   * - 24
+     - The README's size row gave the limits file's ``cells`` setting as the
+       planned size.
+     - Low
+     - The row gives the plan, its restatement at the first synthesis, the
+       bar and the measured count, each for what it is.
+     - README
