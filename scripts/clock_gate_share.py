@@ -47,9 +47,15 @@ text = re.sub(r"//[^\n]*", "", text)
 modules = re.findall(r"^\s*module\s+(\w+)", text, re.MULTILINE)
 if len(modules) != 1:
     fail(f"expected one flat module, found {len(modules)}")
-body = re.search(r"^\s*module\s+\w+\s*\(.*?\)\s*;(.*)^\s*endmodule", text, re.MULTILINE | re.DOTALL)
-if not body:
-    fail("cannot find the module body, or the netlist ends before endmodule")
+# Cut the body out by position. A regular expression over the whole body ran
+# for over half an hour on a netlist cut short.
+end = re.search(r"^\s*endmodule\b", text, re.MULTILINE)
+if not end:
+    fail("the netlist ends before endmodule")
+header = text.find(";", re.search(r"^\s*module\s+\w+", text, re.MULTILINE).end())
+if header < 0 or header > end.start():
+    fail("cannot find the end of the module header")
+body = text[header + 1:end.start()]
 
 # Split it into ports, assignments and instances
 inputs = set()
@@ -57,7 +63,7 @@ aliases = {}
 flops = {}
 drivers = {}
 gates = 0
-for statement in body.group(1).split(";"):
+for statement in body.split(";"):
     statement = statement.strip()
     if not statement:
         continue
