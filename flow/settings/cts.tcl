@@ -23,8 +23,9 @@ set sram_master_pattern fakeram7_*
 set sram_leaf_buffer BUFx16f_ASAP7_75t_$clock_flavour
 set sram_leaf_layers M4-M7
 
-# Farthest that legalization may move a leaf buffer from its pin, in um
-set sram_leaf_reach 10
+# Farthest that legalization may move a leaf buffer from its pin, in um. The capture region's
+# cells fill the rows over the capture SRAMs, where legalization has moved a leaf 21 um.
+set sram_leaf_reach 30
 
 # Tree cells and limits, in ps
 set tree_buffers [lmap size {4 6f 8 12f 16f} {string cat BUFx $size _ASAP7_75t_ $clock_flavour}]
