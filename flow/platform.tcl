@@ -3,8 +3,8 @@
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
 
-# Threshold flavours for logic, LVT first
-set flavours {L R}
+# Threshold flavours, LVT first. SLVT is kept for the clock tree's buffers.
+set flavours {L R SL}
 
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs {}
@@ -35,4 +35,4 @@ set rc_file $platform_dir/setRC.tcl
 set site asap7sc7p5t
 
 # Cells kept out of synthesis and repair
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* SDFL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* DHL* DLL*}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* SDFL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* DHL* DLL* *_ASAP7_75t_SL}

@@ -7,7 +7,7 @@ set clock_tree_layers M5-M7
 
 # Clock cells in the platform's clock flavour, SLVT for a short tree, or else in LVT
 if {![info exists clock_flavour]} {
-    set clock_flavour L
+    set clock_flavour SL
 }
 
 # Trunk from the clk pin to a tap above each bay of SRAMs, by instance name. The taps stand
