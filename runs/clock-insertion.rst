@@ -216,12 +216,71 @@ layout (``--only slack``, both modes, SS, TT and FF), and passed. The worst
 setup path is ``tone.main_slot[9][0]`` to ``tone.mirror_second_10[30]``, and the
 worst hold path ends at ``tone.power_accumulator[5]`` (SI).
 
+With the clock gates and the capture region
+-------------------------------------------
+
+The same taps on the gated RTL with the capture region (commit 8eb6b93, routed
+timing run's parasitics) gave 339.2 ps at SS, over the 320 ps aim::
+
+    clock_tree_check: SS          287.2      339.2       52.0        290.9        339.2  ok
+    clock_tree_check: SS: earliest at capture.skid_eop$_DFFE_PP_/CLK, latest at tone_store.store_sram_0.ram/clk
+
+The latest register was ``derotator.phase_accumulator[10]`` at 338.3 ps, behind
+the new ``derotator.phase_gate``. Its path runs through the west tap, three
+levels of the tap's subtree (two of them BUFx4 with a fanout of one), the gate
+and a BUFx16f in front of 32 flops::
+
+     1   15.3   20.2   43.8  630.2 v clock_west8164/Y (BUFx16f_ASAP7_75t_L)
+     1    5.2   22.9   38.3  734.4 v clkbuf_3_4__f_clock_west7863/Y (BUFx4_ASAP7_75t_L)
+     1    4.1   20.5   38.9  773.3 v clkbuf_leaf_2_clock_west7863/Y (BUFx4_ASAP7_75t_L)
+     1    4.4   41.6   33.8  807.2 v derotator.phase_gate.icg/GCLK (ICGx1_ASAP7_75t_L)
+    32   22.1   25.3   37.2  844.3 v clkbuf_0__013193_/Y (BUFx16f_ASAP7_75t_L)
+
+About 97% of the flops now sit behind a gate, so nearly every path has the
+gate and its own subtree under the top tree, and the store SRAMs' path held a
+chain of four BUFx4 in front of the east tap. Two tree builder options were
+tried on the same placement: ``-delay_buffer_derate 0.5`` left the tree exactly
+as it was (339.2 ps), and ``-no_insertion_delay`` stopped the builder from
+balancing the gates' subtrees, which gave 464.6 ps and 231.1 ps of skew.
+
+The tree's buffers were then taken from SLVT. The SLVT views are read in every
+stage, and every SLVT cell is a dont_use cell for synthesis and repair, so the
+clock tree stage alone places them. Synthesis and placement came out
+unchanged, byte for byte. On the routed trial (``make routed-signoff``, then
+the clock-tree check with its parasitics)::
+
+    clock_tree_check: SS          251.5      284.9       33.4        251.5        279.4  ok
+    clock_tree_check: TT          190.8      220.8       30.0        193.7        218.4  ok
+    clock_tree_check: PASS, insertion at most 350 ps and skew at most 80 ps at every corner, SRAM clock pin slew at most 60 ps at TT
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - LVT tree, gated RTL
+     - SLVT tree, gated RTL
+   * - Insertion and skew at SS (ps)
+     - 339.2, 52.0
+     - 284.9, 33.4
+   * - Insertion and skew at TT (ps)
+     - 256.8, 42.6
+     - 220.8, 30.0
+   * - Worst SRAM clock pin slew at TT (ps)
+     - 26.9
+     - 25.9
+   * - Setup at SS, hold at FF, ``func`` (ps)
+     - +36.5, +9.1
+     - +31.6, +12.2
+   * - SLVT cells
+     - 0
+     - 503 (0.75%)
+
+The whole sign-off of the closure build gives the final figures (run record
+"Closure sign-off").
+
 Not checked
 -----------
 
 The whole sign-off and the other own checks (reset X, scan flush, IR map) were
-not run on this layout, so the README's table still gives the figures of
-e433b60. The setup and hold slacks moved by more than the 2% that the sign-off
-``record`` check allows against ``runs/signoff.csv``, so the next whole run
-must renew it with ``--record``. The clock gates that the RTL is to gain were
-not tried, and the taps have not been built on any other placement.
+not run on the trial layouts above. The taps have been built on these two
+placements only.
