@@ -1310,6 +1310,9 @@ module potomac_tb;
         fail($sformatf("error floor %0.2f dB is above -50 dB", db));
     end
     run_center();
+    fork
+      check_offset_while_measured(last_summary[1][63:32], "converge");
+    join_none
     run_converge();
   endtask
 
@@ -1352,6 +1355,17 @@ module potomac_tb;
     if (last_summary[5] > CENTER_TONE_MAX)
       fail($sformatf("center: center-tone reading %0d counts (%0.1f dBc) on a clean packet, above %0d",
                      last_summary[5], 10.0 * $log10(ratio), CENTER_TONE_MAX));
+  endtask
+
+  // LAST_OFFSET while a packet is measured
+
+  // Read LAST_OFFSET after the packet's end beat, while its passes run. It must still show the
+  // previous packet's last pass, because the register loads only when a summary is sent.
+  task automatic check_offset_while_measured(logic [31:0] previous, string what);
+    @(posedge clk iff (cap_valid && cap_ready && cap_eop));
+    repeat (200) @(posedge clk);
+    step($sformatf("%s: LAST_OFFSET while measured, expect 0x%08h", what, previous));
+    check_reg(LAST_OFFSET, previous, $sformatf("(%s, while measured)", what));
   endtask
 
   // Refit of the floor packet programmed 1 kHz below its true offset
