@@ -375,6 +375,26 @@ def case_ltf2x20():
                 stream, [wave_config(wave)], store=True)
 
 
+def case_weak_ltf():
+    layout = single_user(8, 32, seed=321)
+    wave = Waveform(layout, qam_levels=2, symbols=2, ltf_2x=False, cfo_hz=10.0e3, polarity=polarity_bits(322),
+                    seed=323, channels=(Channel(tilt_db=1.0, delay=0.4, phase_deg=35.0),))
+    i, q = synthesize(wave)
+
+    # Scale the lead and LTF down and lower EQ_GAIN to match. Each equalized pilot then reads
+    # about six times 2^15, so the 32 pilots put the pilot sum between 2^22 and 2^23.
+    factor = 6
+    end = wave.ltf_start + wave.size
+    i[:end] = model.round_half_up(i[:end] / factor)
+    q[:end] = model.round_half_up(q[:end] / factor)
+    stream = Stream()
+    stream.add(i, q)
+    config = wave_config(wave)
+    config.eq_gain = int(math.floor(256 / (factor * wave.grid_unit) + 0.5))
+    return Case("weak_ltf", "20 MHz 16-QAM packet with its LTF 15.6 dB below the data, for a large pilot sum",
+                stream, [config], offsets=[wave.cfo_hz])
+
+
 def case_impair():
     layout = single_user(12, 32, seed=401)
     wave = Waveform(layout, qam_levels=3, symbols=2, cfo_hz=40.0e3, leakage_dbc=-35.0,
@@ -489,6 +509,7 @@ def case_converge():
 
 CASES = [case_workload, case_floor, case_sizes, case_ltf2x, case_ltf2x20, case_impair, case_overflow,
          case_malformed, case_center, case_converge]
+CASES += [case_weak_ltf]
 
 
 # Files

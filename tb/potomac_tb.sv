@@ -1403,6 +1403,15 @@ module potomac_tb;
     u_sink.ready_random();
     u_source.gap_percent = 10;
     run_case("sizes");
+    run_weak_ltf();
+  endtask
+
+  // Pilot sum above 2^22
+
+  // The LTF lies 15.6 dB below the data, so every pilot sum of this packet has its largest part
+  // between 2^22 and 2^23. No other case brings the phasor's normalizing shift into that range.
+  task automatic run_weak_ltf();
+    run_case("weak_ltf");
   endtask
 
   task automatic run_ltf2x();
