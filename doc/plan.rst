@@ -1383,10 +1383,59 @@ output.
      - The per-tone unit's largest flatness changes only in an LTF sweep, and
        each pass's LTF result loads it after its pass start has cleared it. The
        extra loads after each data result repeat the same value.
+   * - 15 (seed 3), ``derotator.remaining[1]`` inverted
+     - The count still reaches its last read after exactly ``length`` reads
+       whenever the length is a multiple of 4, and every window is a power of
+       two from 128 to 4,096 samples long.
+   * - 17 (seed 3), ``summary.dc_high[10]`` stuck at 0
+     - The bit is bit 42 of a center-tone power, which is a mantissa power
+       under 2^31 scaled by 4^e_D and 2^-16. With e_D at most 12 (one halving
+       a stage) the power stays under 2^40.
+   * - 101 (seed 2), ``fft_done`` stuck at 1 for
+       ``sequencer.tone_exponent_data``
+     - The per-tone unit takes this exponent only when a sweep starts and uses
+       it only in a data sweep. Every data sweep starts in the cycle after the
+       done pulse of its own transform has loaded the right value.
+   * - 113 (seed 4), ``SETUP`` read as ``IDLE`` for
+       ``sequencer.tone_ltf_mode``
+     - The last load in ``IDLE`` comes with ``packet_done``, one cycle before
+       ``SETUP``, and the configuration is locked from the start beat, so the
+       same value is loaded.
+   * - 17 (seed 2), ``busy | start`` stuck at 1 in the FFT's datapath clock
+       gate enable
+     - Every register behind the gate keeps its own load condition or is
+       reloaded before it is used, as the section on clock gating requires,
+       so the extra edges while idle change only power.
+   * - 12 (seed 4), ``stage_write`` stuck at 1 in the chip enable of FFT
+       bank 3
+     - It adds reads of bank 3 at its held address while the bank has no
+       request. Their data is never taken, because the read registers sample
+       a bank only in the cycle after a requested read.
+   * - 28 (seed 3), clock inverted at ``tone_store.bus_gate``
+     - The bus request and read lane registers then load at the falling edge
+       before the rising edge at which they would load, with the same values.
+       Nothing samples them in that half cycle, so only static timing sees
+       the change.
 
-One surviving mutant does change an output, and is a known weakness of the
-testbench. Mutant 4 (``tone.reciprocal.step_6[10]`` stuck at 0) raises the
-reciprocal's inverse by one 2^-18 step, which moves about one coefficient in 400
+Mutant 24 of seed 4 (``fabric_reset_core.meta`` stuck at 0) removes the core's
+early copy of the fabric reset. The fabric's pending flag, which holds through
+the reset, still blocks the core two cycles later. The difference is only
+whether a write cut off in flight by a fabric reset is performed, and the
+interface allows it to be performed once or not at all, so no test can require
+either outcome.
+
+Some surviving mutants do change an output, and are known weaknesses of the
+testbench. Mutant 1 of seed 2 (``product[16]`` inverted in the butterfly's
+half-scale test) moves abs(Q) of a negative lower output by one, which changes
+the block exponent only when abs(I) + abs(Q) of that output is 16,383 or
+16,384 and no other output of the stage reaches 2^14. The cases keep every
+stage peak at least 48 away from 2^14 on purpose, so a case for it needs a
+stimulus built to hit that sum exactly. Mutant 90 of seed 5
+(``sequencer.cordic.scaled_gain[0]`` stuck at 0) lowers the phasor's gain by
+one part in 39,797, which moves the phasor by less than one LSB. The error and
+power words can show it only within the tolerance that the reciprocal needs.
+Mutant 4 (``tone.reciprocal.step_6[10]`` stuck at 0) raises the reciprocal's
+inverse by one 2^-18 step, which moves about one coefficient in 400
 by one LSB. The specification does not fix the reciprocal's table to the bit, so
 the store comparison must allow one LSB, and the unmutated RTL already differs
 from the model by one LSB in 16 coefficient parts of the 2x LTF run. Fixing the
