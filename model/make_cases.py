@@ -296,6 +296,7 @@ class Case:
     floor: bool = False
     offsets: list = dataclasses.field(default_factory=list)
     impairments: dict = dataclasses.field(default_factory=dict)
+    exact_peak: bool = False
 
 
 # Cases
@@ -393,6 +394,25 @@ def case_weak_ltf():
     config.eq_gain = int(math.floor(256 / (factor * wave.grid_unit) + 0.5))
     return Case("weak_ltf", "20 MHz 16-QAM packet with its LTF 15.6 dB below the data, for a large pilot sum",
                 stream, [config], offsets=[wave.cfo_hz])
+
+
+def case_scale_edge():
+    layout = make_layout(8, [(65, 65, 0)], 0, seed=331)
+    wave = Waveform(layout, qam_levels=2, symbols=0, ltf_2x=False, tail=16)
+
+    # Fill the packet with one tone at bin 65. Its amplitude and phase put the largest lower
+    # output of stage 6 at abs(I) + abs(Q) = 2^14 exactly, with an even negative Q, so the block
+    # exponent rests on that one comparison.
+    amplitude = 92930
+    phase = 4.0
+    index = np.arange(wave.ltf_start + wave.size + wave.tail) - wave.ltf_start
+    tone = amplitude * np.exp(1j * (2 * np.pi * 65 * index / wave.size + phase))
+    i, q = quantize(tone)
+    stream = Stream()
+    stream.add(i, q)
+    config = wave_config(wave, symbol_count=0)
+    return Case("scale_edge", "20 MHz LTF holding one tone whose stage 6 peak is exactly 2^14",
+                stream, [config], exact_peak=True)
 
 
 def case_impair():
@@ -509,7 +529,7 @@ def case_converge():
 
 CASES = [case_workload, case_floor, case_sizes, case_ltf2x, case_ltf2x20, case_impair, case_overflow,
          case_malformed, case_center, case_converge]
-CASES += [case_weak_ltf]
+CASES += [case_weak_ltf, case_scale_edge]
 
 
 # Files
@@ -597,7 +617,7 @@ def check_margins(case, results):
         for index, record in enumerate(result.passes):
             # block exponents, the LTF one compared exactly and the data ones through the store
             for peak in record.ltf_peaks[:-1]:
-                if abs(peak - model.SCALE_THRESHOLD) < 48:
+                if abs(peak - model.SCALE_THRESHOLD) < 48 and not case.exact_peak:
                     problems.append(f"packet {number} pass {index}: LTF stage peak {peak} near 2^14")
             if case.store and number == len(results) - 1 and index == len(result.passes) - 1:
                 for peaks in record.data_peaks:

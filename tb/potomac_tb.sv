@@ -1404,6 +1404,7 @@ module potomac_tb;
     u_source.gap_percent = 10;
     run_case("sizes");
     run_weak_ltf();
+    run_scale_edge();
   endtask
 
   // Pilot sum above 2^22
@@ -1412,6 +1413,14 @@ module potomac_tb;
   // between 2^22 and 2^23. No other case brings the phasor's normalizing shift into that range.
   task automatic run_weak_ltf();
     run_case("weak_ltf");
+  endtask
+
+  // Stage peak on the threshold
+
+  // One tone whose stage 6 peak is exactly 2^14, on a lower output with an even negative Q. A
+  // magnitude that is one off there moves the last halving and changes e_L.
+  task automatic run_scale_edge();
+    run_case("scale_edge");
   endtask
 
   task automatic run_ltf2x();
