@@ -1424,19 +1424,13 @@ whether a write cut off in flight by a fabric reset is performed, and the
 interface allows it to be performed once or not at all, so no test can require
 either outcome.
 
-Some surviving mutants do change an output, and are known weaknesses of the
-testbench. Mutant 1 of seed 2 (``product[16]`` inverted in the butterfly's
-half-scale test) moves abs(Q) of a negative lower output by one, which changes
-the block exponent only when abs(I) + abs(Q) of that output is 16,383 or
-16,384 and no other output of the stage reaches 2^14. The cases keep every
-stage peak at least 48 away from 2^14 on purpose, so a case for it needs a
-stimulus built to hit that sum exactly. Mutant 90 of seed 5
-(``sequencer.cordic.scaled_gain[0]`` stuck at 0) lowers the phasor's gain by
-one part in 39,797, which moves the phasor by less than one LSB. The error and
-power words can show it only within the tolerance that the reciprocal needs.
-Mutant 4 (``tone.reciprocal.step_6[10]`` stuck at 0) raises the reciprocal's
-inverse by one 2^-18 step, which moves about one coefficient in 400
-by one LSB. The specification does not fix the reciprocal's table to the bit, so
+Two surviving mutants do change an output, and are known weaknesses of the
+testbench. Mutant 90 of seed 5 (``sequencer.cordic.scaled_gain[0]`` stuck at 0)
+lowers the phasor's gain by one part in 39,797, which moves the phasor by less
+than one LSB. The error and power words can show it only within the tolerance
+that the reciprocal needs. Mutant 4 (``tone.reciprocal.step_6[10]`` stuck at 0)
+raises the reciprocal's inverse by one 2^-18 step, which moves about one
+coefficient in 400 by one LSB. The specification does not fix the reciprocal's table to the bit, so
 the store comparison must allow one LSB, and the unmutated RTL already differs
 from the model by one LSB in 16 coefficient parts of the 2x LTF run. Fixing the
 reciprocal's table, chord and rounding in this specification and the model would
