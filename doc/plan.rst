@@ -1409,8 +1409,9 @@ output.
    * - 12 (seed 4), ``stage_write`` stuck at 1 in the chip enable of FFT
        bank 3
      - It adds reads of bank 3 at its held address while the bank has no
-       request. Their data is never taken, because the read registers sample
-       a bank only in the cycle after a requested read.
+       request. Their data is never used, because the butterflies and the
+       tone port use a bank's output only in the cycle after a requested read,
+       which returns the same word with or without the mutant.
    * - 28 (seed 3), clock inverted at ``tone_store.bus_gate``
      - The bus request and read lane registers then load at the falling edge
        before the rising edge at which they would load, with the same values.
