@@ -1310,6 +1310,9 @@ module potomac_tb;
         fail($sformatf("error floor %0.2f dB is above -50 dB", db));
     end
     run_center();
+    fork
+      check_offset_while_measured(last_summary[1][63:32], "converge");
+    join_none
     run_converge();
   endtask
 
@@ -1354,6 +1357,17 @@ module potomac_tb;
                      last_summary[5], 10.0 * $log10(ratio), CENTER_TONE_MAX));
   endtask
 
+  // LAST_OFFSET while a packet is measured
+
+  // Read LAST_OFFSET after the packet's end beat, while its passes run. It must still show the
+  // previous packet's last pass, because the register loads only when a summary is sent.
+  task automatic check_offset_while_measured(logic [31:0] previous, string what);
+    @(posedge clk iff (cap_valid && cap_ready && cap_eop));
+    repeat (200) @(posedge clk);
+    step($sformatf("%s: LAST_OFFSET while measured, expect 0x%08h", what, previous));
+    check_reg(LAST_OFFSET, previous, $sformatf("(%s, while measured)", what));
+  endtask
+
   // Refit of the floor packet programmed 1 kHz below its true offset
   task automatic run_converge();
     bit arrived;
@@ -1389,6 +1403,24 @@ module potomac_tb;
     u_sink.ready_random();
     u_source.gap_percent = 10;
     run_case("sizes");
+    run_weak_ltf();
+    run_scale_edge();
+  endtask
+
+  // Pilot sum above 2^22
+
+  // The LTF lies 15.6 dB below the data, so every pilot sum of this packet has its largest part
+  // between 2^22 and 2^23. No other case brings the phasor's normalizing shift into that range.
+  task automatic run_weak_ltf();
+    run_case("weak_ltf");
+  endtask
+
+  // Stage peak on the threshold
+
+  // One tone whose stage 6 peak is exactly 2^14, on a lower output with an even negative Q. A
+  // magnitude that is one off there moves the last halving and changes e_L.
+  task automatic run_scale_edge();
+    run_case("scale_edge");
   endtask
 
   task automatic run_ltf2x();
