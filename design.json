@@ -75,6 +75,7 @@
       "+test=workload",
       "+test=floor",
       "+test=sizes",
+      "+test=orders",
       "+test=ltf2x",
       "+test=impair",
       "+test=overflow",

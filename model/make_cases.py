@@ -351,6 +351,48 @@ def case_sizes():
                 stream, configs, store=True, reconfigure=True, offsets=[plan[5] for plan in plans])
 
 
+
+def case_orders():
+    stream = Stream()
+    configs = []
+
+    # A 20 MHz packet at each QAM order. The equalizer gain is raised so that the outer points land
+    # beyond the outer decision, where each order clamps differently. Seven pilots put the data sweep
+    # an odd number of cycles after its start.
+    single = single_user(8, 7, seed=600)
+    for qam in range(1, 7):
+        wave = Waveform(single, qam_levels=qam, symbols=1, polarity=polarity_bits(610 + qam), seed=620 + qam,
+                        channels=(Channel(tilt_db=0.5, delay=0.3),))
+        stream.add(*synthesize(wave))
+        config = wave_config(wave)
+        config.eq_gain = int(config.eq_gain * (2.5 if qam == 1 else 1.5))
+        config.hold_store = True
+        configs.append(config)
+
+    # The last packet carries two symbols, so that the second adds to the first one's sums in the
+    # store. Its second user is 73 dB down, where 1/H needs an exponent below 0 and is lifted.
+    weak = make_layout(8, [(-122, -2, 0), (2, 60, 0), (61, 122, 1)], 7, seed=600)
+    wave = Waveform(weak, qam_levels=2, symbols=2, polarity=polarity_bits(617), seed=627,
+                    channels=(Channel(tilt_db=0.5, delay=0.3), Channel(gain_db=-73.0, delay=0.2)))
+    stream.add(*synthesize(wave))
+    config = wave_config(wave)
+    config.hold_store = True
+    configs.append(config)
+    return Case("orders", "20 MHz packets at QAM orders 1 to 6 beyond the outer decision, seven pilots, a weak user",
+                stream, configs, store=True, reconfigure=True)
+
+def case_peak():
+    # Real constant whose DC power, summed over two symbols, rounds up out of the top exponent of the
+    # running sum. No tone has a role, so every sum takes the tone power. The LTF sits lower to keep
+    # its stage peaks clear of the scaling threshold.
+    size = 256
+    stream = Stream()
+    stream.add(np.where(np.arange(3 * size) < size, 100000, 130800), np.zeros(3 * size, dtype=np.int64))
+    config = model.Config(log2_size=8, ltf_start=0, data_start=size, symbol_stride=size, symbol_count=2,
+                          max_passes=1, qam_levels=2, roles=np.zeros(size, dtype=np.int64))
+    return Case("peak", "20 MHz real constant whose DC sum rounds up to the top of the store's range",
+                stream, [config], store=True)
+
 def case_ltf2x():
     units = [(-500, -253, 1), (-252, -3, 0), (3, 258, 0), (259, 500, 1)]
     layout = make_layout(12, units, 16, seed=301)
@@ -487,7 +529,7 @@ def case_converge():
                 floor.stream, [config], offsets=floor.offsets)
 
 
-CASES = [case_workload, case_floor, case_sizes, case_ltf2x, case_ltf2x20, case_impair, case_overflow,
+CASES = [case_workload, case_floor, case_sizes, case_orders, case_peak, case_ltf2x, case_ltf2x20, case_impair, case_overflow,
          case_malformed, case_center, case_converge]
 
 

@@ -1391,6 +1391,12 @@ module potomac_tb;
     run_case("sizes");
   endtask
 
+  task automatic run_orders();
+    power_up();
+    run_case("orders");
+    run_case("peak");
+  endtask
+
   task automatic run_ltf2x();
     power_up();
     run_case("ltf2x");
@@ -2075,6 +2081,7 @@ module potomac_tb;
       "workload":     run_workload();
       "floor":        run_floor();
       "sizes":        run_sizes();
+      "orders":       run_orders();
       "ltf2x":        run_ltf2x();
       "impair":       run_impair();
       "overflow":     run_overflow();
