@@ -1383,6 +1383,27 @@ output.
      - The per-tone unit's largest flatness changes only in an LTF sweep, and
        each pass's LTF result loads it after its pass start has cleared it. The
        extra loads after each data result repeat the same value.
+   * - 21 (seed 2), ``tone.new_sum_12[8]`` stuck at 0 in the running sum's leading-bit search
+     - The search result only picks the encoder's shift once the leading bit is above 15.
+       Losing bit 8 changes the result only when bit 8 leads, and any result up to 15
+       gives the same shift and no overflow.
+   * - 100 (seed 3), ``~tone_access`` stuck at 1 in ``tone_store.bus_write_fire``
+     - The store takes an AHB write only while the block is idle, and the per-tone unit
+       reaches the store only while it is busy. A write accepted as a packet starts ends
+       thousands of cycles before the first sweep, so the two never meet.
+   * - 104 (seed 3), ``fft.tone_port.tone_valid`` stuck at 1
+     - The per-tone unit is its only load, and it registers ``tone_i`` and ``tone_q``
+       whenever the flag is set. Those outputs change only in a cycle in which the flag is
+       set, or in reset, and every sweep begins with a read, so a held or cleared value is
+       never used.
+   * - 105 (seed 4), ``state == IDLE && start`` stuck at 1 for ``tone.ltf_kind``
+     - The sequencer writes ``tone_ltf_mode`` only in SETUP, before the per-tone unit
+       starts on the packet, so following it in every cycle holds the same value through
+       each LTF sweep. Data sweeps do not read it.
+   * - 95 (seed 5), constant bit 0 inverted in the reset value of ``tone.tone_read``
+     - The FFT's tone port is held in reset by the same core reset, so the read it sees in
+       the first cycle after reset only loads the port's output register. No sweep uses
+       that value, because the unit's valid pipeline is empty.
 
 One surviving mutant does change an output, and is a known weakness of the
 testbench. Mutant 4 (``tone.reciprocal.step_6[10]`` stuck at 0) raises the
@@ -1392,3 +1413,13 @@ the store comparison must allow one LSB, and the unmutated RTL already differs
 from the model by one LSB in 16 coefficient parts of the 2x LTF run. Fixing the
 reciprocal's table, chord and rounding in this specification and the model would
 let the store check compare coefficients exactly and catch it.
+
+Two more survivors change an output and are known weaknesses as well. Mutant 11
+of seed 3 (bit 7 of ``slope_table`` entry 53 inverted) moves the inverse by up to
+128 steps of 2^-18 for powers in that interval of the table, which is at most two
+LSBs of a coefficient and stays within the store comparison's 2% for the same
+reason. Mutant 113 of seed 3 (the core reset lost from ``tone.store_write``) lets
+the per-tone unit finish the store write that it requested in the cycle in which
+the core reset takes effect. It shows only as the measurement being abandoned one
+word later, so a test would have to aim the reset at that cycle of a sweep, and
+the interface does not fix the sweep's timing to the cycle.
