@@ -1423,6 +1423,12 @@ module potomac_tb;
     run_case("scale_edge");
   endtask
 
+  task automatic run_orders();
+    power_up();
+    run_case("orders");
+    run_case("peak");
+  endtask
+
   task automatic run_ltf2x();
     power_up();
     run_case("ltf2x");
@@ -2107,6 +2113,7 @@ module potomac_tb;
       "workload":     run_workload();
       "floor":        run_floor();
       "sizes":        run_sizes();
+      "orders":       run_orders();
       "ltf2x":        run_ltf2x();
       "impair":       run_impair();
       "overflow":     run_overflow();
