@@ -189,11 +189,16 @@ synchronizers are instantiated through the wrappers ``sram_2048x39``,
 RTL freeze
 ----------
 
-The RTL is frozen. The last change before the freeze rounded the per-tone
-reciprocal and kept the phasor's eighth fraction bit, after the sustained run's
-error sums read 15.8% over the model (runs/ keeps the record). From the freeze
-on, an RTL change needs a reason from a report, a review or a failing test, and
-the outline and the bump sources stay as the frozen RTL set them.
+The RTL is frozen at commit c486302. The first freeze followed the per-tone
+reciprocal's rounding fix, after the sustained run's error sums read 15.8% over
+the model (runs/ keeps the record). Three changes came after it, each with a
+reason from the design review (rows 17 to 19): clock gates for every register
+group that holds on most cycles, the FFT's halving rounded half to even, and
+the refit timed from window centres. From commit c486302 on, an RTL change
+needs a reason from a report, a review or a failing test, and the outline and
+the bump sources stay as the frozen RTL set them. The outline did not change
+with the three changes, because the core was fixed at the first freeze and the
+cells still fit it at 52.0%.
 
 
 Memories
