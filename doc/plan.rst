@@ -1026,8 +1026,9 @@ more.
 The before figures come from commit e433b60, on its synthesized netlist
 (``synth/potomac.v``) and its final netlist after the ECO (``11_eco.v``). The
 after figures come from ``make synth SYNTH_THREADS=2`` at commit b40b03c. The
-final netlist of the gated design has not been built yet, so its share is not
-given.
+final netlist of the closure build (commit 5d3c5f3, ``11_eco.v``) gives the
+same shares, with 980 flops in the sequencer (93.8%) after the centered refit,
+and 10,586 of 10,891 flops gated in all (97.2%).
 
 Reset alignment
 ---------------
