@@ -22,7 +22,7 @@ on it or shown to change no port, register or store word.
 
    * - Draw
      - First run, all and control (commit c486302)
-     - After the new tests (commit 5d3c5f3 or its branches)
+     - After the new tests, on the branch of each half
    * - Seed 2
      - 26 of 30, 17 of 20, pass
      - 27 of 30, 18 of 20, pass
@@ -36,7 +36,10 @@ on it or shown to change no port, register or store word.
      - 30 of 30, 18 of 20, pass
      - 30 of 30, 18 of 20, pass
 
-The new tests are three cases and two checks:
+The figures after the tests come from two reruns, one on each branch that held
+half of the new tests (commits 31c79a0, e656b99 and 83b1562), each draw's best.
+The merged tests of commit 5d3c5f3 were not rerun on these draws, and can only
+catch as many or more. The new tests are four cases and one check:
 
 - ``orders`` sends one 20 MHz packet at each QAM order with EQ_GAIN raised, so
   that outer points fall beyond the outer decision ring, with seven pilots, and
