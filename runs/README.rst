@@ -153,3 +153,43 @@ sign-off command writes it (``make signoff SIGNOFF_FLAGS=--record``), and its
      - 0 (flow's router check)
      - 9,752
      - clock-insertion.rst
+   * - Clock gating of the held registers
+     - b40b03c, closure build
+     - Synthesis; final netlist of the closure build
+     -
+     -
+     -
+     -
+     -
+     -
+     - clock-gating.rst
+   * - SLVT clock tree on the gated RTL
+     - 4352a30
+     - ECO, routed timing run (``slack``) and clock-tree check
+     - +31.6
+     - 0
+     - +12.2
+     - 0
+     - 0 (flow's router check)
+     -
+     - clock-insertion.rst
+   * - Mutants and DRC windows, seeds 2 to 5
+     - c486302 to 5d3c5f3 (mutants), 64e505a (DRC)
+     - ``--only mutants`` and ``--only drc``
+     -
+     -
+     -
+     -
+     - 0 on 439 of 1,080 windows
+     -
+     - drc-mutant-draws.rst
+   * - Closure sign-off, SIGNOFF PASS
+     - 5d3c5f3, clean clone
+     - ECO, whole sign-off with ``--record`` and own checks
+     - +31.6
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 9,852
+     - closure-signoff.rst

@@ -12,39 +12,48 @@ block is hardened flat in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with 14 SRAMs.
 
 ![Placed layout](doc/layout.png)
 
-The placed cells of the frozen design (build of commit 1684803, `make image`): the six capture SRAMs in the west bay with capture and the derotator in the shaded region above them, the working memories around the 60 um butterfly channel in the centre, the per-tone store in the east with its 12 um pin channel, and the other logic in the north strip and the butterfly channel. Die 390.7 x 262.2 um.
+The placed cells of release 1.0 (build of commit 5d3c5f3, `make image`): the six capture SRAMs in the west bay with capture and the derotator in the strip above them by the capture pins, the working memories around the 60 um butterfly channel in the centre, the per-tone store in the east with its 12 um pin channel, and the other logic in the north strip and the butterfly channel. Die 390.744 x 262.170 um.
+
+## Release 1.0
+
+{RELEASE_STATUS}
+
+The release notes are in `doc/release-1.0.rst`, and the integration notes in
+`doc/integration.rst` tell you how to place and connect the block.
 
 ## Targets and results
 
-All figures come from the build of commit e433b60 (`make signoff
-SIGNOFF_FLAGS=--record`, run record "Whole sign-off after the grid and
-store-channel fix" in `runs/`) unless the row names another run. The sign-off
-command is the project's sign-off; only SIGNOFF PASS is signed off. That run
-ended in **SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt, levels,
-faults and record not applicable), and the project's own checks passed.
+Every figure comes from the closure build of commit 5d3c5f3 (a clean clone with
+an empty build folder, `make signoff SIGNOFF_FLAGS=--record`, run record
+"Closure sign-off" in `runs/`) unless the row names another run. The release
+run of commit 603883d rebuilt the same layout from an empty build folder
+(the same final DEF, by hash) with `SIGNOFF_FLAGS=--release`. The sign-off
+command is the project's sign-off, and only SIGNOFF PASS is signed off.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock setup, SS 0.63 V 100 C, `func` | 1.0 GHz, 30 ps uncertainty, 5% OCV | +39.7 ps worst (per-tone coefficient register to the equalizer's product register), TNS 0 | whole sign-off run, `slack` |
-| Hold, FF, `func` and `shift` | 8 ps uncertainty | +9.2 ps at FF in both modes (`scan_in[10]` to a scan input) | whole sign-off run, `slack` |
-| Fabric clock `hclk`, asynchronous | 500 MHz | met within the setup figure above | whole sign-off run, `slack` |
-| Scan shift, `shift` mode | 100 MHz | +4.48 ns setup at SS, hold +9.2 ps at FF | whole sign-off run, `slack` |
-| Port budgets from the mean clock arrival | capture 400 ps, results 500 ps, AHB and irq 1.0 ns | constrained 19 of 19, sdc 21 of 21, exceptions 3 of 3, clocks 16 of 16 (port skew within the bar) | whole sign-off run, early sign-off in CI |
-| Core-clock insertion delay, registers and SRAM clock pins | 350 ps at every corner | 337.4 ps at SS, 254.9 at TT, 208.1 at FF | own check `make clock-tree` |
-| Core-clock skew, registers and SRAM clock pins | 80 ps at every corner | 52.4 ps at SS, 42.7 at TT, 36.8 at FF | own check `make clock-tree` |
-| SRAM clock pin slew at TT (design review, finding 10) | 60 ps | 19.6 ps worst (25.6 at SS, 16.6 at FF) | own check `make clock-tree` |
-| Register clock pin slew at TT | 60 ps | 36.1 ps worst | whole sign-off run, `clocks` |
-| SLVT share of cells | 28% at most | 0.00% of 65,884 cells (LVT 19.16%, RVT 80.84%) | own check `make vt-share` |
-| Static IR drop per rail at 1.25 x the sustained run's power | 3% (2.4% at that power) | VDD 10.97 mV, 1.57% (map `doc/ir_vdd.png`); VSS 8.73 mV, 1.25% | whole sign-off run, `ir` |
-| Power of the sustained run, TT | none (input to the drop limit) | 153.3 mW, 141.7 mW of it the SRAMs' estimates | whole sign-off run, `power` |
+| Core clock setup, SS 0.63 V 100 C, `func` | 1.0 GHz, 30 ps uncertainty, 5% OCV | +31.6 ps worst (phasor register to the equalizer's rotation product), TNS 0 | closure run, `slack` |
+| Hold, FF, `func` and `shift` | 8 ps uncertainty | +12.2 ps at FF in both modes (store bus data to a scan input) | closure run, `slack` |
+| Fabric clock `hclk`, asynchronous | 500 MHz | met within the setup figure above | closure run, `slack` |
+| Scan shift, `shift` mode | 100 MHz | +4.67 ns setup at SS, hold +12.2 ps at FF | closure run, `slack` |
+| Port budgets from the mean clock arrival | capture 400 ps, results 500 ps, AHB and irq 1.0 ns | constrained 19 of 19, sdc 21 of 21, exceptions 3 of 3, clocks 16 of 16 | closure run |
+| Core-clock insertion delay, registers and SRAM clock pins | 350 ps at every corner (320 ps aimed) | 284.9 ps at SS, 220.8 at TT, 187.3 at FF | own check `make clock-tree`, closure run |
+| Core-clock skew, registers and SRAM clock pins | 80 ps at every corner | 33.4 ps at SS, 30.0 at TT, 29.2 at FF | own check `make clock-tree`, closure run |
+| SRAM clock pin slew at TT (design review, finding 10) | 60 ps | 25.9 ps worst (30.3 at SS, 24.0 at FF) | own check `make clock-tree`, closure run |
+| Clock gating | every register group that holds on most cycles | 97.2% of 10,891 flops behind a gate (79.5% before) | own check `make clock-gate-share`, closure run |
+| SLVT share of cells | 28% at most | 0.75% of 66,672 cells, the clock tree's buffers (LVT 19.50%, RVT 79.74%) | own check `make vt-share`, closure run |
+| Static IR drop per rail at the sustained run's power | 2.4% (3% at 1.25 times that power) | VDD 11.1 mV, 1.58%; VSS 8.72 mV, 1.25% (maps `doc/ir_vdd.png` and `doc/ir_vss.png`, at 1.25 times that power) | closure run, `ir`; maps from `make views` |
+| Power of the sustained run, TT | none (input to the drop limit) | 151.1 mW, of which 141.7 mW are the SRAMs' estimates (153.3 mW before the clock gates) | closure run, `power` |
 | Sustained run, cycles per 4,096-point symbol | 1.02 x (8,192 + 24,576 / B) | 32,983 at B = 1, ratio 1.0066 | bench, `goals` |
-| Error floor on a clean 4096-QAM packet | -50 dB or lower | -62.48 dB | bench, `goals` |
-| Synthesized cells | Plan: about 50,000 cells, restated at the first synthesis as 57,500 at B = 1 (specification, Units). Sign-off bar: 150,000, which is 1.5 x the limits file's `cells` setting of 100,000 | 58,544 (synthesis log: 58,558 with its own count) | whole sign-off run, `size` |
-| Starting utilization, cells and macros over the core | 52% | 51.9% at the floorplan (core fixed at freeze); 52.9% placed after the tree and repair | floorplan stage, `placement` |
-| Coverage, lines and branches | 90% | 98.6% and 97.0% | whole sign-off run and CI, `coverage` |
-| Mutants caught, all and control | 85% and 70% | 90% (27 of 30) and 85% (17 of 20) | whole sign-off run and CI, `mutants` |
-| Bench on the synthesized and final netlists | every run, three random starts and all ones | 20 of 20 | whole sign-off run, `gatesim` |
-| Routing, DRC and LVS | no violation | routing 6 of 6, DRC 0 beyond the stock blocks' rules (on the 216 of 1,080 windows that the command draws), LVS 7 of 7 | whole sign-off run |
+| Error floor on a clean 4096-QAM packet | -50 dB or lower | -62.94 dB | bench, `goals` |
+| Center-tone reading of a clean packet (leakage floor) | at most 4 counts (-93.4 dBc), from the specification | 0 counts (under -99.4 dBc) | bench, case `center` |
+| Synthesized cells | Plan: about 50,000 cells, restated at the first synthesis as 57,500 at B = 1 (specification, Units). Sign-off bar: 150,000, which is 1.5 x the limits file's `cells` setting of 100,000 | 59,075 (synthesis log: 59,089 with its own count) | closure run, `size` |
+| Die outline, fixed at freeze | 102,390 to 102,490 um^2 | 102,441 um^2 (390.744 x 262.170 um) | closure run, `goals` |
+| Starting utilization, cells and macros over the core | 52% | 52.0% at the floorplan | floorplan stage, `placement` |
+| Coverage, lines and branches | 90% | 98.6% and 96.7% | closure run and CI, `coverage` |
+| Mutants caught, all and control | 85% and 70% | 90% (27 of 30) and 85% (17 of 20) on the default draw. Other draws: run record "Other draws of mutants and DRC windows" | closure run and CI, `mutants` |
+| Bench on the synthesized and final netlists | every run, three random starts and all ones | 22 of 22 | closure run, `gatesim` |
+| Routing, DRC and LVS | no violation | routing 6 of 6, DRC 0 beyond the stock blocks' rules on the 216 windows drawn, and on 439 distinct windows of 1,080 over five draws, LVS 7 of 7 | closure run; DRC draws in run record "Other draws of mutants and DRC windows" |
 
 ## Using the repository
 
@@ -84,44 +93,40 @@ Other targets:
 | `make equivalence` | Proof that the placed netlist equals the RTL |
 | `make route` | Clock tree, repair and routing |
 | `make gds` | Fill, final database, DEF and GDS |
-| `make views` | Hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC |
-| `make signoff` | The whole rebuild from a clean checkout and the whole sign-off run with the project's own checks |
+| `make views` | Hand-off views after `make signoff`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist and scan chains, SPEF, SDC with the clock arrival resolved, IR maps (integration notes, Hand-off views) |
+| `make signoff` | The whole rebuild from a clean checkout and the whole sign-off run with the project's own checks; fails on a failed or unreadable run. `SIGNOFF_FLAGS` passes `--record` or `--release` |
+| `make clock-tree`, `make clock-gate-share`, `make vt-share`, `make reset-x`, `make scan-shift` | The project's own checks, which `make signoff` runs on the final layout |
 | `python3 model/make_cases.py --check` | Proof that the committed cases are current |
 
 ## Open items
 
-The design is signed off (SIGNOFF PASS, build of commit e433b60), and
-`signoff/pending` is empty. What remains is listed here.
-
-- The clock trunk now ends in a tap above each bay of SRAMs. On the routed
-  layout of commit da930e8, with the parasitics of the routed timing run, the
-  clock insertion delay is 283.1 ps at SS (skew 39.4 ps), against 337.4 ps in
-  the whole sign-off of e433b60. The whole sign-off has not been run on it, so
-  the table above still gives the figures of e433b60, and the next whole run
-  must renew `runs/signoff.csv` (`SIGNOFF_FLAGS=--record`), because setup and
-  hold moved by more than 2%.
-- The drc check ran on the 216 windows of 10 um that the sign-off command
-  draws, a fifth of the die; no other seed was run.
-- One surviving mutant (the per-tone reciprocal's internal step) changes an
-  output by less than the store comparison's one-LSB allowance; see the
-  specification's mutant section.
-- The refit measures symbol time from window starts, not centres, so with a 2x
-  LTF each correction overshoots by about 1.19 and convergence takes one pass
-  more than it would otherwise.
-- The block-scaled FFT's halving rounds half up, which adds a small coherent
-  offset near DC. It sets the leakage measurement's own floor at about -72 dBc of
-  total power and costs about a quarter of the clean-packet error floor, which is
-  still 12 dB under the goal.
-- A placement region holds capture and the derotator above the capture SRAMs.
-  Their read data pins lie low on the SRAMs, so the capture SRAM nets are about
-  15% longer than where the placer alone put the read registers (run record
-  "Capture and the derotator over the capture SRAMs"). Timing and routing
-  close, and the whole sign-off has not yet run on this placement.
+- The drc check draws 216 of the 1,080 windows of 10 um. The default draw and
+  four more (seeds 2 to 5) on the final layout covered 439 of 1,080 distinct
+  windows, and found no marker beyond the stock blocks' rules. The rest of the
+  die had no rule check beyond the router's.
+- Mutants of other draws: seed 3 catches 25 of 30 in all logic (83.3%, under
+  the 85% bar), and a run with `--seed 1` 24 of 30. Seed 3's survivors are three
+  that change no port and two known weaknesses of the testbench (an entry of
+  the reciprocal's slope table, within the store comparison's allowance, and a
+  core reset that must land on one exact cycle of a sweep). The `--seed 1`
+  survivors were not analysed.
+- The reciprocal is not fixed to the bit by the specification, so the store
+  comparison allows one LSB, and mutants inside that allowance survive.
+- On a populated tone whose channel estimate is exactly 0, the RTL counts the
+  tone in summary word 4[15:0] and the model does not. No case has such a tone,
+  and the difference has not been resolved.
 - The SRAM models carry no power, so the power and IR drop figures rest on the
   plan's estimates of 9 mW for each 256x256 and 5 mW for each 2048x39 SRAM.
-- The store channel's soft blockage was meant to leave its rows to buffers, but
-  the final layout has 287 logic cells there beside 327 buffers and inverters
-  (counted on the ECO stage's database). Timing and routing pass with them.
+- The capture region makes the capture SRAM nets about 15% longer than where
+  the placer alone put the read registers (run record "Capture and the
+  derotator over the capture SRAMs").
+- The Liberty models are up to 21 ps optimistic on port setup and 10 ps on
+  port hold at SS against the layout's own port timing (integration notes,
+  Hand-off views). They cover the functional mode only.
+- The split of the block's IR drop between M9 and M8 and the layers below is
+  not measured, because the sign-off run gives voltages at the cell pins only.
+- The project's clock-tree check covers `clk`. The `hclk` insertion and skew
+  come from the views stage's timer session only.
 
 Runs and their records are in `runs/`. The tools, their versions and which tool
 runs each step are in `tools/README.rst`.
