@@ -1310,30 +1310,39 @@ high at SS, so the figure that counts is the one on routed parasitics.
 The tree is budgeted by the latest arrival at SS at each point along it, and
 aims at 320 ps at the sinks, which leaves 30 ps for a rebuild to move. The
 tree builder is held to 40 ps of skew, which leaves the rest of the 80 ps to
-routing. The last column comes from ``make eco`` on commit da930e8 and
-the script on the parasitics of the routed timing run.
+routing. The third column comes from ``make eco`` on commit da930e8, before
+the clock gates and with LVT buffers, and the script on the parasitics of the
+routed timing run. The last column comes from the closure build's own check
+on the whole sign-off run's parasitics (run record "Closure sign-off"), which
+measures the sinks only.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 34 18 24 24
 
    * - Point in the tree
      - Latest arrival
-     - Routed, SS
+     - Routed, SS, da930e8 (LVT)
+     - Closure build, SS (SLVT)
    * - Outputs of the bay taps
      - 200 ps
      - 101.3 to 195.0 ps
+     -
    * - Outputs of the clock gates
      - 230 ps
      - 136.6 to 216.1 ps
+     -
    * - SRAM clock pins
      - 320 ps
      - 255.4 to 274.9 ps
+     - 251.5 to 279.4 ps
    * - Register clock pins
      - 320 ps
      - 243.7 to 283.1 ps
+     - up to 284.9 ps
    * - Limit at every sink
      - 350 ps
+     -
      -
 
 The centre tap is the earliest because the gated branches below it are the
