@@ -9,7 +9,8 @@ takes results, AHB-Lite and the interrupt on the north edge. The behavior of
 every port is in the interface specification, and the floorplan, clocking and
 power grid in the specification.
 
-Every figure below comes from one of two runs of the build of commit e433b60.
+Every figure below comes from one of two runs of the closure build of commit
+5d3c5f3.
 Each table names its run, so that you can replace it from the release build.
 
 .. list-table::
@@ -20,8 +21,8 @@ Each table names its run, so that you can replace it from the release build.
      - Command
      - Figures
    * - Sign-off
-     - ``make signoff SIGNOFF_FLAGS=--record`` (run record "Whole sign-off
-       after the grid and store-channel fix")
+     - ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit
+       5d3c5f3 (run record "Closure sign-off")
      - Port slack, power, the IR solution and the parasitics
    * - Views
      - ``make views`` on that build
@@ -46,12 +47,9 @@ west edge (run Views, from the abstract).
      - Position
    * - West
      - M4
-     - ``cap_i[17:0]``, ``cap_q[17:0]``, ``cap_sop``, ``cap_eop``
-     - 171.5 to 176.6
-   * - West
-     - M4
-     - ``cap_valid``, ``cap_ready``
-     - 217.2 and 217.5
+     - ``cap_i[17:0]``, ``cap_q[17:0]``, ``cap_sop``, ``cap_eop``,
+       ``cap_valid``, ``cap_ready``
+     - 171.7 to 177.0
    * - North
      - M5
      - ``ahb_trans[0]``
@@ -73,7 +71,7 @@ west edge (run Views, from the abstract).
    * - North
      - M5
      - ``res_ready``, ``res_valid``, ``res_last``, ``res_data[63:0]``
-     - 252.1 to 273.1
+     - 256.5 to 277.1
    * - South
      - M5
      - ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``
@@ -147,20 +145,20 @@ run's own figure beside it).
      - ``hclk`` (ps)
      - ``hclk`` at sign-off (ps)
    * - SS
-     - 303.2
-     - 303.2
-     - 70.5
-     - 70.5
+     - 267.3
+     - 267.3
+     - 107.2
+     - 107.2
    * - TT
-     - 229.4
-     - 229.5
-     - 50.3
-     - 50.3
+     - 205.3
+     - 205.3
+     - 78.2
+     - 78.2
    * - FF
-     - 188.1
-     - 188.1
-     - 39.5
-     - 39.5
+     - 172.7
+     - 172.7
+     - 62.9
+     - 62.9
 
 Clocks
 ======
@@ -173,7 +171,7 @@ skew at most 80 ps at every corner, over the flops and the SRAM clock pins.
 The table gives the latest arrival as insertion delay and the latest late minus
 the earliest early arrival as skew, without the derates and from the ``clk`` and
 ``hclk`` ports driven by BUFx2_ASAP7_75t_R (run Views). The ``clk`` figures
-agree within 0.2 ps with the project's clock tree check in the sign-off run.
+agree within 0.1 ps with the project's clock tree check in the sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -185,25 +183,33 @@ agree within 0.2 ps with the project's clock tree check in the sign-off run.
      - ``hclk`` insertion (ps)
      - ``hclk`` skew (ps)
    * - SS
-     - 337.6
-     - 52.5
-     - 74.1
-     - 7.6
+     - 284.9
+     - 33.4
+     - 111.9
+     - 10.5
    * - TT
-     - 254.9
-     - 42.7
-     - 52.7
-     - 4.9
+     - 220.7
+     - 30.0
+     - 82.0
+     - 8.1
    * - FF
-     - 208.1
-     - 36.7
-     - 41.3
-     - 3.8
+     - 187.3
+     - 29.2
+     - 66.3
+     - 6.8
 
-The latest ``clk`` sink at every corner is the clock pin of the store SRAM
-``tone_store.store_sram_0.ram``. Note that the 12.4 ps left at SS is all the
-room the block has, so a top that loads ``clk`` with a slower driver than
-BUFx2_ASAP7_75t_R can push the insertion past 350 ps.
+The clock tree is built from SLVT buffers, which are the block's only SLVT
+cells (503 cells, or 0.75% of the placed cells, in the sign-off run's VT share
+check). The latest ``clk`` sink is a flop at every corner, according to the
+clock tree check in the sign-off run. It is ``tone_store.bus_record[146]`` at SS
+and ``derotator.x[3][13]`` at TT and FF. The latest SRAM clock pin arrives at
+279.4 ps at SS. The insertion leaves 65.1 ps of room below 350 ps at SS, which
+a top can use up if it drives ``clk`` with a much slower driver than
+BUFx2_ASAP7_75t_R.
+
+About 97% of the flops sit behind clock gates (10,586 of 10,891 through 25
+gates, from the gated-share check in the sign-off run). ``scan_en`` is the test
+enable of every gate, so every gate is open in shift.
 
 Resets
 ======
@@ -219,8 +225,8 @@ Scan
 ====
 
 The block has 16 chains of SDFH flops, stitched by location. Raise ``scan_en``
-for shift. Every clock gate then passes its clock and every SRAM chip enable is
-held off, so the macros keep their contents through shift. SDFH has only an
+for shift. Every clock gate then passes its clock, because ``scan_en`` drives
+its test enable, and every SRAM chip enable is held off, so the macros keep their contents through shift. SDFH has only an
 inverted output and no buffer in a chain inverts, so a chain with an odd number
 of flops delivers its input inverted. The chain list of the views gives every
 chain's flops in order from ``scan_in`` to ``scan_out`` (run Views, traced in the
@@ -234,20 +240,21 @@ final netlist).
      - Flops
      - Clock
      - Inverted at ``scan_out``
-   * - 0, 3, 7, 11
-     - 718
-     - ``clk``
-     - No
-   * - 1, 2, 4, 5, 6, 8, 9, 10, 12, 13, 14
+   * - 0, 2, 4, 6, 8, 10, 12
      - 719
      - ``clk``
      - Yes
+   * - 1, 3, 5, 7, 9, 11, 13, 14
+     - 720
+     - ``clk``
+     - No
    * - 15
      - 98
      - ``hclk``
      - No
 
-The chains hold all 10,879 flops. The macros are outside the chains and have no
+The chains hold all 10,891 flops, and the sign-off run's scan flush shifted
+through every chain. The macros are outside the chains and have no
 built-in test. The store can be written and read over AHB, while the capture
 buffer and the working memories are reached only through a measurement.
 
@@ -267,7 +274,7 @@ Power at the sustained run
 --------------------------
 
 The sustained run (back-to-back 320 MHz 4096-QAM packets with four refit passes)
-draws 153.3 mW at TT in functional mode (sign-off run). The SRAM models carry
+draws 151.1 mW at TT in functional mode (sign-off run). The SRAM models carry
 no access power, so the sign-off run adds 9 mW for each 256x256 and 5 mW for
 each 2048x39 at full access to the 2.8 mW that each model gives. These 102 mW
 are estimates, and so is every power and IR figure that contains them.
@@ -279,15 +286,15 @@ are estimates, and so is every power and IR figure that contains them.
    * - Share (sign-off run)
      - mW
    * - Total
-     - 153.3
+     - 151.1
    * - Macros, with the full-access estimates
-     - 141.7
+     - 141.8
    * - Clock network
-     - 2.6
+     - 2.2
    * - Flops
-     - 5.8
+     - 4.0
    * - Logic
-     - 3.2
+     - 3.1
 
 IR drop
 -------
@@ -306,13 +313,13 @@ supply pin.
      - Worst (% of 0.7 V)
      - Mean (mV)
    * - VDD
-     - 13.71
-     - 1.96
-     - 2.63
+     - 13.81
+     - 1.97
+     - 2.50
    * - VSS
-     - 10.92
+     - 10.90
      - 1.56
-     - 2.81
+     - 2.61
 
 .. image:: ir_vdd.png
    :width: 100%
@@ -320,9 +327,11 @@ supply pin.
 .. image:: ir_vss.png
    :width: 100%
 
-The worst VDD drop lies in the butterfly channel at (210.7, 86.1) um and the
-worst VSS drop at the store SRAM ``tone_store.store_sram_1.ram``. Both pictures
-were made by ``make views`` from the e433b60 build, with north up.
+The worst VDD drop lies at the clock leaf buffer of the store SRAM
+``tone_store.store_sram_0.ram`` at (346.1, 86.1) um, and the worst VSS drop at
+the store SRAM ``tone_store.store_sram_1.ram`` at (326.7, 130.2) um. Both
+pictures were made by ``make views`` on the closure build of commit 5d3c5f3,
+with north up.
 
 In a hierarchy
 --------------
@@ -334,7 +343,7 @@ times. When a parent grid sits between the bumps and the block, the parent
 takes the M9 and M8 share, and its own drop at the block's M9 straps must stay
 within 1.5% at 1.25 times the block's power. The block's figures above include
 its own M9 and M8, so the room that is actually left for the parent is
-3% - 1.96% = 1.04% on VDD and 3% - 1.56% = 1.44% on VSS. The split of the
+3% - 1.97% = 1.03% on VDD and 3% - 1.56% = 1.44% on VSS. The split of the
 block's own drop between M9 and M8 and the layers below was not measured,
 because the sign-off run writes node voltages at the cell pins only.
 
@@ -411,30 +420,31 @@ mean of its min and max arcs (run Views against the sign-off run, ps).
      - Model worst hold
      - Sign-off worst port hold
    * - SS
-     - 299.3
-     - 303.2
-     - 162.8
-     - 136.8
-     - 46.6
-     - 39.8
+     - 252.1
+     - 267.3
+     - 135.9
+     - 114.6
+     - 46.5
+     - 36.4
    * - TT
-     - 225.5
-     - 229.5
-     - 252.0
-     - 233.2
-     - 25.9
-     - 20.6
+     - 195.2
+     - 205.3
+     - 265.0
+     - 248.9
+     - 26.1
+     - 19.1
    * - FF
-     - 183.9
-     - 188.1
-     - 305.0
-     - 290.2
-     - 17.3
-     - 9.2
+     - 165.2
+     - 172.7
+     - 312.2
+     - 298.6
+     - 17.6
+     - 12.3
 
-The model reads up to 26 ps more setup slack and 8 ps more hold slack at the
-ports than flat sign-off. The cause of the difference was not traced. Keep that
-margin at the top, or time the ports flat with the netlist and the parasitics.
+The model reads more slack at the ports than flat sign-off at every corner.
+The difference is largest at SS, with 21.3 ps of setup and 10.1 ps of hold. Its
+cause was not traced. Keep that margin at the top, or time the ports flat with
+the netlist and the parasitics.
 
 Known limits
 ============
@@ -444,6 +454,9 @@ Known limits
 * The SRAMs have one typical timing view for every corner and no power data of
   their own, so every timing figure through a macro and every power and IR
   figure is an estimate.
+* The Liberty models are optimistic against the sign-off run by up to about
+  21 ps of port setup and 10 ps of port hold, both at SS (135.9 against
+  114.6 ps of setup and 46.5 against 36.4 ps of hold).
 * The timing models cover the functional mode only. They leave out path
   exceptions with ``-through`` or ``-to``, so ``hresetn`` is timed there as a
   one-cycle path, which is pessimistic.
