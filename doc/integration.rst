@@ -10,8 +10,9 @@ every port is in the interface specification, and the floorplan, clocking and
 power grid in the specification.
 
 Every figure below comes from one of two runs of the closure build of commit
-5d3c5f3.
-Each table names its run, so that you can replace it from the release build.
+5d3c5f3, and each table names its run. The release 1.0 build of commit 603883d
+rebuilt the same layout (the same final DEF, by hash) and repeated the sign-off
+with the release bars, so the figures hold for the released layout.
 
 .. list-table::
    :header-rows: 1
