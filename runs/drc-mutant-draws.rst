@@ -69,13 +69,22 @@ gate, which change power or the half cycle in which a register loads, and the
 loss of the fabric reset's early copy, where the interface allows a write cut
 off by a fabric reset to be performed once or not at all.
 
-Seed 3 still fails the 85% bar for all logic. Of its five survivors, three
-change no port (``derotator.remaining[1]``, ``summary.dc_high[10]`` and the
-inverted clock at ``tone_store.bus_gate``), and two are known weaknesses of the
-testbench: an entry of the reciprocal's slope table that moves a coefficient by
-at most two LSBs, inside the store comparison's allowance, and the core reset
-lost from ``tone.store_write``, which shows only if a reset lands on one exact
-cycle of a sweep. The tests needed to catch those two are not written.
+On the merged tests of commit 5d3c5f3, seed 3 was run again and passes, 26 of
+30 (86.7%) and 17 of 20::
+
+    PASS  mutants      2 of 2 items passed, 586 s
+        note: survivor 11 (all): rtl/tone_reciprocal.v:129: bit 7 of a constant inverted in 'slope_table[interval]', ...
+        note: survivor 15 (all): rtl/derotator.v:145: derotator.remaining[1] inverted ...
+        note: survivor 17 (all): rtl/summary.v:132: summary.dc_high[10] stuck at 0 ...
+        note: survivor 28 (all): rtl/clock_gate.v:10: ... inverted at pin CLK of tone_store.bus_gate.icg
+
+Three of its survivors change no port (``derotator.remaining[1]``,
+``summary.dc_high[10]`` and the inverted clock at ``tone_store.bus_gate``). The
+fourth, an entry of the reciprocal's slope table, moves a coefficient by at most
+two LSBs, inside the store comparison's allowance, and is a known weakness of
+the testbench, as is the core reset lost from ``tone.store_write`` in control
+logic, which shows only if a reset lands on one exact cycle of a sweep. The
+tests needed to catch those two are not written.
 
 A run with ``--seed 1``, which is not the default draw, gave 24 of 30 (80%) and
 failed, with survivors in the CORDIC, the FFT's clock gate enable, a
