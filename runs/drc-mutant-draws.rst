@@ -86,11 +86,14 @@ the testbench, as is the core reset lost from ``tone.store_write`` in control
 logic, which shows only if a reset lands on one exact cycle of a sweep. The
 tests needed to catch those two are not written.
 
-A run with ``--seed 1``, which is not the default draw, gave 24 of 30 (80%) and
-failed, with survivors in the CORDIC, the FFT's clock gate enable, a
-synchronizer's reset value, the sequencer's LTF size in SETUP, the reciprocal
-and the per-tone pilot path. They were found after the tests above were written
-and were not analysed.
+A run with ``--seed 1``, which is not the default draw, gave 24 of 30 on one
+branch and 25 of 30 (83.3%) on the merged tests of commit 5d3c5f3, under the 85%
+bar. Its survivors in all logic are ``sequencer.cordic.u[1]`` inverted, a bit of
+the store sum encoder's leading-bit search, the reciprocal's
+``rounded_top_i[3]`` stuck at 1, the FFT's datapath gate enable stuck at 1 and
+a reset value of the fabric reset flag's synchronizer in ``regs``. They were
+found after the tests above were written and were not analysed, so this draw
+stays a listed miss.
 
 DRC windows
 -----------

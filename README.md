@@ -104,12 +104,12 @@ Other targets:
   four more (seeds 2 to 5) on the final layout covered 439 of 1,080 distinct
   windows, and found no marker beyond the stock blocks' rules. The rest of the
   die had no rule check beyond the router's.
-- Mutants of other draws: seed 3 catches 25 of 30 in all logic (83.3%, under
-  the 85% bar), and a run with `--seed 1` 24 of 30. Seed 3's survivors are three
-  that change no port and two known weaknesses of the testbench (an entry of
-  the reciprocal's slope table, within the store comparison's allowance, and a
-  core reset that must land on one exact cycle of a sweep). The `--seed 1`
-  survivors were not analysed.
+- Mutants of other draws: seeds 2 to 5 pass on the merged tests, but a run with
+  `--seed 1` (not the default draw) catches 25 of 30 in all logic (83.3%, under
+  the 85% bar). Its survivors were not analysed (run record "Other draws of
+  mutants and DRC windows"). Seed 3 passes with four survivors, of which an
+  entry of the reciprocal's slope table and a core reset on one exact cycle of
+  a sweep are known weaknesses of the testbench.
 - The reciprocal is not fixed to the bit by the specification, so the store
   comparison allows one LSB, and mutants inside that allowance survive.
 - On a populated tone whose channel estimate is exactly 0, the RTL counts the
