@@ -193,3 +193,13 @@ sign-off command writes it (``make signoff SIGNOFF_FLAGS=--record``), and its
      - 0
      - 9,852
      - closure-signoff.rst
+   * - Release 1.0, SIGNOFF PASS with the release bars
+     - 603883d, clean clone
+     - ECO, whole sign-off with ``--release``, own checks and views
+     - +31.6
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 9,852
+     - release-1.0.rst

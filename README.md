@@ -16,7 +16,12 @@ The placed cells of release 1.0 (build of commit 5d3c5f3, `make image`): the six
 
 ## Release 1.0
 
-{RELEASE_STATUS}
+Release 1.0 is signed off. A clean clone of the release commit 603883d, with
+`build/` linked to a new, empty folder, ended `make signoff
+SIGNOFF_FLAGS=--release` in **SIGNOFF PASS** with the release bars (28 checks
+passed; lock, frozen, antenna, rebuilt, levels and faults not applicable), and
+every own check passed. `make views` then built and loaded back every
+hand-off view. `signoff/pending` is empty (run record "Release 1.0").
 
 The release notes are in `doc/release-1.0.rst`, and the integration notes in
 `doc/integration.rst` tell you how to place and connect the block.
