@@ -47,7 +47,7 @@ command is the project's sign-off, and only SIGNOFF PASS is signed off.
 | SRAM clock pin slew at TT (design review, finding 10) | 60 ps | 25.9 ps worst (30.3 at SS, 24.0 at FF) | own check `make clock-tree`, closure run |
 | Clock gating | every register group that holds on most cycles | 97.2% of 10,891 flops behind a gate (79.5% before) | own check `make clock-gate-share`, closure run |
 | SLVT share of cells | 28% at most | 0.75% of 66,672 cells, the clock tree's buffers (LVT 19.50%, RVT 79.74%) | own check `make vt-share`, closure run |
-| Static IR drop per rail at the sustained run's power | 2.4% (3% at 1.25 times that power) | VDD 11.1 mV, 1.58%; VSS 8.72 mV, 1.25% (maps `doc/ir_vdd.png` and `doc/ir_vss.png`, at 1.25 times that power) | closure run, `ir`; maps from `make views` |
+| Static IR drop per rail at the sustained run's power | 2.4% (3% at 1.25 times that power) | VDD 11.1 mV, 1.58%; VSS 8.72 mV, 1.25%. At 1.25 times that power, VDD 13.81 mV (1.97%) and VSS 10.90 mV (1.56%), in the maps `doc/ir_vdd.png` and `doc/ir_vss.png` | closure run, `ir`; maps from `make views` |
 | Power of the sustained run, TT | none (input to the drop limit) | 151.1 mW, of which 141.7 mW are the SRAMs' estimates (153.3 mW before the clock gates) | closure run, `power` |
 | Sustained run, cycles per 4,096-point symbol | 1.02 x (8,192 + 24,576 / B) | 32,983 at B = 1, ratio 1.0066 | bench, `goals` |
 | Error floor on a clean 4096-QAM packet | -50 dB or lower | -62.94 dB | bench, `goals` |
