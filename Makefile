@@ -187,8 +187,10 @@ signoff: eco
 VIEWS_DIR := $(BUILD_DIR)/views
 PYTHON_EXE ?= python3
 VIEWS_RUN := $(SIGNOFF_OUT)/report.json $(foreach corner,SS TT FF,$(SIGNOFF_OUT)/parasitics/$(corner).spef) \
-	$(foreach net,VDD VSS,$(SIGNOFF_OUT)/ir/$(net).voltage.csv $(SIGNOFF_OUT)/ir/$(net).current.csv)
-VIEWS_SCRIPTS := flow/views.tcl scripts/resolve_sdc.tcl scripts/ir_map.py scripts/views_check.py scripts/views_check.tcl \
+	$(foreach net,VDD VSS,$(SIGNOFF_OUT)/ir/$(net).voltage.csv $(SIGNOFF_OUT)/ir/$(net).current.csv) \
+	$(foreach mode,func shift,$(foreach corner,SS TT FF,$(foreach file,effective.sdc sta.tsv,\
+		$(SIGNOFF_OUT)/timing/$(mode)/$(corner)/$(file))))
+VIEWS_SCRIPTS := flow/views.tcl scripts/resolve_sdc.tcl scripts/latency_free_arcs.py scripts/ir_map.py scripts/views_check.py scripts/views_check.tcl \
 	constraints/shift.sdc $(COMMON)
 
 # The views sessions are short reads of the final database, so two threads serve. The setting

@@ -9,13 +9,14 @@ if {$corner ni {SS TT FF} || $mode ni {func shift}} {
 }
 set run $::env(SIGNOFF_RUN)
 set spef $run/parasitics/$corner.spef
+set effective $run/timing/$mode/$corner/effective.sdc
 set views $build/views
 set work $build/views_work
 file mkdir $views $work
 
 # Check the final layout and the sign-off files
 foreach file [list $build/11_eco.odb $build/11_eco.def $build/11_eco.v $build/11_eco.gds \
-                  $build/reports/scan_chains.txt $run/report.json $spef] {
+                  $build/reports/scan_chains.txt $run/report.json $spef $effective] {
     if {![file exists $file] || [file size $file] == 0} {
         error "$file is missing or empty"
     }
@@ -65,11 +66,47 @@ read_sdc $ideal
 set_propagated_clock [all_clocks]
 read_spef $spef
 
-# Write the timing model and parasitics
+# Write the timing model of the mode, and the parasitics once. The shift model is a library of
+# its own with the same cell, so that a top links either one to the same abstract.
 if {$mode eq "func"} {
-    write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+    set model $views/${design}_$corner.lib
+    write_timing_model -library_name ${design}_$corner -cell_name $design $model
     file copy -force $spef $views/${design}_$corner.spef
     puts "Views: $corner timing model and parasitics written"
+} else {
+    set model $views/${design}_${mode}_$corner.lib
+    write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design $model
+    puts "Views: $corner $mode timing model written"
+}
+
+# Write the setup arcs of inputs that are bounded without clock latency as the delay from the
+# pin to the capturing flop plus its setup time. A model's arc counts from the clock pin and so
+# takes the block's insertion off, which such a bound at the top never adds back.
+set bounds {}
+set channel [open constraints/$mode.sdc]
+foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*set_max_delay\s+(\S+)\s+-ignore_clock_latency\s+-from\s+\[get_ports\s+(\w+)\](\s+-to\s+\[get_clocks\s+(\w+)\])?\s*$} \
+             $line -> limit port -> only]} {
+        lappend bounds $port $limit $only
+    } elseif {[regexp {^\s*set_max_delay\s.*-ignore_clock_latency.*get_ports} $line]} {
+        error "cannot read the bound '$line'"
+    }
+}
+close $channel
+set arcs {}
+foreach {port limit only} $bounds {
+    foreach clock {clk hclk} {
+        if {$only ne "" && $clock ne $only} continue
+        set paths [find_timing_paths -from [get_ports $port] -to [get_clocks $clock] -path_delay max -group_path_count 1]
+        if {[llength $paths] == 0} continue
+        set start [get_property [lindex [get_property [lindex $paths 0] points] 0] arrival]
+        set value [expr {$limit - [get_property [lindex $paths 0] slack] - $start}]
+        lappend arcs $port:$clock=[format %.2f $value]
+        puts [format "Views: %s to %s is bounded by %s ps without clock latency, and takes %.1f ps" $port $clock $limit $value]
+    }
+}
+if {[llength $arcs]} {
+    exec python3 scripts/latency_free_arcs.py $model {*}$arcs >@ stdout
 }
 
 # Add the port drivers back for the clock arrival
@@ -77,6 +114,20 @@ set channel [open constraints/$mode.sdc]
 foreach line [split [read $channel] \n] {
     if {[regexp {^\s*set_driving_cell\s} $line]} {
         eval $line
+    }
+}
+close $channel
+
+# Find the flop from whose clock pin the sign-off run counted each clock's port budgets
+set channel [open $effective]
+set references {}
+foreach line [split [read $channel] \n] {
+    if {[regexp {^set_(input|output)_delay .*-clock \[get_clocks \{(\w+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} \
+             $line -> direction clock pin]} {
+        if {[dict exists $references $clock] && [dict get $references $clock] ne $pin} {
+            error "$effective counts the budgets of $clock from two pins"
+        }
+        dict set references $clock $pin
     }
 }
 close $channel
@@ -102,10 +153,25 @@ foreach clock {clk hclk} {
     set late [expr {$late / $count}]
     set early [expr {$early / $count}]
     set mean [expr {($late + $early) / 2}]
-    lappend arrivals -arrival $clock=[format %.2f $mean]
-    dict set figures $clock [format "%d\t%.2f\t%.2f\t%.2f" $count $early $late $mean]
     puts [format "Views: %s %s mean arrival of %s at %d flops %.1f ps (early %.1f, late %.1f)" \
               $corner $mode $clock $count $mean $early $late]
+
+    # Take the reference flop's own early and late arrival for the budgets
+    if {![dict exists $references $clock]} {
+        error "$effective gives no reference pin for $clock"
+    }
+    set name [dict get $references $clock]
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+        error "the reference pin $name of $clock is not in the layout"
+    }
+    set reference_early [get_property $pin arrival_min_rise]
+    set reference_late [get_property $pin arrival_max_rise]
+    lappend arrivals -arrival $clock=[format %.2f:%.2f $reference_early $reference_late]
+    dict set figures $clock [format "%d\t%.2f\t%.2f\t%.2f\t%s\t%.2f\t%.2f" $count $early $late $mean $name \
+                                 $reference_early $reference_late]
+    puts [format "Views: %s %s budgets of %s count from %s, early %.1f ps, late %.1f ps" \
+              $corner $mode $clock $name $reference_early $reference_late]
 }
 
 # Find the earliest early and latest late arrival over flops and SRAM clock pins without the
@@ -123,10 +189,15 @@ foreach clock {clk hclk} {
 close $channel
 
 # Write the mode's constraints with those numbers
-exec tclsh scripts/resolve_sdc.tcl constraints/$mode.sdc $views/${mode}_$corner.sdc {*}$arrivals \
-    -note "Written by scripts/resolve_sdc.tcl for the $corner corner of $layout." \
-    -note "Port budgets count from the mean clock arrival at the flops ([join [lmap {option value} $arrivals {string map {= { }} $value}] {, }] ps)," \
-    -note "which is added to every input delay and taken off every output delay."
+set notes [list -note "Written by scripts/resolve_sdc.tcl for the $corner corner of $layout." \
+               -note "Port budgets count from the clock arrival at the flop that the sign-off run took as reference:"]
+foreach clock {clk hclk} {
+    lassign [lrange [split [dict get $figures $clock] \t] 4 6] name early late
+    lappend notes -note [format "  %s at %s, early %.1f ps and late %.1f ps." $clock $name $early $late]
+}
+lappend notes -note "The arrival is added to every input delay and taken off every output delay, the late one" \
+    -note "on -max delays and the early one on -min delays."
+exec tclsh scripts/resolve_sdc.tcl constraints/$mode.sdc $views/${mode}_$corner.sdc {*}$arrivals {*}$notes
 puts "Views: $views/${mode}_$corner.sdc written"
 
 # Write the corner-free views once

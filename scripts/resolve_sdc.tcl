@@ -1,6 +1,6 @@
 # Constraints with resolved clock arrival
 
-set usage "usage: tclsh resolve_sdc.tcl SOURCE TARGET ?-arrival CLOCK=PS ...? ?-no_driving_cell? ?-note TEXT ...?"
+set usage "usage: tclsh resolve_sdc.tcl SOURCE TARGET ?-arrival CLOCK=PS|CLOCK=EARLY:LATE ...? ?-no_driving_cell? ?-note TEXT ...?"
 if {[llength $argv] < 2} {
     puts stderr $usage
     exit 2
@@ -14,11 +14,14 @@ for {set position 2} {$position < [llength $argv]} {incr position} {
     switch -- $option {
         -arrival {
             set value [lindex $argv [incr position]]
-            if {![regexp {^(\w+)=(-?[0-9.]+)$} $value -> clock picoseconds]} {
+            if {[regexp {^(\w+)=(-?[0-9.]+)$} $value -> clock picoseconds]} {
+                dict set arrivals $clock [list $picoseconds $picoseconds]
+            } elseif {[regexp {^(\w+)=(-?[0-9.]+):(-?[0-9.]+)$} $value -> clock early late]} {
+                dict set arrivals $clock [list $early $late]
+            } else {
                 puts stderr "resolve_sdc: cannot read the arrival '$value'"
                 exit 2
             }
-            dict set arrivals $clock $picoseconds
         }
         -no_driving_cell {
             set keep_driving_cell 0
@@ -55,8 +58,10 @@ proc format_word {word} {
     return [list $word]
 }
 
-# Move an I/O delay that counts from the mean arrival. An input launches that much later and an
-# output is captured that much later, so the arrival adds to input delays and comes off output delays.
+# Move an I/O delay that counts from the clock's arrival at the flops. An input launches that much
+# later and an output is captured that much later, so the arrival adds to input delays and comes off
+# output delays. Sign-off takes the arrival at a reference flop near the mean, the late one for -max
+# delays and the early one for -min delays, so the two sides get their own figures.
 proc shift_delay {command words} {
     global arrivals
     set index [lsearch -exact $words -mean_arrival_of]
@@ -68,6 +73,16 @@ proc shift_delay {command words} {
     if {![dict exists $arrivals $clock]} {
         error "no arrival is given for clock $clock"
     }
+    lassign [dict get $arrivals $clock] early late
+    if {"-max" in $words && "-min" ni $words} {
+        set arrival $late
+    } elseif {"-min" in $words && "-max" ni $words} {
+        set arrival $early
+    } elseif {$early == $late} {
+        set arrival $late
+    } else {
+        error "give -max and -min delays apart where the early and late arrivals differ"
+    }
     set takes_value {-clock -reference_pin}
     for {set position 0} {$position < [llength $words]} {incr position} {
         set word [lindex $words $position]
@@ -77,7 +92,7 @@ proc shift_delay {command words} {
         }
         if {[string index $word 0] eq "-" && ![string is double -strict $word]} continue
         set sign [expr {$command eq "set_input_delay" ? 1 : -1}]
-        set delay [expr {$word + $sign * [dict get $arrivals $clock]}]
+        set delay [expr {$word + $sign * $arrival}]
         return [lreplace $words $position $position [format %.1f $delay]]
     }
     error "no delay found in '$words'"

@@ -40,6 +40,7 @@ design = "potomac"
 expected = [f"{design}.gds", f"{design}.lef", f"{design}.v", f"{design}_scan_chains.txt", "ir_vdd.png", "ir_vss.png",
             "ir_drop.tsv"]
 expected += [f"{design}_{corner}.{kind}" for corner in CORNERS for kind in ("lib", "spef")]
+expected += [f"{design}_shift_{corner}.lib" for corner in CORNERS]
 expected += [f"{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS]
 for name in expected:
     path = views / name
@@ -199,40 +200,74 @@ def interpolate(indices, values, point):
     return values[-1]
 
 
-def signoff_port_slack(corner):
-    """Return the worst setup and hold slack of the sign-off run's paths to or from a port."""
-    table = arguments.signoff / "timing" / "func" / corner / "sta.tsv"
+# Group the port bits by interface and direction. The clocks and scan_en, which every mode holds
+# by case analysis, start no data path.
+UNTIMED = {"clk", "hclk", "scan_en"}
+ABOVE = 2.0
+BELOW = 15.0
+INSERTION = 5.0
+
+
+def port_group(name):
+    base = name.split("[")[0]
+    for prefix in ("cap_", "res_", "ahb_"):
+        if base.startswith(prefix):
+            base = prefix + "*"
+    return f"{base} {'in' if ports[name] == 'input' else 'out'}"
+
+
+groups = {}
+for name in sorted(ports):
+    if name.split("[")[0] not in UNTIMED:
+        groups.setdefault(port_group(name), []).append(name)
+(arguments.work / "port_groups.tcl").write_text(
+    "".join(f"dict set port_groups {{{group}}} {{{' '.join('{' + bit + '}' for bit in bits)}}}\n"
+            for group, bits in groups.items()))
+note(f"{len(groups)} port groups: {', '.join(f'{group} ({len(bits)})' for group, bits in groups.items())}")
+
+
+def signoff_group_slack(mode, corner):
+    """Return the sign-off run's worst setup and hold slack of each port group, in ps.
+
+    A path counts for a group where it starts at an input of the group or ends at an output of it."""
+    table = arguments.signoff / "timing" / mode / corner / "sta.tsv"
     if not table.is_file():
         fail(f"{table} not found")
-    worst = {"setup": None, "hold": None}
+    worst = {}
     for line in table.read_text().splitlines():
         fields = line.split("\t")
-        if fields[0] != "slack" or fields[2] not in worst:
+        if fields[0] != "slack":
             continue
-        if "/" in fields[5] and "/" in fields[6]:
-            continue
-        slack = 1e3 * float(fields[4])
-        if worst[fields[2]] is None or slack < worst[fields[2]]:
-            worst[fields[2]] = slack
-    if None in worst.values():
-        fail(f"{table} holds no port paths")
+        known = {"max": ("setup", "output setup"), "min": ("hold", "output hold")}
+        if len(fields) < 7 or fields[1] not in known or fields[2] not in known[fields[1]]:
+            fail(f"{table}: cannot read the line '{line}'")
+        kind = fields[1]
+        ends = [(fields[6], "input"), (fields[5], "output")]
+        for name, direction in ends:
+            if name not in ports or ports[name] != direction or name.split("[")[0] in UNTIMED:
+                continue
+            slack = 1e3 * float(fields[4])
+            key = (port_group(name), kind)
+            if key not in worst or slack < worst[key]:
+                worst[key] = slack
     return worst
 
 
 # Load each model with the abstract in a timer session of its own, under the constraints of each mode
 def time_top(corner, mode):
-    """Return the worst setup and hold slack at the ports and the clock pin slew, in ps."""
+    """Return the worst setup and hold slack of each port group and the clock pin's slew and arrival, in ps."""
     sdc = (views / f"{mode}_{corner}.sdc").read_text()
     kept = [line for line in sdc.splitlines() if "fakeram7_" not in line]
     (arguments.work / f"top_{mode}_{corner}.sdc").write_text("\n".join(kept) + "\n")
     log = arguments.work / f"check_{mode}_{corner}.log"
-    note(f"{corner} {mode}: loading the abstract and potomac_{corner}.lib in the timer, log in {log}")
+    model = f"potomac_{corner}" if mode == "func" else f"potomac_{mode}_{corner}"
+    note(f"{corner} {mode}: loading the abstract and {model}.lib in the timer, log in {log}")
     try:
         result = subprocess.run(["openroad", "-threads", "2", "-no_init", "-no_splash", "-exit",
                                  str(ROOT / "scripts" / "views_check.tcl")],
                                 cwd=ROOT, capture_output=True, text=True, timeout=arguments.timeout,
                                 env={**os.environ, "VIEWS": str(views), "CORNER": corner, "MODE": mode,
-                                     "WORK": str(arguments.work)})
+                                     "MODEL": model, "WORK": str(arguments.work)})
     except subprocess.TimeoutExpired:
         fail(f"{corner} {mode}: the timer session ran past {arguments.timeout} s")
     log.write_text(result.stdout + result.stderr)
@@ -241,68 +276,110 @@ def time_top(corner, mode):
         fail(f"{corner} {mode}: the timer could not load the views (exit code {result.returncode})")
     if re.search(r"^\[?(ERROR|Error)", result.stdout + result.stderr, re.M):
         fail(f"{corner} {mode}: the timer reported errors, see {log}")
-    slacks = dict(re.findall(r"^worst slack (max|min) (-?[\d.]+)", result.stdout, re.M))
-    slew = re.search(r"^check: clock pin slew ([\d.eE+-]+) ps", result.stdout, re.M)
-    if set(slacks) != {"max", "min"} or not slew:
-        fail(f"{corner} {mode}: cannot read the worst slacks or the clock slew in {log}")
-    return float(slacks["max"]), float(slacks["min"]), float(slew.group(1))
+    slacks = {}
+    for group, kind, value in re.findall(r"^check: group \{?([^}\n]+?)\}? (max|min) (\S+)$", result.stdout, re.M):
+        slacks[(group, kind)] = None if value == "none" else float(value)
+    pin = re.search(r"^check: clock pin slew ([\d.eE+-]+) ps, arrival ([\d.eE+-]+) to ([\d.eE+-]+) ps", result.stdout, re.M)
+    if len(slacks) != 2 * len(groups) or not pin:
+        fail(f"{corner} {mode}: cannot read the group slacks or the clock pin in {log}")
+    return slacks, float(pin.group(1)), (float(pin.group(2)) + float(pin.group(3))) / 2
 
 
+# Compare each group of each mode with sign-off, and the model's insertion with the layout's arrival
 rows = []
-for corner in CORNERS:
-    setup, hold, point = time_top(corner, "func")
-    shift_setup, shift_hold, _ = time_top(corner, "shift")
-    note(f"{corner} shift: worst port setup {shift_setup} ps and hold {shift_hold} ps")
+insertions = []
+misses = []
+for mode in MODES:
+    for corner in CORNERS:
+        model_slacks, slew, pin_arrival = time_top(corner, mode)
+        signoff_slacks = signoff_group_slack(mode, corner)
+        for group in groups:
+            for kind in ("max", "min"):
+                model_value = model_slacks[(group, kind)]
+                signed = signoff_slacks.get((group, kind))
+                check = "setup" if kind == "max" else "hold"
+                if model_value is None and signed is None:
+                    rows.append((mode, corner, group, kind, None, None, None))
+                    continue
+                if model_value is None or signed is None:
+                    fail(f"{corner} {mode}: {'the model' if model_value is None else 'the sign-off run'} times no "
+                         f"{check} path of {group}, the other does")
+                difference = model_value - signed
+                rows.append((mode, corner, group, kind, model_value, signed, difference))
+                if difference > ABOVE or difference < -BELOW:
+                    misses.append(f"{corner} {mode} {group} {'setup' if kind == 'max' else 'hold'}: model {model_value:.1f} ps, "
+                                  f"sign-off {signed:.1f} ps ({difference:+.1f})")
+        note(f"{corner} {mode}: {len(groups)} port groups compared")
 
-    # Read the insertion delay of the model at the clock pin's slew
-    text = (views / f"potomac_{corner}.lib").read_text()
-    indices, late = clock_tree_path(text, "clk", "max")
-    _, early = clock_tree_path(text, "clk", "min")
-    model_late = interpolate(indices, late, point)
-    model_early = interpolate(indices, early, point)
-    signoff = signoff_port_slack(corner)
-    arrival_key = f"clock_arrival_clk_func_{corner}_ns"
-    if arrival_key not in figures:
-        fail(f"report.json has no {arrival_key}")
-    own = (arguments.work / f"arrival_func_{corner}.tsv").read_text().split("\n")[0].split("\t")
-    rows.append((corner, (model_late + model_early) / 2, model_early, model_late, float(own[4]),
-                 1e3 * figures[arrival_key], setup, signoff["setup"], hold, signoff["hold"]))
-    note(f"{corner} func: model insertion {model_early:.1f} to {model_late:.1f} ps at {point:.1f} ps slew, worst port "
-         f"setup {setup} ps and hold {hold} ps against sign-off's {signoff['setup']:.1f} and {signoff['hold']:.1f}")
+        # Read the insertion delay of the model at the clock pin's slew
+        name = f"potomac_{corner}" if mode == "func" else f"potomac_{mode}_{corner}"
+        text = (views / f"{name}.lib").read_text()
+        indices, late = clock_tree_path(text, "clk", "max")
+        _, early = clock_tree_path(text, "clk", "min")
+        model_late = interpolate(indices, late, slew)
+        model_early = interpolate(indices, early, slew)
+        arrival_key = f"clock_arrival_clk_{mode}_{corner}_ns"
+        if arrival_key not in figures:
+            fail(f"report.json has no {arrival_key}")
+        signed = 1e3 * figures[arrival_key]
+        model_mean = (model_early + model_late) / 2
+        insertions.append((mode, corner, model_early, model_late, pin_arrival, model_mean + pin_arrival, signed))
+        if abs(model_mean + pin_arrival - signed) > INSERTION:
+            misses.append(f"{corner} {mode} clk insertion: model {model_mean:.1f} ps after {pin_arrival:.1f} ps at the pin, "
+                          f"layout mean arrival {signed:.1f} ps")
 
 # Write the model against the layout
 lines = [
-    "Timing model against the sign-off run, func mode, in ps",
+    "Timing models against the sign-off run, in ps",
     "",
-    "Insertion is the model's clock tree path on clk at the slew that a BUFx2_ASAP7_75t_R gives it, as the",
-    "mean of the min and max arcs (range in brackets). The layout columns give the mean clock arrival at the",
-    "flops from this stage's own timer session and from the sign-off run. Port slack is the worst over paths",
-    "from or to a port, with the resolved constraints of the corner.",
+    "Port slack is the worst over the paths that start at an input or end at an output of the group, with",
+    "the resolved constraints of the mode and corner at the top and the sign-off run's own in the block.",
+    f"The model may read at most {ABOVE:.0f} ps more and {BELOW:.0f} ps less than sign-off.",
     "",
-    f"{'Corner':<7}{'Model insertion':>24}{'Own arrival':>13}{'Sign-off':>10}"
-    f"{'Model setup':>13}{'Sign-off':>10}{'Model hold':>12}{'Sign-off':>10}",
+    f"{'Mode':<7}{'Corner':<8}{'Group':<13}{'Check':<7}{'Model':>9}{'Sign-off':>10}{'Model - sign-off':>18}",
 ]
-for corner, insertion, early, late, own, signed, setup, signoff_setup, hold, signoff_hold in rows:
-    lines.append(f"{corner:<7}{insertion:>9.1f} ({early:.1f} to {late:.1f}){own:>13.1f}{signed:>10.1f}"
-                 f"{setup:>13.1f}{signoff_setup:>10.1f}{hold:>12.1f}{signoff_hold:>10.1f}")
+for mode, corner, group, kind, model_value, signed, difference in rows:
+    if model_value is None:
+        lines.append(f"{mode:<7}{corner:<8}{group:<13}{'setup' if kind == 'max' else 'hold':<7}"
+                     f"{'untimed in both':>37}")
+        continue
+    lines.append(f"{mode:<7}{corner:<8}{group:<13}{'setup' if kind == 'max' else 'hold':<7}{model_value:>9.1f}"
+                 f"{signed:>10.1f}{difference:>18.1f}")
+lines += [
+    "",
+    "Insertion of clk: the model's clock tree path at the pin's slew (min and max arcs and their mean), the",
+    "arrival at the pin behind the constraints' port driver in the top, their sum, and the sign-off run's mean",
+    f"arrival at the flops. The sum may differ from the arrival by {INSERTION:.0f} ps at most.",
+    "",
+    f"{'Mode':<7}{'Corner':<8}{'Min arc':>9}{'Max arc':>9}{'Mean':>8}{'Pin':>7}{'Sum':>8}{'Layout':>8}{'Difference':>12}",
+]
+for mode, corner, early, late, pin_arrival, total, signed in insertions:
+    lines.append(f"{mode:<7}{corner:<8}{early:>9.1f}{late:>9.1f}{(early + late) / 2:>8.1f}{pin_arrival:>7.1f}"
+                 f"{total:>8.1f}{signed:>8.1f}{total - signed:>12.1f}")
 
 # Add the clock arrival of the layout
 lines += [
     "",
     "Clock arrival of the layout from this stage's timer session, func mode, in ps",
     "",
-    "Mean is the average of the early and late arrival at the flops, with the derates. Earliest is the early",
+    "Mean is the average of the early and late arrival at the flops, with the derates. Reference is the flop",
+    "from which sign-off counted the port budgets, with its early and late arrival. Earliest is the early",
     "and latest the late arrival without derates over the flops and, on clk, the SRAM clock pins.",
     "",
-    f"{'Corner':<7}{'Clock':<7}{'Flops':>7}{'Sinks':>7}{'Mean':>9}{'Earliest':>10}{'Latest':>9}{'Skew':>8}",
+    f"{'Corner':<7}{'Clock':<7}{'Flops':>7}{'Sinks':>7}{'Mean':>9}{'Reference':>11}{'Earliest':>10}{'Latest':>9}{'Skew':>8}",
 ]
 for corner in CORNERS:
     for line in (arguments.work / f"arrival_func_{corner}.tsv").read_text().splitlines():
-        clock, count, early, late, mean, sinks, earliest, latest = line.split("\t")
-        lines.append(f"{corner:<7}{clock:<7}{count:>7}{sinks:>7}{float(mean):>9.1f}{float(earliest):>10.1f}"
+        clock, count, early, late, mean, reference, reference_early, reference_late, sinks, earliest, latest = line.split("\t")
+        lines.append(f"{corner:<7}{clock:<7}{count:>7}{sinks:>7}{float(mean):>9.1f}"
+                     f"{float(reference_early):>5.1f}-{float(reference_late):<5.1f}{float(earliest):>10.1f}"
                      f"{float(latest):>9.1f}{float(latest) - float(earliest):>8.1f}")
 table = views / "model_vs_layout.txt"
 table.write_text("\n".join(lines) + "\n")
 print("\n".join(lines), flush=True)
 note(f"wrote {table}")
+if misses:
+    for miss in misses:
+        print(f"{TAG}: outside the bounds: {miss}", flush=True)
+    fail(f"{len(misses)} comparisons lie outside the bounds")
 note("PASS")

@@ -19,8 +19,9 @@ puts "check: abstract read"
 foreach file [corner_libs $corner] {
     read_liberty $file
 }
-read_liberty $views/potomac_$corner.lib
-puts "check: model [get_name [get_libs potomac_$corner]] read"
+set model $::env(MODEL)
+read_liberty $views/$model.lib
+puts "check: model [get_name [get_libs $model]] read"
 
 # Link a top that holds the block alone
 read_verilog $work/top.v
@@ -32,9 +33,32 @@ puts "check: linked, block cell [get_property $block_inst ref_name] with [llengt
 # block's insertion delay as clock tree path arcs, which count only on a propagated clock.
 read_sdc $work/top_${mode}_$corner.sdc
 set_propagated_clock [all_clocks]
-report_worst_slack -max -digits 2
-report_worst_slack -min -digits 2
 report_checks -path_delay max -format end -group_path_count 3 -digits 2
 report_checks -path_delay min -format end -group_path_count 3 -digits 2
-puts "check: clock pin slew [get_property [get_pins block/clk] slew_max_rise] ps"
+
+# Report the worst path of each port group, from its inputs or to its outputs
+set port_groups {}
+source $work/port_groups.tcl
+dict for {group bits} $port_groups {
+    set ports [get_ports $bits]
+    if {[llength $ports] != [llength $bits]} {
+        error "group $group names [llength $bits] ports, the top has [llength $ports] of them"
+    }
+    set side [expr {[string match "* in" $group] ? "-from" : "-to"}]
+    foreach kind {max min} {
+        set worst none
+        foreach path [find_timing_paths $side $ports -path_delay $kind -group_path_count 1 -endpoint_path_count 1] {
+            set slack [get_property $path slack]
+            if {$worst eq "none" || $slack < $worst} {
+                set worst $slack
+            }
+        }
+        puts "check: group {$group} $kind [expr {$worst eq "none" ? "none" : [format %.2f $worst]}]"
+    }
+}
+
+# Report the clock pin's slew and arrival behind the port driver
+set pin [get_pins block/clk]
+puts [format "check: clock pin slew %.2f ps, arrival %.2f to %.2f ps" [get_property $pin slew_max_rise] \
+          [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
 puts "check: done"
