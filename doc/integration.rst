@@ -9,10 +9,9 @@ takes results, AHB-Lite and the interrupt on the north edge. The behavior of
 every port is in the interface specification, and the floorplan, clocking and
 power grid in the specification.
 
-Every figure below comes from one of two runs of the closure build of commit
-5d3c5f3, and each table names its run. The release 1.0 build of commit 603883d
-rebuilt the same layout (the same final DEF, by hash) and repeated the sign-off
-with the release bars, so the figures hold for the released layout.
+Every figure below comes from one of three runs, and each table names its run.
+The layout is that of the closure build of commit 5d3c5f3, which the release
+builds rebuilt unchanged (the same final DEF, by hash).
 
 .. list-table::
    :header-rows: 1
@@ -24,11 +23,16 @@ with the release bars, so the figures hold for the released layout.
    * - Sign-off
      - ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit
        5d3c5f3 (run record "Closure sign-off")
-     - Port slack, power, the IR solution and the parasitics
+     - Power and the IR solution
+   * - Release sign-off
+     - ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit
+       603883d (run record "Release 1.0")
+     - Port slack and the parasitics that the views read
    * - Views
-     - ``make views`` on that build
+     - ``make views`` at commit 3353005 on the release sign-off's build (run
+       record "Timing model at the ports")
      - Clock arrival, insertion and skew, scan chains, IR maps at 1.25 times
-       power, and the model against the layout
+       power, and the models against sign-off
 
 Pins
 ====
@@ -88,9 +92,9 @@ Port budgets
 
 Every port is driven by BUFx2_ASAP7_75t_R and loaded with 5 fF. The clock
 uncertainty is 30 ps for setup and 8 ps for hold. The budgets count from the
-mean clock arrival at the block's flops, because the front-end and the
-measurement processor balance their own flops to it. An input's delay is its
-budget plus that arrival, and an output's delay is its budget minus it.
+clock arrival at the block's flops, because the front-end and the measurement
+processor balance their own flops to it. An input's delay is its budget plus
+that arrival, and an output's delay is its budget minus it.
 
 .. list-table::
    :header-rows: 1
@@ -131,35 +135,60 @@ bounded by one clock period (1,000 ps in functional mode, 10,000 ps in shift)
 without a hold check. In functional mode ``hresetn`` is also bounded by
 2,000 ps into ``clk`` registers.
 
-The mean clock arrival below resolves the budgets into numbers. It is the
-average of the early and late arrival at the flops with the 5% derates, which
-is the quantity that the sign-off constraints use (run Views, and the sign-off
-run's own figure beside it).
+Sign-off measures the arrival at one reference flop, the one whose clock pin
+lies nearest the mean arrival over the flops of the clock. The late arrival of
+that pin, with the 5% derate, sets every ``-max`` delay and its early arrival
+every ``-min`` delay. The resolved constraints of the views hold these numbers,
+so you need no sign-off helper. The table gives them beside the mean over the
+flops, the average of early and late with the derates, which is the sign-off
+run's own figure (run Views).
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 21 21 21 21
+   :widths: 10 10 14 14 14 38
 
    * - Corner
-     - ``clk`` (ps)
-     - ``clk`` at sign-off (ps)
-     - ``hclk`` (ps)
-     - ``hclk`` at sign-off (ps)
+     - Clock
+     - Early (ps)
+     - Late (ps)
+     - Mean over the flops (ps)
+     - Reference flop
    * - SS
+     - ``clk``
+     - 244.5
+     - 290.2
      - 267.3
-     - 267.3
+     - ``tone.late_record[0][179]``
+   * - SS
+     - ``hclk``
+     - 97.0
+     - 117.4
      - 107.2
-     - 107.2
+     - ``ahb_port.request_write_data[17]``
    * - TT
+     - ``clk``
+     - 189.3
+     - 221.2
      - 205.3
-     - 205.3
+     - ``tone_store.read_record[33]``
+   * - TT
+     - ``hclk``
+     - 71.0
+     - 85.2
      - 78.2
-     - 78.2
+     - ``ahb_port.ahb_rdata[11]``
    * - FF
+     - ``clk``
+     - 159.3
+     - 186.1
      - 172.7
-     - 172.7
+     - ``tone.y_i_pipe[10][3]``
+   * - FF
+     - ``hclk``
+     - 57.5
+     - 68.2
      - 62.9
-     - 62.9
+     - ``ahb_port.ahb_rdata[11]``
 
 Clocks
 ======
@@ -376,10 +405,16 @@ views. Each corner and mode is timed in a session of its own.
      - Pins equal the netlist's ports, signal pins on M1 to M7, VDD and VSS on
        M9, outline equal to sign-off's, and read in the timer
    * - ``potomac_SS.lib``, ``_TT``, ``_FF``
-     - Timing model of the functional mode, written from constraints without
-       port drivers, with the clock insertion as clock tree path arcs
+     - Timing model of the functional mode (library ``potomac_CORNER``, cell
+       ``potomac``), written from constraints without port drivers, with the
+       clock insertion as clock tree path arcs
      - Read in the timer with the abstract under a top that holds the block
-       alone, which is linked and timed at every corner
+       alone, timed at every corner with the resolved constraints, and each
+       port group compared with sign-off
+   * - ``potomac_shift_SS.lib``, ``_TT``, ``_FF``
+     - Timing model of the shift mode (library ``potomac_shift_CORNER``, the
+       same cell), written the same way from the shift constraints
+     - As the functional model, with the shift constraints
    * - ``potomac.v``
      - Scan-inserted final netlist
      - Its ports are compared with the abstract
@@ -393,59 +428,457 @@ views. Each corner and mode is timed in a session of its own.
      - Read by the views stage, after its design name and the sign-off
        report's hash of the final DEF are checked
    * - ``func_SS.sdc`` and the other five
-     - The mode's constraints with the mean clock arrival of the corner written
-       in as numbers, so that you need no sign-off helper
+     - The mode's constraints with the reference flop's early and late arrival
+       at the corner written in as numbers, so that you need no sign-off helper
      - No helper call is left, and each file is read by the timer over the
        model at its corner
    * - ``ir_vdd.png``, ``ir_vss.png``, ``ir_drop.tsv``
      - IR maps and figures at 1.25 times the sustained run's power
      - Generated from the sign-off run's IR solution
 
-Model against layout
---------------------
+Models against sign-off
+-----------------------
 
-The views check times the ports of the model under a top with the corner's
-resolved constraints and compares the result with the sign-off run. Insertion is
-the model's ``clk`` clock tree path at the slew of a BUFx2_ASAP7_75t_R, as the
-mean of its min and max arcs (run Views against the sign-off run, ps).
+The views check times the ports of each model under a top with the resolved
+constraints of its mode and corner, and compares the worst setup and hold slack
+of every port group with the sign-off run of the same mode and corner. A group's
+slack is the worst over the paths that start at its inputs or end at its
+outputs. The model may read at most 2 ps more and 15 ps less than sign-off, and
+the check fails beyond either bound (run Views, ps).
+
+Functional mode:
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 15 15 15 15 15 15
+   :widths: 22 10 11 11 11 11 11 11
+
+   * - Ports
+     - Check
+     - SS model
+     - SS sign-off
+     - TT model
+     - TT sign-off
+     - FF model
+     - FF sign-off
+   * - ``cap_*`` inputs
+     - setup
+     - 113.0
+     - 114.6
+     - 260.2
+     - 262.3
+     - 332.3
+     - 334.7
+   * - ``cap_*`` inputs
+     - hold
+     - 90.6
+     - 90.6
+     - 53.3
+     - 53.2
+     - 31.0
+     - 30.9
+   * - ``cap_*`` outputs
+     - setup
+     - 295.2
+     - 295.2
+     - 385.8
+     - 386.2
+     - 436.5
+     - 436.9
+   * - ``cap_*`` outputs
+     - hold
+     - 227.9
+     - 228.2
+     - 151.9
+     - 151.8
+     - 110.0
+     - 109.9
+   * - ``res_*`` inputs
+     - setup
+     - 152.1
+     - 152.1
+     - 249.1
+     - 248.9
+     - 298.8
+     - 298.6
+   * - ``res_*`` inputs
+     - hold
+     - 54.3
+     - 68.7
+     - 31.5
+     - 41.5
+     - 20.2
+     - 27.3
+   * - ``res_*`` outputs
+     - setup
+     - 258.5
+     - 259.1
+     - 331.3
+     - 332.0
+     - 373.5
+     - 374.4
+   * - ``res_*`` outputs
+     - hold
+     - 130.7
+     - 130.8
+     - 83.9
+     - 83.7
+     - 57.9
+     - 57.8
+   * - ``ahb_*`` inputs
+     - setup
+     - 570.4
+     - 575.8
+     - 702.5
+     - 706.0
+     - 773.8
+     - 776.2
+   * - ``ahb_*`` inputs
+     - hold
+     - 36.3
+     - 36.4
+     - 18.9
+     - 19.1
+     - 12.2
+     - 12.3
+   * - ``ahb_*`` outputs
+     - setup
+     - 776.6
+     - 777.3
+     - 844.1
+     - 844.7
+     - 880.4
+     - 881.1
+   * - ``ahb_*`` outputs
+     - hold
+     - 136.8
+     - 136.7
+     - 89.6
+     - 89.3
+     - 62.8
+     - 62.6
+   * - ``irq``
+     - setup
+     - 799.8
+     - 800.4
+     - 857.1
+     - 857.6
+     - 889.0
+     - 889.5
+   * - ``irq``
+     - hold
+     - 137.2
+     - 137.2
+     - 90.4
+     - 90.2
+     - 63.6
+     - 63.4
+   * - ``hresetn``
+     - setup
+     - 655.0
+     - 655.0
+     - 754.7
+     - 754.6
+     - 809.6
+     - 809.3
+   * - ``hresetn``
+     - hold
+     - 48.3
+     - 53.8
+     - 28.6
+     - 32.3
+     - 19.5
+     - 22.9
+   * - ``rst_n``
+     - setup
+     - 893.4
+     - 893.6
+     - 930.4
+     - 930.7
+     - 949.4
+     - 949.6
+   * - ``rst_n``
+     - hold
+     - untimed
+     - untimed
+     - untimed
+     - untimed
+     - untimed
+     - untimed
+   * - ``scan_in``
+     - setup
+     - 579.2
+     - 579.4
+     - 646.6
+     - 646.7
+     - 685.5
+     - 685.5
+   * - ``scan_in``
+     - hold
+     - 55.7
+     - 55.8
+     - 34.8
+     - 35.0
+     - 20.5
+     - 20.8
+   * - ``scan_out``
+     - setup
+     - 432.2
+     - 433.7
+     - 568.6
+     - 569.6
+     - 642.0
+     - 642.7
+   * - ``scan_out``
+     - hold
+     - 121.7
+     - 122.0
+     - 82.2
+     - 82.0
+     - 59.8
+     - 59.7
+
+Shift mode:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 11 11 11 11 11 11
+
+   * - Ports
+     - Check
+     - SS model
+     - SS sign-off
+     - TT model
+     - TT sign-off
+     - FF model
+     - FF sign-off
+   * - ``cap_*`` inputs
+     - setup
+     - 9113.0
+     - 9114.6
+     - 9260.2
+     - 9262.3
+     - 9332.3
+     - 9334.7
+   * - ``cap_*`` inputs
+     - hold
+     - 90.6
+     - 90.6
+     - 53.3
+     - 53.2
+     - 31.0
+     - 30.9
+   * - ``cap_*`` outputs
+     - setup
+     - 9295.2
+     - 9295.2
+     - 9385.8
+     - 9386.2
+     - 9436.5
+     - 9436.9
+   * - ``cap_*`` outputs
+     - hold
+     - 227.9
+     - 228.2
+     - 151.9
+     - 151.8
+     - 110.0
+     - 109.9
+   * - ``res_*`` inputs
+     - setup
+     - 9152.1
+     - 9152.1
+     - 9249.1
+     - 9248.9
+     - 9298.8
+     - 9298.6
+   * - ``res_*`` inputs
+     - hold
+     - 54.3
+     - 68.7
+     - 31.5
+     - 41.5
+     - 20.2
+     - 27.3
+   * - ``res_*`` outputs
+     - setup
+     - 9258.5
+     - 9259.1
+     - 9331.3
+     - 9332.0
+     - 9373.5
+     - 9374.4
+   * - ``res_*`` outputs
+     - hold
+     - 130.7
+     - 130.8
+     - 83.9
+     - 83.7
+     - 57.9
+     - 57.8
+   * - ``ahb_*`` inputs
+     - setup
+     - 8570.4
+     - 8575.8
+     - 8702.5
+     - 8706.0
+     - 8773.8
+     - 8776.2
+   * - ``ahb_*`` inputs
+     - hold
+     - 36.3
+     - 36.4
+     - 18.9
+     - 19.1
+     - 12.2
+     - 12.3
+   * - ``ahb_*`` outputs
+     - setup
+     - 8776.6
+     - 8777.3
+     - 8844.1
+     - 8844.7
+     - 8880.4
+     - 8881.1
+   * - ``ahb_*`` outputs
+     - hold
+     - 136.8
+     - 136.7
+     - 89.6
+     - 89.3
+     - 62.8
+     - 62.6
+   * - ``irq``
+     - setup
+     - 8799.8
+     - 8800.4
+     - 8857.1
+     - 8857.6
+     - 8889.0
+     - 8889.5
+   * - ``irq``
+     - hold
+     - 137.2
+     - 137.2
+     - 90.4
+     - 90.2
+     - 63.6
+     - 63.4
+   * - ``hresetn``
+     - setup
+     - 8655.0
+     - 8655.0
+     - 8754.7
+     - 8754.6
+     - 8809.6
+     - 8809.3
+   * - ``hresetn``
+     - hold
+     - 48.3
+     - 53.8
+     - 28.6
+     - 32.3
+     - 19.5
+     - 22.9
+   * - ``rst_n``
+     - setup
+     - 9893.4
+     - 9893.6
+     - 9930.4
+     - 9930.7
+     - 9949.4
+     - 9949.6
+   * - ``rst_n``
+     - hold
+     - untimed
+     - untimed
+     - untimed
+     - untimed
+     - untimed
+     - untimed
+   * - ``scan_in``
+     - setup
+     - 4665.4
+     - 4665.7
+     - 4746.6
+     - 4746.7
+     - 4785.5
+     - 4785.5
+   * - ``scan_in``
+     - hold
+     - 55.7
+     - 55.8
+     - 34.8
+     - 35.0
+     - 20.5
+     - 20.8
+   * - ``scan_out``
+     - setup
+     - 4532.2
+     - 4533.7
+     - 4668.6
+     - 4669.6
+     - 4742.0
+     - 4742.7
+   * - ``scan_out``
+     - hold
+     - 121.7
+     - 122.0
+     - 82.2
+     - 82.0
+     - 59.8
+     - 59.7
+
+The largest difference is on ``res_ready`` hold at SS, where the model reads
+14.5 ps less. The model is written in the router's timer, whose flat timing of
+that path gives the same 54.3 ps, while sign-off's timer takes 13.6 ps longer
+over one AO32x1 of the early path. ``rst_n`` has no hold check in either.
+
+``rst_n``, and ``hresetn`` into ``clk`` registers, are bounded by a maximum
+delay that ignores clock latency. A Liberty setup arc counts from the clock pin
+and so takes the block's insertion off, which such a bound at the top never
+adds back. The model therefore gives these arcs as the delay from the pin to the
+capturing flop plus its setup time, at every clock slew. Time these pins only
+under those bounds, because a bound from a clock edge would read them too
+pessimistic by the insertion. ``hresetn`` into ``clk`` registers reads 725.5 ps
+of slack at SS in the model against 725.6 ps at sign-off.
+
+The model's clock tree path on ``clk`` counts from the block's pin. At the top,
+add the arrival at the pin behind your own driver. With the constraints'
+BUFx2_ASAP7_75t_R the sum lies within 1.5 ps of the layout's mean arrival at
+every corner in both modes (run Views, ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 14 14 14 16 16
 
    * - Corner
-     - Model insertion
+     - Min arc
+     - Max arc
+     - Arc mean
+     - Arrival at the pin
+     - Sum
      - Layout mean arrival
-     - Model worst setup
-     - Sign-off worst port setup
-     - Model worst hold
-     - Sign-off worst port hold
    * - SS
+     - 236.7
+     - 267.5
      - 252.1
+     - 16.7
+     - 268.8
      - 267.3
-     - 135.9
-     - 114.6
-     - 46.5
-     - 36.4
    * - TT
+     - 181.0
+     - 209.5
      - 195.2
+     - 11.0
+     - 206.2
      - 205.3
-     - 265.0
-     - 248.9
-     - 26.1
-     - 19.1
    * - FF
+     - 151.1
+     - 179.4
      - 165.2
+     - 7.9
+     - 173.2
      - 172.7
-     - 312.2
-     - 298.6
-     - 17.6
-     - 12.3
-
-The model reads more slack at the ports than flat sign-off at every corner.
-The difference is largest at SS, with 21.3 ps of setup and 10.1 ps of hold. Its
-cause was not traced. Keep that margin at the top, or time the ports flat with
-the netlist and the parasitics.
 
 Known limits
 ============
@@ -455,12 +888,16 @@ Known limits
 * The SRAMs have one typical timing view for every corner and no power data of
   their own, so every timing figure through a macro and every power and IR
   figure is an estimate.
-* The Liberty models are optimistic against the sign-off run by up to about
-  21 ps of port setup and 10 ps of port hold, both at SS (135.9 against
-  114.6 ps of setup and 46.5 against 36.4 ps of hold).
-* The timing models cover the functional mode only. They leave out path
-  exceptions with ``-through`` or ``-to``, so ``hresetn`` is timed there as a
-  one-cycle path, which is pessimistic.
+* The Liberty models read port hold up to 14.5 ps lower than the sign-off run
+  (``res_ready`` at SS), because they are written in the router's timer. They
+  read no port slack more than 0.3 ps above it.
+* The models leave out path exceptions with ``-through`` or ``-to``. No such
+  exception reaches a port except ``hresetn``'s bound into ``clk`` registers,
+  which its arcs carry as described above.
+* The models were compared with sign-off at the ports of the constraints given
+  here, with BUFx2_ASAP7_75t_R on every input and 5 fF on every output. Other
+  drivers and loads move the port slack through the models' tables, which were
+  not compared with a flat run at other values.
 * The views are read from the final database, which the content check does not
   hash. It is tied to the checked DEF only because the same layout stage writes
   both.

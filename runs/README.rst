@@ -203,3 +203,13 @@ sign-off command writes it (``make signoff SIGNOFF_FLAGS=--record``), and its
      - 0
      - 9,852
      - release-1.0.rst
+   * - Timing model at the ports, both modes
+     - 3353005 on the release 1.0 build of 603883d
+     - Views and their check
+     -
+     -
+     -
+     -
+     -
+     -
+     - timing-model.rst

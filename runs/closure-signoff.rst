@@ -53,7 +53,7 @@ release run could start sooner.
      - +12.2
    * - Shift setup at SS (ns)
      - +4.48
-     - +4.67
+     - +4.53
    * - ``clk`` insertion at SS, TT, FF (ps)
      - 337.4, 254.9, 208.1
      - 284.9, 220.8, 187.3

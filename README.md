@@ -40,7 +40,7 @@ command is the project's sign-off, and only SIGNOFF PASS is signed off.
 | Core clock setup, SS 0.63 V 100 C, `func` | 1.0 GHz, 30 ps uncertainty, 5% OCV | +31.6 ps worst (phasor register to the equalizer's rotation product), TNS 0 | closure run, `slack` |
 | Hold, FF, `func` and `shift` | 8 ps uncertainty | +12.2 ps at FF in both modes (store bus data to a scan input) | closure run, `slack` |
 | Fabric clock `hclk`, asynchronous | 500 MHz | met within the setup figure above | closure run, `slack` |
-| Scan shift, `shift` mode | 100 MHz | +4.67 ns setup at SS, hold +12.2 ps at FF | closure run, `slack` |
+| Scan shift, `shift` mode | 100 MHz | +4.53 ns setup at SS, hold +12.2 ps at FF | closure run, `slack` |
 | Port budgets from the mean clock arrival | capture 400 ps, results 500 ps, AHB and irq 1.0 ns | constrained 19 of 19, sdc 21 of 21, exceptions 3 of 3, clocks 16 of 16 | closure run |
 | Core-clock insertion delay, registers and SRAM clock pins | 350 ps at every corner (320 ps aimed) | 284.9 ps at SS, 220.8 at TT, 187.3 at FF | own check `make clock-tree`, closure run |
 | Core-clock skew, registers and SRAM clock pins | 80 ps at every corner | 33.4 ps at SS, 30.0 at TT, 29.2 at FF | own check `make clock-tree`, closure run |
