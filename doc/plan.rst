@@ -649,6 +649,67 @@ residual angle atan(2^-15). With no pilots, or with P = 0, the phasor is
 EQ_GAIN. The pilot phase theta for the refit is the sum of the turns' angles,
 taken at 2^-20 turn (atan(2^-k) rounded) and rounded to 2^-16 turn.
 
+Reciprocal
+----------
+
+The LTF sweep turns each tone's estimate into its coefficient C = 1/H, kept as
+two 12-bit mantissas with a shared 4-bit exponent (interface specification,
+Pair record). The input is h = 2H as the interpolation leaves it, 18 bits a
+part. Every step below is exact in integers, and the model follows it bit for
+bit. A rounding half up adds half an LSB and then truncates toward minus
+infinity, negative values included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Step
+     - Operation
+   * - Normalize
+     - Take each part's magnitude as x for x >= 0 and as the inverted bits
+       -x - 1 for x < 0. With b the highest set bit of the two magnitudes ORed
+       (0 when none is set), the shift is s = 16 - b. Each part of
+       T = h 2^s / 4 is rounded half up to an integer, and a part of +32,768
+       is saturated to 32,767. The larger part of T then lies from 2^14 to
+       2^15.
+   * - Power
+     - p = T_i^2 + T_q^2, 32 bits unsigned. The octave k is 3, 2 or 1 when
+       bit 31, 30 or 29 of p is its highest set bit, and 0 otherwise. p is
+       shifted left by 3 - k and kept to 32 bits, so its highest bit is bit
+       31. Bits 30:24 give the interval j (0 to 127), bits 23:14 the fraction
+       f, and bits 13:0 are dropped.
+   * - Chord
+     - The inverse v = start_j - floor((slope_j f + 512) / 1,024), which is
+       2^18 over the normalized power in [1, 2).
+   * - Product
+     - P = v T for each part. With both magnitudes taken as above and ORed,
+       l is 2 when bit 32 is set, 1 when bit 31 is set, and 0 otherwise.
+       Each part is P / 2^(20 + l) rounded half up and clamped to +/-2,047.
+       The imaginary part is then negated, since 1/H = conj(H) / abs(H)^2.
+   * - Exponent
+     - E = 13 + k - l - s. From 0 to 15 it is coef_exp, and above 15 it is
+       given as 15. Below 0 (a small estimate) both mantissas are shifted
+       left by min(-E, 7), clamped to +/-2,047 again, and coef_exp is 0.
+   * - Zero
+     - When both parts of h are 0, coef_i, coef_q and coef_exp are 0. Any
+       other h, even +/-1, takes the steps above with s = 16.
+
+The table has 128 entries, one for each interval of the normalized power
+m = 1 + j / 128. With M = 128 + j, both ends of the chord of 1/m are lowered by
+2^22 / M^3, which is half the chord's largest gap to the curve, so that the
+interpolation error is centred on zero:
+
+.. math::
+
+   \mathrm{start}_j = \left\lfloor \frac{2^{26} M^2 - 2^{23} + M^3}{2 M^3} \right\rfloor,
+   \qquad
+   \mathrm{slope}_j = \mathrm{start}_j
+   - \left\lfloor \frac{2^{26} M^3 - 2^{23} (M + 1) + (M + 1) M^3}{2 (M + 1) M^3} \right\rfloor.
+
+Each quotient is 2^25 / M (or 2^25 / (M + 1)) less 2^22 / M^3, rounded half
+up. start_j is 18 bits (262,142 for j = 0, 131,586 for j = 127) and slope_j
+is 11 bits, at most 2,032. The RTL computes both at elaboration.
+
 Equalizer
 ---------
 
@@ -1470,20 +1531,20 @@ Two surviving mutants do change an output, and are known weaknesses of the
 testbench. Mutant 90 of seed 5 (``sequencer.cordic.scaled_gain[0]`` stuck at 0)
 lowers the phasor's gain by one part in 39,797, which moves the phasor by less
 than one LSB. The error and power words can show it only within the tolerance
-that the reciprocal needs. Mutant 4 (``tone.reciprocal.step_6[10]`` stuck at 0)
-raises the reciprocal's inverse by one 2^-18 step, which moves about one
-coefficient in 400 by one LSB. The specification does not fix the reciprocal's table to the bit, so
-the store comparison must allow one LSB, and the unmutated RTL already differs
-from the model by one LSB in 16 coefficient parts of the 2x LTF run. Fixing the
-reciprocal's table, chord and rounding in this specification and the model would
-let the store check compare coefficients exactly and catch it.
+of the summary comparison. Mutant 113 of seed 3 (the core reset lost from
+``tone.store_write``) lets the per-tone unit finish the store write that it
+requested in the cycle in which the core reset takes effect. It shows only as
+the measurement being abandoned one word later, so a test would have to aim the
+reset at that cycle of a sweep, and the interface does not fix the sweep's
+timing to the cycle.
 
-Two more survivors change an output and are known weaknesses as well. Mutant 11
-of seed 3 (bit 7 of ``slope_table`` entry 53 inverted) moves the inverse by up to
-128 steps of 2^-18 for powers in that interval of the table, which is at most two
-LSBs of a coefficient and stays within the store comparison's 2% for the same
-reason. Mutant 113 of seed 3 (the core reset lost from ``tone.store_write``) lets
-the per-tone unit finish the store write that it requested in the cycle in which
-the core reset takes effect. It shows only as the measurement being abandoned one
-word later, so a test would have to aim the reset at that cycle of a sweep, and
-the interface does not fix the sweep's timing to the cycle.
+Two former survivors are caught since the section Reciprocal fixes the
+reciprocal to the bit and the testbench compares the coefficient fields
+exactly. Mutant 4
+(``tone.reciprocal.step_6[10]`` stuck at 0) raises the inverse by one 2^-18
+step, and mutant 11 of seed 3 (bit 7 of ``slope_table`` entry 53 inverted) moves
+it by up to 128 steps in that interval. Each moved coefficients by one or two
+LSBs, inside the one LSB and 2% that the store comparison allowed before. With
+either change made by hand to a copy of the RTL, the bench fails on a
+coefficient field in four of its runs (run record "Reciprocal to the bit and
+the dead tone").

@@ -832,9 +832,8 @@ def list_cases():
         print(f"  {case.name:10s} {packets} packet(s) {len(case.stream):6d} beats  {case.title}  [{files}]")
     print("Tolerances: summary word 0 exact, word 1 offset and delta within 2^20 (offset exact after one pass),")
     print("word 2 bits 31:24 and 15:0 exact, words 3, 5, 6, 10 within 3% or 0.3 dB plus 2^10, word 4 exact,")
-    print("words 7 and 8 within 3% of their magnitude plus 2^12, word 9 within 3%. Store: coefficients within")
-    print("2% plus 1 lsb, flat 3% plus 1 lsb of mantissa, sum 5% plus 2 lsb of mantissa, image 5% of magnitude")
-    print("plus 1 lsb.")
+    print("words 7 and 8 within 3% of their magnitude plus 2^12, word 9 within 3%. Store: roles and coefficients")
+    print("exact, flat 3% plus 1 lsb of mantissa, sum 5% plus 2 lsb of mantissa, image 5% of magnitude plus 1 lsb.")
 
 
 def main():

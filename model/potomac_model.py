@@ -331,21 +331,72 @@ def image_decode(mantissa_re, mantissa_im, exponent):
     return mantissa_re << exponent, mantissa_im << exponent
 
 
-def coef_encode(value):
-    """Quantize 1/H to a 12-bit mantissa pair with a shared exponent."""
-    largest = np.maximum(np.abs(value.real), np.abs(value.imag))
+def reciprocal_tables():
+    """Chord start and slope of 1/m over each of the 128 intervals of m in [1, 2), 2^-18 units."""
+    starts = []
+    slopes = []
+    for entry in range(RECIPROCAL_INTERVALS):
+        m = RECIPROCAL_INTERVALS + entry
 
-    # pick the exponent before rounding, larger part in [1024, 2048)
-    exponent = np.zeros(value.shape, dtype=np.int64)
-    for candidate in range(1, 16):
-        exponent = np.where(largest * 2.0 ** (candidate + 14) < 2048, candidate, exponent)
+        # lower both chord ends by 2^22 / M^3, half the chord's largest gap to the curve
+        start = ((1 << 26) * m * m - (1 << 23) + m ** 3) // (2 * m ** 3)
+        end = ((1 << 26) * m ** 3 - (1 << 23) * (m + 1) + (m + 1) * m ** 3) // (2 * (m + 1) * m ** 3)
+        starts.append(start)
+        slopes.append(start - end)
+    return np.array(starts, dtype=np.int64), np.array(slopes, dtype=np.int64)
 
-    # clamp at 2047 a part that rounds up to 2048 or that even exponent 0 cannot hold
-    scale = 2.0 ** (exponent + 14)
-    out_re = np.clip(round_half_up(value.real * scale), -2047, 2047).astype(np.int64)
-    out_im = np.clip(round_half_up(value.imag * scale), -2047, 2047).astype(np.int64)
-    zero = value == 0
-    return np.where(zero, 0, out_re), np.where(zero, 0, out_im), np.where(zero, 0, exponent)
+
+RECIPROCAL_INTERVALS = 128
+RECIPROCAL_START, RECIPROCAL_SLOPE = reciprocal_tables()
+
+
+def leading_bit(value):
+    """Position of the highest set bit, 0 for a value of 0."""
+    value = np.asarray(value, dtype=np.int64)
+    position = np.zeros(value.shape, dtype=np.int64)
+    for bit in range(1, 40):
+        position = np.where((value >> bit) != 0, bit, position)
+    return position
+
+
+def reciprocal(h_re, h_im):
+    """Coefficient 1/H from twice the estimate h, as the hardware computes it bit for bit."""
+    h_re = np.asarray(h_re, dtype=np.int64)
+    h_im = np.asarray(h_im, dtype=np.int64)
+
+    # bring the larger part's highest bit to bit 16, then round to 16 bits
+    shift = 16 - leading_bit(np.where(h_re < 0, ~h_re, h_re) | np.where(h_im < 0, ~h_im, h_im))
+    top_re = np.minimum(((h_re << shift) + 2) >> 2, 32767)
+    top_im = np.minimum(((h_im << shift) + 2) >> 2, 32767)
+
+    # normalize the power to [1, 2) and interpolate 1/m on the chord of its interval
+    power = top_re * top_re + top_im * top_im
+    octave = np.clip(leading_bit(power) - 28, 0, 3)
+    normal = (power << (3 - octave)) & MASK32
+    interval = (normal >> 24) & 127
+    offset = (normal >> 14) & 1023
+    step = RECIPROCAL_SLOPE[interval] * offset
+    inverse = RECIPROCAL_START[interval] - ((step + 512) >> 10)
+
+    # round the products with the estimate to 12 bits
+    product_re = inverse * top_re
+    product_im = inverse * top_im
+    magnitude = np.where(product_re < 0, ~product_re, product_re) | np.where(product_im < 0, ~product_im, product_im)
+    leading = np.where((magnitude >> 32) & 1, 2, np.where((magnitude >> 31) & 1, 1, 0))
+    mantissa_re = np.clip((product_re + (1 << (19 + leading))) >> (20 + leading), -2047, 2047)
+    mantissa_im = np.clip((product_im + (1 << (19 + leading))) >> (20 + leading), -2047, 2047)
+
+    # lift and saturate the parts where the exponent would fall below 0
+    exponent = 13 - leading - shift + octave
+    lift = np.clip(-exponent, 0, 7)
+    mantissa_re = np.clip(mantissa_re << lift, -2047, 2047)
+    mantissa_im = np.clip(mantissa_im << lift, -2047, 2047)
+    exponent = np.clip(exponent, 0, 15)
+
+    # conjugate, and give a zero estimate a zero coefficient
+    zero = (h_re == 0) & (h_im == 0)
+    return (np.where(zero, 0, mantissa_re), np.where(zero, 0, -mantissa_im),
+            np.where(zero, 0, exponent))
 
 
 def coef_decode(mantissa_re, mantissa_im, exponent):
@@ -453,13 +504,17 @@ def ltf_sweep(store, spectrum, config, options=FIXED):
         flat_summary = round_half_up(power4 / 1024).astype(np.int64)
 
     # coefficients
-    coef = np.zeros(size, dtype=np.complex128)
-    coef[estimate] = 2 / doubled[estimate]
-    coef_re, coef_im, coef_exp = coef_encode(coef)
+    coef_re, coef_im, coef_exp = reciprocal(round_half_up(doubled.real).astype(np.int64),
+                                            round_half_up(doubled.imag).astype(np.int64))
     store.coef_re[:size] = coef_re
     store.coef_im[:size] = coef_im
     store.coef_exp[:size] = coef_exp
-    store.coef[:size] = coef if options.coef == "float" else coef_decode(coef_re, coef_im, coef_exp)
+    if options.coef == "float":
+        coef = np.zeros(size, dtype=np.complex128)
+        coef[estimate] = 2 / doubled[estimate]
+        store.coef[:size] = coef
+    else:
+        store.coef[:size] = coef_decode(coef_re, coef_im, coef_exp)
     store.flat[:size] = flat_store
     store.total[:size] = 0
     store.image_re[:size // 2] = 0

@@ -779,25 +779,6 @@ module potomac_tb;
     return real'(code[5:0]) * real'(1 << code[9:6]);
   endfunction
 
-  function automatic bit coef_close(logic [11:0] got_i, logic [11:0] got_q, logic [3:0] got_exp,
-                                    logic [11:0] exp_i, logic [11:0] exp_q, logic [3:0] exp_exp);
-    real gi;
-    real gq;
-    real ei;
-    real eq;
-    real di;
-    real dq;
-    real lsb;
-    gi = real'($signed(got_i)) / real'(1 << (got_exp + 14)) * 65536.0;
-    gq = real'($signed(got_q)) / real'(1 << (got_exp + 14)) * 65536.0;
-    ei = real'($signed(exp_i)) / real'(1 << (exp_exp + 14)) * 65536.0;
-    eq = real'($signed(exp_q)) / real'(1 << (exp_exp + 14)) * 65536.0;
-    lsb = 65536.0 / real'(1 << (exp_exp + 14));
-    di = gi - ei;
-    dq = gq - eq;
-    return $sqrt(di * di + dq * dq) <= 0.02 * $sqrt(ei * ei + eq * eq) + lsb;
-  endfunction
-
   function automatic bit pair_close(logic [127:0] got, logic [127:0] expected, output string field);
     real g;
     real e;
@@ -808,9 +789,9 @@ module potomac_tb;
     field = "";
     if (got[7:0] !== expected[7:0])
       field = "role";
-    else if (!coef_close(got[19:8], got[31:20], got[59:56], expected[19:8], expected[31:20], expected[59:56]))
+    else if (got[31:8] !== expected[31:8] || got[59:56] !== expected[59:56])
       field = "coef_a";
-    else if (!coef_close(got[43:32], got[55:44], got[63:60], expected[43:32], expected[55:44], expected[63:60]))
+    else if (got[55:32] !== expected[55:32] || got[63:60] !== expected[63:60])
       field = "coef_b";
     if (field != "")
       return 1'b0;

@@ -112,11 +112,11 @@ Other targets:
 - Mutants of other draws: seeds 2 to 5 pass on the merged tests, but a run with
   `--seed 1` (not the default draw) catches 25 of 30 in all logic (83.3%, under
   the 85% bar). Its survivors were not analysed (run record "Other draws of
-  mutants and DRC windows"). Seed 3 passes with four survivors, of which an
-  entry of the reciprocal's slope table and a core reset on one exact cycle of
-  a sweep are known weaknesses of the testbench.
-- The reciprocal is not fixed to the bit by the specification, so the store
-  comparison allows one LSB, and mutants inside that allowance survive.
+  mutants and DRC windows"). Seed 3 passed with four survivors. Of these, a
+  core reset on one exact cycle of a sweep is a known weakness of the
+  testbench, and an entry of the reciprocal's slope table now fails the bench,
+  because the coefficients are compared exactly (run record "Reciprocal to the
+  bit and the dead tone"). The draws were not run again after that change.
 - On a populated tone whose channel estimate is exactly 0, the RTL counts the
   tone in summary word 4[15:0] and the model does not. No case has such a tone,
   and the difference has not been resolved.
