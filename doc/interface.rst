@@ -824,6 +824,54 @@ neither.
 An LTF sweep writes coef and flat, keeps the roles, and clears sum and image. A
 data sweep updates sum and image. Words s of N/4 and above are not touched.
 
+Dead tones
+----------
+
+A transmitter may send nothing on a tone that the roles mark as populated.
+When the LTF bin of such a tone is exactly 0, its estimate H is 0, and the
+block still treats the tone as populated. You find it in the flatness results.
+A populated odd tone after a 2x LTF that has no usable neighbor has no
+estimate and gives the same results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Result
+     - Dead tone
+   * - Word 4[15:0], populated tones
+     - Counted
+   * - Word 9[31:0], smallest flatness
+     - 0
+   * - Word 9[63:32], largest flatness
+     - Not changed (0 only when every populated tone is dead)
+   * - Word 10, flatness sum
+     - Adds 0, so the mean flatness (word 10 over word 4[15:0]) includes the
+       tone
+   * - Store coef and flat
+     - coef_i, coef_q, coef_exp and flat are 0
+   * - Equalized data tone
+     - Z = 0, because C = 0. The decision is 1 + j, so e = -1 - j
+   * - Words 3 and 4[63:32], error sum and count
+     - The tone is counted, and adds abs(e)^2 = 2 grid^2 (131,072 in the
+       word's unit) for each data symbol
+   * - Store sum of a data tone
+     - Adds 2 grid^2 (512 in the field's unit) for each data symbol
+   * - Word 6, power sum
+     - Adds abs(Y)^2 of the tone, which holds only noise
+   * - Words 7 and 8, and the pair's image
+     - The pair adds Y_a Y_b, which holds only the dead tone's noise
+   * - Pilot sum P
+     - A dead pilot adds 0 (Y C = 0), so the phase comes from the other
+       pilots. With every pilot dead, P = 0 and the phasor is EQ_GAIN
+   * - Store sum of a dead pilot
+     - Stays 0, as for every pilot
+
+Note that the error words cannot show the power that a dead data tone lacks.
+A received 0 decides to the innermost point, so on a 256-QAM packet the tone
+adds 2 grid^2 against a mean symbol power of 170. Use word 9[31:0] and the
+store's flat field to find dead tones.
+
 Store access
 ------------
 

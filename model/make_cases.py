@@ -112,6 +112,7 @@ class Waveform:
     tail: int = 64
     polarity: int = 0
     seed: int = 0
+    dead: tuple = ()
 
     @property
     def log2_size(self):
@@ -189,6 +190,7 @@ def synthesize(wave):
     for index, response in enumerate(wave.channels):
         mask = layout.user == index
         channel[mask] = response.response(frequency[mask], size)
+    channel[list(wave.dead)] = 0
     spread = math.sqrt(np.sum(np.abs(channel) ** 2))
     rms = FULL_SCALE * 10 ** (-BACKOFF_DB / 20)
 
@@ -418,6 +420,35 @@ def case_ltf2x20():
                 stream, [wave_config(wave)], store=True)
 
 
+def dead_wave(tone):
+    layout = single_user(8, 8, seed=700)
+    return Waveform(layout, qam_levels=4, symbols=2, ltf_2x=False, polarity=polarity_bits(710), seed=710,
+                    channels=(Channel(tilt_db=1.0, delay=0.3, phase_deg=20.0),), dead=(tone,))
+
+
+def dead_case(name, title, tone):
+    # Send nothing on one populated tone, in the LTF and the data. With this seed the rounding
+    # noise there also cancels in the LTF FFT, so the estimate is exactly 0 and not just small.
+    wave = dead_wave(tone)
+    stream = Stream()
+    stream.add(*synthesize(wave))
+    config = wave_config(wave)
+    analyzer = model.Analyzer()
+    analyzer.run(stream.beats(), [config])
+    store = analyzer.store
+    if store.flat[tone] or store.coef_re[tone] or store.coef_im[tone]:
+        raise CaseError(f"{name}: the estimate of tone {tone} is not exactly 0")
+    return Case(name, title, stream, [config], store=True)
+
+
+def case_dead_tone():
+    return dead_case("dead_tone", "20 MHz 256-QAM, 1x LTF, nothing sent on data tone 225 (-31)", 225)
+
+
+def case_dead_pilot():
+    return dead_case("dead_pilot", "20 MHz 256-QAM, 1x LTF, nothing sent on pilot tone 148 (-108)", 148)
+
+
 def case_weak_ltf():
     layout = single_user(8, 32, seed=321)
     wave = Waveform(layout, qam_levels=2, symbols=2, ltf_2x=False, cfo_hz=10.0e3, polarity=polarity_bits(322),
@@ -572,6 +603,7 @@ def case_converge():
 CASES = [case_workload, case_floor, case_sizes, case_orders, case_peak, case_ltf2x, case_ltf2x20, case_impair, case_overflow,
          case_malformed, case_center, case_converge]
 CASES += [case_weak_ltf, case_scale_edge]
+CASES += [case_dead_tone, case_dead_pilot]
 
 
 # Files

@@ -521,9 +521,9 @@ def ltf_sweep(store, spectrum, config, options=FIXED):
     store.image_im[:size // 2] = 0
     store.image_exp[:size // 2] = 0
 
-    counted = estimate & populated
-    values = flat_summary[counted]
-    return LtfResult(int(np.count_nonzero(counted)),
+    # every populated tone counts, a dead one or one without an estimate with flatness 0
+    values = flat_summary[populated]
+    return LtfResult(int(np.count_nonzero(populated)),
                      int(values.max()) if values.size else 0,
                      int(values.min()) if values.size else 0,
                      int(values.sum()))

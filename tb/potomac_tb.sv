@@ -1408,6 +1408,17 @@ module potomac_tb;
     power_up();
     run_case("orders");
     run_case("peak");
+    run_dead_tones();
+  endtask
+
+  // Dead tones
+
+  // A populated tone on which the transmitter sends nothing has an estimate of exactly 0. It
+  // still counts as populated with flatness 0, and its coefficient is 0. The dead pilot adds
+  // nothing to the pilot sum.
+  task automatic run_dead_tones();
+    run_case("dead_tone");
+    run_case("dead_pilot");
   endtask
 
   task automatic run_ltf2x();

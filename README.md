@@ -117,9 +117,11 @@ Other targets:
   testbench, and an entry of the reciprocal's slope table now fails the bench,
   because the coefficients are compared exactly (run record "Reciprocal to the
   bit and the dead tone"). The draws were not run again after that change.
-- On a populated tone whose channel estimate is exactly 0, the RTL counts the
-  tone in summary word 4[15:0] and the model does not. No case has such a tone,
-  and the difference has not been resolved.
+- After a 2x LTF, an odd tone next to a dead even tone (estimate exactly 0)
+  averages that 0 with its other neighbor, so its estimate is halved and its
+  flatness reads 6 dB low. Whether the interpolation should skip a dead
+  neighbor is not decided, and no case holds one. The interface specification
+  (Dead tones) gives what a dead tone itself reports.
 - The SRAM models carry no power, so the power and IR drop figures rest on the
   plan's estimates of 9 mW for each 256x256 and 5 mW for each 2048x39 SRAM.
 - The capture region makes the capture SRAM nets about 15% longer than where
