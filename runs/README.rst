@@ -203,3 +203,13 @@ sign-off command writes it (``make signoff SIGNOFF_FLAGS=--record``), and its
      - 0
      - 9,852
      - release-1.0.rst
+   * - Bench, exact coefficients and dead tones
+     - 04f1d61, 6ef6f01 (and the frozen RTL with either reciprocal mutant)
+     - RTL simulation
+     -
+     -
+     -
+     -
+     -
+     -
+     - reciprocal-dead-tone.rst
