@@ -824,8 +824,16 @@ neither.
 An LTF sweep writes coef and flat, keeps the roles, and clears sum and image. A
 data sweep updates sum and image. Words s of N/4 and above are not touched.
 
+Store access
+------------
+
+A store read returns the lane as it is when the core performs the read. A store
+write, accepted only while the block is idle, is a read-modify-write of the
+whole word by the core, so the other seven lanes keep their contents.
+
+
 Dead tones
-----------
+==========
 
 A transmitter may send nothing on a tone that the roles mark as populated.
 When the LTF bin of such a tone is exactly 0, its estimate H is 0, and the
@@ -860,7 +868,7 @@ estimate and gives the same results.
    * - Word 6, power sum
      - Adds abs(Y)^2 of the tone, which holds only noise
    * - Words 7 and 8, and the pair's image
-     - The pair adds Y_a Y_b, which holds only the dead tone's noise
+     - The pair adds Y_a Y_b, to which the dead tone brings only its noise
    * - Pilot sum P
      - A dead pilot adds 0 (Y C = 0), so the phase comes from the other
        pilots. With every pilot dead, P = 0 and the phasor is EQ_GAIN
@@ -871,13 +879,6 @@ Note that the error words cannot show the power that a dead data tone lacks.
 A received 0 decides to the innermost point, so on a 256-QAM packet the tone
 adds 2 grid^2 against a mean symbol power of 170. Use word 9[31:0] and the
 store's flat field to find dead tones.
-
-Store access
-------------
-
-A store read returns the lane as it is when the core performs the read. A store
-write, accepted only while the block is idle, is a read-modify-write of the
-whole word by the core, so the other seven lanes keep their contents.
 
 
 Where requests meet

@@ -679,13 +679,14 @@ infinity, negative values included.
        31. Bits 30:24 give the interval j (0 to 127), bits 23:14 the fraction
        f, and bits 13:0 are dropped.
    * - Chord
-     - The inverse v = start_j - floor((slope_j f + 512) / 1,024), which is
-       2^18 over the normalized power in [1, 2).
+     - The inverse is v = start_j - floor((slope_j f + 512) / 1,024), close
+       to 2^18 / m for the normalized power m = 1 + (j + f / 1,024) / 128.
    * - Product
      - P = v T for each part. With both magnitudes taken as above and ORed,
        l is 2 when bit 32 is set, 1 when bit 31 is set, and 0 otherwise.
        Each part is P / 2^(20 + l) rounded half up and clamped to +/-2,047.
-       The imaginary part is then negated, since 1/H = conj(H) / abs(H)^2.
+       The imaginary part is then negated, because v T is a multiple of
+       T / abs(T)^2 = 1 / conj(T).
    * - Exponent
      - E = 13 + k - l - s. From 0 to 15 it is coef_exp, and above 15 it is
        given as 15. Below 0 (a small estimate) both mantissas are shifted

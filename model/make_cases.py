@@ -420,16 +420,12 @@ def case_ltf2x20():
                 stream, [wave_config(wave)], store=True)
 
 
-def dead_wave(tone):
-    layout = single_user(8, 8, seed=700)
-    return Waveform(layout, qam_levels=4, symbols=2, ltf_2x=False, polarity=polarity_bits(710), seed=710,
-                    channels=(Channel(tilt_db=1.0, delay=0.3, phase_deg=20.0),), dead=(tone,))
-
-
 def dead_case(name, title, tone):
     # Send nothing on one populated tone, in the LTF and the data. With this seed the rounding
     # noise there also cancels in the LTF FFT, so the estimate is exactly 0 and not just small.
-    wave = dead_wave(tone)
+    layout = single_user(8, 8, seed=700)
+    wave = Waveform(layout, qam_levels=4, symbols=2, ltf_2x=False, polarity=polarity_bits(710), seed=710,
+                    channels=(Channel(tilt_db=1.0, delay=0.3, phase_deg=20.0),), dead=(tone,))
     stream = Stream()
     stream.add(*synthesize(wave))
     config = wave_config(wave)
