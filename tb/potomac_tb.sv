@@ -1413,8 +1413,8 @@ module potomac_tb;
 
   // Dead tones
 
-  // A populated tone on which the transmitter sends nothing has an estimate of exactly 0. It
-  // still counts as populated with flatness 0, and its coefficient is 0. The dead pilot adds
+  // Each packet has nothing sent on one populated tone, whose estimate is exactly 0 there. The
+  // tone still counts as populated with flatness 0, and its coefficient is 0. The dead pilot adds
   // nothing to the pilot sum.
   task automatic run_dead_tones();
     run_case("dead_tone");
