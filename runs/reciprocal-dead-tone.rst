@@ -73,11 +73,18 @@ Results
    * - Orders run alone
      - 0.26 s
      - 0.35 s
+   * - Mutants, default draw, all and control
+     - 27 of 30 and 17 of 20 (closure run)
+     - 28 of 30 and 17 of 20, 366 s
 
 The before column of the first row is commit 8b65aa8, the after column commit
-6ef6f01. Each mutant row ran the testbench and cases of commit 04f1d61 on a
-copy of the frozen RTL with the one change made. The mutant draws of the sign-off command were
-not run again. With the reciprocal exact, the summary words of every case also
+6ef6f01. Each hand-made mutant row ran the testbench and cases of commit 04f1d61 on a
+copy of the frozen RTL with the one change made. The default draw of mutants
+ran with ``signoff run signoff/potomac.toml -j 4 --only mutants`` on commit
+6784a49. Mutant 4 (``step_6[10]``) is now caught, and the survivors are
+``derotator.rounded_q[14]`` and ``tone.qam[2]`` in all logic and 93, 102 and 110
+in control, which the plan lists. The other draws (seeds 1 to 5) were not run
+again. With the reciprocal exact, the summary words of every case also
 matched the model exactly in a trial comparison that was not kept. The store's
 sum and image fields still differ by one mantissa LSB in some pairs, since the
 model rounds each increment before it adds, so those comparisons keep their
