@@ -213,3 +213,13 @@ sign-off command writes it (``make signoff SIGNOFF_FLAGS=--record``), and its
      -
      -
      - timing-model.rst
+   * - Bench, exact coefficients and dead tones
+     - 04f1d61, 6ef6f01 (and the frozen RTL with either reciprocal mutant)
+     - RTL simulation
+     -
+     -
+     -
+     -
+     -
+     -
+     - reciprocal-dead-tone.rst
