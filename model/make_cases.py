@@ -420,12 +420,20 @@ def case_ltf2x20():
                 stream, [wave_config(wave)], store=True)
 
 
-def dead_case(name, title, tone):
-    # Send nothing on one populated tone, in the LTF and the data. With this seed the rounding
+def dead_case(name, title, tone, ltf_2x=False, seed=710):
+    # Send nothing on one populated tone, in the LTF and the data. With these seeds the rounding
     # noise there also cancels in the LTF FFT, so the estimate is exactly 0 and not just small.
     layout = single_user(8, 8, seed=700)
-    wave = Waveform(layout, qam_levels=4, symbols=2, ltf_2x=False, polarity=polarity_bits(710), seed=710,
+    wave = Waveform(layout, qam_levels=4, symbols=2, ltf_2x=ltf_2x, polarity=polarity_bits(seed), seed=seed,
                     channels=(Channel(tilt_db=1.0, delay=0.3, phase_deg=20.0),), dead=(tone,))
+
+    # keep a dead tone after a 2x LTF on an even data tone, between odd tones that interpolate from it
+    if ltf_2x:
+        roles = layout.roles
+        if tone % 2 or roles[tone] & model.ROLE_PILOT or any(
+                roles[t] & 3 not in (1, 3) or roles[t] & model.ROLE_USER_START for t in (tone - 1, tone + 1)):
+            raise CaseError(f"{name}: tone {tone} is not an even data tone between populated odd tones")
+
     stream = Stream()
     stream.add(*synthesize(wave))
     config = wave_config(wave)
@@ -443,6 +451,11 @@ def case_dead_tone():
 
 def case_dead_pilot():
     return dead_case("dead_pilot", "20 MHz 256-QAM, 1x LTF, nothing sent on pilot tone 148 (-108)", 148)
+
+
+def case_dead_ltf2x():
+    return dead_case("dead_ltf2x", "20 MHz 256-QAM, 2x LTF, nothing sent on even data tone 238 (-18)", 238,
+                     ltf_2x=True, seed=720)
 
 
 def case_weak_ltf():
@@ -599,7 +612,7 @@ def case_converge():
 CASES = [case_workload, case_floor, case_sizes, case_orders, case_peak, case_ltf2x, case_ltf2x20, case_impair, case_overflow,
          case_malformed, case_center, case_converge]
 CASES += [case_weak_ltf, case_scale_edge]
-CASES += [case_dead_tone, case_dead_pilot]
+CASES += [case_dead_tone, case_dead_pilot, case_dead_ltf2x]
 
 
 # Files

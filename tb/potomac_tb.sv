@@ -1415,10 +1415,12 @@ module potomac_tb;
 
   // Each packet has nothing sent on one populated tone, whose estimate is exactly 0 there. The
   // tone still counts as populated with flatness 0, and its coefficient is 0. The dead pilot adds
-  // nothing to the pilot sum.
+  // nothing to the pilot sum. After the 2x LTF of dead_ltf2x the odd tones on either side average
+  // the dead tone's 0 into their estimates, as the block is built, so their coefficients double.
   task automatic run_dead_tones();
     run_case("dead_tone");
     run_case("dead_pilot");
+    run_case("dead_ltf2x");
   endtask
 
   task automatic run_ltf2x();
