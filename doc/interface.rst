@@ -880,6 +880,45 @@ A received 0 decides to the innermost point, so on a 256-QAM packet the tone
 adds 2 grid^2 against a mean symbol power of 170. Use word 9[31:0] and the
 store's flat field to find dead tones.
 
+Odd neighbors after a 2x LTF
+----------------------------
+
+After a 2x LTF, a dead even tone also changes the results of the odd tones on
+either side of it. The interpolation (Channel estimate) decides from the roles
+alone whether a neighbor is usable, so a populated odd tone next to a dead even
+tone takes the mean of that 0 and its other neighbor. You would expect the
+interpolation to skip a dead neighbor, as it skips a null tone, and use the
+other neighbor alone. The block does not do this, and it needs a change of the
+RTL to do so. The odd neighbors therefore report as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Result
+     - Odd neighbor of a dead even tone
+   * - Estimate H
+     - Half of its other neighbor's estimate
+   * - Store coef
+     - Twice the expected coefficient, so coef_exp is one lower
+   * - Store flat, and its term in word 10
+     - A quarter of the expected abs(H)^2, so the flatness reads 6 dB low
+   * - Equalized data tone
+     - Twice the transmitted point. Its error is largest for points in the
+       outer half of each axis, because they clamp at the outer decision.
+   * - Words 3 and 4[63:32], and the store sum
+     - The tone is counted, and adds its error for each data symbol
+
+The dead_ltf2x case has nothing sent on data tone 238 (-18) of a 20 MHz 256-QAM
+packet with two data symbols. Its odd neighbors 237 and 239 read flat code 673
+(33 x 2^10) against 801 (33 x 2^12) on tones 236 and 240, with coef_exp 9
+against 10. The two neighbors bring about 400 of the 407 grid^2 in word 3, and
+the packet's EVM is -22.9 dB. A dead data tone after a 1x LTF (dead_tone) leaves
+the packet at -43.0 dB. These figures come from ``python3 model/make_cases.py
+--out tests/cases`` at commit be66be2, and the testbench matched them on the RTL
+in the orders test of ``signoff run signoff/potomac.toml -j 2 --only bench`` at
+the same commit.
+
 
 Where requests meet
 ===================
