@@ -783,7 +783,10 @@ roles decide the interpolation. An odd tone takes the mean of both even
 neighbors of its own user, the nearer one alone when only one is populated
 (zero-order extrapolation), and no estimate (coefficient 0) when neither is.
 Interpolation never crosses a tone whose role has the user-start bit, and never
-uses a null tone.
+uses a null tone. Only the role is looked at, so a populated even neighbor whose
+LTF bin is 0 (a dead tone) is still averaged in and halves the odd tone's
+estimate. A user would expect such a neighbor to be skipped, which needs a change
+of the RTL (interface specification, Dead tones).
 
 
 Clocks, resets and modes

@@ -119,9 +119,10 @@ Other targets:
   bit and the dead tone"). The draws were not run again after that change.
 - After a 2x LTF, an odd tone next to a dead even tone (estimate exactly 0)
   averages that 0 with its other neighbor, so its estimate is halved and its
-  flatness reads 6 dB low. Whether the interpolation should skip a dead
-  neighbor is not decided, and no case holds one. The interface specification
-  (Dead tones) gives what a dead tone itself reports.
+  flatness reads 6 dB low. This is a known limitation, because skipping a dead
+  neighbor needs a change of the RTL. The case dead_ltf2x holds the behavior
+  as built, and the interface specification (Dead tones) gives what the block
+  reports.
 - The SRAM models carry no power, so the power and IR drop figures rest on the
   plan's estimates of 9 mW for each 256x256 and 5 mW for each 2048x39 SRAM.
 - The capture region makes the capture SRAM nets about 15% longer than where
