@@ -223,3 +223,13 @@ sign-off command writes it (``make signoff SIGNOFF_FLAGS=--record``), and its
      -
      -
      - reciprocal-dead-tone.rst
+   * - Bench, dead even tone after a 2x LTF
+     - a1765c6, 18a6ec7 (and a copy with the model skipping a dead neighbor)
+     - RTL simulation
+     -
+     -
+     -
+     -
+     -
+     -
+     - dead-even-neighbor.rst
