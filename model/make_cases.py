@@ -457,6 +457,40 @@ def case_scale_edge():
                 stream, [config], exact_peak=True)
 
 
+def case_phasor():
+    size = 256
+    rng = np.random.default_rng(341)
+
+    # Every tone but DC populated, and eight pilots on odd tones of both halves. Pilots at 253,
+    # 245 and 155 are the upper tone of an odd pair, the last tone that a store word takes.
+    roles = np.where(rng.integers(0, 2, size) == 1, 3, 1)
+    roles[0] = 0
+    pilots = []
+    for tone in (3, 253, 11, 245, 23, 233, 101, 155):
+        roles[tone] |= model.ROLE_PILOT
+        pilots.append((tone, int(roles[tone] & 3 == 3)))
+
+    # An impulse at the first sample of each window makes every spectrum flat and exact (H is 240
+    # on every tone), so the summary and store can be compared to the bit. Each data symbol's phase
+    # puts the real part of its phasor within 6/256 lsb of a rounding tie, and successive phases
+    # step by less than 60 degrees for the refit's unwrapping.
+    degrees = (4.0, 53.75, 100.5, 126.25, 176.0, 220.0, 259.5, 315.75)
+    amplitude = 26000
+    i = np.zeros(size * (1 + len(degrees)) + 16, dtype=np.int64)
+    q = np.zeros_like(i)
+    i[0] = 1920
+    for symbol, angle in enumerate(degrees):
+        i[size * (1 + symbol)] = round(amplitude * math.cos(math.radians(angle)))
+        q[size * (1 + symbol)] = round(amplitude * math.sin(math.radians(angle)))
+    stream = Stream()
+    stream.add(i, q)
+    config = model.Config(log2_size=8, ltf_start=0, data_start=size, symbol_stride=size, symbol_count=len(degrees),
+                          max_passes=1, qam_levels=6, eq_gain=1024, pilots=pilots, pilot_polarity=1 << 63,
+                          roles=roles.astype(np.int64))
+    return Case("phasor", "20 MHz impulse packet with exact spectra, phasors next to a rounding tie, odd pilots",
+                stream, [config], store=True)
+
+
 def case_impair():
     layout = single_user(12, 32, seed=401)
     wave = Waveform(layout, qam_levels=3, symbols=2, cfo_hz=40.0e3, leakage_dbc=-35.0,
@@ -572,6 +606,7 @@ def case_converge():
 CASES = [case_workload, case_floor, case_sizes, case_orders, case_peak, case_ltf2x, case_ltf2x20, case_impair, case_overflow,
          case_malformed, case_center, case_converge]
 CASES += [case_weak_ltf, case_scale_edge]
+CASES += [case_phasor]
 
 
 # Files

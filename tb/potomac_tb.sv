@@ -1405,6 +1405,7 @@ module potomac_tb;
     run_case("sizes");
     run_weak_ltf();
     run_scale_edge();
+    run_phasor();
   endtask
 
   // Pilot sum above 2^22
@@ -1421,6 +1422,41 @@ module potomac_tb;
   // magnitude that is one off there moves the last halving and changes e_L.
   task automatic run_scale_edge();
     run_case("scale_edge");
+  endtask
+
+  // Phasors next to a rounding tie
+
+  // Impulse windows give flat, exact spectra (H is 240 on every tone), so the model predicts every
+  // summary word but the cycle count, and every store word, to the bit. A phasor one lsb off moves
+  // the error of all 247 data tones of its symbol.
+  task automatic run_phasor();
+    bit arrived;
+    logic [255:0] word;
+    int differing;
+    run_case_counted("phasor", arrived);
+    if (!arrived)
+      return;
+
+    for (int w = 0; w < 11; w++) begin
+      logic [63:0] expected;
+      expected = case_summary[1 + w];
+      if (w == 0)
+        expected[63:48] = last_summary[0][63:48];
+      if (w == 2 ? last_summary[w][31:0] !== expected[31:0] : last_summary[w] !== expected)
+        fail($sformatf("phasor: summary word %0d is 0x%016h, model exactly 0x%016h", w, last_summary[w], expected));
+    end
+
+    differing = 0;
+    for (int s = 0; s < store_count; s++) begin
+      read_store_word(s, word);
+      if (word !== case_store[1 + s]) begin
+        differing++;
+        if (differing <= 4)
+          fail($sformatf("phasor: store word %0d is 0x%064h, model exactly 0x%064h", s, word, case_store[1 + s]));
+      end
+    end
+    step($sformatf("phasor: summary and %0d store words compared exactly, %0d words differ", store_count,
+                   differing));
   endtask
 
   task automatic run_orders();
