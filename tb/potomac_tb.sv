@@ -1976,7 +1976,197 @@ module potomac_tb;
     apply_case_writes();
     stream_case_packet(0, "packet after a reset while measuring");
     check_reg(PACKET_COUNT, 32'h1, "one packet since the reset");
+    sweep_core_reset();
     check_quiet(1000, "reset_core");
+  endtask
+
+  // Core reset over the store writes of an LTF sweep
+
+  // Two 256-point packets hold only an LTF, an impulse at sample 0, so every tone's estimate is 160
+  // (probe) or 240 (check packet). Tones have role +1 when even and -1 when odd, DC is null, and the
+  // pilot and user-start bits of pair 2s + 1 carry bits 3:0 of s, which a 1x LTF does not read.
+  // Lane 4 of word s then holds those roles and one coefficient, so it tells which packet wrote the
+  // word last and that no other word's record landed there.
+  localparam int SWEEP_POINTS = 256;
+  localparam int SWEEP_WORDS = SWEEP_POINTS / 4;
+  localparam int PROBE_IMPULSE = 1280;
+  localparam int CHECK_IMPULSE = 1920;
+
+  logic [31:0] probe_lanes [SWEEP_WORDS];
+  logic [31:0] check_lanes [SWEEP_WORDS];
+
+  function automatic logic [31:0] sweep_roles(int word, int pair);
+    if (pair == 0)
+      return word == 0 ? 32'h10 : 32'h11;
+    return {24'h0, 2'(word >> 2), 2'b11, 2'(word), 2'b11};
+  endfunction
+
+  function automatic void push_impulse_packet(int impulse);
+    logic [37:0] beat;
+    for (int n = 0; n < SWEEP_POINTS; n++) begin
+      beat = '0;
+      if (n == 0)
+        beat[17:0] = 18'(impulse);
+      beat[36] = n == 0;
+      beat[37] = n == SWEEP_POINTS - 1;
+      u_source.push(beat);
+    end
+  endfunction
+
+  // Measure one impulse packet whole and compare every summary word
+  task automatic measure_impulse_packet(int impulse, string what);
+    logic [63:0] expected [0:10];
+    int flat;
+    int target;
+    flat = (impulse / 8) * (impulse / 8) / 256;
+    foreach (expected[w])
+      expected[w] = '0;
+    expected[0][63:48] = 16'(expect_pushed);
+    expected[0][32 + FLAG_CONVERGED] = 1'b1;
+    expected[0][31:28] = 4'd8;
+    expected[0][27:24] = 4'd1;
+    expected[0][13:0] = 14'(SWEEP_POINTS);
+    expected[4] = 64'(SWEEP_POINTS - 1);
+    expected[9] = {32'(flat), 32'(flat)};
+    expected[10] = 64'(flat * (SWEEP_POINTS - 1));
+    reg_write(FFT_SIZE, 32'd8);
+    enable_capture(1'b0);
+    target = summaries_checked + 1;
+    expect_derived(expected, what);
+    push_impulse_packet(impulse);
+    wait_summaries(target, 20000, what);
+    for (int w = 0; w < 11; w++)
+      if (last_summary[w] !== expected[w])
+        fail($sformatf("%s: summary word %0d is 0x%016h, expected exactly 0x%016h", what, w, last_summary[w],
+                       expected[w]));
+  endtask
+
+  // Reset the core a number of cycles after the probe's end beat, check what the reset leaves, and
+  // count the words from first_word to last_word that the probe's sweep wrote
+  task automatic probe_core_reset(int delay, int first_word, int last_word, output int written);
+    string what;
+    longint words_before;
+    realtime rise;
+    logic [31:0] data;
+    what = $sformatf("core reset %0d cycles after the probe's end beat", delay);
+    words_before = u_sink.words_taken;
+    push_impulse_packet(PROBE_IMPULSE);
+    @(posedge clk iff (cap_valid && cap_ready && cap_eop));
+    repeat (delay) @(posedge clk);
+    #(0.3 * clk_period);
+    rst_n = 1'b0;
+    repeat (2) @(posedge clk);
+    #(0.3 * clk_period);
+    rst_n = 1'b1;
+    rise = $realtime;
+    wait_core_aligned(rise, what);
+
+    // Registers, ports and the result stream
+    if (cap_ready !== 1'b0 || res_valid !== 1'b0)
+      fail($sformatf("%s: cap_ready %b, res_valid %b", what, cap_ready, res_valid));
+    if (u_sink.words_taken != words_before)
+      fail($sformatf("%s: %0d result words", what, u_sink.words_taken - words_before));
+    check_reg(STATUS, 32'h0, what);
+    check_reg(CTRL, 32'h0, what);
+    check_reg(FFT_SIZE, 32'd12, what);
+    check_reg(PACKET_COUNT, 32'h0, what);
+    check_reg(IRQ_STATUS, 32'h0, what);
+
+    // Words the sweep wrote come first, and each holds one packet's record whole
+    written = first_word;
+    for (int s = first_word; s <= last_word; s++) begin
+      reg_read(STORE + 16'(s * 32 + 16), data);
+      if (data === probe_lanes[s] && written == s)
+        written = s + 1;
+      else if (data !== check_lanes[s])
+        fail($sformatf("%s: store word %0d lane 4 reads 0x%08h with %0d words written before it (probe 0x%08h, check 0x%08h)",
+                       what, s, data, written, probe_lanes[s], check_lanes[s]));
+    end
+  endtask
+
+  // Read lane 4 of every word after a whole measurement
+  task automatic read_sweep_lanes(output logic [31:0] lanes [SWEEP_WORDS]);
+    for (int s = 0; s < SWEEP_WORDS; s++)
+      reg_read(STORE + 16'(s * 32 + 16), lanes[s]);
+  endtask
+
+  task automatic sweep_core_reset();
+    int delay;
+    int low;
+    int high;
+    int written;
+    int previous;
+    int probes;
+    u_source.gap_percent = 0;
+    u_sink.ready_always();
+    core_reset_aligned(4, "before the store write sweep");
+
+    step("core reset sweep: roles, then each packet whole");
+    for (int s = 0; s < SWEEP_WORDS; s++) begin
+      reg_write(STORE + 16'(s * 32), sweep_roles(s, 0));
+      reg_write(STORE + 16'(s * 32 + 16), sweep_roles(s, 1));
+    end
+    measure_impulse_packet(PROBE_IMPULSE, "probe packet whole");
+    read_sweep_lanes(probe_lanes);
+    measure_impulse_packet(CHECK_IMPULSE, "check packet whole");
+    read_sweep_lanes(check_lanes);
+    for (int s = 0; s < SWEEP_WORDS; s++)
+      if (probe_lanes[s][7:0] !== sweep_roles(s, 1) || check_lanes[s][7:0] !== sweep_roles(s, 1) ||
+          probe_lanes[s] === check_lanes[s])
+        fail($sformatf("core reset sweep: store word %0d lane 4 reads 0x%08h after the probe, 0x%08h after the check packet",
+                       s, probe_lanes[s], check_lanes[s]));
+
+    // Find the cycle of the first store write, in steps of 128 and then by halves
+    delay = 0;
+    written = 0;
+    probes = 0;
+    while (written == 0 && delay < 8192) begin
+      probe_core_reset(delay, 0, 0, written);
+      measure_impulse_packet(CHECK_IMPULSE, "check packet after a reset");
+      probes++;
+      if (written == 0)
+        delay += 128;
+    end
+    if (written == 0) begin
+      fail("core reset sweep: no store write within 8,192 cycles of the probe's end beat");
+      return;
+    end
+    low = delay - 128;
+    high = delay;
+    while (high - low > 1) begin
+      delay = (low + high) / 2;
+      probe_core_reset(delay, 0, 0, written);
+      measure_impulse_packet(CHECK_IMPULSE, "check packet after a reset");
+      probes++;
+      if (written == 0)
+        low = delay;
+      else
+        high = delay;
+    end
+    step($sformatf("core reset sweep: first store write seen with the reset %0d cycles after the end beat", high));
+
+    // One reset a cycle until the last word is written, reading every word each 16th time
+    previous = 0;
+    delay = low;
+    while (previous < SWEEP_WORDS && delay < low + 4 * SWEEP_WORDS + 64) begin
+      if ((delay - low) % 16 == 0)
+        probe_core_reset(delay, 0, SWEEP_WORDS - 1, written);
+      else
+        probe_core_reset(delay, previous > 0 ? previous - 1 : 0, previous + 2 < SWEEP_WORDS ? previous + 2 :
+                         SWEEP_WORDS - 1, written);
+      if (written < previous || written > previous + 1)
+        fail($sformatf("core reset sweep: %0d words written with the reset %0d cycles after the end beat, %0d a cycle earlier",
+                       written, delay, previous));
+      measure_impulse_packet(CHECK_IMPULSE, "check packet after a reset");
+      probes++;
+      previous = written;
+      delay++;
+    end
+    if (previous < SWEEP_WORDS)
+      fail($sformatf("core reset sweep: %0d of %0d words written with the reset %0d cycles after the end beat",
+                     previous, SWEEP_WORDS, delay - 1));
+    step($sformatf("core reset sweep: %0d resets, one a cycle from %0d to %0d cycles after the end beat", probes,
+                   low, delay - 1));
   endtask
 
   // Short core reset at fixed phases: clk rises at whole ns and hclk at 2.05 ns plus multiples
@@ -2100,7 +2290,171 @@ module potomac_tb;
       check_irq_state("cleared");
     end
     check_reg(PACKET_COUNT, 32'h4, "four packets since the core reset");
+    sweep_fabric_reset();
     check_quiet(1000, "reset_fabric");
+  endtask
+
+  // Fabric reset over an AHB store read
+
+  // One word of the store holds a pattern. A read of its lane 3 is cut off by a fabric reset at
+  // every cycle of its data phase, and the transfer in the first cycle after hresetn rises writes
+  // or reads lane 6 of the same word, where the core may still be finishing the cut-off read.
+  localparam int FABRIC_SWEEP_WORD = 5;
+  localparam int FABRIC_BUSY_WORD = 100;
+  localparam int FABRIC_BUSY_SAMPLES = 12288;
+
+  task automatic sweep_fabric_reset();
+    logic [15:0] word_address;
+    logic [31:0] lane_value [8];
+    logic [31:0] data;
+    logic response;
+    bit cut;
+    int cut_seq;
+    int next_seq;
+    int length;
+    int cut_off;
+    int target;
+    int busy_resets;
+    logic [31:0] irq_enable_value;
+    string what;
+    irq_enable_value = {26'h0, irq_enable_shadow};
+    word_address = STORE + 16'(FABRIC_SWEEP_WORD * 32);
+    step("fabric reset sweep: one reset a cycle over a store read");
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_value[lane] = store_pattern(FABRIC_SWEEP_WORD, lane) ^ 32'h0F0F_0000;
+      reg_write(word_address + 16'(4 * lane), lane_value[lane]);
+    end
+
+    // Length of the read's data phase, with no reset
+    reg_read(word_address + 16'd12, data);
+    length = u_ahb.last_phase;
+    if (data !== lane_value[3])
+      fail($sformatf("fabric reset sweep: lane 3 reads 0x%08h, expected 0x%08h", data, lane_value[3]));
+
+    // Hold hresetn low for one cycle and then for two
+    cut_off = 0;
+    for (int step_count = 0; step_count < 2 * (length + 1); step_count++) begin
+      bit next_write;
+      int cycle;
+      int width;
+      cycle = step_count % (length + 1);
+      width = 1 + step_count / (length + 1);
+      what = $sformatf("fabric reset of width %0d, %0d cycles into a store read", width, cycle);
+      next_write = cycle % 2 == 0;
+      cut_seq = u_ahb.post(1'b0, word_address + 16'd12, 32'h0);
+      @(posedge hclk iff u_ahb.dut_phase);
+      repeat (cycle) @(posedge hclk);
+      if (next_write)
+        lane_value[6] = 32'hC0DE_0000 | 32'(cycle);
+      next_seq = u_ahb.post(next_write, word_address + 16'd24, lane_value[6]);
+      u_ahb.reset_bus(width, 1'b1);
+
+      // The cut-off read is dropped, or it completed before the reset with its own data
+      u_ahb.wait_done(cut_seq, response, data, cut);
+      if (cut)
+        cut_off++;
+      else if (response !== OKAY || data !== lane_value[3])
+        fail($sformatf("%s: the read completed with %s 0x%08h", what, response_name(response), data));
+
+      // The transfer in the first cycle after the reset is performed once, with its own data
+      u_ahb.wait_done(next_seq, response, data, cut);
+      if (cut || response !== OKAY)
+        fail($sformatf("%s: the %s in the first cycle after hresetn rose was refused", what,
+                       next_write ? "write" : "read"));
+      else if (!next_write && data !== lane_value[6])
+        fail($sformatf("%s: lane 6 read in the first cycle after hresetn rose gave 0x%08h, expected 0x%08h", what,
+                       data, lane_value[6]));
+      if (cycle % 8 == 7 || cycle == length) begin
+        for (int lane = 0; lane < 8; lane++)
+          check_reg(word_address + 16'(4 * lane), lane_value[lane], what);
+      end else begin
+        check_reg(word_address + 16'd12, lane_value[3], what);
+        check_reg(word_address + 16'd24, lane_value[6], what);
+      end
+      check_reg(IRQ_ENABLE, {26'h0, irq_enable_shadow}, what);
+    end
+    if (cut_off == 0)
+      fail("fabric reset sweep: no store read was cut off");
+    step($sformatf("fabric reset sweep: %0d resets over a data phase of %0d cycles, %0d reads cut off",
+                   2 * (length + 1), length, cut_off));
+
+    // While measuring, the per-tone unit reads 32 pilots in a row before each data symbol, so some
+    // reads wait for the store long after the reset. Configuration and store writes are refused
+    // then, so the transfer after each reset reads a word beyond N/4 or writes IRQ_ENABLE.
+    step("fabric reset sweep: store reads while a packet of 47 symbols and 32 pilots is measured");
+    word_address = STORE + 16'(FABRIC_BUSY_WORD * 32);
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_value[lane] = store_pattern(FABRIC_BUSY_WORD, lane) ^ 32'h00F0_F000;
+      reg_write(word_address + 16'(4 * lane), lane_value[lane]);
+    end
+    reg_write(FFT_SIZE, 32'd8);
+    reg_write(LTF_START, 32'd0);
+    reg_write(LTF_MODE, 32'd0);
+    reg_write(DATA_START, 32'd256);
+    reg_write(SYMBOL_STRIDE, 32'd256);
+    reg_write(SYMBOL_COUNT, 32'd47);
+    reg_write(PILOT_COUNT, 32'd32);
+    reg_write(PASS_CONFIG, 32'd1);
+    begin
+      logic [63:0] header;
+      header = '0;
+      header[63:48] = 16'(expect_pushed);
+      header[31:28] = 4'd8;
+      header[27:24] = 4'd1;
+      header[23:16] = 8'd47;
+      header[13:0] = 14'(FABRIC_BUSY_SAMPLES);
+      for (int w = 0; w < 11; w++)
+        expect_words.push_back(w == 0 ? header : 64'h0);
+      expect_mask.push_back(64'hFFFF_002F_FFFF_3FFF);
+      expect_tag.push_back("silent packet measured across fabric resets");
+      expect_pushed++;
+    end
+    target = summaries_checked + 1;
+    for (int n = 0; n < FABRIC_BUSY_SAMPLES; n++)
+      u_source.push({n == FABRIC_BUSY_SAMPLES - 1, n == 0, 36'h0});
+    wait_status(32'h3, 32'h1, 20000, "silent packet captured");
+
+    busy_resets = 0;
+    while (summaries_checked < target && busy_resets < 4000) begin
+      bit next_write;
+      int cycle;
+      cycle = busy_resets % 24;
+      what = $sformatf("fabric reset %0d cycles into a store read while measuring", cycle);
+      next_write = busy_resets % 2 == 1;
+      cut_seq = u_ahb.post(1'b0, word_address + 16'd12, 32'h0);
+      @(posedge hclk iff u_ahb.dut_phase);
+      repeat (cycle) @(posedge hclk);
+      if (next_write) begin
+        irq_enable_value = irq_enable_value == 32'h01 ? 32'h03 : 32'h01;
+        irq_writes_pending++;
+        next_seq = u_ahb.post(1'b1, IRQ_ENABLE, irq_enable_value);
+      end else begin
+        next_seq = u_ahb.post(1'b0, word_address + 16'd24, 32'h0);
+      end
+      u_ahb.reset_bus(2, 1'b1);
+      u_ahb.wait_done(cut_seq, response, data, cut);
+      if (!cut && (response !== OKAY || data !== lane_value[3]))
+        fail($sformatf("%s: the read completed with %s 0x%08h", what, response_name(response), data));
+      u_ahb.wait_done(next_seq, response, data, cut);
+      if (next_write) begin
+        if (!cut && response === OKAY)
+          note_write(IRQ_ENABLE, irq_enable_value);
+        irq_writes_pending--;
+      end
+      if (cut || response !== OKAY)
+        fail($sformatf("%s: the %s in the first cycle after hresetn rose was refused", what,
+                       next_write ? "write" : "read"));
+      else if (!next_write && data !== lane_value[6])
+        fail($sformatf("%s: lane 6 read in the first cycle after hresetn rose gave 0x%08h, expected 0x%08h", what,
+                       data, lane_value[6]));
+      else if (next_write)
+        check_reg(IRQ_ENABLE, irq_enable_value, what);
+      busy_resets++;
+    end
+    wait_summaries(target, case_cycle_limit(), "silent packet measured across fabric resets");
+    for (int lane = 0; lane < 8; lane++)
+      check_reg(word_address + 16'(4 * lane), lane_value[lane], "after the fabric resets while measuring");
+    step($sformatf("fabric reset sweep: %0d resets while measuring", busy_resets));
   endtask
 
   // Verdict
@@ -2130,7 +2484,7 @@ module potomac_tb;
   function automatic real watchdog_ns(string name);
     case (name)
       "workload": return 4.0e6;
-      "floor", "sizes", "ltf2x", "impair", "overflow", "malformed": return 2.0e6;
+      "floor", "sizes", "ltf2x", "impair", "overflow", "malformed", "reset_core": return 2.0e6;
       default: return 1.0e6;
     endcase
   endfunction
