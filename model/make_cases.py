@@ -605,8 +605,8 @@ def case_converge():
 
 CASES = [case_workload, case_floor, case_sizes, case_orders, case_peak, case_ltf2x, case_ltf2x20, case_impair, case_overflow,
          case_malformed, case_center, case_converge]
-CASES += [case_weak_ltf, case_scale_edge]
 CASES += [case_phasor]
+CASES += [case_weak_ltf, case_scale_edge]
 
 
 # Files
