@@ -1395,9 +1395,11 @@ output.
      - It adds reads of the capture buffer while replay is idle, and their
        data is never taken, because the read data register still follows
        ``replay_read``.
-   * - 102, ``state == IDLE && start`` stuck at 1 for ``derotator.length``
-     - The sequencer changes the window length only in the cycle in which it
-       starts the derotator, which is idle then, so the length held is the same.
+   * - 102, and 108 (seed 1), ``state == IDLE && start`` stuck at 1 for
+       ``derotator.length`` and ``derotator.start_address``
+     - The sequencer changes the window length and address only in the cycle in
+       which it starts the derotator, which is idle then, so the values held are
+       the same.
    * - 110, ``symbol_result_valid && result_ltf`` stuck at 1 for
        ``summary.ltf_flat_max``
      - The per-tone unit's largest flatness changes only in an LTF sweep, and
@@ -1411,18 +1413,18 @@ output.
      - The bit is bit 42 of a center-tone power, which is a mantissa power
        under 2^31 scaled by 4^e_D and 2^-16. With e_D at most 12 (one halving
        a stage) the power stays under 2^40.
-   * - 101 (seed 2), ``fft_done`` stuck at 1 for
+   * - 101 (seed 2) and 94 (seed 1), ``fft_done`` stuck at 1 for
        ``sequencer.tone_exponent_data``
      - The per-tone unit takes this exponent only when a sweep starts and uses
        it only in a data sweep. Every data sweep starts in the cycle after the
        done pulse of its own transform has loaded the right value.
-   * - 113 (seed 4), ``SETUP`` read as ``IDLE`` for
-       ``sequencer.tone_ltf_mode``
+   * - 113 (seed 4) and 90 (seed 1), ``SETUP`` read as ``IDLE`` for
+       ``sequencer.tone_ltf_mode`` and ``sequencer.ltf_log2_size``
      - The last load in ``IDLE`` comes with ``packet_done``, one cycle before
        ``SETUP``, and the configuration is locked from the start beat, so the
        same value is loaded.
-   * - 17 (seed 2), ``busy | start`` stuck at 1 in the FFT's datapath clock
-       gate enable
+   * - 17 (seed 2) and 26 (seed 1), ``busy | start`` stuck at 1 in the FFT's
+       datapath clock gate enable
      - Every register behind the gate keeps its own load condition or is
        reloaded before it is used, as the section on clock gating requires,
        so the extra edges while idle change only power.
@@ -1458,6 +1460,15 @@ output.
      - The FFT's tone port is held in reset by the same core reset, so the read it sees in
        the first cycle after reset only loads the port's output register. No sweep uses
        that value, because the unit's valid pipeline is empty.
+   * - 17 (seed 1), bit 0 inverted in a stage of ``tone.sum_encoder``'s leading-bit search
+     - The stage is one of those for bits 8 to 15, and the inverted value is the position
+       found below it, so the result stays at 15 or less. Any result up to 15 gives the
+       encoder the same shift and no overflow.
+   * - 28 (seed 1), bit 1 of the reset value of ``regs.fabric_sync.q`` inverted
+     - The bit is the core's view of the fabric reset flag. The core ignores it while in
+       reset and reloads it on the first edge after. The slave sees the core acknowledge its
+       flag during a core reset, so after overlapping resets it clears the flag earlier and
+       the first transfer waits fewer cycles. The number of wait states is not fixed.
 
 Mutant 24 of seed 4 (``fabric_reset_core.meta`` stuck at 0) removes the core's
 early copy of the fabric reset. The fabric's pending flag, which holds through
@@ -1465,6 +1476,15 @@ the reset, still blocks the core two cycles later. The difference is only
 whether a write cut off in flight by a fabric reset is performed, and the
 interface allows it to be performed once or not at all, so no test can require
 either outcome.
+
+Two of the known weaknesses below now have a test. The phasor case of the sizes
+run compares its summary and store to the bit and catches mutant 90 of seed 5.
+The reset_core run resets the core on every cycle of an LTF sweep's store writes,
+and mutant 113 of seed 3 still passes it. With the mutant, the first store word is
+seen written when the reset comes 1,403 cycles after the packet's end beat
+instead of 1,404, and every other check holds. No test can require 1,404,
+because the interface does not fix the cycle at which a core reset stops a
+sweep's writes.
 
 Two surviving mutants do change an output, and are known weaknesses of the
 testbench. Mutant 90 of seed 5 (``sequencer.cordic.scaled_gain[0]`` stuck at 0)

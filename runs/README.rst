@@ -183,6 +183,16 @@ sign-off command writes it (``make signoff SIGNOFF_FLAGS=--record``), and its
      - 0 on 439 of 1,080 windows
      -
      - drc-mutant-draws.rst
+   * - Mutants of six draws after the phasor case and reset sweeps
+     - a275600
+     - ``--only mutants``, seeds 1, 3 and 5
+     -
+     -
+     -
+     -
+     -
+     -
+     - surviving-mutants-resets.rst
    * - Closure sign-off, SIGNOFF PASS
      - 5d3c5f3, clean clone
      - ECO, whole sign-off with ``--record`` and own checks

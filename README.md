@@ -109,12 +109,14 @@ Other targets:
   four more (seeds 2 to 5) on the final layout covered 439 of 1,080 distinct
   windows, and found no marker beyond the stock blocks' rules. The rest of the
   die had no rule check beyond the router's.
-- Mutants of other draws: seeds 2 to 5 pass on the merged tests, but a run with
-  `--seed 1` (not the default draw) catches 25 of 30 in all logic (83.3%, under
-  the 85% bar). Its survivors were not analysed (run record "Other draws of
-  mutants and DRC windows"). Seed 3 passes with four survivors, of which an
-  entry of the reciprocal's slope table and a core reset on one exact cycle of
-  a sweep are known weaknesses of the testbench.
+- Mutants of other draws: seeds 1 to 5 pass. Seed 1 caught 25 of 30 in all
+  logic (83.3%, under the 85% bar) until the phasor case, and catches 26 of 30
+  since (run record "Surviving mutants of six draws and reset sweeps"). Of the
+  survivors that change an output, an entry of the reciprocal's slope table
+  (seed 3) and the reciprocal's `rounded_top_i[3]` stuck at 1 (seed 1) stay
+  inside the store comparison's allowance. The core reset lost from the
+  per-tone unit's store write (seed 3) passes the core reset sweep, because the
+  interface does not fix the cycle at which a reset stops a sweep's writes.
 - The reciprocal is not fixed to the bit by the specification, so the store
   comparison allows one LSB, and mutants inside that allowance survive.
 - On a populated tone whose channel estimate is exactly 0, the RTL counts the
