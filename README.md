@@ -109,14 +109,11 @@ Other targets:
   four more (seeds 2 to 5) on the final layout covered 439 of 1,080 distinct
   windows, and found no marker beyond the stock blocks' rules. The rest of the
   die had no rule check beyond the router's.
-- Mutants of other draws: seeds 2 to 5 pass on the merged tests, but a run with
-  `--seed 1` (not the default draw) catches 25 of 30 in all logic (83.3%, under
-  the 85% bar). Its survivors were not analysed (run record "Other draws of
-  mutants and DRC windows"). Seed 3 passed with four survivors. Of these, a
-  core reset on one exact cycle of a sweep is a known weakness of the
-  testbench, and an entry of the reciprocal's slope table now fails the bench,
-  because the coefficients are compared exactly (run record "Reciprocal to the
-  bit and the dead tone"). The draws were not run again after that change.
+- Mutants of other draws: seeds 1 to 5 pass. Seed 1 caught 25 of 30 in all
+  logic (83.3%, under the 85% bar) until the phasor case (run record "Surviving
+  mutants of six draws and reset sweeps"). The core reset lost from the
+  per-tone unit's store write (seed 3) passes the core reset sweep, because the
+  interface does not fix the cycle at which a reset stops a sweep's writes.
 - After a 2x LTF, an odd tone next to a dead even tone (estimate exactly 0)
   averages that 0 with its other neighbor, so its estimate is halved and its
   flatness reads 6 dB low. This is a known limitation, because skipping a dead
