@@ -1542,33 +1542,29 @@ whether a write cut off in flight by a fabric reset is performed, and the
 interface allows it to be performed once or not at all, so no test can require
 either outcome.
 
-Two of the known weaknesses below now have a test. The phasor case of the sizes
-run compares its summary and store to the bit and catches mutant 90 of seed 5.
-The reset_core run resets the core on every cycle of an LTF sweep's store writes,
-and mutant 113 of seed 3 still passes it. With the mutant, the first store word is
+Mutant 90 of seed 5 (``sequencer.cordic.scaled_gain[0]`` stuck at 0) lowers
+the phasor's gain by one part in 39,797, which moves the phasor by less than one
+LSB. The phasor case of the sizes run compares its summary and store to the bit
+and catches it.
+
+Mutant 113 of seed 3 (the core reset lost from ``tone.store_write``) changes an
+output, but no test can require the difference. It lets the per-tone unit finish
+the store write that it requested in the cycle in which the core reset takes
+effect. The reset_core run resets the core on every cycle of an LTF sweep's
+store writes, and the mutant passes it. With the mutant, the first store word is
 seen written when the reset comes 1,403 cycles after the packet's end beat
-instead of 1,404, and every other check holds. No test can require 1,404,
-because the interface does not fix the cycle at which a core reset stops a
-sweep's writes.
+instead of 1,404, and every other check holds. The interface does not fix the
+cycle at which a core reset stops a sweep's writes, so no test can require
+1,404.
 
-Two surviving mutants do change an output, and are known weaknesses of the
-testbench. Mutant 90 of seed 5 (``sequencer.cordic.scaled_gain[0]`` stuck at 0)
-lowers the phasor's gain by one part in 39,797, which moves the phasor by less
-than one LSB. The error and power words can show it only within the tolerance
-of the summary comparison. Mutant 113 of seed 3 (the core reset lost from
-``tone.store_write``) lets the per-tone unit finish the store write that it
-requested in the cycle in which the core reset takes effect. It shows only as
-the measurement being abandoned one word later, so a test would have to aim the
-reset at that cycle of a sweep, and the interface does not fix the sweep's
-timing to the cycle.
-
-Two former survivors are caught since the section Reciprocal fixes the
+Three former survivors are caught since the section Reciprocal fixes the
 reciprocal to the bit and the testbench compares the coefficient fields
-exactly. Mutant 4
-(``tone.reciprocal.step_6[10]`` stuck at 0) raises the inverse by one 2^-18
-step, and mutant 11 of seed 3 (bit 7 of ``slope_table`` entry 53 inverted) moves
-it by up to 128 steps in that interval. Each moved coefficients by one or two
-LSBs, inside the one LSB and 2% that the store comparison allowed before. With
-either change made by hand to a copy of the RTL, the bench fails on a
-coefficient field in four of its runs (run record "Reciprocal to the bit and
-the dead tone").
+exactly. Mutant 4 (``tone.reciprocal.step_6[10]`` stuck at 0) raises the
+inverse by one 2^-18 step, mutant 11 of seed 3 (bit 7 of ``slope_table`` entry
+53 inverted) moves it by up to 128 steps in that interval, and mutant 20 of
+seed 1 (``tone.reciprocal.rounded_top_i[3]`` stuck at 1) moves the normalized
+estimate. Each moved coefficients by one or two LSBs, inside the one LSB and 2%
+that the store comparison allowed before. With any of these changes made by
+hand to a copy of the RTL, the bench fails on a coefficient field in four of
+its runs (run records "Reciprocal to the bit and the dead tone" and "Surviving
+mutants of six draws and reset sweeps").
