@@ -70,7 +70,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 12,
+    "seconds": 13,
     "plusargs": [
       "+test=workload",
       "+test=floor",

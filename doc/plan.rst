@@ -1453,7 +1453,7 @@ output.
    * - 13, ``derotator.rounded_q[14]`` stuck at 0 in ``rounded_q > 32767``
      - Bit 14 cannot decide that comparison for any value, and the derotator's
        output never comes near full scale.
-   * - 18, ``tone.qam[2]`` stuck at 0 in the slicer's ``3'd3`` item
+   * - 19 (18 in earlier runs), ``tone.qam[2]`` stuck at 0 in the slicer's ``3'd3`` item
      - Only a QAM_LEVELS of 7 reaches it, and the register resets to 6 and
        refuses 7.
    * - 93, ``replay_read`` stuck at 1 in a capture bank enable
@@ -1566,5 +1566,5 @@ seed 1 (``tone.reciprocal.rounded_top_i[3]`` stuck at 1) moves the normalized
 estimate. Each moved coefficients by one or two LSBs, inside the one LSB and 2%
 that the store comparison allowed before. With any of these changes made by
 hand to a copy of the RTL, the bench fails on a coefficient field in four of
-its runs (run records "Reciprocal to the bit and the dead tone" and "Surviving
-mutants of six draws and reset sweeps").
+its runs (run records "Reciprocal to the bit and the dead tone" and "Six draws
+of mutants on the final tests").

@@ -243,3 +243,13 @@ sign-off command writes it (``make signoff SIGNOFF_FLAGS=--record``), and its
      -
      -
      - dead-even-neighbor.rst
+   * - Mutants, default draw and seeds 1 to 5, final tests
+     - b9390c1
+     - ``--only mutants``
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutant-draws-final.rst
