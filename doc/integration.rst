@@ -11,7 +11,10 @@ power grid in the specification.
 
 Every figure below comes from one of three runs, and each table names its run.
 The layout is that of the closure build of commit 5d3c5f3, which the release
-builds rebuilt unchanged (the same final DEF, by hash).
+builds of 1.0 and 1.0.1 rebuilt unchanged (the same final DEF, by hash). The
+release 1.0 sign-off (commit 603883d) gave the same port slack and parasitics,
+and the views of its build the same figures (run record "Timing model at the
+ports").
 
 .. list-table::
    :header-rows: 1
@@ -26,11 +29,10 @@ builds rebuilt unchanged (the same final DEF, by hash).
      - Power and the IR solution
    * - Release sign-off
      - ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit
-       603883d (run record "Release 1.0")
+       2615219, release 1.0.1 (run record "Release 1.0.1")
      - Port slack and the parasitics that the views read
    * - Views
-     - ``make views`` at commit 3353005 on the release sign-off's build (run
-       record "Timing model at the ports")
+     - ``make views`` on that build
      - Clock arrival, insertion and skew, scan chains, IR maps at 1.25 times
        power, and the models against sign-off
 

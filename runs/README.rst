@@ -253,3 +253,13 @@ sign-off command writes it (``make signoff SIGNOFF_FLAGS=--record``), and its
      -
      -
      - mutant-draws-final.rst
+   * - Release 1.0.1, SIGNOFF PASS with the release bars
+     - 2615219, clean clone
+     - ECO, whole sign-off with ``--release``, own checks and views
+     - +31.6
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 9,852
+     - release-1.0.1.rst

@@ -12,27 +12,36 @@ block is hardened flat in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with 14 SRAMs.
 
 ![Placed layout](doc/layout.png)
 
-The placed cells of release 1.0 (build of commit 5d3c5f3, `make image`): the six capture SRAMs in the west bay with capture and the derotator in the strip above them by the capture pins, the working memories around the 60 um butterfly channel in the centre, the per-tone store in the east with its 12 um pin channel, and the other logic in the north strip and the butterfly channel. Die 390.744 x 262.170 um.
+The placed cells of release 1.0, which release 1.0.1 keeps (build of commit 5d3c5f3, `make image`): the six capture SRAMs in the west bay with capture and the derotator in the strip above them by the capture pins, the working memories around the 60 um butterfly channel in the centre, the per-tone store in the east with its 12 um pin channel, and the other logic in the north strip and the butterfly channel. Die 390.744 x 262.170 um.
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 is signed off. A clean clone of the release commit 603883d, with
+Release 1.0.1 is signed off. A clean clone of the release commit 2615219, with
 `build/` linked to a new, empty folder, ended `make signoff
-SIGNOFF_FLAGS=--release` in **SIGNOFF PASS** with the release bars (28 checks
-passed; lock, frozen, antenna, rebuilt, levels and faults not applicable), and
-every own check passed. `make views` then built and loaded back every
-hand-off view. `signoff/pending` is empty (run record "Release 1.0").
+SIGNOFF_FLAGS=--release` in **SIGNOFF PASS** with the release bars (29 checks
+passed, the lock among them; frozen, antenna, rebuilt, levels and faults not
+applicable), and every own check passed. `make views` then built every
+hand-off view, loaded each back and compared both modes' timing models with
+sign-off at every port group. `signoff/pending` is empty (run record
+"Release 1.0.1").
 
-The release notes are in `doc/release-1.0.rst`, and the integration notes in
-`doc/integration.rst` tell you how to place and connect the block.
+Release 1.0.1 keeps the RTL and the layout of release 1.0 (the same final DEF,
+by hash). It corrects the timing models at the ports and adds the shift mode's
+models, fixes the channel reciprocal to the bit, specifies and tests dead
+tones, and gives every surviving mutant of six draws a test or a reason. The
+release notes are in `doc/release-1.0.1.rst` (and `doc/release-1.0.rst` for
+1.0), and the integration notes in `doc/integration.rst` tell you how to place
+and connect the block.
 
 ## Targets and results
 
-Every figure comes from the closure build of commit 5d3c5f3 (a clean clone with
-an empty build folder, `make signoff SIGNOFF_FLAGS=--record`, run record
-"Closure sign-off" in `runs/`) unless the row names another run. The release
-run of commit 603883d rebuilt the same layout from an empty build folder
-(the same final DEF, by hash) with `SIGNOFF_FLAGS=--release`. The sign-off
+Every figure of the layout comes from the closure build of commit 5d3c5f3 (a
+clean clone with an empty build folder, `make signoff SIGNOFF_FLAGS=--record`,
+run record "Closure sign-off" in `runs/`) unless the row names another run. The
+release runs of commits 603883d (1.0) and 2615219 (1.0.1) rebuilt the same
+layout from empty build folders (the same final DEF, by hash) with
+`SIGNOFF_FLAGS=--release`, and gave the same figures. The rows of the bench,
+coverage and mutants come from the 1.0.1 release run, whose tests are new. The sign-off
 command is the project's sign-off, and only SIGNOFF PASS is signed off.
 
 | Target | Limit | Measured | Source |
@@ -55,9 +64,10 @@ command is the project's sign-off, and only SIGNOFF PASS is signed off.
 | Synthesized cells | Plan: about 50,000 cells, restated at the first synthesis as 57,500 at B = 1 (specification, Units). Sign-off bar: 150,000, which is 1.5 x the limits file's `cells` setting of 100,000 | 59,075 (synthesis log: 59,089 with its own count) | closure run, `size` |
 | Die outline, fixed at freeze | 102,390 to 102,490 um^2 | 102,441 um^2 (390.744 x 262.170 um) | closure run, `goals` |
 | Starting utilization, cells and macros over the core | 52% | 52.0% at the floorplan | floorplan stage, `placement` |
-| Coverage, lines and branches | 90% | 98.6% and 96.7% | closure run and CI, `coverage` |
-| Mutants caught, all and control | 85% and 70% | 90% (27 of 30) and 85% (17 of 20) on the default draw. Other draws: run record "Other draws of mutants and DRC windows" | closure run and CI, `mutants` |
-| Bench on the synthesized and final netlists | every run, three random starts and all ones | 22 of 22 | closure run, `gatesim` |
+| Coverage, lines and branches | 90% | 98.6% and 96.7% | 1.0.1 release run and CI, `coverage` |
+| Mutants caught, all and control | 85% and 70% | 93.3% (28 of 30) and 85% (17 of 20) on the default draw. Seeds 1 to 5: 90% to 100% and 85% to 95%, every draw passes (run record "Six draws of mutants on the final tests") | 1.0.1 release run and CI, `mutants` |
+| Bench on the synthesized and final netlists | every run, three random starts and all ones | 22 of 22 | 1.0.1 release run, `gatesim` |
+| Timing models against flat sign-off, every port group, both modes, every corner (hand-off) | at most 2 ps more and 15 ps less slack than sign-off; `clk` insertion within 5 ps of the mean arrival | +0.3 ps most optimistic, -14.5 ps most pessimistic (`res_ready` hold at SS); insertion plus the pin's arrival within 1.5 ps | `make views` on the 1.0.1 release build (run record "Timing model at the ports") |
 | Routing, DRC and LVS | no violation | routing 6 of 6, DRC 0 beyond the stock blocks' rules on the 216 windows drawn, and on 439 distinct windows of 1,080 over five draws, LVS 7 of 7 | closure run; DRC draws in run record "Other draws of mutants and DRC windows" |
 
 ## Using the repository
@@ -98,7 +108,7 @@ Other targets:
 | `make equivalence` | Proof that the placed netlist equals the RTL |
 | `make route` | Clock tree, repair and routing |
 | `make gds` | Fill, final database, DEF and GDS |
-| `make views` | Hand-off views after `make signoff`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist and scan chains, SPEF, SDC with the clock arrival resolved, IR maps (integration notes, Hand-off views) |
+| `make views` | Hand-off views after `make signoff`: GDS, abstract LEF, Liberty of both modes at SS, TT and FF, netlist and scan chains, SPEF, SDC with the clock arrival resolved, IR maps, and the models' comparison with sign-off (integration notes, Hand-off views) |
 | `make signoff` | The whole rebuild from a clean checkout and the whole sign-off run with the project's own checks; fails on a failed or unreadable run. `SIGNOFF_FLAGS` passes `--record` or `--release` |
 | `make clock-tree`, `make clock-gate-share`, `make vt-share`, `make reset-x`, `make scan-shift` | The project's own checks, which `make signoff` runs on the final layout |
 | `python3 model/make_cases.py --check` | Proof that the committed cases are current |
@@ -109,25 +119,36 @@ Other targets:
   four more (seeds 2 to 5) on the final layout covered 439 of 1,080 distinct
   windows, and found no marker beyond the stock blocks' rules. The rest of the
   die had no rule check beyond the router's.
-- Mutants of other draws: seeds 1 to 5 pass. Seed 1 caught 25 of 30 in all
-  logic (83.3%, under the 85% bar) until the phasor case (run record "Surviving
-  mutants of six draws and reset sweeps"). The core reset lost from the
-  per-tone unit's store write (seed 3) passes the core reset sweep, because the
-  interface does not fix the cycle at which a reset stops a sweep's writes.
 - After a 2x LTF, an odd tone next to a dead even tone (estimate exactly 0)
-  averages that 0 with its other neighbor, so its estimate is halved and its
-  flatness reads 6 dB low. This is a known limitation, because skipping a dead
-  neighbor needs a change of the RTL. The case dead_ltf2x holds the behavior
-  as built, and the interface specification (Dead tones) gives what the block
-  reports.
+  averages that 0 with its other neighbor, so its estimate is halved, its
+  flatness reads 6 dB low and its data errors grow (case `dead_ltf2x`: error
+  floor -22.9 dB, against -43.0 dB for a dead tone after a 1x LTF). A user would
+  expect the interpolation to skip a dead neighbor, as it skips a null tone.
+  That needs a change of the RTL, made as a functional ECO on the released
+  layout, which this release does not make. The case holds the behavior as
+  built, and the interface specification (Dead tones) gives what the block
+  reports (run record "Dead even tone next to interpolated odd tones").
+- A dead data tone decides to the innermost point, so the error words cannot
+  show the power that it lacks; the flatness words and the store show it. A
+  tone whose estimate is small but not exactly 0 was not simulated.
+- The core reset lost from the per-tone unit's store write (mutant 113 of
+  seed 3) survives the core reset sweep, because the interface does not fix the
+  cycle at which a core reset stops a sweep's writes. Two fabric-side changes
+  made by hand (the core not setting `abandoned`, the slave not waiting for
+  alignment) pass the bench, because no store read is held up long enough at
+  the moment of a fabric reset (run record "Surviving mutants of six draws and
+  reset sweeps").
+- The store's sum and image fields keep a one-LSB allowance, because the model
+  rounds each increment before it adds.
 - The SRAM models carry no power, so the power and IR drop figures rest on the
   plan's estimates of 9 mW for each 256x256 and 5 mW for each 2048x39 SRAM.
 - The capture region makes the capture SRAM nets about 15% longer than where
   the placer alone put the read registers (run record "Capture and the
   derotator over the capture SRAMs").
-- The Liberty models are up to 21 ps optimistic on port setup and 10 ps on
-  port hold at SS against the layout's own port timing (integration notes,
-  Hand-off views). They cover the functional mode only.
+- The Liberty models read port hold up to 14.5 ps lower than sign-off
+  (`res_ready` at SS), because the router's timer, in which they are written,
+  takes one AO32x1 of that path 13.6 ps faster than sign-off's timer. They were
+  compared at the constraints' port drivers and loads only.
 - The split of the block's IR drop between M9 and M8 and the layers below is
   not measured, because the sign-off run gives voltages at the cell pins only.
 - The project's clock-tree check covers `clk`. The `hclk` insertion and skew
