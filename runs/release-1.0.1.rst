@@ -63,6 +63,23 @@ The bench, coverage, gate-level and mutant checks ran on the new tests.
 The views of this build equal those of the development run in the record
 "Timing model at the ports", line for line in the comparison. The sign-off
 command's lock check ran here because the clone stood beside the lock, and
-passed. Not run in this release: the DRC draws beyond the default window set,
-and mutant draws other than the default (run on the same tests before, record
-"Six draws of mutants on the final tests").
+passed. Mutant draws other than the default were run on the same tests before
+(record "Six draws of mutants on the final tests"), not in this build.
+
+More DRC windows
+----------------
+
+Four more draws of the drc check ran on this build after the release run
+(``signoff run signoff/potomac.toml -j 3 --only drc --seed N`` with N from 6 to
+9, each with its own ``--out``). Each passed, with no marker beyond the 15
+rules that the stock blocks break too. Together with the five earlier draws they
+cover 577 of the 1,080 windows (``$PYTHON_EXE scripts/drc_windows.py`` on the
+nine folders). The new draws overlap the old ones more and more::
+
+    drc_windows: .../drc-seed6/drc: 216 windows, 38 new, 477 so far
+    drc_windows: .../drc-seed7/drc: 216 windows, 38 new, 515 so far
+    drc_windows: .../drc-seed8/drc: 216 windows, 35 new, 550 so far
+    drc_windows: .../drc-seed9/drc: 216 windows, 27 new, 577 so far
+    drc_windows: 577 distinct of 1080 windows drawn (53.4%)
+
+The other 503 windows had no rule check beyond the router's.

@@ -68,7 +68,7 @@ command is the project's sign-off, and only SIGNOFF PASS is signed off.
 | Mutants caught, all and control | 85% and 70% | 93.3% (28 of 30) and 85% (17 of 20) on the default draw. Seeds 1 to 5: 90% to 100% and 85% to 95%, every draw passes (run record "Six draws of mutants on the final tests") | 1.0.1 release run and CI, `mutants` |
 | Bench on the synthesized and final netlists | every run, three random starts and all ones | 22 of 22 | 1.0.1 release run, `gatesim` |
 | Timing models against flat sign-off, every port group, both modes, every corner (hand-off) | at most 2 ps more and 15 ps less slack than sign-off; `clk` insertion within 5 ps of the mean arrival | +0.3 ps most optimistic, -14.5 ps most pessimistic (`res_ready` hold at SS); insertion plus the pin's arrival within 1.5 ps | `make views` on the 1.0.1 release build (run record "Timing model at the ports") |
-| Routing, DRC and LVS | no violation | routing 6 of 6, DRC 0 beyond the stock blocks' rules on the 216 windows drawn, and on 439 distinct windows of 1,080 over five draws, LVS 7 of 7 | closure run; DRC draws in run record "Other draws of mutants and DRC windows" |
+| Routing, DRC and LVS | no violation | routing 6 of 6, DRC 0 beyond the stock blocks' rules on the 216 windows drawn, and on 577 distinct windows of 1,080 over nine draws, LVS 7 of 7 | closure run; DRC draws in run records "Other draws of mutants and DRC windows" and "Release 1.0.1" |
 
 ## Using the repository
 
@@ -116,7 +116,7 @@ Other targets:
 ## Open items
 
 - The drc check draws 216 of the 1,080 windows of 10 um. The default draw and
-  four more (seeds 2 to 5) on the final layout covered 439 of 1,080 distinct
+  eight more (seeds 2 to 9) on the final layout covered 577 of 1,080 distinct
   windows, and found no marker beyond the stock blocks' rules. The rest of the
   die had no rule check beyond the router's.
 - After a 2x LTF, an odd tone next to a dead even tone (estimate exactly 0)
