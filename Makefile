@@ -210,5 +210,28 @@ views: eco
 	@cat $(VIEWS_DIR)/model_vs_layout.txt
 
 
+# Functional ECO of release 1.0.1: the frozen RTL and testbench are copied and the patches
+# in eco/ applied to the copy. A hunk that needs an offset or fuzz stops the stage, because
+# the patches must match the frozen files line for line.
+ECO_DIR := build/eco
+ECO_PATCHES := eco/dead_neighbor.patch eco/case_folder.patch
+
+.PHONY: eco-rtl
+
+eco-rtl: private BUILD_DIR := $(ECO_DIR)
+eco-rtl:
+	$(call stage,eco-rtl,$(sort $(wildcard rtl/*.v tb/*.sv)) $(ECO_PATCHES),\
+		rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb && mkdir -p $(ECO_DIR)/rtl $(ECO_DIR)/tb && \
+		cp rtl/*.v $(ECO_DIR)/rtl/ && cp tb/*.sv $(ECO_DIR)/tb/ && \
+		for patch in $(ECO_PATCHES); do \
+			echo "applying $$patch"; \
+			patch -p1 -F0 --batch --no-backup-if-mismatch -d $(ECO_DIR) -i $(CURDIR)/$$patch > $(ECO_DIR)/patch.out; \
+			status=$$?; cat $(ECO_DIR)/patch.out; \
+			if [ $$status -ne 0 ] || grep -q -i "offset\|fuzz" $(ECO_DIR)/patch.out; then \
+				echo "$$patch does not apply cleanly to the frozen files"; exit 1; \
+			fi; \
+		done)
+
+
 clean:
 	rm -rf $(BUILD_DIR)
