@@ -865,21 +865,21 @@ def fft_noise(case):
     return lines
 
 
-def build(case):
-    analyzer = model.Analyzer()
+def build(case, options=model.FIXED):
+    analyzer = model.Analyzer(options)
     configs = case.configs
     results = analyzer.run(case.stream.beats(), configs)
     store_words = analyzer.store.words(results[-1].config.log2_size) if case.store else []
     return results, store_words
 
 
-def generate(folder, verbose=True):
+def generate(folder, verbose=True, options=model.FIXED):
     folder.mkdir(parents=True, exist_ok=True)
     written = []
     for make in CASES:
         started = time.time()
         case = make()
-        results, store_words = build(case)
+        results, store_words = build(case, options)
         check_margins(case, results)
         written += write_case(case, results, store_words, folder)
         print(f"case {case.name}: {len(results)} packet(s), {len(case.stream)} beats, "
@@ -914,10 +914,15 @@ def list_cases():
 
 def main():
     parser = argparse.ArgumentParser(description="Write the Potomac-VSA test cases.")
-    parser.add_argument("--out", type=pathlib.Path, default=pathlib.Path("tests/cases"))
+    parser.add_argument("--out", type=pathlib.Path, help="case folder (tests/cases, or eco/cases with --eco)")
     parser.add_argument("--check", action="store_true", help="regenerate and compare with --out")
     parser.add_argument("--list", action="store_true", help="describe the cases")
+    parser.add_argument("--eco", action="store_true",
+                        help="model the release 1.1 ECO, which skips a dead even neighbor after a 2x LTF")
     args = parser.parse_args()
+    options = model.ECO if args.eco else model.FIXED
+    if args.out is None:
+        args.out = pathlib.Path("eco/cases" if args.eco else "tests/cases")
 
     if args.list:
         list_cases()
@@ -925,7 +930,7 @@ def main():
 
     try:
         if not args.check:
-            written = generate(args.out)
+            written = generate(args.out, options=options)
             for stale in sorted(set(p.name for p in args.out.glob("*.hex")) - set(written)):
                 (args.out / stale).unlink()
                 print(f"removed stale {stale}")
@@ -933,7 +938,7 @@ def main():
             return 0
 
         with tempfile.TemporaryDirectory() as scratch:
-            written = generate(pathlib.Path(scratch), verbose=False)
+            written = generate(pathlib.Path(scratch), verbose=False, options=options)
             committed = set(p.name for p in args.out.glob("*.hex")) if args.out.is_dir() else set()
             missing = [name for name in written if name not in committed]
             differing = [name for name in written if name in committed

@@ -91,9 +91,13 @@ class Options:
     fft: str = "fixed"
     coef: str = "fixed"
     equalizer: str = "fixed"
+    skip_dead_neighbor: bool = False
 
 
 FIXED = Options()
+
+# Release 1.1 ECO, in which an interpolated tone skips an even neighbor whose estimate is 0
+ECO = Options(skip_dead_neighbor=True)
 
 
 # Configuration
@@ -486,6 +490,9 @@ def ltf_sweep(store, spectrum, config, options=FIXED):
         odd = populated & (tone % 2 == 1)
         use_before = odd & populated[before] & ~user_start
         use_after = odd & populated[after] & ~user_start[after]
+        if options.skip_dead_neighbor:
+            use_before &= doubled[before] != 0
+            use_after &= doubled[after] != 0
         both = use_before & use_after
         interpolated = np.where(both, (doubled[before] + doubled[after]) / 2,
                                 np.where(use_before, doubled[before], doubled[after]))
@@ -620,7 +627,8 @@ def data_sweep(store, spectrum, exponent_ltf, config, symbol, options=FIXED):
     coef = store.coef[:size]
     data = populated & ~pilot
     null = ~populated
-    fixed = options == FIXED
+    # compare the arithmetic alone, which the ECO leaves as released
+    fixed = dataclasses.replace(options, skip_dead_neighbor=False) == FIXED
 
     # Y times the coefficient mantissa, and the shift that puts Y C 2^(e_D - e_L) on 2^-15
     y_re = tones.real.astype(np.int64)
