@@ -215,8 +215,9 @@ views: eco
 # the patches must match the frozen files line for line.
 ECO_DIR := build/eco
 ECO_PATCHES := eco/dead_neighbor.patch eco/case_folder.patch
+ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)-eco.toml
 
-.PHONY: eco-rtl
+.PHONY: eco-rtl eco-bench
 
 eco-rtl: private BUILD_DIR := $(ECO_DIR)
 eco-rtl:
@@ -231,6 +232,10 @@ eco-rtl:
 				echo "$$patch does not apply cleanly to the frozen files"; exit 1; \
 			fi; \
 		done)
+
+# Run the testbench on the patched copy with the ECO cases
+eco-bench: eco-rtl
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only design,bench --out build/signoff/$(DESIGN)-eco
 
 
 clean:
