@@ -263,3 +263,13 @@ sign-off command writes it (``make signoff SIGNOFF_FLAGS=--record``), and its
      - 0
      - 9,852
      - release-1.0.1.rst
+   * - Bench, dead-neighbor ECO on the patched copy
+     - 9cae623 (and the frozen RTL with the ECO cases)
+     - RTL simulation
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco-dead-neighbor.rst
