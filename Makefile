@@ -233,6 +233,42 @@ eco-rtl:
 			fi; \
 		done)
 
+# Synthesize the patched copy with the release's settings
+ECO_RTL_FILES = $(sort $(wildcard $(ECO_DIR)/rtl/*.v))
+
+.PHONY: eco-synth
+eco-synth: private BUILD_DIR := $(ECO_DIR)
+eco-synth: private RTL_FILES = $(ECO_RTL_FILES)
+eco-synth: eco-rtl
+	$(call stage,eco-synth,$(ECO_DIR)/eco-rtl.key tools/synth.tcl flow/platform.tcl constraints/func.sdc tools/tools.mk,\
+		mkdir -p $(ECO_DIR)/synth && SYNTH_DIR=$(ECO_DIR)/synth $(SYNTHESIZE))
+	@grep -h "cells," $(ECO_DIR)/eco-synth.log | tail -1
+
+# Layout ECO prototype on a copy of the released database, outside make signoff. The release
+# build holds 11_eco.odb and 11_eco.v, and its whole sign-off run the parasitics.
+ECO_RELEASE_DIR ?= $(BUILD_DIR)
+ECO_RELEASE_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
+ECO_LEFS = $(shell echo 'source flow/platform.tcl; puts [concat $$cell_lefs $$macro_lefs]' | tclsh)
+ECO_LIBS = $(shell echo 'source flow/platform.tcl; puts [corner_libs SS]' | tclsh)
+
+.PHONY: eco-cones eco-layout
+eco-cones: private BUILD_DIR := $(ECO_DIR)
+eco-cones: eco-synth
+	$(call stage,eco-cones,$(ECO_DIR)/eco-synth.key $(ECO_RELEASE_DIR)/11_eco.v scripts/eco_cones.py,\
+		mkdir -p $(ECO_DIR)/release/parasitics && \
+		cp $(ECO_RELEASE_DIR)/11_eco.odb $(ECO_RELEASE_DIR)/11_eco.def $(ECO_RELEASE_DIR)/11_eco.v $(ECO_DIR)/release/ && \
+		cp $(ECO_RELEASE_PARASITICS)/SS.spef $(ECO_RELEASE_PARASITICS)/TT.spef $(ECO_RELEASE_PARASITICS)/FF.spef $(ECO_DIR)/release/parasitics/ && \
+		python3 scripts/eco_cones.py --old $(ECO_DIR)/release/11_eco.v --new $(ECO_DIR)/synth/$(DESIGN).v \
+			--lef $(ECO_LEFS) --liberty $(ECO_LIBS) --ignore-port scan_out --tcl $(ECO_DIR)/eco_patch.tcl)
+	@grep -h "^eco_cones:" $(ECO_DIR)/eco-cones.log
+
+eco-layout: private BUILD_DIR := $(ECO_DIR)
+eco-layout: eco-cones
+	$(call stage,eco-layout,$(ECO_DIR)/eco-cones.key flow/eco_function.tcl flow/settings/route.tcl flow/settings/cts.tcl flow/settings/finish.tcl flow/settings/global_place.tcl $(LAYOUT_HOOKS) $(COMMON),\
+		ROUTE_THREADS=$(LAYOUT_THREADS) $(LAYOUT) flow/eco_function.tcl)
+	@grep -h "^ECO:" $(ECO_DIR)/eco-layout.log
+	@head -4 $(ECO_DIR)/reports/12_eco_timing.txt
+
 # Run the testbench on the patched copy with the ECO cases
 eco-bench: eco-rtl
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only design,bench --out build/signoff/$(DESIGN)-eco

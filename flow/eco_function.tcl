@@ -1,0 +1,305 @@
+# Functional ECO on the released layout
+
+source flow/common.tcl
+source flow/settings/global_place.tcl
+source flow/settings/cts.tcl
+source flow/settings/route.tcl
+source flow/settings/finish.tcl
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+    source $::env(LAYOUT_HOOKS)
+}
+
+read_db $build/release/11_eco.odb
+read_views 0
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_tree_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+
+# Write the timing of a stage: setup at SS, hold at FF, and the limits
+proc report_stage {stem} {
+    global reports report_paths
+    report_tns -digits 1 > $reports/${stem}_timing.txt
+    report_wns -digits 1 >> $reports/${stem}_timing.txt
+    report_worst_slack -max -digits 1 >> $reports/${stem}_timing.txt
+    report_worst_slack -min -digits 1 >> $reports/${stem}_timing.txt
+    report_checks -path_delay max -corner SS -group_path_count $report_paths -format end >> $reports/${stem}_timing.txt
+    report_checks -path_delay min -corner FF -group_path_count $report_paths -format end >> $reports/${stem}_timing.txt
+    report_checks -path_delay max -corner SS -fields {slew cap fanout} -digits 1 > $reports/${stem}_worst.txt
+    report_checks -path_delay min -corner FF -fields {slew cap fanout} -digits 1 >> $reports/${stem}_worst.txt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stem}_electrical.txt
+}
+
+# Time the release on its sign-off parasitics
+foreach corner {SS TT FF} {
+    read_spef -corner $corner $build/release/parasitics/$corner.spef
+}
+report_stage 12_eco_before
+
+# Note where every cell stands, to lock the unchanged ones later
+set block [ord::get_db_block]
+set standing [dict create]
+foreach inst [$block getInsts] {
+    dict set standing [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+set cells_before [llength [$block getInsts]]
+
+remove_fillers
+global_route -start_incremental
+
+# Read the patch: new cells, the nets they use and the endpoints they drive
+source $build/eco_patch.tcl
+
+# Find the net that a name of the new netlist stands for
+proc patch_net {name} {
+    global block eco_net_source
+    lassign [dict get $eco_net_source $name] kind first second
+    switch $kind {
+        new {
+            set net [$block findNet $first]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block $first]
+            }
+        }
+        old {
+            if {$first eq "port"} {
+                set net [[$block findBTerm $second] getNet]
+            } else {
+                set inst [$block findInst $first]
+                if {$inst eq "NULL"} {
+                    error "patch: the layout has no cell $first"
+                }
+                set net [[$inst findITerm $second] getNet]
+            }
+        }
+    }
+    if {$net eq "NULL"} {
+        error "patch: no net for $name"
+    }
+    return $net
+}
+set eco_net_source [dict create {*}$eco_nets]
+
+# Add the new cells
+set added {}
+foreach entry $eco_cells {
+    lassign $entry name master_name connections
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "patch: no master $master_name"
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    foreach {pin net_name} $connections {
+        [$inst findITerm $pin] connect [patch_net $net_name]
+    }
+    lappend added $inst
+}
+
+# Move each changed endpoint to its new cone, keeping its old net for the sweep
+set released {}
+foreach entry $eco_endpoints {
+    lassign $entry kind cell pin net_name
+    set iterm [[$block findInst $cell] findITerm $pin]
+    lappend released [[$iterm getNet] getName]
+    $iterm disconnect
+    $iterm connect [patch_net $net_name]
+}
+puts "ECO: [llength $added] cells added, [llength $eco_endpoints] endpoints moved"
+
+# Sweep the cells that now drive nothing, back through their fan-in
+set removed 0
+set removed_names {}
+set queue $released
+while {[llength $queue]} {
+    set net [$block findNet [lindex $queue 0]]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    set driver NULL
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    if {$loads} continue
+    if {$driver eq "NULL"} {
+        odb::dbNet_destroy $net
+        continue
+    }
+    set master [$driver getMaster]
+    if {[$master isBlock] || [$master isSequential] || [string match TIE* [$master getName]]} continue
+    set busy 0
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+        set pin_net [$iterm getNet]
+        if {$pin_net eq "NULL" || [$pin_net getSigType] in {POWER GROUND}} continue
+        if {[$iterm isOutputSignal]} {
+            if {[$pin_net getName] ne [$net getName] && [llength [$pin_net getITerms]] > 1} {
+                set busy 1
+            }
+        } else {
+            lappend inputs [$pin_net getName]
+        }
+    }
+    if {$busy} continue
+    lappend removed_names [$driver getName]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+    lappend queue {*}$inputs
+}
+puts "ECO: $removed cells of the old cones removed"
+set channel [open $reports/12_eco_removed.txt w]
+puts $channel [join [lsort $removed_names] \n]
+close $channel
+
+# Place each new cell at the mean of the pins that it connects to, in passes, because a cell
+# between two new cells has no placed neighbor until they are placed
+set unplaced $added
+for {set pass 0} {$pass < 20 && [llength $unplaced]} {incr pass} {
+    set waiting {}
+    foreach inst $unplaced {
+        set xs {}
+        set ys {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            foreach other [$net getITerms] {
+                set other_inst [$other getInst]
+                if {$other_inst eq $inst || [$other_inst getPlacementStatus] eq "NONE"} continue
+                lassign [$other_inst getLocation] x y
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        if {[llength $xs] == 0} {
+            lappend waiting $inst
+            continue
+        }
+        set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+        set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
+    set unplaced $waiting
+}
+if {[llength $unplaced]} {
+    error "ECO: [llength $unplaced] new cells touch no placed cell"
+}
+
+# Lock the unchanged cells while repair and legalization run, so that only new and resized
+# cells move, then give every released cell its status back
+proc lock_released {} {
+    global block standing
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $standing $name] && [$inst getPlacementStatus] eq "PLACED" &&
+            [lindex [dict get $standing $name] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+}
+proc unlock_released {} {
+    global block standing
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $standing $name]} {
+            $inst setPlacementStatus [lindex [dict get $standing $name] 2]
+        }
+    }
+}
+lock_released
+detailed_placement
+
+# Repair the new cones on placement parasitics, with every released cell dont_touch so that
+# repair sizes and buffers the new cells alone
+estimate_parasitics -placement
+report_stage 12_eco_placed
+set_dont_touch [get_cells *]
+unset_dont_touch [get_cells eco_*]
+repair_design
+if {[sta::worst_slack -max] < $eco_setup_margin} {
+    repair_timing -setup -setup_margin $eco_setup_margin
+}
+if {[sta::worst_slack -min] < $eco_hold_margin} {
+    repair_timing -hold -hold_margin $eco_hold_margin
+}
+unset_dont_touch [get_cells *]
+detailed_placement
+unlock_released
+check_placement -verbose
+
+# List what changed against the release: new, resized and moved cells
+set changed {}
+set resized 0
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $standing $name]} {
+        lappend changed $inst
+        continue
+    }
+    lassign [dict get $standing $name] master location status
+    if {$master ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+        incr resized
+    } elseif {$location ne [$inst getLocation]} {
+        lappend changed $inst
+        incr moved
+        if {$moved <= 5} {
+            puts "ECO: moved [$inst getName] ([[$inst getMaster] getName], $status) from $location to [$inst getLocation]"
+        }
+    }
+}
+puts "ECO: [llength $changed] cells new, resized or moved ($resized resized, $moved moved)"
+
+# Refill the rows, then take up the wires of every net whose pins changed or moved
+filler_placement $fill_cells
+connect_supplies
+set nets [dict create]
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set nets [$net getName] $net
+        }
+    }
+}
+dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "ECO: [dict size $nets] nets to route again"
+global_route -end_incremental -congestion_report_file $reports/12_eco_congestion.rpt
+estimate_parasitics -global_routing
+report_stage 12_eco_global_route
+
+# Route the changed nets in detail
+set threads [thread_count]
+set_thread_count $route_threads
+detailed_route -output_drc $reports/12_eco_drc.rpt -droute_end_iter $route_iterations \
+    -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1] \
+    -verbose 1
+set_thread_count $threads
+filler_placement $gap_fill_cells
+connect_supplies
+check_placement -verbose
+check_supplies
+save_stage 12_eco
+write_verilog $build/12_eco.v
+puts "ECO: [llength [$block getInsts]] cells against $cells_before before, fill included"
+
+# Time the result on its own extraction
+dict for {layer ohms} $cut_resistance {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/12_eco.spef
+read_spef $build/12_eco.spef
+report_stage 12_eco
