@@ -221,12 +221,16 @@ report_stage 12_eco_placed
 set_dont_touch [get_cells *]
 unset_dont_touch [get_cells eco_*]
 repair_design
-if {[sta::worst_slack -max] < $eco_setup_margin} {
-    repair_timing -setup -setup_margin $eco_setup_margin
+
+# Leave setup margin for the routes, which placement parasitics do not foresee
+set placed_setup_margin 40
+if {[sta::worst_slack -max] < $placed_setup_margin} {
+    repair_timing -setup -setup_margin $placed_setup_margin
 }
 if {[sta::worst_slack -min] < $eco_hold_margin} {
     repair_timing -hold -hold_margin $eco_hold_margin
 }
+report_stage 12_eco_repaired
 unset_dont_touch [get_cells *]
 detailed_placement
 unlock_released
@@ -292,6 +296,10 @@ check_placement -verbose
 check_supplies
 save_stage 12_eco
 write_verilog $build/12_eco.v
+set lefs [concat $tech_lef $cell_lefs $macro_lefs]
+exec klayout -zz -r flow/gds_merge.py -rd def_file=$build/12_eco.def -rd tech=$klayout_tech \
+    -rd lefs=$lefs -rd gds=$cell_gds_files -rd allow_empty=[join $empty_cells |] \
+    -rd out=$build/12_eco.gds >@ stdout 2>@ stderr
 puts "ECO: [llength [$block getInsts]] cells against $cells_before before, fill included"
 
 # Time the result on its own extraction

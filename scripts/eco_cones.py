@@ -234,10 +234,8 @@ def main():
     print(f"eco_cones: {len(old.cells)} cells in the layout, {len(new.cells)} in the new netlist", flush=True)
 
     # simulate both on the same patterns, named by register, macro and port
-    old_visit, old_values = old.signatures(functions, args.width)
-    new_visit, new_values = new.signatures(functions, args.width)
-    for net in old.driver:
-        old_visit(net)
+    old_visit, _ = old.signatures(functions, args.width)
+    new_visit, _ = new.signatures(functions, args.width)
     old_points = old.endpoints()
     new_points = new.endpoints()
     missing = sorted(set(new_points) - set(old_points))
@@ -262,21 +260,9 @@ def main():
         print(f"eco_cones: {len(widened)} more endpoints of the same registers taken")
         changed = sorted(changed + widened)
 
-    # index the layout's nets by value; a constant is taken only from a tie cell
-    mask = (1 << args.width) - 1
-    known = {}
-    for net, value in old_values.items():
-        driver = old.driver.get(net)
-        if driver is None:
-            if net in old.inputs:
-                known.setdefault(value, ("port", net))
-            continue
-        master = old.cells[driver[0]][0]
-        if value in (0, mask) and not master.startswith("TIE"):
-            continue
-        known.setdefault(value, driver)
-
-    # collect the new gates, stopping at nets that the layout already computes
+    # Copy the new cones whole, back to registers, macros and ports, which keep their names
+    # in the layout. A net of the layout that merely agrees on the patterns is never taken,
+    # because the change shows in too few patterns to tell such nets apart.
     cells = {}
     nets = {}
     stack = [new_points[point] for point in changed]
@@ -284,22 +270,27 @@ def main():
         net = stack.pop()
         if net in nets:
             continue
-        value = new_visit(net)
-        if value in known:
-            nets[net] = ("old",) + known[value]
+        if net in new.inputs:
+            nets[net] = ("old", "port", net)
             continue
         driver = new.driver.get(net)
-        if driver is None or SEQUENTIAL.match(new.cells[driver[0]][0]):
-            print(f"FAIL {net} has no counterpart in the layout")
+        if driver is None:
+            print(f"FAIL {net} has no driver in the new netlist")
             return 1
-        cell = driver[0]
+        cell, pin = driver
+        if SEQUENTIAL.match(new.cells[cell][0]):
+            if cell not in old.cells or old.driver.get(old.cells[cell][1].get(pin)) != (cell, pin):
+                print(f"FAIL {cell}/{pin} is not in the layout")
+                return 1
+            nets[net] = ("old", cell, pin)
+            continue
         nets[net] = ("new", net)
         if cell not in cells:
             cells[cell] = new.cells[cell]
             stack.extend(pin_net for _, pin_net in new.cell_inputs[cell])
     masters = collections.Counter(cell_function_name(master) for master, _ in cells.values())
     print(f"eco_cones: {len(cells)} new cells, {sum(1 for n in nets.values() if n[0] == 'new')} new nets, "
-          f"{sum(1 for n in nets.values() if n[0] == 'old')} nets of the layout reused")
+          f"{sum(1 for n in nets.values() if n[0] == 'old')} register, macro and port pins of the layout used")
     print("eco_cones: " + " ".join(f"{master} {count}" for master, count in sorted(masters.items())))
 
     # write the patch as Tcl lists
