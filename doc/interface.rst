@@ -924,9 +924,9 @@ estimate is exactly 0 (both parts 0) is skipped as a null tone is, and the odd
 tone takes its other neighbor's estimate alone. An odd tone whose two even
 neighbors are both dead then gets no estimate and reports as a dead tone. In
 dead_ltf2x, tones 237 and 239 read flat code 801 and coef_exp 10, as tones 236
-and 240 do, and the packet's EVM is -42.9 dB. The ECO has been proved in RTL
-simulation only and is not in the layout, so release 1.0.1 reports as the table
-above gives. These figures come from ``python3 model/make_cases.py --eco`` at
+and 240 do, and the packet's EVM is -42.9 dB. The layout of release 1.0.1 does
+not contain the ECO, so release 1.0.1 reports as the table above gives. These
+figures come from ``python3 model/make_cases.py --eco`` at
 commit 1c9434d, and the testbench matched them on the patched RTL in ``signoff
 run signoff/potomac-eco.toml -j 2 --only bench`` at commit 9cae623.
 

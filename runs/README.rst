@@ -273,3 +273,13 @@ sign-off command writes it (``make signoff SIGNOFF_FLAGS=--record``), and its
      -
      -
      - eco-dead-neighbor.rst
+   * - Layout ECO prototype for the dead neighbor, whole cones
+     - a48df33 on the release 1.0.1 database
+     - ECO, ``--only frozen,equiv,slack,electrical,clocks,placement,routing``
+     - +54.5
+     - 0
+     - +12.2
+     -
+     - 0
+     - 9,928
+     - eco-dead-neighbor.rst

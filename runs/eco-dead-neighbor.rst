@@ -98,11 +98,101 @@ files, with the bench at 55 s.
      - -22.9 dB
      - -42.9 dB
 
+Layout prototype
+----------------
+
+``make eco-layout`` applies the change to a copy of the routed database of release
+1.0.1 (``11_eco.odb`` of its build, with the parasitics of its whole sign-off
+run). It synthesizes the patched copy with the release's script (59,093 cells
+against 59,089), finds the registers whose logic changes by simulating the
+released netlist and the new one on the same 32,768 patterns, and writes their
+new cones as a patch. The layout script adds the cells near their pins, removes
+the cells that then drive nothing, repairs with every released cell dont_touch
+and locked, and routes the changed nets. Synthesis took 7 s, the cone search
+18 s and the layout 40 s at four threads.
+
+The first patch took a net of the layout wherever the new netlist had a net
+with the same simulated values, and needed only 210 cells. The change shows in
+only one to three of the 32,768 patterns, so some of those nets were not equal,
+and the sign-off equivalence failed:
+
+::
+
+    FAIL  equiv        5 of 6 items passed, 148 s
+            fail registers: 12 of 10891 registers' next states differ from the synthesised netlist: tone.slicer.error_i[10], tone.slicer.error_i[16], tone.slicer.error_i[1], tone.slicer.error_i[3], tone.slicer.error_i[5] and 7 more
+
+The patch now copies the whole cone of each changed register back to
+registers, macros and ports. The changed registers are the slicer's error
+registers, which hold the estimate during an LTF sweep and are the reciprocal's
+input. The patterns show 26 of their 36 bits, and all 36 are taken. Without
+setup margin the routed result missed setup by 15.3 ps on its own extraction,
+so repair on placement parasitics now keeps 40 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0.1
+     - Cones matched by value
+     - Whole cones, no margin
+     - Whole cones, 40 ps margin
+   * - Patch cells
+     -
+     - 210
+     - 1,042
+     - 1,042
+   * - Cells added, removed
+     -
+     - 337, 44
+     - 1,143, 709
+     - 1,587, 709
+   * - Released cells moved or resized
+     -
+     - 0
+     - 0
+     - 0
+   * - Setup, hold on the script's extraction (ps)
+     - +20.3, +11.8
+     - +20.5, +11.8
+     - -15.3, +11.8
+     - +41.9, +11.8
+   * - Router violations
+     - 0
+     - 0
+     - 0
+     - 0
+   * - Sign-off equivalence
+     - pass
+     - 12 registers differ
+     - pass
+     - pass
+
+On the last layout, ``signoff run signoff/potomac-eco.toml -j 6 --only
+frozen,equiv,slack,electrical,clocks,placement,routing`` passed all seven
+checks at commit a48df33:
+
+::
+
+    PASS  frozen       7 of 7 items passed, 116 s
+            note: logic: frozen.except allows 36 changes
+    PASS  slack        36 of 36 items passed, 160 s
+    PASS  equiv        6 of 6 items passed, 161 s
+    figures: die_area_um2=1.0244e+05 core_area_um2=99431 cell_area_um2=9927.5 wire_length_um=6.9554e+05 period_ns=1 setup_slack_ns=0.054517 hold_slack_ns=0.012213
+
+Setup improves from the release's +31.6 ps to +54.5 ps because the release's
+worst path ended at a slicer error register, whose cone the ECO replaces. The
+worst path now runs into the equalizer. Cell area grows from 9,852 to 9,928
+um^2 and wire length from 683,210 to 695,540 um.
+
 Not done
 --------
 
-The ECO exists in RTL simulation only. Coverage, mutants, gate-level
-simulation and equivalence were not run on the patched copy, and the ECO's
-configuration has no [frozen] table, no targets of its own and no file views,
-so it can run ``design`` and ``bench`` alone. ``make signoff`` does not run it,
-and the layout of release 1.0.1 does not contain the change.
+The layout exists only as the prototype's result in ``build/eco/`` and is not
+part of ``make signoff``. It was not judged for antennas, the power grid, IR
+drop, power, DRC, LVS, crossings, structure or the rtl comparison, and the
+project's own checks (scan shift, reset, clock tree and the rest) were not run
+on it. Coverage and mutants were not run on the patched copy. The ECO's
+configuration has no targets of its own yet, and the except list of its
+[frozen] table is written for this patch. The patterns found the changed
+registers here, but a change that shows in still fewer patterns could hide a
+whole register, and only the sign-off equivalence catches that.
