@@ -100,6 +100,9 @@ foreach entry $eco_cells {
 set released {}
 foreach entry $eco_endpoints {
     lassign $entry kind cell pin net_name
+    if {$kind ne "pin"} {
+        error "patch: an output port ([lindex $entry 1]) changes, which this script does not handle"
+    }
     set iterm [[$block findInst $cell] findITerm $pin]
     lappend released [[$iterm getNet] getName]
     $iterm disconnect
