@@ -179,6 +179,23 @@ checks at commit a48df33:
     PASS  equiv        6 of 6 items passed, 161 s
     figures: die_area_um2=1.0244e+05 core_area_um2=99431 cell_area_um2=9927.5 wire_length_um=6.9554e+05 period_ns=1 setup_slack_ns=0.054517 hold_slack_ns=0.012213
 
+The gate-level runs of the testbench with the ECO cases, ``signoff run
+signoff/potomac-eco.toml -j 6 --only gatesim`` at commit b2bd77f, passed on the
+resynthesized netlist and on the netlist of the ECO layout, from three random
+starts and from all ones. The orders run holds dead_ltf2x in each.
+
+::
+
+    PASS  gatesim      22 of 22 items passed, 451 s
+
+With the release's port budgets, scan entry and crossings added to the ECO's
+configuration, ``signoff run signoff/potomac-eco.toml -j 6 --only
+structure,crossings,grid,lvs,macros,power,ir,corners,parasitics,sdc,constrained,exceptions,antenna,drc``
+passed all thirteen checks that apply in 1,229 s (antenna is not applicable in
+ASAP7). DRC found no violation in its 216 windows, with 145,259 stock markers
+against 142,684 for the release, and the drop on VDD stays at 1.58%. Power at
+the workload is 151.13 mW against 151.06 mW.
+
 Setup improves from the release's +31.6 ps to +54.5 ps because the release's
 worst path ended at a slicer error register, whose cone the ECO replaces. The
 worst path now runs into the equalizer. Cell area grows from 9,852 to 9,928
@@ -187,12 +204,12 @@ um^2 and wire length from 683,210 to 695,540 um.
 Not done
 --------
 
-The layout exists only as the prototype's result in ``build/eco/`` and is not
-part of ``make signoff``. It was not judged for antennas, the power grid, IR
-drop, power, DRC, LVS, crossings, structure or the rtl comparison, and the
-project's own checks (scan shift, reset, clock tree and the rest) were not run
-on it. Coverage and mutants were not run on the patched copy. The ECO's
-configuration has no targets of its own yet, and the except list of its
-[frozen] table is written for this patch. The patterns found the changed
+The layout exists only as the prototype's result in ``build/eco/``, built from a
+copy of the release's database, and ``make signoff`` does not run it. Of the
+sign-off checks, the rtl comparison, coverage, mutants, size, goals and record
+were not run on the ECO, and bench and design ran only in the RTL rows above.
+The project's own checks (scan shift, reset, clock tree, threshold and clock
+gate shares, IR map) and the hand-off views were not run on it. The except list
+of the [frozen] table is written for this patch. The patterns found the changed
 registers here, but a change that shows in still fewer patterns could hide a
 whole register, and only the sign-off equivalence catches that.
