@@ -263,3 +263,23 @@ sign-off command writes it (``make signoff SIGNOFF_FLAGS=--record``), and its
      - 0
      - 9,852
      - release-1.0.1.rst
+   * - Bench, dead-neighbor ECO on the patched copy
+     - 9cae623 (and the frozen RTL with the ECO cases)
+     - RTL simulation
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco-dead-neighbor.rst
+   * - Layout ECO prototype for the dead neighbor, whole cones
+     - a48df33 on the release 1.0.1 database
+     - ECO, ``--only frozen,equiv,slack,electrical,clocks,placement,routing``
+     - +54.5
+     - 0
+     - +12.2
+     -
+     - 0
+     - 9,928
+     - eco-dead-neighbor.rst

@@ -1,0 +1,215 @@
+Dead-neighbor ECO in RTL simulation
+===================================
+
+After a 2x LTF the interpolation of release 1.0.1 decides from the roles alone
+whether an even neighbor is usable. An odd tone next to a dead even tone
+(estimate exactly 0) therefore averages that 0 in, and its estimate is halved.
+The interface specification (Dead tones) gives this behavior as built. Release
+1.0.1 is frozen, so the change that skips a dead neighbor is a functional ECO.
+
+Fix
+---
+
+The frozen RTL and testbench are not edited. ``make eco-rtl`` copies them to
+``build/eco/`` and applies two patches from ``eco/``. The RTL patch adds one
+term to each usable flag in tone_interpolate, so that an even neighbor counts
+only when one of its parts is not 0:
+
+::
+
+    wire lower_usable = lower_role[0] & ~own_role[3] & (|{lower_i, lower_q});
+    wire upper_usable = upper_role[0] & ~upper_role[3] & (|{upper_i, upper_q});
+
+The testbench patch reads the case folder from ``+cases``, with ``tests/cases``
+as before by default. The model has the same rule behind ``--eco``, which
+writes every case into ``eco/cases/``. Only the store and summary files of
+dead_ltf2x differ from ``tests/cases/``, and ``python3 model/make_cases.py
+--check`` still passes on the released cases (75 passed, 0 failed). The stage
+was seen to stop on a patch whose hunk needed an offset of 4 lines and on one
+whose context no longer matched.
+
+The new configuration ``signoff/potomac-eco.toml`` includes the same locked
+limits and reads ``eco/design.json``, which names the patched copy and runs
+every bench entry with ``+cases=eco/cases``. On the frozen RTL, the patched
+testbench with the ECO cases fails in the orders run:
+
+::
+
+    FAIL dead_ltf2x packet 0: summary word 3 is 0x000000000196c186, model 0x0000000000040f9b (3% or 0.3 dB plus 2^10)
+    FAIL dead_ltf2x: store pair 17 (tones 17 and 239) coef_b differs: got 0x01b709aa800a87239acdab69bf6c6a13, model 0x01b70901000c8723aacdab69bf6c6a13
+    FAIL dead_ltf2x: store pair 19 (tones 19 and 237) coef_b differs: got 0x0dd447ae800a87239acfab4ebebc7a13, model 0x0dd44701800c8723aacfab4ebebc7a13
+
+These are the lines that the scratch change of the model gave before (Dead even
+tone next to interpolated odd tones), so the committed ECO model agrees with
+it.
+
+Results
+-------
+
+The three bench rows ran side by side at commit 9cae623 with ``signoff run
+CONFIG -j 2 --only bench``. The frozen RTL with the ECO cases used a scratch
+configuration in ``build/`` that differs from ``signoff/potomac-eco.toml`` only
+in its RTL files. The simulation time is the sum of the eleven runs' wall times
+in their logs, and the rest of the total is the simulator's build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Cases
+     - Bench
+     - Total
+     - Simulation
+   * - Frozen
+     - ``tests/cases``
+     - 15 of 15
+     - 62 s
+     - 13.1 s
+   * - Frozen
+     - ``eco/cases``
+     - 14 of 15, orders fails on dead_ltf2x
+     - 60 s
+     - 13.1 s
+   * - Patched
+     - ``eco/cases``
+     - 15 of 15
+     - 61 s
+     - 12.9 s
+
+``make eco-bench`` (design and bench, ``-j 4``) passed both checks on the same
+files, with the bench at 55 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - dead_ltf2x in the model
+     - Release 1.0.1
+     - ECO
+   * - Flat code of tones 237 and 239
+     - 673
+     - 801
+   * - coef_exp of tones 237 and 239
+     - 9
+     - 10
+   * - Summary word 3
+     - 0x196c186
+     - 0x40f9b
+   * - EVM
+     - -22.9 dB
+     - -42.9 dB
+
+Layout prototype
+----------------
+
+``make eco-layout`` applies the change to a copy of the routed database of release
+1.0.1 (``11_eco.odb`` of its build, with the parasitics of its whole sign-off
+run). It synthesizes the patched copy with the release's script (59,093 cells
+against 59,089), finds the registers whose logic changes by simulating the
+released netlist and the new one on the same 32,768 patterns, and writes their
+new cones as a patch. The layout script adds the cells near their pins, removes
+the cells that then drive nothing, repairs with every released cell dont_touch
+and locked, and routes the changed nets. Synthesis took 7 s, the cone search
+18 s and the layout 40 s at four threads.
+
+The first patch took a net of the layout wherever the new netlist had a net
+with the same simulated values, and needed only 210 cells. The change shows in
+only one to three of the 32,768 patterns, so some of those nets were not equal,
+and the sign-off equivalence failed:
+
+::
+
+    FAIL  equiv        5 of 6 items passed, 148 s
+            fail registers: 12 of 10891 registers' next states differ from the synthesised netlist: tone.slicer.error_i[10], tone.slicer.error_i[16], tone.slicer.error_i[1], tone.slicer.error_i[3], tone.slicer.error_i[5] and 7 more
+
+The patch now copies the whole cone of each changed register back to
+registers, macros and ports. The changed registers are the slicer's error
+registers, which hold the estimate during an LTF sweep and are the reciprocal's
+input. The patterns show 26 of their 36 bits, and all 36 are taken. Without
+setup margin the routed result missed setup by 15.3 ps on its own extraction,
+so repair on placement parasitics now keeps 40 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0.1
+     - Cones matched by value
+     - Whole cones, no margin
+     - Whole cones, 40 ps margin
+   * - Patch cells
+     -
+     - 210
+     - 1,042
+     - 1,042
+   * - Cells added, removed
+     -
+     - 337, 44
+     - 1,143, 709
+     - 1,587, 709
+   * - Released cells moved or resized
+     -
+     - 0
+     - 0
+     - 0
+   * - Setup, hold on the script's extraction (ps)
+     - +20.3, +11.8
+     - +20.5, +11.8
+     - -15.3, +11.8
+     - +41.9, +11.8
+   * - Router violations
+     - 0
+     - 0
+     - 0
+     - 0
+   * - Sign-off equivalence
+     - pass
+     - 12 registers differ
+     - pass
+     - pass
+
+On the last layout, ``signoff run signoff/potomac-eco.toml -j 6 --only
+frozen,equiv,slack,electrical,clocks,placement,routing`` passed all seven
+checks at commit a48df33:
+
+::
+
+    PASS  frozen       7 of 7 items passed, 116 s
+            note: logic: frozen.except allows 36 changes
+    PASS  slack        36 of 36 items passed, 160 s
+    PASS  equiv        6 of 6 items passed, 161 s
+    figures: die_area_um2=1.0244e+05 core_area_um2=99431 cell_area_um2=9927.5 wire_length_um=6.9554e+05 period_ns=1 setup_slack_ns=0.054517 hold_slack_ns=0.012213
+
+The gate-level runs of the testbench with the ECO cases, ``signoff run
+signoff/potomac-eco.toml -j 6 --only gatesim`` at commit b2bd77f, passed on the
+resynthesized netlist and on the netlist of the ECO layout, from three random
+starts and from all ones. The orders run holds dead_ltf2x in each.
+
+::
+
+    PASS  gatesim      22 of 22 items passed, 451 s
+
+With the release's port budgets, scan entry and crossings added to the ECO's
+configuration, ``signoff run signoff/potomac-eco.toml -j 6 --only
+structure,crossings,grid,lvs,macros,power,ir,corners,parasitics,sdc,constrained,exceptions,antenna,drc``
+passed all thirteen checks that apply in 1,229 s (antenna is not applicable in
+ASAP7). DRC found no violation in its 216 windows, with 145,259 stock markers
+against 142,684 for the release, and the drop on VDD stays at 1.58%. Power at
+the workload is 151.13 mW against 151.06 mW.
+
+Setup improves from the release's +31.6 ps to +54.5 ps because the release's
+worst path ended at a slicer error register, whose cone the ECO replaces. The
+worst path now runs into the equalizer. Cell area grows from 9,852 to 9,928
+um^2 and wire length from 683,210 to 695,540 um.
+
+Not done
+--------
+
+The layout exists only as the prototype's result in ``build/eco/``, built from a
+copy of the release's database, and ``make signoff`` does not run it. Of the
+sign-off checks, the rtl comparison, coverage, mutants, size, goals and record
+were not run on the ECO, and bench and design ran only in the RTL rows above.
+The project's own checks (scan shift, reset, clock tree, threshold and clock
+gate shares, IR map) and the hand-off views were not run on it. The except list
+of the [frozen] table is written for this patch. The patterns found the changed
+registers here, but a change that shows in still fewer patterns could hide a
+whole register, and only the sign-off equivalence catches that.
