@@ -76,7 +76,8 @@ in this release:
   low and its data errors grow (``dead_ltf2x``: -22.9 dB against -43.0 dB for a
   dead tone after a 1x LTF). A user would expect the interpolation to skip a
   dead neighbor. That needs a change of the RTL, which this release does not
-  make.
+  contain. It is prepared as a functional ECO in ``eco/`` for release 1.1 and
+  is not signed off.
 - A received 0 decides to the innermost point, so the error words cannot show
   the power that a dead data tone lacks. The flatness words and the store show
   it.

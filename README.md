@@ -125,9 +125,16 @@ Other targets:
   floor -22.9 dB, against -43.0 dB for a dead tone after a 1x LTF). A user would
   expect the interpolation to skip a dead neighbor, as it skips a null tone.
   That needs a change of the RTL, made as a functional ECO on the released
-  layout, which this release does not make. The case holds the behavior as
+  layout, which release 1.0.1 does not contain. The case holds the behavior as
   built, and the interface specification (Dead tones) gives what the block
-  reports (run record "Dead even tone next to interpolated odd tones").
+  reports (run record "Dead even tone next to interpolated odd tones"). The ECO
+  for release 1.1 is prepared in `eco/` (`eco/README.rst`): its RTL patch passes
+  the bench with the ECO's cases, and a prototype on a copy of the released
+  layout passed the frozen, equivalence, slack, gate-level, DRC, LVS and 15
+  other checks of the ECO's own configuration, each run with `--only` (run
+  record "Dead-neighbor ECO in RTL simulation"). `make signoff` does not
+  run it yet, and the ECO's rtl, coverage, mutants, size, goals and record checks,
+  the own checks and its views were not run.
 - A dead data tone decides to the innermost point, so the error words cannot
   show the power that it lacks; the flatness words and the store show it. A
   tone whose estimate is small but not exactly 0 was not simulated.
