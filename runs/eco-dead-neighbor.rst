@@ -201,14 +201,37 @@ worst path ended at a slicer error register, whose cone the ECO replaces. The
 worst path now runs into the equalizer. Cell area grows from 9,852 to 9,928
 um^2 and wire length from 683,210 to 695,540 um.
 
+Whole run on the prototype
+--------------------------
+
+``signoff run signoff/potomac-eco.toml -j 4`` at commit 9ae82b4, on the
+prototype's layout and with its own ``--out``, ran every check of the ECO's
+configuration. The mutants ran on the patched RTL with the ECO's cases (28 of
+30 and 17 of 20, the default draw):
+
+::
+
+    PASS  frozen       7 of 7 items passed, 170 s
+    PASS  equiv        6 of 6 items passed, 472 s
+    PASS  bench        15 of 15 items passed, 1248 s
+    PASS  coverage     3 of 3 items passed, 1255 s
+    PASS  gatesim      22 of 22 items passed, 1853 s
+    PASS  mutants      2 of 2 items passed, 2973 s
+    PASS  drc          3 of 3 items passed, 3009 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for potomac-eco: run once with --record, and commit it
+    SIGNOFF FAIL potomac-eco (not signed off): 28 passed; failed: record; not applicable: lock, antenna, rebuilt, levels, faults
+
+The record fails because the ECO has no row in ``runs/signoff.csv`` yet. The
+lock was not applicable there, because that worktree stands apart from the
+lock. The checks below stay undone after this run.
+
 Not done
 --------
 
 The layout exists only as the prototype's result in ``build/eco/``, built from a
-copy of the release's database, and ``make signoff`` does not run it. Of the
-sign-off checks, the rtl comparison, coverage, mutants, size, goals and record
-were not run on the ECO, and bench and design ran only in the RTL rows above.
-The project's own checks (scan shift, reset, clock tree, threshold and clock
+copy of the release's database, and ``make signoff`` does not run it. The record
+of the ECO is not written. The project's own checks (scan shift, reset, clock tree, threshold and clock
 gate shares, IR map) and the hand-off views were not run on it. The except list
 of the [frozen] table is written for this patch. The patterns found the changed
 registers here, but a change that shows in still fewer patterns could hide a

@@ -132,9 +132,10 @@ Other targets:
   the bench with the ECO's cases, and a prototype on a copy of the released
   layout passed the frozen, equivalence, slack, gate-level, DRC, LVS and 15
   other checks of the ECO's own configuration, each run with `--only` (run
-  record "Dead-neighbor ECO in RTL simulation"). `make signoff` does not
-  run it yet, and the ECO's rtl, coverage, mutants, size, goals and record checks,
-  the own checks and its views were not run.
+  record "Dead-neighbor ECO in RTL simulation"). A whole run of that
+  configuration on the prototype then passed 28 checks and failed only the
+  record, which has no row for the ECO yet. `make signoff` does not run the ECO
+  yet, and the own checks and the views were not run on it.
 - A dead data tone decides to the innermost point, so the error words cannot
   show the power that it lacks; the flatness words and the store show it. A
   tone whose estimate is small but not exactly 0 was not simulated.
