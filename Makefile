@@ -11,6 +11,11 @@ SIGNOFF_CORES ?= 4
 # Extra sign-off options for the whole run, such as --record to renew runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
+# Functional ECO of release 1.0.1, built and judged in a folder of its own
+ECO_DIR := build/eco
+ECO_PATCHES := eco/dead_neighbor.patch eco/case_folder.patch
+ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)-eco.toml
+
 export DESIGN BUTTERFLIES BUILD_DIR RTL_FILES SYNTH_THREADS EQUIV_THREADS
 
 SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl flow/platform.tcl constraints/func.sdc tools/tools.mk
@@ -97,36 +102,42 @@ image: place
 		openroad -no_init -exit scripts/layout_image.tcl
 	convert $(BUILD_DIR)/layout_full.png -resize 800x $(BUILD_DIR)/layout.png
 
-# Own checks: unknown outputs after reset, scan flush, Vt share, clock-gated share, clock tree, IR map
+# Own checks: unknown outputs after reset, scan flush, Vt share, clock-gated share, clock tree, IR map.
+# CHECK_STAGE and CHECK_CTS_STAGE name the flow stages that the checks need, and are left
+# empty for a layout that another stage built.
 CHECK_NETLIST ?= $(BUILD_DIR)/6_place.v
 CHECK_DEF ?= $(BUILD_DIR)/6_place.def
 CTS_DEF ?= $(BUILD_DIR)/7_cts.def
 SPEF ?=
+CHECK_STAGE ?= place
+CHECK_CTS_STAGE ?= cts
+CHECK_RTL ?= rtl
+IR_FOLDER ?= build/signoff/$(DESIGN)/ir
 
 .PHONY: reset-x reset-x-netlist scan-shift vt-share clock-tree ir-map capture-figures
 
 reset-x: $(RTL_FILES) tb/reset_x_tb.sv tb/models/fakeram7_2048x39.v tb/models/fakeram7_256x256.v
-	SIM_FOURSTATE=$(SIM_FOURSTATE) python3 scripts/reset_x_check.py --seed 1 --work $(BUILD_DIR)/reset_x
+	SIM_FOURSTATE=$(SIM_FOURSTATE) python3 scripts/reset_x_check.py --rtl $(CHECK_RTL) --seed 1 --work $(BUILD_DIR)/reset_x
 
-reset-x-netlist: place
+reset-x-netlist: $(CHECK_STAGE)
 	SIM_FOURSTATE=$(SIM_FOURSTATE) python3 scripts/reset_x_check.py $(CHECK_NETLIST) --seed 1 --work $(BUILD_DIR)/reset_x_netlist
 
-scan-shift: place
+scan-shift: $(CHECK_STAGE)
 	SIM_FOURSTATE=$(SIM_FOURSTATE) python3 scripts/scan_shift_check.py $(CHECK_NETLIST) \
 		--chains $(BUILD_DIR)/reports/scan_chains.txt --seed 1 --work $(BUILD_DIR)/scan_shift
 
-vt-share: place
+vt-share: $(CHECK_STAGE)
 	python3 scripts/vt_share_check.py $(CHECK_DEF)
 
-clock-gate-share: place
+clock-gate-share: $(CHECK_STAGE)
 	python3 scripts/clock_gate_share.py $(CHECK_NETLIST)
 
-clock-tree: cts
+clock-tree: $(CHECK_CTS_STAGE)
 	LAYOUT=$(CTS_DEF) $(if $(SPEF),SPEF=$(SPEF)) $(if $(SPEF_SS),SPEF_SS=$(SPEF_SS) SPEF_TT=$(SPEF_TT) SPEF_FF=$(SPEF_FF)) \
 		openroad -threads 4 -no_init -exit scripts/clock_tree_check.tcl
 
 ir-map:
-	python3 scripts/ir_map.py --folder build/signoff/$(DESIGN)/ir --out $(BUILD_DIR)/ir_map
+	python3 scripts/ir_map.py --folder $(IR_FOLDER) --out $(BUILD_DIR)/ir_map
 
 # Capture placement figures at placement, and on a global route of the clock tree stage
 capture-figures: cts
@@ -162,60 +173,94 @@ eco: routed-signoff
 		PARASITICS=$(ROUTED_SIGNOFF)/parasitics $(LAYOUT) flow/eco.tcl)
 	@head -4 $(BUILD_DIR)/reports/11_eco_timing.txt
 
-# Rebuild everything and run the whole sign-off and the project's own checks. The run's exit
-# status goes through a file, because a pipe into tee would hand make the status of tee.
+# Rebuild everything, ECO included, and run each sign-off configuration and the project's own
+# checks on its layout. A run's exit status goes through a file, because a pipe into tee would
+# hand make the status of tee.
 SIGNOFF_OUT := build/signoff/$(DESIGN)
+ECO_SIGNOFF_OUT := build/signoff/$(DESIGN)-eco
 OWN_CHECKS ?= reset-x reset-x-netlist scan-shift vt-share clock-gate-share clock-tree ir-map
+
+# Run one configuration and the own checks: $(1) configuration, $(2) its output folder, $(3)
+# the build folder for its log and status, $(4) the own checks' settings
+define signoff_run
+	mkdir -p $(2) $(3); rm -f $(3)/signoff.status; \
+	{ signoff run $(1) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(2); \
+		echo $$? > $(3)/signoff.status; } 2>&1 | tee $(3)/signoff.log; \
+	run_status=$$(cat $(3)/signoff.status 2>/dev/null || echo missing); \
+	verdict=$$(grep -h "^SIGNOFF " $(3)/signoff.log | tail -1 | cut -d' ' -f2); \
+	$(MAKE) $(OWN_CHECKS) $(4) || { echo "signoff: an own check failed on the layout of $(1)"; status=1; }; \
+	case "$$run_status:$$verdict" in \
+		0:PASS) echo "signoff: $(1) SIGNOFF PASS" ;; \
+		0:OPEN) echo "signoff: $(1) SIGNOFF OPEN, every failure is in signoff/pending" ;; \
+		*) echo "signoff: $(1) failed or could not be read (exit $$run_status, verdict '$$verdict')"; status=1 ;; \
+	esac
+endef
+
+# The released layout first, then the functional ECO, which starts from its database and
+# parasitics
 signoff: eco
-	@mkdir -p $(SIGNOFF_OUT); status=0; rm -f $(BUILD_DIR)/signoff.status; \
-	{ signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT); \
-		echo $$? > $(BUILD_DIR)/signoff.status; } 2>&1 | tee $(BUILD_DIR)/signoff.log; \
-	run_status=$$(cat $(BUILD_DIR)/signoff.status 2>/dev/null || echo missing); \
-	verdict=$$(grep -h "^SIGNOFF " $(BUILD_DIR)/signoff.log | tail -1 | cut -d' ' -f2); \
-	$(MAKE) $(OWN_CHECKS) \
+	@status=0; \
+	$(call signoff_run,$(SIGNOFF_CONFIG),$(SIGNOFF_OUT),$(BUILD_DIR),\
 		CHECK_NETLIST=$(BUILD_DIR)/11_eco.v CHECK_DEF=$(BUILD_DIR)/11_eco.def CTS_DEF=$(BUILD_DIR)/11_eco.def \
 		SPEF_SS=$(SIGNOFF_OUT)/parasitics/SS.spef SPEF_TT=$(SIGNOFF_OUT)/parasitics/TT.spef \
-		SPEF_FF=$(SIGNOFF_OUT)/parasitics/FF.spef || { echo "signoff: an own check failed"; status=1; }; \
-	case "$$run_status:$$verdict" in \
-		0:PASS) echo "signoff: SIGNOFF PASS" ;; \
-		0:OPEN) echo "signoff: SIGNOFF OPEN, every failure is in signoff/pending" ;; \
-		*) echo "signoff: the sign-off run failed or could not be read (exit $$run_status, verdict '$$verdict')"; status=1 ;; \
-	esac; \
+		SPEF_FF=$(SIGNOFF_OUT)/parasitics/FF.spef); \
+	if $(MAKE) eco-layout; then \
+		$(call signoff_run,$(ECO_SIGNOFF_CONFIG),$(ECO_SIGNOFF_OUT),$(ECO_DIR),\
+			BUILD_DIR=$(ECO_DIR) CHECK_STAGE= CHECK_CTS_STAGE= CHECK_RTL=$(ECO_DIR)/rtl \
+			CHECK_NETLIST=$(ECO_DIR)/12_eco.v CHECK_DEF=$(ECO_DIR)/12_eco.def CTS_DEF=$(ECO_DIR)/12_eco.def \
+			SPEF_SS=$(ECO_SIGNOFF_OUT)/parasitics/SS.spef SPEF_TT=$(ECO_SIGNOFF_OUT)/parasitics/TT.spef \
+			SPEF_FF=$(ECO_SIGNOFF_OUT)/parasitics/FF.spef IR_FOLDER=$(ECO_SIGNOFF_OUT)/ir); \
+	else \
+		echo "signoff: the ECO layout failed, so $(ECO_SIGNOFF_CONFIG) was not run"; status=1; \
+	fi; \
+	if [ $$status -eq 0 ]; then echo "signoff: every configuration and own check passed"; fi; \
 	exit $$status
 
-# Write the hand-off views from the final layout and the whole sign-off run, then load each back
-VIEWS_DIR := $(BUILD_DIR)/views
+# Write the hand-off views from a final layout and its whole sign-off run, then load each back
 PYTHON_EXE ?= python3
 VIEWS_RUN := $(SIGNOFF_OUT)/report.json $(foreach corner,SS TT FF,$(SIGNOFF_OUT)/parasitics/$(corner).spef) \
 	$(foreach net,VDD VSS,$(SIGNOFF_OUT)/ir/$(net).voltage.csv $(SIGNOFF_OUT)/ir/$(net).current.csv) \
 	$(foreach mode,func shift,$(foreach corner,SS TT FF,$(foreach file,effective.sdc sta.tsv,\
 		$(SIGNOFF_OUT)/timing/$(mode)/$(corner)/$(file))))
+ECO_VIEWS_RUN := $(subst $(SIGNOFF_OUT)/,$(ECO_SIGNOFF_OUT)/,$(VIEWS_RUN))
 VIEWS_SCRIPTS := flow/views.tcl scripts/resolve_sdc.tcl scripts/latency_free_arcs.py scripts/ir_map.py scripts/views_check.py scripts/views_check.tcl \
 	constraints/shift.sdc $(COMMON)
 
+# $(1) stage, $(2) the layout's stage key, $(3) the layout's file stem, $(4) its sign-off run,
+# $(5) that run's files
+define write_views
+	@for file in $(5); do \
+		test -s $$file || { echo "$(1): $$file is missing, make signoff writes it"; exit 1; }; \
+	done
+	$(call stage,$(1),$(2) $(5) $(VIEWS_SCRIPTS),\
+		rm -rf $(BUILD_DIR)/views $(BUILD_DIR)/views_work && \
+		for corner in SS TT FF; do for mode in func shift; do \
+			CORNER=$$corner MODE=$$mode LAYOUT_STEM=$(3) SIGNOFF_RUN=$(4) $(LAYOUT) flow/views.tcl || exit 1; \
+		done; done && \
+		python3 scripts/ir_map.py --folder $(4)/ir --out $(BUILD_DIR)/views && \
+		$(PYTHON_EXE) scripts/views_check.py --views $(BUILD_DIR)/views --work $(BUILD_DIR)/views_work --signoff $(4))
+	@cat $(BUILD_DIR)/views/model_vs_layout.txt
+endef
+
+# Release 1.1 hands off the ECO's layout, and the views of release 1.0.1 stay buildable.
 # The views sessions are short reads of the final database, so two threads serve. The setting
 # is private, because the stages before keep their own thread count in their keys.
-views: private LAYOUT_THREADS = 2
-views: eco
-	@for file in $(VIEWS_RUN); do \
-		test -s $$file || { echo "views: $$file is missing, make signoff writes it"; exit 1; }; \
-	done
-	$(call stage,views,$(BUILD_DIR)/eco.key $(VIEWS_RUN) $(VIEWS_SCRIPTS),\
-		rm -rf $(VIEWS_DIR) $(BUILD_DIR)/views_work && \
-		for corner in SS TT FF; do for mode in func shift; do \
-			CORNER=$$corner MODE=$$mode SIGNOFF_RUN=$(SIGNOFF_OUT) $(LAYOUT) flow/views.tcl || exit 1; \
-		done; done && \
-		python3 scripts/ir_map.py --folder $(SIGNOFF_OUT)/ir --out $(VIEWS_DIR) && \
-		$(PYTHON_EXE) scripts/views_check.py --views $(VIEWS_DIR) --work $(BUILD_DIR)/views_work --signoff $(SIGNOFF_OUT))
-	@cat $(VIEWS_DIR)/model_vs_layout.txt
+.PHONY: release-views eco-views
+views: release-views eco-views
+
+release-views: private LAYOUT_THREADS = 2
+release-views: eco
+	$(call write_views,views,$(BUILD_DIR)/eco.key,11_eco,$(SIGNOFF_OUT),$(VIEWS_RUN))
+
+eco-views: private LAYOUT_THREADS = 2
+eco-views: private BUILD_DIR := $(ECO_DIR)
+eco-views: eco-layout
+	$(call write_views,eco-views,$(ECO_DIR)/eco-layout.key,12_eco,$(ECO_SIGNOFF_OUT),$(ECO_VIEWS_RUN))
 
 
 # Functional ECO of release 1.0.1: the frozen RTL and testbench are copied and the patches
 # in eco/ applied to the copy. A hunk that needs an offset or fuzz stops the stage, because
 # the patches must match the frozen files line for line.
-ECO_DIR := build/eco
-ECO_PATCHES := eco/dead_neighbor.patch eco/case_folder.patch
-ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)-eco.toml
 
 .PHONY: eco-rtl eco-bench
 
@@ -244,19 +289,24 @@ eco-synth: eco-rtl
 		mkdir -p $(ECO_DIR)/synth && SYNTH_DIR=$(ECO_DIR)/synth $(SYNTHESIZE))
 	@grep -h "cells," $(ECO_DIR)/eco-synth.log | tail -1
 
-# Layout ECO prototype on a copy of the released database, outside make signoff. The release
-# build holds 11_eco.odb and 11_eco.v, and its whole sign-off run the parasitics.
-ECO_RELEASE_DIR ?= $(BUILD_DIR)
+# Layout ECO on a copy of the released database. The release build holds 11_eco.odb and
+# 11_eco.v, and its whole sign-off run the parasitics. The default is expanded here, because
+# the ECO targets set their own BUILD_DIR.
+RELEASE_BUILD_DIR := $(BUILD_DIR)
+ECO_RELEASE_DIR ?= $(RELEASE_BUILD_DIR)
 ECO_RELEASE_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
+ECO_RELEASE_FILES = $(foreach file,11_eco.odb 11_eco.def 11_eco.v reports/scan_chains.txt,$(ECO_RELEASE_DIR)/$(file)) \
+	$(foreach corner,SS TT FF,$(ECO_RELEASE_PARASITICS)/$(corner).spef)
 ECO_LEFS = $(shell echo 'source flow/platform.tcl; puts [concat $$cell_lefs $$macro_lefs]' | tclsh)
 ECO_LIBS = $(shell echo 'source flow/platform.tcl; puts [corner_libs SS]' | tclsh)
 
 .PHONY: eco-cones eco-layout
 eco-cones: private BUILD_DIR := $(ECO_DIR)
 eco-cones: eco-synth
-	$(call stage,eco-cones,$(ECO_DIR)/eco-synth.key $(ECO_RELEASE_DIR)/11_eco.v scripts/eco_cones.py,\
-		mkdir -p $(ECO_DIR)/release/parasitics && \
+	$(call stage,eco-cones,$(ECO_DIR)/eco-synth.key $(ECO_RELEASE_FILES) scripts/eco_cones.py,\
+		mkdir -p $(ECO_DIR)/release/parasitics $(ECO_DIR)/reports && \
 		cp $(ECO_RELEASE_DIR)/11_eco.odb $(ECO_RELEASE_DIR)/11_eco.def $(ECO_RELEASE_DIR)/11_eco.v $(ECO_DIR)/release/ && \
+		cp $(ECO_RELEASE_DIR)/reports/scan_chains.txt $(ECO_DIR)/reports/ && \
 		cp $(ECO_RELEASE_PARASITICS)/SS.spef $(ECO_RELEASE_PARASITICS)/TT.spef $(ECO_RELEASE_PARASITICS)/FF.spef $(ECO_DIR)/release/parasitics/ && \
 		python3 scripts/eco_cones.py --old $(ECO_DIR)/release/11_eco.v --new $(ECO_DIR)/synth/$(DESIGN).v \
 			--lef $(ECO_LEFS) --liberty $(ECO_LIBS) --ignore-port scan_out --tcl $(ECO_DIR)/eco_patch.tcl)

@@ -8,6 +8,10 @@ if {$corner ni {SS TT FF} || $mode ni {func shift}} {
     error "CORNER $corner and MODE $mode must be one of SS, TT, FF and one of func, shift"
 }
 set run $::env(SIGNOFF_RUN)
+set stem 11_eco
+if {[info exists ::env(LAYOUT_STEM)]} {
+    set stem $::env(LAYOUT_STEM)
+}
 set spef $run/parasitics/$corner.spef
 set effective $run/timing/$mode/$corner/effective.sdc
 set views $build/views
@@ -15,7 +19,7 @@ set work $build/views_work
 file mkdir $views $work
 
 # Check the final layout and the sign-off files
-foreach file [list $build/11_eco.odb $build/11_eco.def $build/11_eco.v $build/11_eco.gds \
+foreach file [list $build/$stem.odb $build/$stem.def $build/$stem.v $build/$stem.gds \
                   $build/reports/scan_chains.txt $run/report.json $spef $effective] {
     if {![file exists $file] || [file size $file] == 0} {
         error "$file is missing or empty"
@@ -31,7 +35,7 @@ if {![regexp {"inputs": \{([^\}]*)\}} $report -> inputs]} {
     error "$run/report.json lists no inputs"
 }
 set hashes {}
-foreach file [list $build/11_eco.def $build/11_eco.gds] {
+foreach file [list $build/$stem.def $build/$stem.gds] {
     if {![regexp "\"[string map {. \\.} $file]\": \"(\[0-9a-f\]{64})\"" $inputs -> recorded]} {
         error "the sign-off run in $run did not read $file"
     }
@@ -47,10 +51,10 @@ close $channel
 if {![regexp -line "^\\*DESIGN \"$design\"" $header]} {
     error "$spef is not an extraction of $design"
 }
-set layout "$build/11_eco.def (sha256 [string range [dict get $hashes .def] 0 15])"
+set layout "$build/$stem.def (sha256 [string range [dict get $hashes .def] 0 15])"
 puts "Views: $corner $mode from $layout and $spef"
 
-read_db $build/11_eco.odb
+read_db $build/$stem.odb
 
 # Load this corner alone. With several corners in one session, every model takes the slow
 # corner's clock-to-output, which hides hold misses at the top.
@@ -208,8 +212,8 @@ if {$corner ne "SS" || $mode ne "func"} {
 # Block every layer in use over the whole die, because nothing of the top may be routed
 # across the block
 write_abstract_lef -bloat_occupied_layers $views/$design.lef
-file copy -force $build/11_eco.v $views/$design.v
-file copy -force $build/11_eco.gds $views/$design.gds
+file copy -force $build/$stem.v $views/$design.v
+file copy -force $build/$stem.gds $views/$design.gds
 puts "Views: abstract, netlist and layout written"
 
 # Find the clock port behind each clock pin, through buffers and clock gates
