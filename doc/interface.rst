@@ -816,10 +816,11 @@ for that tone. With LTF_MODE clear, tone t uses bin t of an N-point FFT. With
 LTF_MODE set, even tone 2m uses bin m of an N/2-point FFT, or for N = 256 bin 2m
 of a 256-point FFT of the 128-sample window taken twice. An odd tone t whose own
 role is populated is interpolated from its even neighbors P = t - 1 and
-Q = t + 1 (modulo N). P is usable when its role is populated and t has no user
-start bit. Q is usable when its role is populated and Q has no user start bit.
-H is (H_P + H_Q)/2 with both, H_P or H_Q with one, and there is no estimate with
-neither.
+Q = t + 1 (modulo N). P is usable when its role is populated, t has no user
+start bit and H_P is not exactly 0. Q is usable when its role is populated, Q
+has no user start bit and H_Q is not exactly 0. H is (H_P + H_Q)/2 with both,
+H_P or H_Q with one, and there is no estimate with neither. Release 1.0.1 does
+not test H_P and H_Q for 0 (Dead tones).
 
 An LTF sweep writes coef and flat, keeps the roles, and clears sum and image. A
 data sweep updates sum and image. Words s of N/4 and above are not touched.
@@ -883,20 +884,34 @@ store's flat field to find dead tones.
 Odd neighbors after a 2x LTF
 ----------------------------
 
-After a 2x LTF, a dead even tone also changes the results of the odd tones on
-either side of it. The interpolation (Channel estimate) decides from the roles
-alone whether a neighbor is usable, so a populated odd tone next to a dead even
-tone takes the mean of that 0 and its other neighbor. You would expect the
-interpolation to skip a dead neighbor, as it skips a null tone, and use the
-other neighbor alone. The block does not do this, and it needs a change of the
-RTL to do so. The odd neighbors therefore report as follows.
+After a 2x LTF, the interpolation (Channel estimate) skips an even neighbor
+whose estimate is exactly 0 (both parts 0), as it skips a null tone, and the
+odd tone takes its other neighbor's estimate alone. An odd tone whose two even
+neighbors are both dead or null gets no estimate and reports as a dead tone.
+Release 1.1 does this. It is made as a functional ECO of release 1.0.1, whose
+RTL stays frozen in ``rtl/``, with the change in ``eco/``.
+
+The dead_ltf2x case has nothing sent on data tone 238 (-18) of a 20 MHz 256-QAM
+packet with two data symbols. In release 1.1 its odd neighbors 237 and 239 read
+flat code 801 (33 x 2^12) and coef_exp 10, as tones 236 and 240 do, and the
+packet's EVM is -42.9 dB. A dead data tone after a 1x LTF (dead_tone) leaves the
+packet at -43.0 dB. These figures come from ``python3 model/make_cases.py
+--eco`` at commit 1c9434d, and the testbench matched them on the patched RTL in
+the bench check of the ECO's sign-off configuration.
+
+Release 1.0.1
+~~~~~~~~~~~~~
+
+Release 1.0.1 decides from the roles alone whether a neighbor is usable, so a
+populated odd tone next to a dead even tone takes the mean of that 0 and its
+other neighbor. Its odd neighbors report as follows.
 
 .. list-table::
    :header-rows: 1
    :widths: 35 65
 
    * - Result
-     - Odd neighbor of a dead even tone
+     - Odd neighbor of a dead even tone, release 1.0.1
    * - Estimate H
      - Half of its other neighbor's estimate
    * - Store coef
@@ -909,26 +924,12 @@ RTL to do so. The odd neighbors therefore report as follows.
    * - Words 3 and 4[63:32], and the store sum
      - The tone is counted, and adds its error for each data symbol
 
-The dead_ltf2x case has nothing sent on data tone 238 (-18) of a 20 MHz 256-QAM
-packet with two data symbols. Its odd neighbors 237 and 239 read flat code 673
-(33 x 2^10) against 801 (33 x 2^12) on tones 236 and 240, with coef_exp 9
-against 10. The two neighbors bring about 400 of the 407 grid^2 in word 3, and
-the packet's EVM is -22.9 dB. A dead data tone after a 1x LTF (dead_tone) leaves
-the packet at -43.0 dB. These figures come from ``python3 model/make_cases.py
---out tests/cases`` at commit be66be2, and the testbench matched them on the RTL
-in the orders test of ``signoff run signoff/potomac.toml -j 2 --only bench`` at
-the same commit.
-
-A functional ECO for release 1.1 changes this. With it, an even neighbor whose
-estimate is exactly 0 (both parts 0) is skipped as a null tone is, and the odd
-tone takes its other neighbor's estimate alone. An odd tone whose two even
-neighbors are both dead then gets no estimate and reports as a dead tone. In
-dead_ltf2x, tones 237 and 239 read flat code 801 and coef_exp 10, as tones 236
-and 240 do, and the packet's EVM is -42.9 dB. The layout of release 1.0.1 does
-not contain the ECO, so release 1.0.1 reports as the table above gives. These
-figures come from ``python3 model/make_cases.py --eco`` at
-commit 1c9434d, and the testbench matched them on the patched RTL in ``signoff
-run signoff/potomac-eco.toml -j 2 --only bench`` at commit 9cae623.
+In dead_ltf2x, release 1.0.1 reads flat code 673 (33 x 2^10) on tones 237 and
+239 against 801 on tones 236 and 240, with coef_exp 9 against 10. The two
+neighbors bring about 400 of the 407 grid^2 in word 3, and the packet's EVM is
+-22.9 dB. These figures come from ``python3 model/make_cases.py --out
+tests/cases`` at commit be66be2, and the testbench matched them on the frozen
+RTL in the orders test.
 
 
 Where requests meet

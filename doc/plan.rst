@@ -783,10 +783,10 @@ roles decide the interpolation. An odd tone takes the mean of both even
 neighbors of its own user, the nearer one alone when only one is populated
 (zero-order extrapolation), and no estimate (coefficient 0) when neither is.
 Interpolation never crosses a tone whose role has the user-start bit, and never
-uses a null tone. Only the role is looked at, so a populated even neighbor whose
-LTF bin is 0 (a dead tone) is still averaged in and halves the odd tone's
-estimate. A user would expect such a neighbor to be skipped, which needs a change
-of the RTL (interface specification, Dead tones).
+uses a null tone. Release 1.1 also skips a populated even neighbor whose
+estimate is exactly 0 (a dead tone), which is a functional ECO of release 1.0.1.
+Release 1.0.1 looks at the role alone, so such a neighbor is averaged in and
+halves the odd tone's estimate (interface specification, Dead tones).
 
 
 Clocks, resets and modes
