@@ -24,7 +24,7 @@ SYNTH_DIR := $(BUILD_DIR)/synth
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 
 .PHONY: all synth floorplan pdn scan global_place stitch place ci-flow equivalence early \
-        check-floorplan image cts route gds routed-signoff eco signoff views clean
+        check-floorplan image eco-image cts route gds routed-signoff eco signoff views clean
 
 all: place
 
@@ -161,11 +161,15 @@ gds: route
 	$(call stage,gds,$(BUILD_DIR)/route.key flow/finish.tcl flow/gds_merge.py flow/settings/finish.tcl flow/settings/cts.tcl $(COMMON),\
 		$(LAYOUT) flow/finish.tcl)
 
-# Extract and time the routed design once, for the ECO's parasitics
+# Extract and time the routed design once, for the ECO's parasitics. The number of sign-off jobs
+# changes no result, so it is read from the environment and stays out of the stage's key:
+# otherwise make views after make signoff with another SIGNOFF_CORES would rerun this stage and
+# the ECO, and write a new GDS (with a new time stamp) under the finished sign-off run.
 ROUTED_SIGNOFF := build/signoff/$(DESIGN)-routed
+export SIGNOFF_CORES
 routed-signoff: gds
 	$(call stage,routed-signoff,$(BUILD_DIR)/gds.key $(SIGNOFF_CONFIG) constraints/func.sdc constraints/shift.sdc,\
-		signoff run $(SIGNOFF_CONFIG) -D final=10_final -j $(SIGNOFF_CORES) --only slack --out $(ROUTED_SIGNOFF); \
+		signoff run $(SIGNOFF_CONFIG) -D final=10_final -j $$SIGNOFF_CORES --only slack --out $(ROUTED_SIGNOFF); \
 		test -f $(ROUTED_SIGNOFF)/parasitics/SS.spef -a -f $(ROUTED_SIGNOFF)/parasitics/TT.spef -a -f $(ROUTED_SIGNOFF)/parasitics/FF.spef)
 
 eco: routed-signoff
@@ -318,6 +322,12 @@ eco-layout: eco-cones
 		ROUTE_THREADS=$(LAYOUT_THREADS) $(LAYOUT) flow/eco_function.tcl)
 	@grep -h "^ECO:" $(ECO_DIR)/eco-layout.log
 	@head -4 $(ECO_DIR)/reports/12_eco_timing.txt
+
+# Layout picture of the ECO's final cells, without the wiring
+eco-image: eco-layout
+	QT_QPA_PLATFORM=offscreen DEF=$(ECO_DIR)/12_eco.def IMAGE=$(ECO_DIR)/layout_full.png WIDTH=2400 \
+		openroad -no_init -exit scripts/layout_image.tcl
+	convert $(ECO_DIR)/layout_full.png -resize 800x $(ECO_DIR)/layout.png
 
 # Run the testbench on the patched copy with the ECO cases
 eco-bench: eco-rtl
