@@ -283,3 +283,13 @@ sign-off command writes it (``make signoff SIGNOFF_FLAGS=--record``), and its
      - 0
      - 9,928
      - eco-dead-neighbor.rst
+   * - Release 1.1, SIGNOFF PASS with the release bars in both configurations
+     - e192fbd, clean clone
+     - Whole sign-off of the release and of the ECO with ``--release``, own checks and views
+     - +54.5
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 9,928
+     - release-1.1.rst

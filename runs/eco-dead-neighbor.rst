@@ -226,13 +226,80 @@ The record fails because the ECO has no row in ``runs/signoff.csv`` yet. The
 lock was not applicable there, because that worktree stands apart from the
 lock. The checks below stay undone after this run.
 
-Not done
---------
+Record of the ECO
+-----------------
 
-The layout exists only as the prototype's result in ``build/eco/``, built from a
-copy of the release's database, and ``make signoff`` does not run it. The record
-of the ECO is not written. The project's own checks (scan shift, reset, clock tree, threshold and clock
-gate shares, IR map) and the hand-off views were not run on it. The except list
-of the [frozen] table is written for this patch. The patterns found the changed
-registers here, but a change that shows in still fewer patterns could hide a
-whole register, and only the sign-off equivalence catches that.
+At commit 0d7c6e1, a clean clone beside the project's lock with ``build/``
+linked to a new, empty folder built the ECO from the routed database and the
+parasitics of the release 1.0.1 build (``ECO_RELEASE_DIR`` and
+``ECO_RELEASE_PARASITICS``), and ``signoff run signoff/potomac-eco.toml -j 8
+--record`` ran every check in 26 minutes and wrote the 17 ``potomac-eco`` rows
+of ``runs/signoff.csv`` (commit d33b7a4):
+
+::
+
+    SIGNOFF PASS potomac-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The lock passed there. Its figures equal the prototype's above: 59,079
+synthesized cells by the sign-off count, setup +54.5 ps, hold +12.2 ps, cell
+area 9,927.5 um^2, wire length 695,536 um and 151.13 mW. The default mutant
+draw caught 28 of 30 and 17 of 20 (survivors 13 and 19 in all logic, 93, 102
+and 110 in control), the gate-level bench 22 of 22 and the bench 15 of 15, and
+the drc check found no marker beyond the stock blocks' rules in its 216
+windows (145,259 stock markers).
+
+The project's own checks then ran on the ECO layout of the same build
+(``12_eco``, with the patched RTL for the reset check) and passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 1.0.1
+     - ECO
+   * - Reset from all X (patched RTL and ECO netlist)
+     - pass
+     - pass
+   * - Scan shift
+     - pass
+     - pass
+   * - SLVT share
+     - 0.75% of 66,672 cells
+     - 0.74% of 67,550 cells (RVT 78.50%, LVT 20.75%)
+   * - Clock gate share
+     - 97.2% of 10,891 flops
+     - pass
+   * - ``clk`` insertion and skew, SS, TT, FF (ps)
+     - 284.9 and 33.4, 220.8 and 30.0, 187.3 and 29.2
+     - 285.2 and 33.7, 220.8 and 30.0, 187.3 and 29.3
+   * - SRAM clock pin slew at TT
+     - 25.9 ps
+     - 25.9 ps
+   * - IR drop at 1.25 times power, VDD and VSS
+     - 13.81 mV (1.97%), 10.90 mV (1.56%)
+     - 13.81 mV (1.97%), 10.91 mV (1.56%)
+
+These figures were read from the console of that build, whose folder did not
+outlive the machine that it ran on; the release 1.1 run repeats every one of them from the
+committed files (run record "Release 1.1").
+
+In make signoff
+---------------
+
+Since commit d7c273e, ``make signoff`` runs the release's configuration and its
+own checks on ``build/potomac``, then builds the ECO in ``build/eco`` from that
+build's ``11_eco`` and the parasitics of its whole run, then runs
+``signoff/potomac-eco.toml`` with the same ``SIGNOFF_FLAGS`` and the own checks
+on ``12_eco``, and fails if any of these fails. ``make views`` writes the
+release's views and those of the ECO (``build/eco/views``). CI runs the ECO's
+cases check and its lock, design and bench checks on the patched copy.
+
+What stays open
+---------------
+
+The except list of the [frozen] table is written for this patch. The patterns
+found the changed registers here, but a change that shows in still fewer
+patterns could hide a whole register, and only the sign-off equivalence catches
+that. The merged GDS holds the time at which it was written, so a new run of
+``make eco-layout`` gives another GDS hash, and the ECO's views then ask for a
+new sign-off run.
