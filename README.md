@@ -141,6 +141,9 @@ Other targets:
   32,768 patterns, where the change shows in only one to three. A change that
   shows in still fewer patterns could hide a whole register, which only the
   sign-off equivalence would catch (`eco/README.rst`).
+- The key of the ECO's patch step holds the checkout's absolute path, so a
+  moved checkout runs the ECO again, and its new GDS then asks for a new
+  sign-off run.
 - The merged GDS holds the time at which it was written, so a new run of
   `make eco-layout` gives another GDS hash, and the ECO's views then ask for a
   new sign-off run.
