@@ -275,7 +275,7 @@ eco-rtl:
 		cp rtl/*.v $(ECO_DIR)/rtl/ && cp tb/*.sv $(ECO_DIR)/tb/ && \
 		for patch in $(ECO_PATCHES); do \
 			echo "applying $$patch"; \
-			patch -p1 -F0 --batch --no-backup-if-mismatch -d $(ECO_DIR) -i $(CURDIR)/$$patch > $(ECO_DIR)/patch.out; \
+			patch -p1 -F0 --batch --no-backup-if-mismatch -d $(ECO_DIR) -i "$$PWD/$$patch" > $(ECO_DIR)/patch.out; \
 			status=$$?; cat $(ECO_DIR)/patch.out; \
 			if [ $$status -ne 0 ] || grep -q -i "offset\|fuzz" $(ECO_DIR)/patch.out; then \
 				echo "$$patch does not apply cleanly to the frozen files"; exit 1; \

@@ -46,6 +46,8 @@ print(f"gds_merge: {len(empty)} cells left empty: {' '.join(empty)}")
 # Write the top cell and what it places, and nothing else of the libraries
 saved = pya.SaveLayoutOptions()
 saved.format = "GDS2"
+# Leave the time stamps out, so that the same database always gives the same bytes
+saved.gds2_write_timestamps = False
 saved.clear_cells()
 saved.add_cell(top.cell_index())
 layout.write(out, saved)
