@@ -29,10 +29,13 @@ NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 all: place
 
 # Run a stage unless the hash of its inputs, its command and the tool versions equals the one
-# that its last good run left: $(1) stage, $(2) input files, $(3) command
+# that its last good run left: $(1) stage, $(2) input files, $(3) command. Parasitics are hashed
+# without the date that each extraction writes into them.
 define stage
 	@mkdir -p $(BUILD_DIR)
-	@key=$$( { sha256sum $(2); echo '$(3) $(TOOL_VERSIONS) BUTTERFLIES=$(BUTTERFLIES)'; } | sha256sum | cut -c1-64 ); \
+	@key=$$( { for file in $(2); do case $$file in \
+		*.spef) echo "$$(grep -v '^\*DATE ' $$file | sha256sum | cut -c1-64)  $$file" ;; \
+		*) sha256sum $$file ;; esac; done; echo '$(3) $(TOOL_VERSIONS) BUTTERFLIES=$(BUTTERFLIES)'; } | sha256sum | cut -c1-64 ); \
 	if [ -f $(BUILD_DIR)/$(1).key ] && [ "$$(cat $(BUILD_DIR)/$(1).key)" = "$$key" ]; then \
 		echo "$(1): up to date"; \
 	else \
@@ -260,6 +263,14 @@ eco-views: private LAYOUT_THREADS = 2
 eco-views: private BUILD_DIR := $(ECO_DIR)
 eco-views: eco-layout
 	$(call write_views,eco-views,$(ECO_DIR)/eco-layout.key,12_eco,$(ECO_SIGNOFF_OUT),$(ECO_VIEWS_RUN))
+
+# Write the integration notes' tables, the README's layout picture and the IR maps from the
+# views of the released layout. The views stage's key exists only after its check passed.
+HANDOFF_VIEWS ?= $(ECO_DIR)/views
+.PHONY: handoff-docs
+handoff-docs:
+	@test -s $(ECO_DIR)/eco-views.key || { echo "handoff-docs: no checked views in $(HANDOFF_VIEWS), run make views"; exit 1; }
+	python3 scripts/handoff_docs.py --views $(HANDOFF_VIEWS) --out doc
 
 
 # Functional ECO of release 1.0.1: the frozen RTL and testbench are copied and the patches

@@ -75,7 +75,17 @@ read_spef $spef
 if {$mode eq "func"} {
     set model $views/${design}_$corner.lib
     write_timing_model -library_name ${design}_$corner -cell_name $design $model
-    file copy -force $spef $views/${design}_$corner.spef
+
+    # Copy the parasitics without the extraction's date, so that the same layout gives the same file
+    set input [open $spef r]
+    set output [open $views/${design}_$corner.spef w]
+    while {[gets $input line] >= 0} {
+        if {![string match {\*DATE *} $line]} {
+            puts $output $line
+        }
+    }
+    close $input
+    close $output
     puts "Views: $corner timing model and parasitics written"
 } else {
     set model $views/${design}_${mode}_$corner.lib
@@ -214,7 +224,8 @@ if {$corner ne "SS" || $mode ne "func"} {
 write_abstract_lef -bloat_occupied_layers $views/$design.lef
 file copy -force $build/$stem.v $views/$design.v
 file copy -force $build/$stem.gds $views/$design.gds
-puts "Views: abstract, netlist and layout written"
+file copy -force $build/$stem.def $views/$design.def
+puts "Views: abstract, netlist, DEF and layout written"
 
 # Find the clock port behind each clock pin, through buffers and clock gates
 proc clock_root {iterm} {

@@ -366,14 +366,15 @@ lines += [
     "from which sign-off counted the port budgets, with its early and late arrival. Earliest is the early",
     "and latest the late arrival without derates over the flops and, on clk, the SRAM clock pins.",
     "",
-    f"{'Corner':<7}{'Clock':<7}{'Flops':>7}{'Sinks':>7}{'Mean':>9}{'Reference':>11}{'Earliest':>10}{'Latest':>9}{'Skew':>8}",
+    f"{'Corner':<7}{'Clock':<7}{'Flops':>7}{'Sinks':>7}{'Mean':>9}{'Reference':>14}{'Earliest':>10}{'Latest':>9}{'Skew':>8}"
+    f"  Reference flop",
 ]
 for corner in CORNERS:
     for line in (arguments.work / f"arrival_func_{corner}.tsv").read_text().splitlines():
         clock, count, early, late, mean, reference, reference_early, reference_late, sinks, earliest, latest = line.split("\t")
-        lines.append(f"{corner:<7}{clock:<7}{count:>7}{sinks:>7}{float(mean):>9.1f}"
-                     f"{float(reference_early):>5.1f}-{float(reference_late):<5.1f}{float(earliest):>10.1f}"
-                     f"{float(latest):>9.1f}{float(latest) - float(earliest):>8.1f}")
+        span = f"{float(reference_early):.1f}-{float(reference_late):.1f}"
+        lines.append(f"{corner:<7}{clock:<7}{count:>7}{sinks:>7}{float(mean):>9.1f}{span:>14}{float(earliest):>10.1f}"
+                     f"{float(latest):>9.1f}{float(latest) - float(earliest):>8.1f}  {reference}")
 table = views / "model_vs_layout.txt"
 table.write_text("\n".join(lines) + "\n")
 print("\n".join(lines), flush=True)
