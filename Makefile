@@ -304,21 +304,22 @@ ECO_RELEASE_FILES = $(foreach file,11_eco.odb 11_eco.def 11_eco.v reports/scan_c
 ECO_LEFS = $(shell echo 'source flow/platform.tcl; puts [concat $$cell_lefs $$macro_lefs]' | tclsh)
 ECO_LIBS = $(shell echo 'source flow/platform.tcl; puts [corner_libs SS]' | tclsh)
 
-.PHONY: eco-cones eco-layout
-eco-cones: private BUILD_DIR := $(ECO_DIR)
-eco-cones: eco-synth
-	$(call stage,eco-cones,$(ECO_DIR)/eco-synth.key $(ECO_RELEASE_FILES) scripts/eco_cones.py,\
+.PHONY: eco-points eco-layout
+eco-points: private BUILD_DIR := $(ECO_DIR)
+eco-points: eco-synth
+	$(call stage,eco-points,$(ECO_DIR)/eco-synth.key $(ECO_RELEASE_FILES) scripts/eco_points.py scripts/eco_cones.py,\
 		mkdir -p $(ECO_DIR)/release/parasitics $(ECO_DIR)/reports && \
 		cp $(ECO_RELEASE_DIR)/11_eco.odb $(ECO_RELEASE_DIR)/11_eco.def $(ECO_RELEASE_DIR)/11_eco.v $(ECO_DIR)/release/ && \
 		cp $(ECO_RELEASE_DIR)/reports/scan_chains.txt $(ECO_DIR)/reports/ && \
 		cp $(ECO_RELEASE_PARASITICS)/SS.spef $(ECO_RELEASE_PARASITICS)/TT.spef $(ECO_RELEASE_PARASITICS)/FF.spef $(ECO_DIR)/release/parasitics/ && \
-		python3 scripts/eco_cones.py --old $(ECO_DIR)/release/11_eco.v --new $(ECO_DIR)/synth/$(DESIGN).v \
-			--lef $(ECO_LEFS) --liberty $(ECO_LIBS) --ignore-port scan_out --tcl $(ECO_DIR)/eco_patch.tcl)
-	@grep -h "^eco_cones:" $(ECO_DIR)/eco-cones.log
+		rm -rf $(ECO_DIR)/points && \
+		python3 scripts/eco_points.py --old $(ECO_DIR)/release/11_eco.v --new $(ECO_DIR)/synth/$(DESIGN).v \
+			--lef $(ECO_LEFS) --liberty $(ECO_LIBS) --work $(ECO_DIR)/points --tcl $(ECO_DIR)/eco_patch.tcl)
+	@grep -h "^eco_points:" $(ECO_DIR)/eco-points.log
 
 eco-layout: private BUILD_DIR := $(ECO_DIR)
-eco-layout: eco-cones
-	$(call stage,eco-layout,$(ECO_DIR)/eco-cones.key flow/eco_function.tcl flow/settings/route.tcl flow/settings/cts.tcl flow/settings/finish.tcl flow/settings/global_place.tcl $(LAYOUT_HOOKS) $(COMMON),\
+eco-layout: eco-points
+	$(call stage,eco-layout,$(ECO_DIR)/eco-points.key flow/eco_function.tcl flow/settings/route.tcl flow/settings/cts.tcl flow/settings/finish.tcl flow/settings/global_place.tcl $(LAYOUT_HOOKS) $(COMMON),\
 		ROUTE_THREADS=$(LAYOUT_THREADS) $(LAYOUT) flow/eco_function.tcl)
 	@grep -h "^ECO:" $(ECO_DIR)/eco-layout.log
 	@head -4 $(ECO_DIR)/reports/12_eco_timing.txt

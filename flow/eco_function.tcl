@@ -48,38 +48,40 @@ set cells_before [llength [$block getInsts]]
 remove_fillers
 global_route -start_incremental
 
-# Read the patch: new cells, the nets they use and the endpoints they drive
+# Read the patch: new cells, and the nets whose loads move to a gated copy
 source $build/eco_patch.tcl
 
-# Find the net that a name of the new netlist stands for
+# Find a net of the layout, or make one of the patch's own
 proc patch_net {name} {
-    global block eco_net_source
-    lassign [dict get $eco_net_source $name] kind first second
-    switch $kind {
-        new {
-            set net [$block findNet $first]
-            if {$net eq "NULL"} {
-                set net [odb::dbNet_create $block $first]
-            }
-        }
-        old {
-            if {$first eq "port"} {
-                set net [[$block findBTerm $second] getNet]
-            } else {
-                set inst [$block findInst $first]
-                if {$inst eq "NULL"} {
-                    error "patch: the layout has no cell $first"
-                }
-                set net [[$inst findITerm $second] getNet]
-            }
-        }
-    }
+    global block
+    set net [$block findNet $name]
     if {$net eq "NULL"} {
-        error "patch: no net for $name"
+        if {![string match eco_* $name]} {
+            error "patch: the layout has no net $name"
+        }
+        set net [odb::dbNet_create $block $name]
     }
     return $net
 }
-set eco_net_source [dict create {*}$eco_nets]
+
+# Note the loads of each gated net before the patch adds its own
+set moving {}
+foreach {name gated} $eco_moves {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "patch: the layout has no net $name"
+    }
+    if {[llength [$net getBTerms]]} {
+        error "patch: $name drives a port, which this script does not move"
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    lappend moving $gated $loads
+}
 
 # Add the new cells
 set added {}
@@ -96,67 +98,20 @@ foreach entry $eco_cells {
     lappend added $inst
 }
 
-# Move each changed endpoint to its new cone, keeping its old net for the sweep
-set released {}
-foreach entry $eco_endpoints {
-    lassign $entry kind cell pin net_name
-    if {$kind ne "pin"} {
-        error "patch: an output port ([lindex $entry 1]) changes, which this script does not handle"
+# Move the loads to the gated nets
+set moved_loads 0
+foreach {gated loads} $moving {
+    set net [patch_net $gated]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+        incr moved_loads
     }
-    set iterm [[$block findInst $cell] findITerm $pin]
-    lappend released [[$iterm getNet] getName]
-    $iterm disconnect
-    $iterm connect [patch_net $net_name]
 }
-puts "ECO: [llength $added] cells added, [llength $eco_endpoints] endpoints moved"
+puts "ECO: [llength $added] cells added, [expr {[llength $moving] / 2}] nets gated, $moved_loads loads moved"
 
-# Sweep the cells that now drive nothing, back through their fan-in
-set removed 0
-set removed_names {}
-set queue $released
-while {[llength $queue]} {
-    set net [$block findNet [lindex $queue 0]]
-    set queue [lrange $queue 1 end]
-    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
-    set driver NULL
-    set loads 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        } elseif {[$iterm isInputSignal]} {
-            incr loads
-        }
-    }
-    if {$loads} continue
-    if {$driver eq "NULL"} {
-        odb::dbNet_destroy $net
-        continue
-    }
-    set master [$driver getMaster]
-    if {[$master isBlock] || [$master isSequential] || [string match TIE* [$master getName]]} continue
-    set busy 0
-    set inputs {}
-    foreach iterm [$driver getITerms] {
-        set pin_net [$iterm getNet]
-        if {$pin_net eq "NULL" || [$pin_net getSigType] in {POWER GROUND}} continue
-        if {[$iterm isOutputSignal]} {
-            if {[$pin_net getName] ne [$net getName] && [llength [$pin_net getITerms]] > 1} {
-                set busy 1
-            }
-        } else {
-            lappend inputs [$pin_net getName]
-        }
-    }
-    if {$busy} continue
-    lappend removed_names [$driver getName]
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    incr removed
-    lappend queue {*}$inputs
-}
-puts "ECO: $removed cells of the old cones removed"
+# No released cell loses its loads, so none is removed
 set channel [open $reports/12_eco_removed.txt w]
-puts $channel [join [lsort $removed_names] \n]
 close $channel
 
 # Place each new cell at the mean of the pins that it connects to, in passes, because a cell
@@ -217,12 +172,15 @@ proc unlock_released {} {
 lock_released
 detailed_placement
 
-# Repair the new cones on placement parasitics, with every released cell dont_touch so that
-# repair sizes and buffers the new cells alone
+# Repair the patch on placement parasitics. Every released cell is dont_touch, and so is
+# every net but those at the patch's pins, because the release's own paths sit under the
+# setup margin below and repair would otherwise buffer them across the die.
 estimate_parasitics -placement
 report_stage 12_eco_placed
 set_dont_touch [get_cells *]
 unset_dont_touch [get_cells eco_*]
+set_dont_touch [get_nets *]
+unset_dont_touch [get_nets -of_objects [get_cells eco_*]]
 repair_design
 
 # Leave setup margin for the routes, which placement parasitics do not foresee
@@ -235,6 +193,7 @@ if {[sta::worst_slack -min] < $eco_hold_margin} {
 }
 report_stage 12_eco_repaired
 unset_dont_touch [get_cells *]
+unset_dont_touch [get_nets *]
 detailed_placement
 unlock_released
 check_placement -verbose
