@@ -3,15 +3,15 @@
 include = ["signoff/potomac.limits.toml", "signoff/power_sources.toml"]
 design = "eco/design.json"
 
-# The layout prototype's result, from make eco-layout
+# The ECO's layout, from make eco-layout
 [files]
 synth = "build/eco/synth/potomac.v"
 def = "build/eco/12_eco.def"
 gds = "build/eco/12_eco.gds"
 
 # The released layout is the start. The slicer's error registers take the new estimate, so
-# their logic is listed. The script removes the cells of their old cones and moves no other
-# cell, which the cells_moved figure shows.
+# their logic is listed. The patch gates two nets in their fan-in, removes no cell and moves
+# none, which the cells_moved figure shows.
 [frozen]
 start = "build/eco/release/11_eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
