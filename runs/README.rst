@@ -293,3 +293,13 @@ sign-off command writes it (``make signoff SIGNOFF_FLAGS=--record``), and its
      - 0
      - 9,928
      - release-1.1.rst
+   * - Minimal layout patch for the dead neighbor, proven points
+     - 1e07dd6 on the release 1.1 database
+     - ECO, ``--only frozen,equiv,slack,electrical,clocks,placement,routing``
+     - +31.6
+     - 0
+     - +12.2
+     -
+     - 0
+     - 9,858
+     - eco-minimal-patch.rst
