@@ -179,7 +179,7 @@ class Design:
                 stack.extend(pin_net for _, pin_net in self.netlist.cell_inputs[cell])
         return cells, leaves
 
-    def verilog(self, nets, prefix, extra_cells=()):
+    def verilog(self, nets, prefix):
         """Assignments that compute some nets from their leaves, with each net renamed."""
         cells, _ = self.cone(nets)
         lines = []
@@ -194,7 +194,7 @@ class Design:
                 names[net] = f"{prefix}{len(names)}"
             return names[net]
 
-        for cell in list(cells) + list(extra_cells):
+        for cell in cells:
             master, pins = self.netlist.cells[cell]
             inputs = {pin: symbol(net) for pin, net in self.netlist.cell_inputs[cell]}
             for pin, net in pins.items():
