@@ -61,8 +61,9 @@ Results
 
 ``signoff run signoff/potomac-eco.toml -j 4 --only frozen,equiv,slack --out
 build/signoff/patch-1``, then ``--only electrical,clocks,placement,routing``
-(``patch-1-physical``), on the layout of commit 1e07dd6 (the same
-``12_eco.def`` by hash, ``a97360cd...``, when rebuilt at that commit):
+(``patch-1-physical``) and ``--only gatesim`` (``patch-1-gatesim``), ran on the
+layout of commit 1e07dd6. ``make eco-layout`` at commits 1e07dd6 and e56d94a
+wrote the same ``12_eco.def`` (``a97360cd...``) and ``12_eco.v`` by hash.
 
 ::
 
@@ -75,6 +76,11 @@ build/signoff/patch-1``, then ``--only electrical,clocks,placement,routing``
     PASS  routing      6 of 6 items passed, 542 s
     PASS  clocks       16 of 16 items passed, 782 s
     figures: die_area_um2=1.0244e+05 core_area_um2=99431 cell_area_um2=9857.9 wire_length_um=6.8388e+05
+    PASS  gatesim      22 of 22 items passed, 815 s
+
+The gate-level bench ran the ECO's cases on the resynthesized netlist and on
+``12_eco.v``, from three random starts and from all ones, so dead_ltf2x ran on
+the patched layout netlist.
 
 The whole-cone patch is that of the same ``make signoff`` build (``build/eco``
 of the main checkout at commit e5b9316). Its final DEF has the hash of the
@@ -166,9 +172,9 @@ which the spare-cell plan must hold:
 What stays open
 ---------------
 
-Only the seven checks above ran on the new layout. The gate-level bench, DRC,
-LVS, power, IR drop and the other checks of the whole run, and the project's
-own checks, were not run on it. Its figures differ from the ``potomac-eco``
+Only the eight checks above ran on the new layout. DRC, LVS, power, IR drop and
+the other checks of the whole run, and the project's own checks, were not run
+on it. Its figures differ from the ``potomac-eco``
 rows of ``runs/signoff.csv`` by more than the record check allows (setup, cell
 area and wire length), so the next whole run needs ``--record``. The README and
 the release notes still give the whole-cone patch's figures.
