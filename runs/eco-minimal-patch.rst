@@ -83,9 +83,9 @@ The gate-level bench ran the ECO's cases on the resynthesized netlist and on
 the patched layout netlist.
 
 The whole-cone patch is that of the same ``make signoff`` build (``build/eco``
-of the main checkout at commit e5b9316). Its final DEF has the hash of the
-release run's (``8bb56409...``), so its sign-off figures are those of the record
-"Release 1.1".
+of the main checkout at commit e5b9316), whose final DEF has the hash of the
+release run's (``8bb56409...``). Its figures come from that build's whole ECO
+sign-off run, which ended in ``SIGNOFF PASS potomac-eco: 30 passed``.
 
 .. list-table::
    :header-rows: 1
@@ -102,17 +102,17 @@ release run's (``8bb56409...``), so its sign-off figures are those of the record
    * - Released cells moved or resized
      - 0
      - 0
-   * - Nets routed again
-     - 2,155
-     - 199 (205 by the frozen check)
+   * - Nets routed again, by the script and by the frozen check
+     - 2,155, 3,103
+     - 199, 205
    * - Setup, hold on the script's extraction (ps)
      - +41.9, +11.8
      - +20.3, +11.8
    * - Setup at SS, TT, FF (ps, sign-off)
-     - +54.5 at SS
+     - +54.5, +247.9, +298.3
      - +31.6, +249.2, +298.3
    * - Hold at SS, TT, FF (ps, sign-off)
-     - +12.2 at FF
+     - +35.7, +19.1, +12.2
      - +35.6, +19.1, +12.2
    * - Cell area (um^2)
      - 9,928
