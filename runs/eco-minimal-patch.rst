@@ -38,18 +38,19 @@ found: FAIL!`` in its log).
 Attempts
 --------
 
-Three patches were laid out with ``make eco-layout`` on the release build of
-this release's ``make signoff`` (``11_eco`` and the parasitics of its whole
-sign-off run).
+Three patches were laid out with ``make eco-layout`` on the release layout of
+the main checkout's ``make signoff`` build at commit e5b9316 (``11_eco`` and the
+parasitics of its whole sign-off run). The first two were built in the working
+tree and not committed.
 
-The first tested the interpolation mux outputs (``first_i``, ``first_q``) and
-the upper neighbor's estimate for 0 and gated the two flags with them: 27
-cells. Its worst path ran from ``tone.y_q_1[11]`` through the upper neighbor's
+The first tested the outputs of the interpolation mux (``first_i``,
+``first_q``) and of the upper neighbor's mux for 0 and gated the two flags with
+them: 27 cells. Its worst path ran from ``tone.y_q_1[11]`` through the upper neighbor's
 mux (669.5 ps at SS), the OR tree and the gated flag (790.7 ps) into the adder,
 and missed setup by 88.7 ps on the script's extraction, with repair adding 298
 cells. The second tests each neighbor's estimate at its own registers, ahead
 of the muxes, and selects the lower and upper result with the neighbor selects:
-50 cells and +43.0 ps. Repair still added 502 cells across the die, because
+50 cells and +43.0 ps on the script's extraction. Repair still added 502 cells across the die, because
 the release's own paths stand under the 40 ps setup margin that repair keeps on
 placement parasitics, and dont_touch on the released cells did not stop it from
 buffering their nets. The third, committed in 1e07dd6, also holds every net
