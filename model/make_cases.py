@@ -909,7 +909,8 @@ def list_cases():
     print("Tolerances: summary word 0 exact, word 1 offset and delta within 2^20 (offset exact after one pass),")
     print("word 2 bits 31:24 and 15:0 exact, words 3, 5, 6, 10 within 3% or 0.3 dB plus 2^10, word 4 exact,")
     print("words 7 and 8 within 3% of their magnitude plus 2^12, word 9 within 3%. Store: roles and coefficients")
-    print("exact, flat 3% plus 1 lsb of mantissa, sum 5% plus 2 lsb of mantissa, image 5% of magnitude plus 1 lsb.")
+    print("exact, flat 3% plus 1 lsb of mantissa, sum and image exact (release 1.0.1's frozen testbench: sum")
+    print("5% plus 2 lsb of mantissa, image 5% of magnitude plus 1 lsb).")
 
 
 def main():

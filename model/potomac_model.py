@@ -295,12 +295,14 @@ def twiddle_gain(log2_size):
 
 # Number formats
 
-def uf10_encode(value):
+def uf10_encode(value, fraction=0):
+    """Code of value x 2^-fraction, rounded half up once at the first exponent that fits."""
     value = np.asarray(value, dtype=np.int64)
     code = np.full(value.shape, (15 << 6) | 63, dtype=np.int64)
     done = np.zeros(value.shape, dtype=bool)
     for exponent in range(16):
-        mantissa = (value + ((1 << exponent) >> 1)) >> exponent
+        shift = exponent + fraction
+        mantissa = (value + ((1 << shift) >> 1)) >> shift
         fit = ~done & (mantissa <= 63)
         code = np.where(fit, (exponent << 6) | mantissa, code)
         done |= fit
@@ -312,22 +314,24 @@ def uf10_decode(code):
     return (code & 63) << (code >> 6)
 
 
-def image_encode(value_re, value_im):
+def image_encode(value_re, value_im, fraction=0):
+    """Mantissas and exponent of (value_re + j value_im) x 2^-fraction, as the store's encoder forms them.
+
+    The exponent comes from the leading bit of the ones' complement of both parts, and a mantissa
+    that then rounds to 512 or -512 is clamped to 511 or -511 rather than moved to the next
+    exponent.
+    """
     value_re = np.asarray(value_re, dtype=np.int64)
     value_im = np.asarray(value_im, dtype=np.int64)
-    out_re = np.clip(value_re >> 15, -511, 511)
-    out_im = np.clip(value_im >> 15, -511, 511)
-    out_exp = np.full(value_re.shape, 15, dtype=np.int64)
-    done = np.zeros(value_re.shape, dtype=bool)
-    for exponent in range(16):
-        half = (1 << exponent) >> 1
-        round_re = (value_re + half) >> exponent
-        round_im = (value_im + half) >> exponent
-        fit = ~done & (np.maximum(np.abs(round_re), np.abs(round_im)) <= 511)
-        out_re = np.where(fit, round_re, out_re)
-        out_im = np.where(fit, round_im, out_im)
-        out_exp = np.where(fit, exponent, out_exp)
-        done |= fit
+    magnitude = (value_re ^ (value_re >> 63)) | (value_im ^ (value_im >> 63))
+    leading = np.zeros(value_re.shape, dtype=np.int64)
+    for bit in range(63):
+        leading = np.where((magnitude >> bit) != 0, bit, leading)
+    out_exp = np.clip(leading - fraction - 8, 0, 15)
+    shift = out_exp + fraction
+    half = np.where(shift > 0, np.left_shift(1, np.maximum(shift - 1, 0)), 0)
+    out_re = np.clip((value_re + half) >> shift, -511, 511)
+    out_im = np.clip((value_im + half) >> shift, -511, 511)
     return out_re, out_im, out_exp
 
 
@@ -675,11 +679,13 @@ def data_sweep(store, spectrum, exponent_ltf, config, symbol, options=FIXED):
     error_power = (error.real ** 2 + error.imag ** 2) * 65536
 
     # running sums in the store
+    # Add each term with its fraction bits, 10 for the sum and 16 for the image, and round once
+    # when the field is encoded, as the hardware does
     tone_power = tones.real ** 2 + tones.imag ** 2
-    increment_data = round_half_up(error_power / 256).astype(np.int64)
-    increment_null = round_half_up(tone_power / 1024).astype(np.int64)
-    increment = np.where(data, increment_data, np.where(null, increment_null, 0))
-    updated = uf10_encode(uf10_decode(store.total[:size]) + increment)
+    term_data = np.rint(error_power).astype(np.int64) << 2
+    term_null = tone_power.astype(np.int64)
+    term = np.where(data, term_data, np.where(null, term_null, 0))
+    updated = uf10_encode((uf10_decode(store.total[:size]) << 10) + term, fraction=10)
     store.total[:size] = np.where(data | null, updated, store.total[:size])
 
     # mirror products
@@ -687,8 +693,8 @@ def data_sweep(store, spectrum, exponent_ltf, config, symbol, options=FIXED):
     product = tones[tone_a] * tones[tone_b]
     old_re, old_im = image_decode(store.image_re[:size // 2], store.image_im[:size // 2],
                                   store.image_exp[:size // 2])
-    new_re, new_im, new_exp = image_encode(old_re + round_half_up(product.real / 65536).astype(np.int64),
-                                           old_im + round_half_up(product.imag / 65536).astype(np.int64))
+    new_re, new_im, new_exp = image_encode((old_re << 16) + product.real.astype(np.int64),
+                                           (old_im << 16) + product.imag.astype(np.int64), fraction=16)
     store.image_re[:size // 2] = new_re
     store.image_im[:size // 2] = new_im
     store.image_exp[:size // 2] = new_exp
