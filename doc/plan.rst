@@ -1115,6 +1115,20 @@ wait states, never dropped, and no write is performed twice. Because the flags
 are levels held until acknowledged, any reset pulse that its own domain samples
 gives the whole sequence, however short it is against the other clock.
 
+The core can still be busy with the cut-off access when the crossing is
+aligned, because a store read waits for the per-tone unit, and the pilot
+pre-sweep takes the store for up to 32 cycles in a row. The core marks such an
+access abandoned while the fabric's flag is up, finishes it without toggling
+``ack``, and only then takes the next request. The reset_fabric run tests this
+on store reads that the pre-sweep holds for 16 ``hclk`` cycles, cut off by a
+fabric reset of one and of two cycles at every cycle of their data phase. The
+reset_fabric_slow run repeats the fabric reset steps with ``clk`` at 3 ns, so
+that a one-cycle fabric reset is shorter than the core's early copy needs and
+the crossing rests on the two flags alone. At the functional clocks the early
+copy clears the core's ``ack`` end before the slave samples it, so there the
+slave's wait changes only the number of wait states (run record "Fabric reset
+over a held store read").
+
 Modes
 -----
 

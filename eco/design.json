@@ -82,7 +82,8 @@
       "+test=ahb +cases=eco/cases",
       "+test=malformed +cases=eco/cases",
       "+test=reset_core +cases=eco/cases",
-      "+test=reset_fabric +cases=eco/cases"
+      "+test=reset_fabric +cases=eco/cases",
+      "+test=reset_fabric_slow +cases=eco/cases"
     ]
   },
   "spec": "doc/plan.rst",
