@@ -4,8 +4,8 @@
    string test_name = "";
    bit   clocks_set = 1'b0;
  
-+  // A core clock three times slower than the fabric's makes a one-cycle fabric reset too short for
-+  // the core's early copy, so the crossing then rests on the reset flags alone
++  // The slow run takes clk three times slower, 3 ns against the fabric's 2 ns, so that a one-cycle
++  // fabric reset is too short for the core's early copy and the crossing rests on the reset flags
 +  bit   slow_core = 1'b0;
 +
    // Design ports
@@ -266,9 +266,9 @@
 -    if (test_name == "reset_fabric")
 +    if (test_name == "reset_fabric" || test_name == "reset_fabric_slow")
        hclk_phase = 0.05;
-+    if (test_name == "reset_fabric_slow" && !$test$plusargs("period_ns")) begin
++    if (test_name == "reset_fabric_slow") begin
 +      slow_core = 1'b1;
-+      clk_period = 3.0;
++      clk_period = 3.0 * clk_period;
 +    end
      else if (test_name == "reset_core")
        hclk_phase = 0.7;
