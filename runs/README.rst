@@ -293,3 +293,23 @@ sign-off command writes it (``make signoff SIGNOFF_FLAGS=--record``), and its
      - 0
      - 9,928
      - release-1.1.rst
+   * - Bench, fabric reset over a held store read, and the slow core clock
+     - 9cc4fa3 and the fix of the slow run's clock (and the frozen RTL with either fabric-side change made by hand)
+     - RTL simulation; ECO, ``--only design,bench``
+     -
+     -
+     -
+     -
+     -
+     -
+     - fabric-reset-held-read.rst
+   * - Bench, exact store sums
+     - 51c5d37, 614aaaa (and the cases of 9f37236)
+     - RTL simulation; ECO, ``--only design,bench``
+     -
+     -
+     -
+     -
+     -
+     -
+     - exact-store-sums.rst

@@ -152,13 +152,16 @@ Other targets:
   tone whose estimate is small but not exactly 0 was not simulated.
 - The core reset lost from the per-tone unit's store write (mutant 113 of
   seed 3) survives the core reset sweep, because the interface does not fix the
-  cycle at which a core reset stops a sweep's writes. Two fabric-side changes
-  made by hand (the core not setting `abandoned`, the slave not waiting for
-  alignment) pass the bench, because no store read is held up long enough at
-  the moment of a fabric reset (run record "Surviving mutants of six draws and
-  reset sweeps").
-- The store's sum and image fields keep a one-LSB allowance, because the model
-  rounds each increment before it adds.
+  cycle at which a core reset stops a sweep's writes.
+- Two fabric-side changes made by hand (the core not setting `abandoned`, the
+  slave not waiting for alignment) pass release 1.0.1's frozen testbench. The
+  ECO's testbench catches the first with store reads held across a fabric
+  reset, and the second only in the run reset_fabric_slow, whose 3 ns core
+  clock is slower than the functional one (run record "Fabric reset over a
+  held store read").
+- Release 1.0.1's frozen testbench keeps its tolerances on the store's sum and
+  image fields. The model now rounds them as the hardware does, and the ECO's
+  testbench compares them exactly (run record "Exact store sums").
 - The SRAM models carry no power, so the power and IR drop figures rest on the
   plan's estimates of 9 mW for each 256x256 and 5 mW for each 2048x39 SRAM.
 - The capture region makes the capture SRAM nets about 15% longer than where
