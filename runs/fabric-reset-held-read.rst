@@ -93,9 +93,12 @@ Results
 
 The testbench was built with Verilator (``--binary --timing``, ``-O1`` for the
 frozen testbench and ``-O0`` for the patched one) on copies of the RTL in
-``build/``, at commit 9f37236 for the frozen testbench and with the patch of
-commit 9cc4fa3 for the new runs, whose slow run then set ``clk`` to 3 ns when
-no period was given. The table is from these builds.
+``build/``, at commit 9f37236 for the frozen testbench. The patched runs were
+built with the patch of commit 9cc4fa3, whose slow run set ``clk`` to 3 ns when
+no period was given, and again with the testbench that ``make eco-rtl`` writes
+at commit 49b5ec9, run with ``+cases=eco/cases`` and ``+period_ns=1`` as the
+sign-off command gives them. Both gave the counts in the table, but the lost
+``abandoned`` flag was run in reset_fabric_slow on the second only.
 
 .. list-table::
    :header-rows: 1
@@ -111,11 +114,19 @@ no period was given. The table is from these builds.
    * - ``abandoned_lost.patch``
      - 11 of 11
      - fails, 17 failures
-     - not run
+     - fails, 34 failures
    * - ``no_fabric_wait.patch``
      - 11 of 11
      - pass
      - fails, 62 failures
+
+With the slow core clock the core also finishes the cut-off reads of the
+earlier steps after the crossing is aligned, so the lost ``abandoned`` flag
+fails there too:
+
+::
+
+    FAIL register 0x0020 after a fabric reset reads 0x504f5641, expected 0x00000008 (mask 0x0000000f)
 
 On the ECO's patched RTL the sign-off command ran the bench at commit 49b5ec9
 (``make eco-rtl && signoff run signoff/potomac-eco.toml -j 4 --only
@@ -137,7 +148,6 @@ Not checked
 -----------
 
 - The gate-level bench (``gatesim``) was not run with the new runs.
-- The lost ``abandoned`` flag was not run in reset_fabric_slow.
 - The frozen testbench of release 1.0.1, which ``signoff/potomac.toml`` runs,
   still passes both hand-made changes.
 - reset_fabric_slow needs its bench entry in ``eco/design.json``, which this
