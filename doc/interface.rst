@@ -809,11 +809,11 @@ m x 2^e. The block rounds to nearest when it encodes and saturates at 63 x 2^15.
   image_exp is 0.
 
 A data sweep adds each term to the decoded field with all its fraction bits and
-rounds only once, half up, when it writes the field back. The sum's exponent is the lowest at which the rounded
-mantissa fits in 6 bits. The image's exponent is taken from the leading bit of
-both parts before rounding (the ones' complement stands in for a negative
-part's magnitude), and a mantissa that then rounds to 512 is held at 511, or at
--511 for -512.
+rounds only once, half up, when it writes the field back. The sum's exponent is
+the lowest at which the rounded mantissa fits in 6 bits. The image's exponent
+is taken from the leading bit of both parts before rounding (the ones'
+complement stands in for a negative part's magnitude), and a mantissa that then
+rounds to 512 is held at 511, or at -511 for -512.
 
 Channel estimate
 ----------------
