@@ -144,6 +144,20 @@ The first such run, at commit 614aaaa, passed as well, but its slow run had
 ``clk`` at 1 ns, because the sign-off command passes ``+period_ns=1`` and the
 slow run took that as an override. It now takes three times the given period.
 
+The groups that CI runs passed on the ECO's configuration at commit 77dec99,
+whose testbench is that of commit 49b5ec9 (``signoff run
+signoff/potomac-eco.toml -j 4 --only lock,design,bench,coverage,mutants``).
+Coverage stays at 98.6% of lines and 96.7% of branches, and the default draw
+of mutants at 28 of 30 and 17 of 20, with the same survivors as before (13,
+19, 93, 102, 110). The sign-off's design check counts 12 bench runs, its
+limit, so a further run needs one of these to be merged.
+
+::
+
+    PASS  bench        16 of 16 items passed, 260 s
+    PASS  coverage     3 of 3 items passed, 260 s
+    PASS  mutants      2 of 2 items passed, 696 s
+
 Not checked
 -----------
 
