@@ -295,7 +295,7 @@ sign-off command writes it (``make signoff SIGNOFF_FLAGS=--record``), and its
      - release-1.1.rst
    * - Minimal layout patch for the dead neighbor, proven points
      - 1e07dd6 on the release 1.1 database
-     - ECO, ``--only frozen,equiv,slack,electrical,clocks,placement,routing`` and ``gatesim``
+     - ECO, ``--only frozen,equiv,slack,electrical,clocks,placement,routing``, ``gatesim`` and ``lvs,drc``
      - +31.6
      - 0
      - +12.2

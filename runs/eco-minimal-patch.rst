@@ -81,7 +81,18 @@ wrote the same ``12_eco.def`` (``a97360cd...``) and ``12_eco.v`` by hash.
 
 The gate-level bench ran the ECO's cases on the resynthesized netlist and on
 ``12_eco.v``, from three random starts and from all ones, so dead_ltf2x ran on
-the patched layout netlist.
+the patched layout netlist. ``--only lvs,drc`` (``patch-1-lvs-drc``) then ran
+on the layout as rebuilt at e56d94a, whose GDS is ``833d0992...``:
+
+::
+
+    PASS  lvs          7 of 7 items passed, 156 s
+    PASS  drc          3 of 3 items passed, 1844 s
+            note: the deck ran on 216 of the die's 1080 windows; --seed draws others
+            note: 142737 markers lie in 15 rules that stock blocks break too, and are not judged
+
+The stock markers fall from 145,259 for the whole-cone patch to 142,737, near
+the release's 142,684.
 
 The whole-cone patch is that of the same ``make signoff`` build (``build/eco``
 of the main checkout at commit e5b9316), whose final DEF has the hash of the
@@ -173,9 +184,9 @@ which the spare-cell plan must hold:
 What stays open
 ---------------
 
-Only the eight checks above ran on the new layout. DRC, LVS, power, IR drop and
-the other checks of the whole run, and the project's own checks, were not run
-on it. Its figures differ from the ``potomac-eco``
+Only the ten checks above ran on the new layout. Power, IR drop and the other
+checks of the whole run, and the project's own checks, were not run on it, and
+DRC saw only its default draw of 216 windows. Its figures differ from the ``potomac-eco``
 rows of ``runs/signoff.csv`` by more than the record check allows (setup, cell
 area and wire length), so the next whole run needs ``--record``. The README and
 the release notes still give the whole-cone patch's figures.
