@@ -1,0 +1,59 @@
+# Spare cell settings
+
+# Name prefix of every spare cell, tie cells included, and of their nets
+set spare_prefix spare_
+
+# Spare cells a cluster holds, as master and count. A metal-only fix can use only what stands
+# here, so add a row for every type that a planned fix needs. The kit has no MUX2, so a mux
+# is an AO22 with one inverter for the select. Buffers and inverters are LVT, because a fix
+# on a long wire needs their drive; the gates follow the design's RVT majority.
+set spare_kit {
+    INVx1_ASAP7_75t_L       2
+    INVx2_ASAP7_75t_L       1
+    BUFx2_ASAP7_75t_L       2
+    BUFx4_ASAP7_75t_L       1
+    NAND2x1_ASAP7_75t_R     2
+    NAND3x1_ASAP7_75t_R     1
+    NAND4xp75_ASAP7_75t_R   1
+    NOR2x1_ASAP7_75t_R      2
+    NOR3x1_ASAP7_75t_R      1
+    NOR4xp75_ASAP7_75t_R    2
+    AND2x2_ASAP7_75t_R      1
+    AND3x1_ASAP7_75t_R      1
+    AND4x1_ASAP7_75t_R      1
+    OR2x2_ASAP7_75t_R       1
+    OR3x1_ASAP7_75t_R       1
+    OR4x1_ASAP7_75t_R       3
+    AOI21x1_ASAP7_75t_R     1
+    AOI22x1_ASAP7_75t_R     1
+    OAI21x1_ASAP7_75t_R     1
+    OAI22x1_ASAP7_75t_R     1
+    AO22x1_ASAP7_75t_R      1
+    XOR2x1_ASAP7_75t_R      1
+    XNOR2x1_ASAP7_75t_R     1
+    DFFASRHQNx1_ASAP7_75t_R 1
+}
+
+# Inputs tied high, by master pattern; every other input is tied low. The spare flop is held
+# in reset with its clock low, so that it has a known state in every simulation.
+set spare_tied_high {
+    DFFASRHQN* SETN
+}
+
+# Tie cells, and the most inputs that one of them drives
+set spare_tie_high TIEHIx1_ASAP7_75t_R
+set spare_tie_low TIELOx1_ASAP7_75t_R
+set spare_tie_fanout 24
+
+# Share of the logic cells (fill, taps, decaps and macros aside) that the spares make up
+set spare_share 0.02
+
+# Density grid, in um. Each tile gets clusters in proportion to its logic cells, and a tile
+# with fewer than spare_tile_floor of them gets none.
+set spare_tile 32.0
+set spare_tile_floor 150
+
+# Window around a cluster's aim that its cells may take, in um, and its growth while it is full
+set spare_window 6.0
+set spare_window_step 2.0
+set spare_window_limit 16.0
