@@ -11,6 +11,7 @@ FLOP = re.compile(r"^(DFF|SDF|ASYNC_DFF)\w*_ASAP7_75t_\w+$")
 LATCH = re.compile(r"^(DHL|DLL)\w*_ASAP7_75t_\w+$")
 GATE = re.compile(r"^ICG\w*_ASAP7_75t_\w+$")
 REPEATER = re.compile(r"^(BUF|INV|HB\d|CKINVDC)\w*_ASAP7_75t_\w+$")
+TIE = re.compile(r"^TIE(HI|LO)\w*_ASAP7_75t_\w+$")
 DECLARATIONS = {"input", "output", "inout", "wire", "reg", "tri", "supply0", "supply1"}
 INSTANCE = re.compile(r"^([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)$", re.DOTALL)
 PIN = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
@@ -36,6 +37,8 @@ parser = argparse.ArgumentParser(description="Share of the flops whose clock com
 parser.add_argument("netlist", type=Path, help="flat gate-level Verilog netlist")
 parser.add_argument("--floor", type=float, default=97.0, help="smallest gated share of all flops, in percent")
 parser.add_argument("--by-gate", action="store_true", help="also list the flops behind each clock gate")
+parser.add_argument("--spare-prefix", default="spare_",
+                    help="name prefix of the spare cells, whose flops must have a tied clock and are not counted")
 arguments = parser.parse_args()
 
 # Read the netlist
@@ -96,7 +99,20 @@ for statement in body.split(";"):
     elif REPEATER.match(master):
         if "A" in pins and "Y" in pins:
             drivers[net_name(pins["Y"])] = ("repeater", instance, net_name(pins["A"]))
-print(f"{TAG}: {len(flops)} flops, {gates} clock gates, {len(inputs)} inputs", flush=True)
+    elif TIE.match(master):
+        for pin in ("H", "L"):
+            if pin in pins:
+                drivers[net_name(pins[pin])] = ("tie", instance, None)
+
+# Take the spare flops apart: each must have its clock tied to a constant
+spares = sorted(flop for flop in flops if flop.startswith(arguments.spare_prefix))
+for flop in spares:
+    net = flops.pop(flop)
+    net = aliases.get(net, net)
+    if drivers.get(net, ("",))[0] != "tie":
+        fail(f"spare flop {flop} has its clock on net {net}, which no tie cell drives")
+print(f"{TAG}: {len(flops)} flops, {gates} clock gates, {len(inputs)} inputs; "
+      f"{len(spares)} spare flops ({arguments.spare_prefix}*) with a tied clock left out", flush=True)
 if not flops:
     fail("no flops found")
 
@@ -112,6 +128,8 @@ def trace(net, flop):
         if driver is None:
             fail(f"the clock of {flop} cannot be traced past net {net}")
         kind, instance, source = driver
+        if kind == "tie":
+            fail(f"the clock of {flop} is tied by {instance}")
         if kind == "gate" and gate is None:
             gate = instance
         net = source

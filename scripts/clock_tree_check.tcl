@@ -19,6 +19,7 @@ set clock_name [setting CLOCK clk]
 set insertion_limit [setting INSERTION_LIMIT 350]
 set skew_limit [setting SKEW_LIMIT 80]
 set macro_pattern [setting MACRO_PATTERN fakeram7_*]
+set spare_prefix [setting SPARE_PREFIX spare_]
 # Slew bar at the SRAM clock pins, at its corner (design review, finding 10)
 set sram_slew_limit [setting SRAM_SLEW_LIMIT 60]
 set sram_slew_corner [setting SRAM_SLEW_CORNER TT]
@@ -98,6 +99,18 @@ foreach macro [get_cells -quiet -filter "ref_name =~ $macro_pattern" *] {
     }
     lappend macro_pins [get_full_name $pin]
 }
+# Stop on a spare flop in the tree, since each must have its clock tied
+set spare_sinks {}
+foreach sink $sinks {
+    if {[string match ${spare_prefix}* [get_full_name $sink]]} {
+        lappend spare_sinks [get_full_name $sink]
+    }
+}
+if {[llength $spare_sinks]} {
+    stop "[llength $spare_sinks] spare flops are clocked by $clock_name, such as [lrange $spare_sinks 0 2]"
+}
+set spare_flops [llength [lsearch -all -glob [lmap cell [all_registers -edge_triggered -cells] {get_full_name $cell}] ${spare_prefix}*]]
+puts "clock_tree_check: $spare_flops spare flops (${spare_prefix}*) lie outside the tree"
 set register_count [expr {[llength $sinks] - [llength $macro_pins]}]
 puts "clock_tree_check: $clock_name reaches $register_count register clock pins and [llength $macro_pins] SRAM clock pins"
 if {$register_count == 0} {

@@ -13,6 +13,7 @@ TAG = "scan_shift_check"
 CHAINS = 16
 DOMAINS = {"clk": range(0, 15), "hclk": range(15, 16)}
 FLOP = re.compile(r"^(SDF|DFF)\w+_ASAP7_75t_(R|L|SL)$")
+INSTANCE = re.compile(r"^\s*(\w+_ASAP7_75t_(?:R|L|SL))\s+(\\\S+|\w+)\s*\(", re.MULTILINE)
 
 parser = argparse.ArgumentParser(description="Shift a random pattern through every scan chain of a stitched netlist.")
 parser.add_argument("netlist", type=Path, help="stitched or final netlist, top module potomac")
@@ -21,17 +22,22 @@ parser.add_argument("--seed", type=int, default=1)
 parser.add_argument("--margin", type=int, default=96, help="shifts compared after the longest chain is full")
 parser.add_argument("--work", type=Path, default=ROOT / "build" / "potomac" / "scan_shift")
 parser.add_argument("--timeout", type=int, default=900, help="seconds")
+parser.add_argument("--spare-prefix", default="spare_", help="name prefix of the spare cells, which no chain holds")
 arguments = parser.parse_args()
 
 if not arguments.netlist.is_file():
     fail(TAG, f"netlist {arguments.netlist} not found")
 arguments.work.mkdir(parents=True, exist_ok=True)
 
-# Count the flops of the netlist
+# Count the flops of the netlist, the spare flops apart
 used = masters(arguments.netlist)
 flops = sum(count for name, count in used.items() if FLOP.match(name))
 plain = sum(count for name, count in used.items() if FLOP.match(name) and not name.startswith("SDF"))
-print(f"{TAG}: {arguments.netlist} holds {flops} flops, {plain} of them without scan", flush=True)
+spares = sum(1 for master, instance in INSTANCE.findall(arguments.netlist.read_text())
+             if FLOP.match(master) and instance.lstrip("\\").startswith(arguments.spare_prefix))
+print(f"{TAG}: {arguments.netlist} holds {flops} flops, {plain} of them without scan and {spares} spare flops "
+      f"({arguments.spare_prefix}*), which no chain may hold", flush=True)
+flops -= spares
 if flops == 0:
     fail(TAG, "the netlist holds no flops")
 
@@ -196,7 +202,7 @@ for clock, chains in DOMAINS.items():
             failures.append(f"chain {chain}: {problem}")
 
 # Compare the flops shifted with those of the netlist
-print(f"{TAG}: {total} flops shifted through, {flops} in the netlist", flush=True)
+print(f"{TAG}: {total} flops shifted through, {flops} in the netlist besides the spares", flush=True)
 if not failures and total != flops:
     failures.append(f"the chains hold {total} flops and the netlist {flops}")
 for failure in failures:

@@ -19,7 +19,7 @@ def fail(message):
 
 
 def def_masters(text):
-    """Return the master of every component of a DEF."""
+    """Return the name and master of every component of a DEF."""
     if not re.search(r"^END DESIGN", text, re.MULTILINE):
         fail("the DEF ends before END DESIGN")
     section = re.search(r"^COMPONENTS\s+(\d+)\s*;(.*?)^END COMPONENTS", text, re.MULTILINE | re.DOTALL)
@@ -33,29 +33,30 @@ def def_masters(text):
             continue
         if words[0] != "-" or len(words) < 3:
             fail(f"cannot read the component '{statement.strip()[:80]}'")
-        found.append(words[2])
+        found.append((words[1].lstrip("\\"), words[2]))
     if len(found) != declared:
         fail(f"the DEF declares {declared} components and lists {len(found)}")
     return found
 
 
 def verilog_masters(text):
-    """Return the master of every cell instance of a flat netlist."""
+    """Return the name and master of every cell instance of a flat netlist."""
     modules = re.findall(r"^\s*module\s+(\w+)", text, re.MULTILINE)
     if len(modules) != 1:
         fail(f"expected one flat module, found {len(modules)}")
     if not re.search(r"^\s*endmodule", text, re.MULTILINE):
         fail("the netlist ends before endmodule")
     found = []
-    for master, _ in re.findall(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_]\w*)\s*\(", text, re.MULTILINE):
+    for master, name in re.findall(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_]\w*)\s*\(", text, re.MULTILINE):
         if master not in KEYWORDS:
-            found.append(master)
+            found.append((name.lstrip("\\"), master))
     return found
 
 
 parser = argparse.ArgumentParser(description="Share of SLVT cells among the standard cells of a DEF or netlist.")
 parser.add_argument("design", type=Path, help="DEF or flat Verilog netlist")
 parser.add_argument("--limit", type=float, default=28.0, help="largest SLVT share in percent")
+parser.add_argument("--spare-prefix", default="spare_", help="name prefix of the spare cells, which count as cells")
 arguments = parser.parse_args()
 
 # Read the masters
@@ -70,21 +71,33 @@ elif arguments.design.suffix in (".v", ".sv"):
 else:
     fail(f"{arguments.design} is neither a DEF nor a Verilog netlist")
 
-# Count the standard cells by flavour
+# Count the standard cells by flavour, and the spare cells among them
 counts = {flavour: 0 for flavour in FLAVOURS}
+spares = {flavour: 0 for flavour in FLAVOURS}
 physical = 0
 others = {}
-for master in masters:
+left_out = []
+for name, master in masters:
     match = CELL.match(master)
+    spare = name.startswith(arguments.spare_prefix)
     if match and PHYSICAL.match(master):
         physical += 1
+        if spare:
+            left_out.append(f"{name} ({master})")
     elif match:
         counts[match.group(1)] += 1
+        spares[match.group(1)] += spare
     else:
         others[master] = others.get(master, 0) + 1
+        if spare:
+            left_out.append(f"{name} ({master})")
 total = sum(counts.values())
 print(f"{TAG}: {len(masters)} instances, {physical} fill, tap and decap cells and "
       f"{sum(others.values())} macros left out", flush=True)
+print(f"{TAG}: {sum(spares.values())} spare cells ({arguments.spare_prefix}*) counted: "
+      + ", ".join(f"{spares[flavour]} {name}" for flavour, name in FLAVOURS.items()), flush=True)
+if left_out:
+    fail(f"{len(left_out)} spare cells are left out of the count, such as {', '.join(left_out[:3])}")
 for master, count in sorted(others.items()):
     print(f"{TAG}:   {count} x {master}", flush=True)
 if total == 0:
