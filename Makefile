@@ -208,14 +208,14 @@ signoff: eco
 		CHECK_NETLIST=$(BUILD_DIR)/11_eco.v CHECK_DEF=$(BUILD_DIR)/11_eco.def CTS_DEF=$(BUILD_DIR)/11_eco.def \
 		SPEF_SS=$(SIGNOFF_OUT)/parasitics/SS.spef SPEF_TT=$(SIGNOFF_OUT)/parasitics/TT.spef \
 		SPEF_FF=$(SIGNOFF_OUT)/parasitics/FF.spef); \
-	if $(MAKE) eco-layout; then \
+	if $(MAKE) eco-spares; then \
 		$(call signoff_run,$(ECO_SIGNOFF_CONFIG),$(ECO_SIGNOFF_OUT),$(ECO_DIR),\
 			BUILD_DIR=$(ECO_DIR) CHECK_STAGE= CHECK_CTS_STAGE= CHECK_RTL=$(ECO_DIR)/rtl \
-			CHECK_NETLIST=$(ECO_DIR)/12_eco.v CHECK_DEF=$(ECO_DIR)/12_eco.def CTS_DEF=$(ECO_DIR)/12_eco.def \
+			CHECK_NETLIST=$(ECO_DIR)/13_spares.v CHECK_DEF=$(ECO_DIR)/13_spares.def CTS_DEF=$(ECO_DIR)/13_spares.def \
 			SPEF_SS=$(ECO_SIGNOFF_OUT)/parasitics/SS.spef SPEF_TT=$(ECO_SIGNOFF_OUT)/parasitics/TT.spef \
 			SPEF_FF=$(ECO_SIGNOFF_OUT)/parasitics/FF.spef IR_FOLDER=$(ECO_SIGNOFF_OUT)/ir); \
 	else \
-		echo "signoff: the ECO layout failed, so $(ECO_SIGNOFF_CONFIG) was not run"; status=1; \
+		echo "signoff: the ECO layout or its spares failed, so $(ECO_SIGNOFF_CONFIG) was not run"; status=1; \
 	fi; \
 	if [ $$status -eq 0 ]; then echo "signoff: every configuration and own check passed"; fi; \
 	exit $$status
@@ -258,8 +258,8 @@ release-views: eco
 
 eco-views: private LAYOUT_THREADS = 2
 eco-views: private BUILD_DIR := $(ECO_DIR)
-eco-views: eco-layout
-	$(call write_views,eco-views,$(ECO_DIR)/eco-layout.key,12_eco,$(ECO_SIGNOFF_OUT),$(ECO_VIEWS_RUN))
+eco-views: eco-spares
+	$(call write_views,eco-views,$(ECO_DIR)/eco-spares.key,13_spares,$(ECO_SIGNOFF_OUT),$(ECO_VIEWS_RUN))
 
 
 # Functional ECO of release 1.0.1: the frozen RTL and testbench are copied and the patches
@@ -322,6 +322,14 @@ eco-layout: eco-cones
 		ROUTE_THREADS=$(LAYOUT_THREADS) $(LAYOUT) flow/eco_function.tcl)
 	@grep -h "^ECO:" $(ECO_DIR)/eco-layout.log
 	@head -4 $(ECO_DIR)/reports/12_eco_timing.txt
+
+# Spare cells for metal-only fixes, in free sites of the ECO's routed layout
+.PHONY: eco-spares eco-spares-image
+eco-spares: private BUILD_DIR := $(ECO_DIR)
+eco-spares: eco-layout
+	$(call stage,eco-spares,$(ECO_DIR)/12_eco.odb flow/eco_spares.tcl flow/gds_merge.py flow/settings/spares.tcl flow/settings/floorplan.tcl flow/settings/route.tcl flow/settings/cts.tcl flow/settings/finish.tcl flow/settings/global_place.tcl $(LAYOUT_HOOKS) $(COMMON),\
+		ROUTE_THREADS=$(LAYOUT_THREADS) $(LAYOUT) flow/eco_spares.tcl)
+	@grep -h "^Spares:" $(ECO_DIR)/eco-spares.log
 
 # Layout picture of the ECO's final cells, without the wiring
 eco-image: eco-layout

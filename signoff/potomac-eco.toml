@@ -3,20 +3,21 @@
 include = ["signoff/potomac.limits.toml", "signoff/power_sources.toml"]
 design = "eco/design.json"
 
-# The layout prototype's result, from make eco-layout
+# The ECO's layout with its spare cells, from make eco-spares
 [files]
 synth = "build/eco/synth/potomac.v"
-def = "build/eco/12_eco.def"
-gds = "build/eco/12_eco.gds"
+def = "build/eco/13_spares.def"
+gds = "build/eco/13_spares.gds"
 
 # The released layout is the start. The slicer's error registers take the new estimate, so
-# their logic is listed. The script removes the cells of their old cones and moves no other
-# cell, which the cells_moved figure shows.
+# their logic is listed, and so are the spare cells and their tie cells, which drive nothing.
+# The scripts remove the cells of the old cones and the fill under the spares, and move no
+# other cell, which the cells_moved figure shows.
 [frozen]
 start = "build/eco/release/11_eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
-except = ["tone.slicer.error_*"]
-reason = "the dead-neighbor ECO changes the estimate that the slicer's error registers take during an LTF sweep"
+except = ["tone.slicer.error_*", "spare_*"]
+reason = "the dead-neighbor ECO changes the estimate that the slicer's error registers take during an LTF sweep; the spare cells (spare_*) are new, with every input tied and every output open, for metal-only fixes after tape-out"
 
 # Modes, port budgets, macros, scan and crossings as released
 
