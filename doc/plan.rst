@@ -1230,6 +1230,102 @@ put the read registers, at the south end of the butterfly channel, while
 timing and routing close as before (run record "Capture and the derotator over
 the capture SRAMs").
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.2 the block carries spare cells, so that a fix after tape-out
+can be made in the metal layers alone. ``make eco-spares`` adds them to the
+routed layout of the functional ECO, in sites that fill held, and moves no
+released cell. Every input of a spare is tied through a tie cell, the spare
+flop's clock is tied low and its reset held, and every output is left open.
+The spares are on no scan chain and in no clock tree, and they count as cells
+in the SLVT share and in the utilization.
+
+The set is sized for the fixes that the block must be able to take. The
+smallest patch of the dead-neighbour change is an OR over 64 estimate bits
+and one AND for each of the two usable flags, with a few buffers. In gates of
+four inputs the OR takes 16 + 4 + 1 = 21 cells, so the fix needs about 27.
+The design's own mix is mostly complex AND-OR gates (28% of the 67,550 logic
+cells), inverters (22%), flops (16%), buffers (10%) and AND and OR gates
+(10%). A fix is built from simple gates, so a cluster holds the simple forms of
+each of these, with the four-input OR and NOR gates weighted for the patch
+above. The kit has no MUX2, so a mux is an AO22 with an inverter for the
+select. The flop has an asynchronous set and reset, because every functional
+flop is a scan flop without one and takes its reset through logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Type
+     - Cells in a cluster
+     - Drive and threshold
+   * - Inverters
+     - 2 + 1
+     - x1 and x2, LVT
+   * - Buffers
+     - 2 + 1
+     - x2 and x4, LVT
+   * - NAND of 2, 3 and 4 inputs
+     - 2, 1, 1
+     - x1 (xp75 for four inputs), RVT
+   * - NOR of 2, 3 and 4 inputs
+     - 2, 1, 2
+     - x1 (xp75 for four inputs), RVT
+   * - AND of 2, 3 and 4 inputs
+     - 1, 1, 1
+     - x2, x1, x1, RVT
+   * - OR of 2, 3 and 4 inputs
+     - 1, 1, 3
+     - x2, x1, x1, RVT
+   * - AOI21, AOI22, OAI21, OAI22
+     - 1 each
+     - x1, RVT
+   * - AO22 (mux)
+     - 1
+     - x1, RVT
+   * - XOR2, XNOR2
+     - 1 each
+     - x1, RVT
+   * - Flop with set and reset (DFFASRHQN)
+     - 1
+     - x1, RVT
+   * - Tie cells, high and low
+     - 1 and 4
+     - 24 inputs at most on each
+
+Buffers and inverters are LVT, because a fix on a long wire needs their drive,
+and the gates follow the design's RVT majority. The list of types stands in a
+single table in ``flow/settings/spares.tcl``. Add a row there for every type
+that a planned fix needs, because a metal-only fix can use only what the
+clusters hold.
+
+The spares make up 2% of the logic cells, fill, taps, decaps and macros
+aside, which gives 1,351 cells or 44 clusters of 31. A fix like the one above
+then draws on four or five neighbouring clusters, and the per-tone region holds
+enough for several such fixes at once.
+
+The clusters are placed on a grid of 32 um tiles over the core. Each tile gets
+clusters in proportion to its logic cells, at least one where it holds 150 or
+more, and a tile with several splits its logic into equal shares along x and
+aims a cluster at the centre of each share. Logic in a keep-out (the store
+channel's clock and hold buffers) is not counted. A cluster takes the free
+sites nearest its aim in a window of 6 um, which grows by 2 um up to 16 um
+while the cluster does not fit. It never enters a macro, its halo or a
+placement blockage, hard or soft. Fill under the new cells is removed and the
+gaps are filled again with fillers alone. The layout script lists each
+cluster in ``reports/13_spares_clusters.txt`` and the fill that it replaced in
+``reports/13_spares_fillers.txt``.
+
+The ECO's layout gets 46 clusters, two more than the share, because each tile
+rounds its own share and takes at least one. That makes 1,426 spares and 230
+tie cells, 2.11% of the logic cells (2.45% with the tie cells) and 185.8
+um^2. Half of the logic cells have a cluster's aim within 10 um (Manhattan),
+and 95% within 18 um, a short route on M2 to M4. The largest distance, 67.5
+um, belongs to the few cells of tiles under the floor. By the unit that
+holds most registers within 32 um, 22 clusters serve the per-tone unit and 10
+the FFT, 6 the derotator, 5 the sequencer and 4 the registers and summary.
+
 Pins and port budgets
 ---------------------
 
