@@ -122,7 +122,7 @@ Other targets:
 | `make views` | Hand-off views after `make signoff`, those of release 1.1 (the ECO's layout) in `build/eco/views` and those of release 1.0.1 in `build/potomac/views`: GDS, abstract LEF, Liberty of both modes at SS, TT and FF, netlist and scan chains, SPEF, SDC with the clock arrival resolved, IR maps, and the models' comparison with sign-off (integration notes, Hand-off views) |
 | `make signoff` | The whole rebuild from a clean checkout: the release 1.0.1 layout and its whole sign-off run with the project's own checks, then the functional ECO on its database with the spare cells, and the ECO's whole sign-off run with the own checks; fails on a failed or unreadable run. `SIGNOFF_FLAGS` passes `--record` or `--release` |
 | `make eco-rtl`, `make eco-bench`, `make eco-layout`, `make eco-image` | The functional ECO's patched RTL, its bench, its layout on the released database and its picture (`eco/README.rst`) |
-| `make eco-spares`, `make eco-spares-image` | Spare cells for metal-only fixes on the ECO's layout, and a picture of their clusters (`eco/README.rst`; plan, Spare cells) |
+| `make eco-spares`, `make eco-spares-image` | Spare cells for metal-only fixes on the ECO's layout, and a picture of their clusters ("Functional ECO of release 1.0.1", Spare cells and metal-only fixes; specification, Spare cells) |
 | `make clock-tree`, `make clock-gate-share`, `make vt-share`, `make reset-x`, `make scan-shift` | The project's own checks, which `make signoff` runs on the final layout |
 | `python3 model/make_cases.py --check` | Proof that the committed cases are current |
 
