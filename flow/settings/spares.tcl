@@ -5,33 +5,39 @@ set spare_prefix spare_
 
 # Spare cells a cluster holds, as master and count. A metal-only fix can use only what stands
 # here, so add a row for every type that a planned fix needs. The kit has no MUX2, so a mux
-# is an AO22 with one inverter for the select. Buffers and inverters are LVT, because a fix
-# on a long wire needs their drive; the gates follow the design's RVT majority.
+# is an AO22 with one inverter for the select. Every spare is LVT, because a fix lands on a
+# path that must still close at speed; the dead-neighbour patch came out of repair in LVT
+# alone, and its types (AND4x1, AND4x2, AND3x2, AND2x2, NAND2x1, NAND3x1, AO22x1, AO22x2,
+# OA21x2, BUFx2, BUFx3 and BUFx6f) are all here, AND4x1 four times over.
 set spare_kit {
     INVx1_ASAP7_75t_L       2
     INVx2_ASAP7_75t_L       1
     BUFx2_ASAP7_75t_L       2
-    BUFx4_ASAP7_75t_L       1
-    NAND2x1_ASAP7_75t_R     2
-    NAND3x1_ASAP7_75t_R     1
-    NAND4xp75_ASAP7_75t_R   1
-    NOR2x1_ASAP7_75t_R      2
-    NOR3x1_ASAP7_75t_R      1
-    NOR4xp75_ASAP7_75t_R    2
-    AND2x2_ASAP7_75t_R      1
-    AND3x1_ASAP7_75t_R      1
-    AND4x1_ASAP7_75t_R      1
-    OR2x2_ASAP7_75t_R       1
-    OR3x1_ASAP7_75t_R       1
-    OR4x1_ASAP7_75t_R       3
-    AOI21x1_ASAP7_75t_R     1
-    AOI22x1_ASAP7_75t_R     1
-    OAI21x1_ASAP7_75t_R     1
-    OAI22x1_ASAP7_75t_R     1
-    AO22x1_ASAP7_75t_R      1
-    XOR2x1_ASAP7_75t_R      1
-    XNOR2x1_ASAP7_75t_R     1
-    DFFASRHQNx1_ASAP7_75t_R 1
+    BUFx3_ASAP7_75t_L       2
+    BUFx6f_ASAP7_75t_L      1
+    NAND2x1_ASAP7_75t_L     2
+    NAND3x1_ASAP7_75t_L     1
+    NAND4xp75_ASAP7_75t_L   1
+    NOR2x1_ASAP7_75t_L      2
+    NOR3x1_ASAP7_75t_L      1
+    NOR4xp75_ASAP7_75t_L    1
+    AND2x2_ASAP7_75t_L      1
+    AND3x2_ASAP7_75t_L      1
+    AND4x1_ASAP7_75t_L      4
+    AND4x2_ASAP7_75t_L      1
+    OR2x2_ASAP7_75t_L       1
+    OR3x1_ASAP7_75t_L       1
+    OR4x1_ASAP7_75t_L       2
+    AOI21x1_ASAP7_75t_L     1
+    AOI22x1_ASAP7_75t_L     1
+    OAI21x1_ASAP7_75t_L     1
+    OAI22x1_ASAP7_75t_L     1
+    AO22x1_ASAP7_75t_L      1
+    AO22x2_ASAP7_75t_L      1
+    OA21x2_ASAP7_75t_L      1
+    XOR2x1_ASAP7_75t_L      1
+    XNOR2x1_ASAP7_75t_L     1
+    DFFASRHQNx1_ASAP7_75t_L 1
 }
 
 # Inputs tied high, by master pattern; every other input is tied low. The spare flop is held
@@ -41,12 +47,12 @@ set spare_tied_high {
 }
 
 # Tie cells, and the most inputs that one of them drives
-set spare_tie_high TIEHIx1_ASAP7_75t_R
-set spare_tie_low TIELOx1_ASAP7_75t_R
+set spare_tie_high TIEHIx1_ASAP7_75t_L
+set spare_tie_low TIELOx1_ASAP7_75t_L
 set spare_tie_fanout 24
 
 # Share of the logic cells (fill, taps, decaps and macros aside) that the spares make up
-set spare_share 0.02
+set spare_share 0.025
 
 # Density grid, in um. Each tile gets clusters in proportion to its logic cells, and a tile
 # with fewer than spare_tile_floor of them gets none.
