@@ -1242,68 +1242,68 @@ The spares are on no scan chain and in no clock tree, and they count as cells
 in the SLVT share and in the utilization.
 
 The set is sized for the fixes that the block must be able to take. The
-smallest patch of the dead-neighbour change is an OR over 64 estimate bits
-and one AND for each of the two usable flags, with a few buffers. In gates of
-four inputs the OR takes 16 + 4 + 1 = 21 cells, so the fix needs about 27.
-The design's own mix is mostly complex AND-OR gates (28% of the 67,550 logic
-cells), inverters (22%), flops (16%), buffers (10%) and AND and OR gates
-(10%). A fix is built from simple gates, so a cluster holds the simple forms of
-each of these, with the four-input OR and NOR gates weighted for the patch
-above. The kit has no MUX2, so a mux is an AO22 with an inverter for the
-select. The flop has an asynchronous set and reset, because every functional
-flop is a scan flop without one and takes its reset through logic.
+minimal patch of the dead-neighbour change, an OR over 64 estimate bits and
+one AND for each of the two usable flags, came out of synthesis and repair as
+50 cells and 12 buffers, 37 of them AND4x1 (run record "Minimal patch for the
+dead-neighbor ECO"). The design's own mix is mostly complex AND-OR gates (28%
+of the 67,550 logic cells), inverters (22%), flops (16%), buffers (10%) and
+AND and OR gates (10%). A fix is built from simple gates, so a cluster holds
+the simple forms of each of these, every type of the patch above, and AND4x1
+four times over. The kit has no MUX2, so a mux is an AO22 with an inverter
+for the select. The flop has an asynchronous set and reset, because every
+functional flop is a scan flop without one and takes its reset through logic.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 40 25 35
 
    * - Type
      - Cells in a cluster
-     - Drive and threshold
+     - Drive
    * - Inverters
-     - 2 + 1
-     - x1 and x2, LVT
+     - 2, 1
+     - x1, x2
    * - Buffers
-     - 2 + 1
-     - x2 and x4, LVT
+     - 2, 2, 1
+     - x2, x3, x6f
    * - NAND of 2, 3 and 4 inputs
      - 2, 1, 1
-     - x1 (xp75 for four inputs), RVT
+     - x1, x1, xp75
    * - NOR of 2, 3 and 4 inputs
-     - 2, 1, 2
-     - x1 (xp75 for four inputs), RVT
+     - 2, 1, 1
+     - x1, x1, xp75
    * - AND of 2, 3 and 4 inputs
-     - 1, 1, 1
-     - x2, x1, x1, RVT
+     - 1, 1, 4 + 1
+     - x2, x2, x1 and x2
    * - OR of 2, 3 and 4 inputs
-     - 1, 1, 3
-     - x2, x1, x1, RVT
+     - 1, 1, 2
+     - x2, x1, x1
    * - AOI21, AOI22, OAI21, OAI22
      - 1 each
-     - x1, RVT
-   * - AO22 (mux)
-     - 1
-     - x1, RVT
+     - x1
+   * - AO22 (mux), OA21
+     - 2, 1
+     - x1 and x2, x2
    * - XOR2, XNOR2
      - 1 each
-     - x1, RVT
+     - x1
    * - Flop with set and reset (DFFASRHQN)
      - 1
-     - x1, RVT
+     - x1
    * - Tie cells, high and low
-     - 1 and 4
+     - 1, 5
      - 24 inputs at most on each
 
-Buffers and inverters are LVT, because a fix on a long wire needs their drive,
-and the gates follow the design's RVT majority. The list of types stands in a
-single table in ``flow/settings/spares.tcl``. Add a row there for every type
-that a planned fix needs, because a metal-only fix can use only what the
-clusters hold.
+Every spare is LVT, because a fix lands on a path that must still close at
+speed, and the patch's cells all came out of repair in LVT. The list of types
+stands in a single table in ``flow/settings/spares.tcl``. Add a row there for
+every type that a planned fix needs, because a metal-only fix can use only what
+the clusters hold.
 
-The spares make up 2% of the logic cells, fill, taps, decaps and macros
-aside, which gives 1,351 cells or 44 clusters of 31. A fix like the one above
-then draws on four or five neighbouring clusters, and the per-tone region holds
-enough for several such fixes at once.
+The spares make up 2.5% of the logic cells, fill, taps, decaps and macros
+aside, which gives 1,689 cells or 46 clusters of 37. A patch like the one
+above then draws on about eight neighbouring clusters for its four-input
+ANDs, and the clusters of the per-tone region hold enough for three such fixes.
 
 The clusters are placed on a grid of 32 um tiles over the core. Each tile gets
 clusters in proportion to its logic cells, at least one where it holds 150 or
@@ -1317,14 +1317,14 @@ gaps are filled again with fillers alone. The layout script lists each
 cluster in ``reports/13_spares_clusters.txt`` and the fill that it replaced in
 ``reports/13_spares_fillers.txt``.
 
-The ECO's layout gets 46 clusters, two more than the share, because each tile
-rounds its own share and takes at least one. That makes 1,426 spares and 230
-tie cells, 2.11% of the logic cells (2.45% with the tie cells) and 185.8
-um^2. Half of the logic cells have a cluster's aim within 10 um (Manhattan),
-and 95% within 18 um, a short route on M2 to M4. The largest distance, 67.5
-um, belongs to the few cells of tiles under the floor. By the unit that
-holds most registers within 32 um, 22 clusters serve the per-tone unit and 10
-the FFT, 6 the derotator, 5 the sequencer and 4 the registers and summary.
+The ECO's layout gets 49 clusters, three more than the share, because each
+tile rounds its own share and takes at least one. That makes 1,813 spares and
+294 tie cells, 2.68% of the logic cells (3.12% with the tie cells) and 229.3
+um^2. Half of the logic cells have a cluster's aim within 9.8 um (Manhattan),
+and 95% within 17.9 um, a short route on M2 to M4. The largest distance, 67.5
+um, belongs to the few cells of tiles under the floor. By the unit that holds
+most registers within 32 um, 24 clusters serve the per-tone unit and 9 the
+FFT, 6 the derotator, 5 the sequencer and 5 the registers and summary.
 
 Pins and port budgets
 ---------------------
