@@ -293,3 +293,13 @@ sign-off command writes it (``make signoff SIGNOFF_FLAGS=--record``), and its
      - 0
      - 9,928
      - release-1.1.rst
+   * - Spare cells for metal-only fixes, 49 clusters on the ECO layout
+     - e318389 on the release 1.1 ECO database
+     - ECO with spares, ``--only frozen,equiv,placement,routing,electrical,clocks,slack``
+     - +54.1
+     - 0
+     - +12.2
+     -
+     - 0
+     - 10,157
+     - spare-cells.rst
