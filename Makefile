@@ -334,7 +334,7 @@ eco-spares: eco-layout
 # Picture of the spare clusters over the placed cells
 eco-spares-image: eco-spares
 	QT_QPA_PLATFORM=offscreen DEF=$(ECO_DIR)/13_spares.def IMAGE=$(ECO_DIR)/spares_full.png WIDTH=2400 \
-		openroad -no_init -exit scripts/spare_image.tcl
+		openroad -threads 1 -no_init -exit scripts/spare_image.tcl
 	convert $(ECO_DIR)/spares_full.png -resize 800x $(ECO_DIR)/spares.png
 
 # Layout picture of the ECO's final cells, without the wiring
