@@ -1244,6 +1244,102 @@ put the read registers, at the south end of the butterfly channel, while
 timing and routing close as before (run record "Capture and the derotator over
 the capture SRAMs").
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.2 the block carries spare cells, so that a fix after tape-out
+can be made in the metal layers alone. ``make eco-spares`` adds them to the
+routed layout of the functional ECO, in sites that fill held, and moves no
+released cell. Every input of a spare is tied through a tie cell, the spare
+flop's clock is tied low and its reset held, and every output is left open.
+The spares are on no scan chain and in no clock tree, and they count as cells
+in the SLVT share and in the utilization.
+
+The set is sized for the fixes that the block must be able to take. The
+minimal patch of the dead-neighbour change, an OR over 64 estimate bits and
+one AND for each of the two usable flags, came out of synthesis and repair as
+50 cells and 12 buffers, 37 of them AND4x1 (run record "Minimal patch for the
+dead-neighbor ECO"). The design's own mix is mostly complex AND-OR gates (28%
+of the 67,550 logic cells), inverters (22%), flops (16%), buffers (10%) and
+AND and OR gates (10%). A fix is built from simple gates, so a cluster holds
+the simple forms of each of these, every type of the patch above, and AND4x1
+four times over. The kit has no MUX2, so a mux is an AO22 with an inverter
+for the select. The flop has an asynchronous set and reset, because every
+functional flop is a scan flop without one and takes its reset through logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Type
+     - Cells in a cluster
+     - Drive
+   * - Inverters
+     - 2, 1
+     - x1, x2
+   * - Buffers
+     - 2, 2, 1
+     - x2, x3, x6f
+   * - NAND of 2, 3 and 4 inputs
+     - 2, 1, 1
+     - x1, x1, xp75
+   * - NOR of 2, 3 and 4 inputs
+     - 2, 1, 1
+     - x1, x1, xp75
+   * - AND of 2, 3 and 4 inputs
+     - 1, 1, 4 + 1
+     - x2, x2, x1 and x2
+   * - OR of 2, 3 and 4 inputs
+     - 1, 1, 2
+     - x2, x1, x1
+   * - AOI21, AOI22, OAI21, OAI22
+     - 1 each
+     - x1
+   * - AO22 (mux), OA21
+     - 2, 1
+     - x1 and x2, x2
+   * - XOR2, XNOR2
+     - 1 each
+     - x1
+   * - Flop with set and reset (DFFASRHQN)
+     - 1
+     - x1
+   * - Tie cells, high and low
+     - 1, 5
+     - 24 inputs at most on each
+
+Every spare is LVT, because a fix lands on a path that must still close at
+speed, and the patch's cells all came out of repair in LVT. The list of types
+stands in a single table in ``flow/settings/spares.tcl``. Add a row there for
+every type that a planned fix needs, because a metal-only fix can use only what
+the clusters hold.
+
+The spares make up 2.5% of the logic cells, fill, taps, decaps and macros
+aside, which gives 1,689 cells or 46 clusters of 37. A patch like the one
+above then draws on about eight neighbouring clusters for its four-input
+ANDs, and the clusters of the per-tone region hold enough for three such fixes.
+
+The clusters are placed on a grid of 32 um tiles over the core. Each tile gets
+clusters in proportion to its logic cells, at least one where it holds 150 or
+more, and a tile with several splits its logic into equal shares along x and
+aims a cluster at the centre of each share. Logic in a keep-out (the store
+channel's clock and hold buffers) is not counted. A cluster takes the free
+sites nearest its aim in a window of 6 um, which grows by 2 um up to 16 um
+while the cluster does not fit. It never enters a macro, its halo or a
+placement blockage, hard or soft. Fill under the new cells is removed and the
+gaps are filled again with fillers alone. The layout script lists each
+cluster in ``reports/13_spares_clusters.txt`` and the fill that it replaced in
+``reports/13_spares_fillers.txt``.
+
+The ECO's layout gets 49 clusters, three more than the share, because each
+tile rounds its own share and takes at least one. That makes 1,813 spares and
+294 tie cells, 2.68% of the logic cells (3.12% with the tie cells) and 229.3
+um^2. Half of the logic cells have a cluster's aim within 9.8 um (Manhattan),
+and 95% within 17.9 um, a short route on M2 to M4. The largest distance, 67.5
+um, belongs to the few cells of tiles under the floor. By the unit that holds
+most registers within 32 um, 24 clusters serve the per-tone unit and 9 the
+FFT, 6 the derotator, 5 the sequencer and 5 the registers and summary.
+
 Pins and port budgets
 ---------------------
 

@@ -323,3 +323,13 @@ sign-off command writes it (``make signoff SIGNOFF_FLAGS=--record``), and its
      -
      -
      - exact-store-sums.rst
+   * - Spare cells for metal-only fixes, 49 clusters on the ECO layout
+     - e318389 on the release 1.1 ECO database
+     - ECO with spares, ``--only frozen,equiv,placement,routing,electrical,clocks,slack``
+     - +54.1
+     - 0
+     - +12.2
+     -
+     - 0
+     - 10,157
+     - spare-cells.rst
