@@ -238,11 +238,12 @@ What stays open
 The layout rules (drc, lvs and grid) passed on the first kit. On the final
 kit, whose clusters hold six more cells each, ``signoff run
 signoff/potomac-eco.toml -j 4 --only decks,grid --out build/signoff/spares-4``
-at commit d044498 passed grid (7 of 7) and lvs (7 of 7), and its drc check
-was stopped unfinished, after about 120 of its 216 windows, at the end of the
-working time. The final kit's DRC is therefore not checked. The cell area grows over the figure in ``runs/signoff.csv`` by more
-than the record check's 2%, as the minimal patch's figures already do, so the
-next whole run needs ``--record``. Power, IR drop, the gate-level bench and
+on the layout of commit e318389 passed grid (7 of 7) and lvs (7 of 7), and
+its drc check was stopped unfinished, after about 120 of its 216 windows, at
+the end of the working time. The final kit's DRC is therefore not checked.
+The cell area grows over the figure in ``runs/signoff.csv`` by more than the
+record check's 2%, as the minimal patch's figures already do, so the next
+whole run needs ``--record``. Power, IR drop, the gate-level bench and
 the views were not run on the layout with spares. The spares were laid on the
 whole-cone ECO's layout; on the minimal patch's layout the stage runs the same
 way, but its clusters were not seen. The script of a metal-only fix is not
