@@ -19,7 +19,7 @@ potomac,wire_length_um,683210
 potomac-eco,bench_butterflies,1
 potomac-eco,bench_floor_db,-62.94
 potomac-eco,bench_symbol_cycles,32983
-potomac-eco,cell_area_um2,9927.48
+potomac-eco,cell_area_um2,10082.6
 potomac-eco,core_area_um2,99430.8
 potomac-eco,die_area_um2,102441
 potomac-eco,excepted_endpoints,373
@@ -27,9 +27,9 @@ potomac-eco,exceptions,15
 potomac-eco,hold_slack_ns,0.012213
 potomac-eco,max_delays_ns,13
 potomac-eco,period_ns,1
-potomac-eco,power_mw,151.125
-potomac-eco,setup_slack_ns,0.054517
+potomac-eco,power_mw,151.067
+potomac-eco,setup_slack_ns,0.03108
 potomac-eco,symbol_cycles_over_plan,1.00656
 potomac-eco,synth_cells,59079
 potomac-eco,timed_endpoints,48664
-potomac-eco,wire_length_um,695536
+potomac-eco,wire_length_um,686994

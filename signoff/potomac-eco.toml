@@ -1,4 +1,4 @@
-# Release 1.1 ECO sign-off
+# Release 1.2 ECO sign-off
 
 include = ["signoff/potomac.limits.toml", "signoff/power_sources.toml"]
 design = "eco/design.json"
@@ -11,11 +11,11 @@ gds = "build/eco/13_spares.gds"
 
 # The released layout is the start. The slicer's error registers take the new estimate, so
 # their logic is listed, and so are the spare cells and their tie cells, which drive nothing.
-# The patch gates two nets in their fan-in and removes no cell, the spares replace fill, and
-# no other cell moves, which the cells_moved figure shows.
+# The patch gates two nets in their fan-in and removes no cell, and the spares replace fill
+# alone, so every released cell keeps its place.
 [frozen]
 start = "build/eco/release/11_eco.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placement"]
 except = ["tone.slicer.error_*", "spare_*"]
 reason = "the dead-neighbor ECO changes the estimate that the slicer's error registers take during an LTF sweep; the spare cells (spare_*) are new, with every input tied and every output open, for metal-only fixes after tape-out"
 
