@@ -107,15 +107,16 @@ for mode, title in MODES.items():
                 cells += ["untimed", "untimed"]
                 continue
             cells += [f"{value[0]:.1f}", f"{value[1]:.1f}"]
+            where = f"{group_label(group)} {check} at {corner} in {title[0].lower() + title[1:]}"
             if value[2] > worst[0][0]:
-                worst = (value[2], f"{group} {check} at {corner} in {mode}"), worst[1]
+                worst = (value[2], where), worst[1]
             if value[2] < worst[1][0]:
-                worst = worst[0], (value[2], f"{group} {check} at {corner} in {mode}")
+                worst = worst[0], (value[2], where)
         rows.append(cells)
     heads = ["Ports", "Check"] + [f"{corner} {kind}" for corner in CORNERS for kind in ("model", "sign-off")]
     write(f"models_{mode}.rst", f"{title} (ps):\n\n" + table([22, 10] + [11] * 6, heads, rows))
-summary = (f"The model reads at most {worst[0][0]:+.1f} ps against sign-off ({worst[0][1] or 'none above'}) and at "
-           f"least {worst[1][0]:+.1f} ps ({worst[1][1] or 'none below'}).\n")
+summary = (f"The models read from {worst[1][0]:+.1f} ps ({worst[1][1] or 'no group below sign-off'}) to "
+           f"{worst[0][0]:+.1f} ps ({worst[0][1] or 'no group above sign-off'}) against sign-off.\n")
 write("models_summary.rst", summary)
 
 # Write the model's clk insertion against the layout's mean arrival
@@ -134,7 +135,8 @@ write("model_insertion.rst",
 rows = []
 insertion = {}
 for corner, clock, flops, sinks, mean, reference_early, reference_late, earliest, latest, skew, reference in arrival_rows:
-    rows.append([corner, f"``{clock}``", reference_early, reference_late, mean, f"``{reference}``"])
+    register = re.sub(r"(\$_\w+_)?/\w+$", "", reference)
+    rows.append([corner, f"``{clock}``", reference_early, reference_late, mean, f"``{register}``"])
     insertion[(corner, clock)] = (latest, skew)
 write("clock_reference.rst",
       table([10, 10, 14, 14, 14, 38], ["Corner", "Clock", "Early (ps)", "Late (ps)", "Mean over the flops (ps)",
