@@ -9,12 +9,16 @@ takes results, AHB-Lite and the interrupt on the north edge. The behavior of
 every port is in the interface specification, and the floorplan, clocking and
 power grid in the specification.
 
+The block of release 1.2 is release 1.0.1's routed layout with two changes
+made on that database: the dead-neighbor patch of 62 cells, and 48 clusters of
+spare cells for metal-only fixes (``eco/README.rst``). The outline, the pins,
+the clock tree and every released cell are unchanged, so the pins, the port
+budgets and the scan chains are those of release 1.0.1.
+
 Every figure below comes from one of three runs, and each table names its run.
-The layout is that of the closure build of commit 5d3c5f3, which the release
-builds of 1.0 and 1.0.1 rebuilt unchanged (the same final DEF, by hash). The
-release 1.0 sign-off (commit 603883d) gave the same port slack and parasitics,
-and the views of its build the same figures (run record "Timing model at the
-ports").
+The tables marked as generated are written by ``make handoff-docs`` from the
+views of the released layout, so they always match the views in
+``build/eco/views``.
 
 .. list-table::
    :header-rows: 1
@@ -24,17 +28,17 @@ ports").
      - Command
      - Figures
    * - Sign-off
-     - ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit
-       5d3c5f3 (run record "Closure sign-off")
-     - Power and the IR solution
-   * - Release sign-off
      - ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit
-       2615219, release 1.0.1 (run record "Release 1.0.1")
-     - Port slack and the parasitics that the views read
+       36c75d0, release 1.2 (run record "Release 1.2")
+     - Power, the IR solution, port slack and the parasitics that the views
+       read, and the project's own checks
    * - Views
      - ``make views`` on that build
      - Clock arrival, insertion and skew, scan chains, IR maps at 1.25 times
        power, and the models against sign-off
+   * - Hand-off figures
+     - ``make handoff-docs`` on that build
+     - The generated tables, the layout picture in the README and the IR maps
 
 Pins
 ====
@@ -143,54 +147,9 @@ that pin, with the 5% derate, sets every ``-max`` delay and its early arrival
 every ``-min`` delay. The resolved constraints of the views hold these numbers,
 so you need no sign-off helper. The table gives them beside the mean over the
 flops, the average of early and late with the derates, which is the sign-off
-run's own figure (run Views).
+run's own figure (run Views, generated).
 
-.. list-table::
-   :header-rows: 1
-   :widths: 10 10 14 14 14 38
-
-   * - Corner
-     - Clock
-     - Early (ps)
-     - Late (ps)
-     - Mean over the flops (ps)
-     - Reference flop
-   * - SS
-     - ``clk``
-     - 244.5
-     - 290.2
-     - 267.3
-     - ``tone.late_record[0][179]``
-   * - SS
-     - ``hclk``
-     - 97.0
-     - 117.4
-     - 107.2
-     - ``ahb_port.request_write_data[17]``
-   * - TT
-     - ``clk``
-     - 189.3
-     - 221.2
-     - 205.3
-     - ``tone_store.read_record[33]``
-   * - TT
-     - ``hclk``
-     - 71.0
-     - 85.2
-     - 78.2
-     - ``ahb_port.ahb_rdata[11]``
-   * - FF
-     - ``clk``
-     - 159.3
-     - 186.1
-     - 172.7
-     - ``tone.y_i_pipe[10][3]``
-   * - FF
-     - ``hclk``
-     - 57.5
-     - 68.2
-     - 62.9
-     - ``ahb_port.ahb_rdata[11]``
+.. include:: handoff/clock_reference.rst
 
 Clocks
 ======
@@ -202,46 +161,25 @@ skew at most 80 ps at every corner, over the flops and the SRAM clock pins.
 
 The table gives the latest arrival as insertion delay and the latest late minus
 the earliest early arrival as skew, without the derates and from the ``clk`` and
-``hclk`` ports driven by BUFx2_ASAP7_75t_R (run Views). The ``clk`` figures
-agree within 0.1 ps with the project's clock tree check in the sign-off run.
+``hclk`` ports driven by BUFx2_ASAP7_75t_R (run Views, generated). The ``clk``
+figures agree within 0.1 ps with the project's clock tree check in the sign-off
+run.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 16 21 21 21 21
-
-   * - Corner
-     - ``clk`` insertion (ps)
-     - ``clk`` skew (ps)
-     - ``hclk`` insertion (ps)
-     - ``hclk`` skew (ps)
-   * - SS
-     - 284.9
-     - 33.4
-     - 111.9
-     - 10.5
-   * - TT
-     - 220.7
-     - 30.0
-     - 82.0
-     - 8.1
-   * - FF
-     - 187.3
-     - 29.2
-     - 66.3
-     - 6.8
+.. include:: handoff/clock_insertion.rst
 
 The clock tree is built from SLVT buffers, which are the block's only SLVT
-cells (503 cells, or 0.75% of the placed cells, in the sign-off run's VT share
-check). The latest ``clk`` sink is a flop at every corner, according to the
+cells (503 cells, or 0.73% of the 68,798 placed cells with the spare cells
+counted, in the sign-off run's VT share check). The latest ``clk`` sink is a flop at every corner, according to the
 clock tree check in the sign-off run. It is ``tone_store.bus_record[146]`` at SS
 and ``derotator.x[3][13]`` at TT and FF. The latest SRAM clock pin arrives at
-279.4 ps at SS. The insertion leaves 65.1 ps of room below 350 ps at SS, which
+279.5 ps at SS. The insertion leaves 65.0 ps of room below 350 ps at SS, which
 a top can use up if it drives ``clk`` with a much slower driver than
 BUFx2_ASAP7_75t_R.
 
 About 97% of the flops sit behind clock gates (10,586 of 10,891 through 25
 gates, from the gated-share check in the sign-off run). ``scan_en`` is the test
-enable of every gate, so every gate is open in shift.
+enable of every gate, so every gate is open in shift. The 48 spare flops have
+their clock pins tied low and belong to no clock tree.
 
 Resets
 ======
@@ -285,8 +223,8 @@ final netlist).
      - ``hclk``
      - No
 
-The chains hold all 10,891 flops, and the sign-off run's scan flush shifted
-through every chain. The macros are outside the chains and have no
+The chains hold all 10,891 functional flops, and the sign-off run's scan flush
+shifted through every chain. The 48 spare flops are on no chain. The macros are outside the chains and have no
 built-in test. The store can be written and read over AHB, while the capture
 buffer and the working memories are reached only through a measurement.
 
@@ -315,7 +253,7 @@ are estimates, and so is every power and IR figure that contains them.
    :header-rows: 1
    :widths: 60 40
 
-   * - Share (sign-off run)
+   * - Share (closure sign-off of release 1.0.1, total unchanged in 1.2)
      - mW
    * - Total
      - 151.1
@@ -333,25 +271,10 @@ IR drop
 
 The limit is 3% of 0.7 V (21 mV) per rail at 1.25 times the sustained run's
 power. Static drop scales with current, so the maps are the sign-off run's IR
-solution scaled by 1.25 (run Views). The mean is taken over every cell and SRAM
-supply pin.
+solution scaled by 1.25 (run Views, generated). The mean is taken over every
+cell and SRAM supply pin.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 16 28 28 28
-
-   * - Rail
-     - Worst (mV)
-     - Worst (% of 0.7 V)
-     - Mean (mV)
-   * - VDD
-     - 13.81
-     - 1.97
-     - 2.50
-   * - VSS
-     - 10.90
-     - 1.56
-     - 2.61
+.. include:: handoff/ir_drop.rst
 
 .. image:: ir_vdd.png
    :width: 100%
@@ -359,11 +282,9 @@ supply pin.
 .. image:: ir_vss.png
    :width: 100%
 
-The worst VDD drop lies at the clock leaf buffer of the store SRAM
-``tone_store.store_sram_0.ram`` at (346.1, 86.1) um, and the worst VSS drop at
-the store SRAM ``tone_store.store_sram_1.ram`` at (326.7, 130.2) um. Both
-pictures were made by ``make views`` on the closure build of commit 5d3c5f3,
-with north up.
+Both rails are worst by the store SRAMs in the east, where the table gives the
+supply pin of the worst drop. The pictures are drawn with north up and copied
+from the views by ``make handoff-docs``.
 
 In a hierarchy
 --------------
@@ -382,8 +303,10 @@ because the sign-off run writes node voltages at the cell pins only.
 Hand-off views
 ==============
 
-``make views`` writes every view into ``build/potomac/views`` from the final
-layout (``11_eco``) and the whole sign-off run in ``build/signoff/potomac``. It
+``make views`` writes the views of release 1.2 into ``build/eco/views`` from
+its final layout (``13_spares``) and the whole sign-off run in
+``build/signoff/potomac-eco``, and those of release 1.0.1 into
+``build/potomac/views`` from ``11_eco`` and ``build/signoff/potomac``. It
 refuses a sign-off run whose report holds another hash of the final DEF or GDS
 than the files in the build, and its key covers the content of the parasitics,
 the sign-off report and the IR solution, so a new sign-off run remakes the
@@ -401,6 +324,10 @@ views. Each corner and mode is timed in a session of its own.
        SRAM masters without a layout, so you must merge it yourself
      - Loaded in KLayout, one top cell, the outline of the abstract, 6 and 8
        SRAM instances, no other empty cell
+   * - ``potomac.def``
+     - The final layout's DEF, from which ``make handoff-docs`` draws the
+       layout picture
+     - Hashed in the sign-off report, like the GDS
    * - ``potomac.lef``
      - Abstract with the outline, signal pins and layers, VDD and VSS over the
        whole grid, and obstructions over the die on M1 to M9
@@ -425,8 +352,8 @@ views. Each corner and mode is timed in a session of its own.
      - Traced in the final netlist and compared with the stitching's lengths
        and end flops, and the flop count with sign-off's
    * - ``potomac_SS.spef``, ``_TT``, ``_FF``
-     - The sign-off run's extraction. ASAP7 has one set of RC rules, so the
-       three files are equal
+     - The sign-off run's extraction without its date line. ASAP7 has one set
+       of RC rules, so the three files are equal
      - Read by the views stage, after its design name and the sign-off
        report's hash of the final DEF are checked
    * - ``func_SS.sdc`` and the other five
@@ -446,389 +373,13 @@ constraints of its mode and corner, and compares the worst setup and hold slack
 of every port group with the sign-off run of the same mode and corner. A group's
 slack is the worst over the paths that start at its inputs or end at its
 outputs. The model may read at most 2 ps more and 15 ps less than sign-off, and
-the check fails beyond either bound (run Views, ps).
+the check fails beyond either bound (run Views, generated, ps).
 
-Functional mode:
+.. include:: handoff/models_func.rst
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 10 11 11 11 11 11 11
+.. include:: handoff/models_shift.rst
 
-   * - Ports
-     - Check
-     - SS model
-     - SS sign-off
-     - TT model
-     - TT sign-off
-     - FF model
-     - FF sign-off
-   * - ``cap_*`` inputs
-     - setup
-     - 113.0
-     - 114.6
-     - 260.2
-     - 262.3
-     - 332.3
-     - 334.7
-   * - ``cap_*`` inputs
-     - hold
-     - 90.6
-     - 90.6
-     - 53.3
-     - 53.2
-     - 31.0
-     - 30.9
-   * - ``cap_*`` outputs
-     - setup
-     - 295.2
-     - 295.2
-     - 385.8
-     - 386.2
-     - 436.5
-     - 436.9
-   * - ``cap_*`` outputs
-     - hold
-     - 227.9
-     - 228.2
-     - 151.9
-     - 151.8
-     - 110.0
-     - 109.9
-   * - ``res_*`` inputs
-     - setup
-     - 152.1
-     - 152.1
-     - 249.1
-     - 248.9
-     - 298.8
-     - 298.6
-   * - ``res_*`` inputs
-     - hold
-     - 54.3
-     - 68.7
-     - 31.5
-     - 41.5
-     - 20.2
-     - 27.3
-   * - ``res_*`` outputs
-     - setup
-     - 258.5
-     - 259.1
-     - 331.3
-     - 332.0
-     - 373.5
-     - 374.4
-   * - ``res_*`` outputs
-     - hold
-     - 130.7
-     - 130.8
-     - 83.9
-     - 83.7
-     - 57.9
-     - 57.8
-   * - ``ahb_*`` inputs
-     - setup
-     - 570.4
-     - 575.8
-     - 702.5
-     - 706.0
-     - 773.8
-     - 776.2
-   * - ``ahb_*`` inputs
-     - hold
-     - 36.3
-     - 36.4
-     - 18.9
-     - 19.1
-     - 12.2
-     - 12.3
-   * - ``ahb_*`` outputs
-     - setup
-     - 776.6
-     - 777.3
-     - 844.1
-     - 844.7
-     - 880.4
-     - 881.1
-   * - ``ahb_*`` outputs
-     - hold
-     - 136.8
-     - 136.7
-     - 89.6
-     - 89.3
-     - 62.8
-     - 62.6
-   * - ``irq``
-     - setup
-     - 799.8
-     - 800.4
-     - 857.1
-     - 857.6
-     - 889.0
-     - 889.5
-   * - ``irq``
-     - hold
-     - 137.2
-     - 137.2
-     - 90.4
-     - 90.2
-     - 63.6
-     - 63.4
-   * - ``hresetn``
-     - setup
-     - 655.0
-     - 655.0
-     - 754.7
-     - 754.6
-     - 809.6
-     - 809.3
-   * - ``hresetn``
-     - hold
-     - 48.3
-     - 53.8
-     - 28.6
-     - 32.3
-     - 19.5
-     - 22.9
-   * - ``rst_n``
-     - setup
-     - 893.4
-     - 893.6
-     - 930.4
-     - 930.7
-     - 949.4
-     - 949.6
-   * - ``rst_n``
-     - hold
-     - untimed
-     - untimed
-     - untimed
-     - untimed
-     - untimed
-     - untimed
-   * - ``scan_in``
-     - setup
-     - 579.2
-     - 579.4
-     - 646.6
-     - 646.7
-     - 685.5
-     - 685.5
-   * - ``scan_in``
-     - hold
-     - 55.7
-     - 55.8
-     - 34.8
-     - 35.0
-     - 20.5
-     - 20.8
-   * - ``scan_out``
-     - setup
-     - 432.2
-     - 433.7
-     - 568.6
-     - 569.6
-     - 642.0
-     - 642.7
-   * - ``scan_out``
-     - hold
-     - 121.7
-     - 122.0
-     - 82.2
-     - 82.0
-     - 59.8
-     - 59.7
-
-Shift mode:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 10 11 11 11 11 11 11
-
-   * - Ports
-     - Check
-     - SS model
-     - SS sign-off
-     - TT model
-     - TT sign-off
-     - FF model
-     - FF sign-off
-   * - ``cap_*`` inputs
-     - setup
-     - 9113.0
-     - 9114.6
-     - 9260.2
-     - 9262.3
-     - 9332.3
-     - 9334.7
-   * - ``cap_*`` inputs
-     - hold
-     - 90.6
-     - 90.6
-     - 53.3
-     - 53.2
-     - 31.0
-     - 30.9
-   * - ``cap_*`` outputs
-     - setup
-     - 9295.2
-     - 9295.2
-     - 9385.8
-     - 9386.2
-     - 9436.5
-     - 9436.9
-   * - ``cap_*`` outputs
-     - hold
-     - 227.9
-     - 228.2
-     - 151.9
-     - 151.8
-     - 110.0
-     - 109.9
-   * - ``res_*`` inputs
-     - setup
-     - 9152.1
-     - 9152.1
-     - 9249.1
-     - 9248.9
-     - 9298.8
-     - 9298.6
-   * - ``res_*`` inputs
-     - hold
-     - 54.3
-     - 68.7
-     - 31.5
-     - 41.5
-     - 20.2
-     - 27.3
-   * - ``res_*`` outputs
-     - setup
-     - 9258.5
-     - 9259.1
-     - 9331.3
-     - 9332.0
-     - 9373.5
-     - 9374.4
-   * - ``res_*`` outputs
-     - hold
-     - 130.7
-     - 130.8
-     - 83.9
-     - 83.7
-     - 57.9
-     - 57.8
-   * - ``ahb_*`` inputs
-     - setup
-     - 8570.4
-     - 8575.8
-     - 8702.5
-     - 8706.0
-     - 8773.8
-     - 8776.2
-   * - ``ahb_*`` inputs
-     - hold
-     - 36.3
-     - 36.4
-     - 18.9
-     - 19.1
-     - 12.2
-     - 12.3
-   * - ``ahb_*`` outputs
-     - setup
-     - 8776.6
-     - 8777.3
-     - 8844.1
-     - 8844.7
-     - 8880.4
-     - 8881.1
-   * - ``ahb_*`` outputs
-     - hold
-     - 136.8
-     - 136.7
-     - 89.6
-     - 89.3
-     - 62.8
-     - 62.6
-   * - ``irq``
-     - setup
-     - 8799.8
-     - 8800.4
-     - 8857.1
-     - 8857.6
-     - 8889.0
-     - 8889.5
-   * - ``irq``
-     - hold
-     - 137.2
-     - 137.2
-     - 90.4
-     - 90.2
-     - 63.6
-     - 63.4
-   * - ``hresetn``
-     - setup
-     - 8655.0
-     - 8655.0
-     - 8754.7
-     - 8754.6
-     - 8809.6
-     - 8809.3
-   * - ``hresetn``
-     - hold
-     - 48.3
-     - 53.8
-     - 28.6
-     - 32.3
-     - 19.5
-     - 22.9
-   * - ``rst_n``
-     - setup
-     - 9893.4
-     - 9893.6
-     - 9930.4
-     - 9930.7
-     - 9949.4
-     - 9949.6
-   * - ``rst_n``
-     - hold
-     - untimed
-     - untimed
-     - untimed
-     - untimed
-     - untimed
-     - untimed
-   * - ``scan_in``
-     - setup
-     - 4665.4
-     - 4665.7
-     - 4746.6
-     - 4746.7
-     - 4785.5
-     - 4785.5
-   * - ``scan_in``
-     - hold
-     - 55.7
-     - 55.8
-     - 34.8
-     - 35.0
-     - 20.5
-     - 20.8
-   * - ``scan_out``
-     - setup
-     - 4532.2
-     - 4533.7
-     - 4668.6
-     - 4669.6
-     - 4742.0
-     - 4742.7
-   * - ``scan_out``
-     - hold
-     - 121.7
-     - 122.0
-     - 82.2
-     - 82.0
-     - 59.8
-     - 59.7
+.. include:: handoff/models_summary.rst
 
 The largest difference is on ``res_ready`` hold at SS, where the model reads
 14.5 ps less. The model is written in the router's timer, whose flat timing of
@@ -841,46 +392,15 @@ and so takes the block's insertion off, which such a bound at the top never
 adds back. The model therefore gives these arcs as the delay from the pin to the
 capturing flop plus its setup time, at every clock slew. Time these pins only
 under those bounds, because a bound from a clock edge would read them too
-pessimistic by the insertion. ``hresetn`` into ``clk`` registers reads 725.5 ps
-of slack at SS in the model against 725.6 ps at sign-off.
+pessimistic by the insertion. On release 1.0.1's views, ``hresetn`` into ``clk``
+registers read 725.5 ps of slack at SS in the model against 725.6 ps at
+sign-off.
 
 The model's clock tree path on ``clk`` counts from the block's pin. At the top,
-add the arrival at the pin behind your own driver. With the constraints'
-BUFx2_ASAP7_75t_R the sum lies within 1.5 ps of the layout's mean arrival at
-every corner in both modes (run Views, ps).
+add the arrival at the pin behind your own driver, here the constraints'
+BUFx2_ASAP7_75t_R (run Views, generated, ps).
 
-.. list-table::
-   :header-rows: 1
-   :widths: 12 14 14 14 14 16 16
-
-   * - Corner
-     - Min arc
-     - Max arc
-     - Arc mean
-     - Arrival at the pin
-     - Sum
-     - Layout mean arrival
-   * - SS
-     - 236.7
-     - 267.5
-     - 252.1
-     - 16.7
-     - 268.8
-     - 267.3
-   * - TT
-     - 181.0
-     - 209.5
-     - 195.2
-     - 11.0
-     - 206.2
-     - 205.3
-   * - FF
-     - 151.1
-     - 179.4
-     - 165.2
-     - 7.9
-     - 173.2
-     - 172.7
+.. include:: handoff/model_insertion.rst
 
 Known limits
 ============
