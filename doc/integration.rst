@@ -253,7 +253,7 @@ are estimates, and so is every power and IR figure that contains them.
    :header-rows: 1
    :widths: 60 40
 
-   * - Share (closure sign-off of release 1.0.1, total unchanged in 1.2)
+   * - Share (sign-off run)
      - mW
    * - Total
      - 151.1

@@ -1315,7 +1315,7 @@ every type that a planned fix needs, because a metal-only fix can use only what
 the clusters hold.
 
 The spares make up 2.5% of the logic cells, fill, taps, decaps and macros
-aside, which gives 1,689 cells or 46 clusters of 37. A patch like the one
+aside, which gives 1,668 cells or 45 clusters of 37 on release 1.2's layout. A patch like the one
 above then draws on about eight neighbouring clusters for its four-input
 ANDs, and the clusters of the per-tone region hold enough for three such fixes.
 
@@ -1331,14 +1331,15 @@ gaps are filled again with fillers alone. The layout script lists each
 cluster in ``reports/13_spares_clusters.txt`` and the fill that it replaced in
 ``reports/13_spares_fillers.txt``.
 
-The ECO's layout gets 49 clusters, three more than the share, because each
-tile rounds its own share and takes at least one. That makes 1,813 spares and
-294 tie cells, 2.68% of the logic cells (3.12% with the tie cells) and 229.3
-um^2. Half of the logic cells have a cluster's aim within 9.8 um (Manhattan),
-and 95% within 17.9 um, a short route on M2 to M4. The largest distance, 67.5
-um, belongs to the few cells of tiles under the floor. By the unit that holds
-most registers within 32 um, 24 clusters serve the per-tone unit and 9 the
-FFT, 6 the derotator, 5 the sequencer and 5 the registers and summary.
+The layout of release 1.2 gets 48 clusters, three more than the share,
+because each tile rounds its own share and takes at least one. That makes
+1,776 spares and 288 tie cells, 2.66% of the logic cells (3.09% with the tie
+cells) and 224.6 um^2. Half of the logic cells have a cluster's aim within
+9.8 um (Manhattan), and 95% within 17.9 um, a short route on M2 to M4. The
+largest distance, 67.5 um, belongs to the few cells of tiles under the floor.
+On release 1.1's layout, where the same grid gave 49 clusters, 24 served the
+per-tone unit and 9 the FFT, 6 the derotator, 5 the sequencer and 5 the
+registers and summary, by the unit that holds most registers within 32 um.
 
 Pins and port budgets
 ---------------------
