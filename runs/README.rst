@@ -333,3 +333,33 @@ sign-off command writes it (``make signoff SIGNOFF_FLAGS=--record``), and its
      - 0
      - 10,157
      - spare-cells.rst
+   * - Byte-identical builds in two folders
+     - 9af2b9b and e5b9316 in two clean clones; the release build of 36c75d0 against the main checkout's build
+     - GDS, the ECO's patch step and the views; the release's final files
+     -
+     -
+     -
+     -
+     -
+     -
+     - reproducible-build.rst
+   * - Hand-off figures generated from the released views
+     - 36c75d0 (views), 5c8626d (generator)
+     - ``make views``, ``make handoff-docs``
+     -
+     -
+     -
+     -
+     -
+     -
+     - handoff-figures.rst
+   * - Release 1.2, SIGNOFF PASS with the release bars in both configurations
+     - 36c75d0, clean clone
+     - Whole sign-off of the release and of the ECO with the spares with ``--release``, own checks, views and hand-off figures
+     - +31.1
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 10,083
+     - release-1.2.rst
