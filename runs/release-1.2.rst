@@ -42,7 +42,7 @@ the error registers and spare cells in the logic check.
 ``make views`` on the same build found every layout stage up to date, wrote
 the views of both layouts and passed both views checks (90 and 95 s). ``make
 handoff-docs`` on those views wrote the same bytes as the files committed in
-a20efa5 from the main checkout's build.
+a20efa5 from the main checkout's build, with the generator of commit 5c8626d.
 
 .. list-table::
    :header-rows: 1

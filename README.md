@@ -29,7 +29,8 @@ lock passed in both, and every own check passed on both layouts. `make views`
 then rebuilt no layout stage, wrote every hand-off view of both, loaded each
 back and compared the timing models with sign-off, and `make handoff-docs`
 wrote the committed tables and pictures byte for byte. `signoff/pending` is
-empty (run record "Release 1.2"). Later commits change documents only.
+empty (run record "Release 1.2"). Later commits change documents and the
+generator of the hand-off tables only.
 
 Release 1.2 is release 1.1 made ready for a metal-only fix. The dead-neighbor
 change of release 1.1 is now a patch of 62 cells at two proven points of the
