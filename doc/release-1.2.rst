@@ -83,7 +83,9 @@ Nothing stands in ``signoff/pending``. The README lists what remains open. New
 in this release:
 
 - The points of change are proven with Yosys's SAT solver. The team's
-  equivalence tool was not tried for these net-level proofs.
+  equivalence tool was not tried for these net-level proofs. It proved the
+  whole released netlist equal to the patched RTL in 20 s, but on the unpatched
+  netlist it ended inconclusive instead of finding the difference.
 - The script of a metal-only fix is described in ``eco/README.rst`` but not
   written, because no fix has needed it.
 - Only the default draw of the drc check ran on release 1.2's layout, so not

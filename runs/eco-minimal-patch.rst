@@ -184,6 +184,15 @@ which the spare-cell plan must hold:
 What stays open
 ---------------
 
+The point proofs run in Yosys's SAT solver, not in the team's equivalence
+tool, which was not tried on single nets. After the release build,
+``tools/equiv.sh`` with ``NETLIST=build/eco/13_spares.v``,
+``STAGES=build/eco/synth/stages`` and the patched RTL proved the released
+netlist, patch and spares included, equal to the RTL in 20 s (``Verdict:
+EQUIVALENT``). On release 1.0.1's ``11_eco.v`` against the same RTL it ended
+``Verdict: INCONCLUSIVE (exit 2)`` after 1,389 s, which the script reports as
+``equiv: FAIL``, so the tool did not show the difference itself.
+
 Only the ten checks above ran on the new layout. Power, IR drop and the other
 checks of the whole run, and the project's own checks, were not run on it, and
 DRC saw only its default draw of 216 windows. Its figures differ from the ``potomac-eco``

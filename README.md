@@ -149,8 +149,12 @@ Other targets:
   was drawn. The rest of the die had no rule check beyond the router's.
 - The ECO's points of change are proven with Yosys's SAT solver in
   `scripts/eco_points.py`. The team's equivalence tool was not tried for these
-  net-level proofs. The sign-off equivalence then proves the whole patched
-  netlist against the resynthesized RTL.
+  net-level proofs. It was run on the whole released netlist, `13_spares.v`,
+  against the patched RTL (`tools/equiv.sh`, 20 s) and found it equivalent.
+  On release 1.0.1's unpatched netlist against the same RTL it ended
+  inconclusive after 1,389 s rather than with a counterexample, which the
+  script reports as a failure. The sign-off equivalence passes on the released
+  layout and is the check of record. This run is not part of `make signoff`.
 - The script of a metal-only fix, which would wire a patch to the spares and
   keep the base layers (`eco/README.rst`, Spare cells and metal-only fixes), is
   not written, because no fix has needed it. A patch type that the clusters do
