@@ -199,3 +199,7 @@ DRC saw only its default draw of 216 windows. Its figures differ from the ``poto
 rows of ``runs/signoff.csv`` by more than the record check allows (setup, cell
 area and wire length), so the next whole run needs ``--record``. The README and
 the release notes still give the whole-cone patch's figures.
+
+The release run of commit 36c75d0 (run record "Release 1.2") ran the whole
+ECO sign-off and the own checks on this patch with the spare cells added, and
+recorded its figures first.

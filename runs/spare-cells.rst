@@ -248,3 +248,10 @@ the views were not run on the layout with spares. The spares were laid on the
 whole-cone ECO's layout; on the minimal patch's layout the stage runs the same
 way, but its clusters were not seen. The script of a metal-only fix is not
 written, because no fix has needed it.
+
+The release run of commit 36c75d0 (run record "Release 1.2") later laid the
+final kit on the minimal patch's layout (48 clusters, 2,064 cells) and ran the
+ECO's whole sign-off on it with ``--release``. drc (the default 216 windows,
+no marker beyond the stock blocks' rules), lvs, grid, power, ir, gatesim and
+the record check passed there, as did every own check, and ``make views``
+passed on it. The points above stand for the layout of commit e318389.
