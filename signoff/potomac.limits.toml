@@ -95,3 +95,9 @@ max = -50.0
 figure = "die_area_um2"
 min = 102390.0
 max = 102490.0
+
+# the release's butterfly count, so that no build of another count signs off under this name
+[[goal]]
+figure = "bench_butterflies"
+min = 1.0
+max = 1.0
