@@ -19,7 +19,10 @@ ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)-eco.toml
 export DESIGN BUTTERFLIES BUILD_DIR RTL_FILES SYNTH_THREADS EQUIV_THREADS
 
 SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl flow/platform.tcl constraints/func.sdc tools/tools.mk
-COMMON := flow/platform.tcl flow/common.tcl constraints/func.sdc constraints/scan.sdc tools/tools.mk
+# A derivative's settings file, read by every stage after the stage's own settings
+VARIANT_SETTINGS ?=
+export VARIANT_SETTINGS
+COMMON := flow/platform.tcl flow/common.tcl constraints/func.sdc constraints/scan.sdc tools/tools.mk $(VARIANT_SETTINGS)
 SYNTH_DIR := $(BUILD_DIR)/synth
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 

@@ -7,6 +7,13 @@ set build $::env(BUILD_DIR)
 set reports $build/reports
 file mkdir $reports
 
+# Read a derivative's settings file after the stage's own settings, so that its numbers win
+proc read_variant_settings {} {
+    if {[info exists ::env(VARIANT_SETTINGS)] && $::env(VARIANT_SETTINGS) ne ""} {
+        uplevel #0 [list source $::env(VARIANT_SETTINGS)]
+    }
+}
+
 # Read the layout views and the three corners, SS first for setup
 proc read_views {{with_lef 1}} {
     global tech_lef cell_lefs macro_lefs macro_libs

@@ -3,6 +3,7 @@
 source flow/common.tcl
 source flow/settings/global_place.tcl
 source flow/settings/detail_place.tcl
+read_variant_settings
 
 read_db $build/5_stitch.odb
 read_views 0

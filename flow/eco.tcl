@@ -5,6 +5,7 @@ source flow/settings/global_place.tcl
 source flow/settings/cts.tcl
 source flow/settings/route.tcl
 source flow/settings/finish.tcl
+read_variant_settings
 if {[info exists ::env(LAYOUT_HOOKS)]} {
     source $::env(LAYOUT_HOOKS)
 }

@@ -3,6 +3,7 @@
 source flow/common.tcl
 source flow/settings/cts.tcl
 source flow/settings/finish.tcl
+read_variant_settings
 
 read_db $build/9_route.odb
 read_views 0

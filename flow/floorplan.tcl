@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 source flow/settings/floorplan.tcl
+read_variant_settings
 
 read_views
 read_verilog $::env(NETLIST)

@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 source flow/settings/global_place.tcl
+read_variant_settings
 
 read_db $build/3_scan.odb
 read_views 0

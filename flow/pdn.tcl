@@ -3,6 +3,7 @@
 source flow/common.tcl
 source flow/settings/floorplan.tcl
 source flow/settings/pdn.tcl
+read_variant_settings
 
 read_db $build/1_floorplan.odb
 

@@ -4,6 +4,7 @@ source flow/common.tcl
 source flow/settings/global_place.tcl
 source flow/settings/cts.tcl
 source flow/settings/route.tcl
+read_variant_settings
 if {[info exists ::env(LAYOUT_HOOKS)]} {
     source $::env(LAYOUT_HOOKS)
 }

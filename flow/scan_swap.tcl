@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 source flow/settings/scan.tcl
+read_variant_settings
 
 read_db $build/2_pdn.odb
 

@@ -3,6 +3,7 @@
 source flow/common.tcl
 source flow/settings/scan.tcl
 source flow/settings/global_place.tcl
+read_variant_settings
 
 read_db $build/4_global_place.odb
 read_views 0

@@ -88,6 +88,9 @@ proc run_checks {} {
     source flow/settings/floorplan.tcl
     source flow/settings/global_place.tcl
     source flow/settings/scan.tcl
+    if {[info exists ::env(VARIANT_SETTINGS)] && $::env(VARIANT_SETTINGS) ne ""} {
+        source $::env(VARIANT_SETTINGS)
+    }
 
     puts "check: reading $::env(DEF)"
     read_lef $tech_lef

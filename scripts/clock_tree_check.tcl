@@ -79,6 +79,9 @@ if {$estimated} {
     puts "clock_tree_check: no SPEF for every corner, so wires are estimated from placement"
     source $rc_file
     source flow/settings/cts.tcl
+    if {[info exists ::env(VARIANT_SETTINGS)] && $::env(VARIANT_SETTINGS) ne ""} {
+        source $::env(VARIANT_SETTINGS)
+    }
     set_wire_rc -clock -layer $clock_wire_layer
     estimate_parasitics -placement
 }
