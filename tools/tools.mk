@@ -21,3 +21,7 @@ SIM_FOURSTATE = tools/sim_fourstate.sh
 
 # Layout commands of the layout tool's own, which the stage scripts call when the hook is set
 export LAYOUT_HOOKS := tools/layout_hooks.tcl
+
+# One unit synthesized alone, for the cell count by unit: UNIT, BUTTERFLIES and RTL_FILES in
+# the environment
+UNIT_SYNTHESIZE = gatesyn tools/unit_synth.tcl
