@@ -65,11 +65,14 @@ floorplan: synth
 		NETLIST=$(NETLIST) $(LAYOUT) flow/floorplan.tcl)
 	@grep -h "^Floorplan:" $(BUILD_DIR)/floorplan.log
 
+# The bump sources that the grid stage writes, as the sign-off configuration includes them
+POWER_SOURCES ?= signoff/power_sources.toml
+
 pdn: floorplan
 	$(call stage,pdn,$(BUILD_DIR)/floorplan.key flow/pdn.tcl flow/settings/pdn.tcl flow/settings/floorplan.tcl $(COMMON),\
 		$(LAYOUT) flow/pdn.tcl)
-	@cmp -s $(BUILD_DIR)/reports/power_sources.toml signoff/power_sources.toml || \
-		{ echo "pdn: the bump sources differ from signoff/power_sources.toml; copy the new file after review"; exit 1; }
+	@cmp -s $(BUILD_DIR)/reports/power_sources.toml $(POWER_SOURCES) || \
+		{ echo "pdn: the bump sources differ from $(POWER_SOURCES); copy the new file after review"; exit 1; }
 
 scan: pdn
 	$(call stage,scan,$(BUILD_DIR)/pdn.key flow/scan_swap.tcl flow/settings/scan.tcl $(COMMON),\
@@ -365,3 +368,66 @@ eco-bench: eco-rtl
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+
+# Two-butterfly derivative: release 1.2's function, the frozen RTL and testbench with the ECO's
+# patches, and the top's butterfly count at 2. It has its own build folder, settings file and
+# sign-off configuration, and runs the release's stage targets through a second make.
+B2_DIR := build/potomac_b2
+B2_PATCHES = $(ECO_PATCHES) derivative/two_butterflies.patch
+B2_SETTINGS := flow/settings/potomac_b2.tcl
+B2_SIGNOFF_CONFIG := signoff/potomac_b2.toml
+B2_SIGNOFF_OUT := build/signoff/potomac_b2
+B2_RTL_FILES := $(addprefix $(B2_DIR)/,$(sort $(wildcard rtl/*.v)))
+B2_VARS = BUILD_DIR=$(B2_DIR) BUTTERFLIES=2 RTL_FILES="$(B2_RTL_FILES)" VARIANT_SETTINGS=$(B2_SETTINGS) \
+	SIGNOFF_CONFIG=$(B2_SIGNOFF_CONFIG) SIGNOFF_OUT=$(B2_SIGNOFF_OUT) ROUTED_SIGNOFF=$(B2_SIGNOFF_OUT)-routed \
+	CHECK_RTL=$(B2_DIR)/rtl IR_FOLDER=$(B2_SIGNOFF_OUT)/ir POWER_SOURCES=signoff/potomac_b2.power_sources.toml
+
+.PHONY: b2-rtl b2-signoff b2-bench unit-cells
+
+# Synthesize each top-level unit alone, at one and two butterflies, for the size by unit
+UNITS := capture derotator fft tone tone_store sequencer summary regs ahb_port
+unit-cells: eco-rtl b2-rtl
+	@mkdir -p build/units
+	@for count in 1 2; do \
+		folder=$$( [ $$count = 1 ] && echo $(ECO_DIR)/rtl || echo $(B2_DIR)/rtl ); \
+		for unit in $(UNITS); do \
+			UNIT=$$unit BUTTERFLIES=$$count RTL_FILES="$$(ls $$folder/*.v | tr '\n' ' ')" \
+				$(UNIT_SYNTHESIZE) > build/units/$$unit.$$count.log 2>&1 || \
+				{ echo "unit-cells: $$unit at $$count butterflies FAILED, see build/units/$$unit.$$count.log"; exit 1; }; \
+			cells=$$(awk '$$1 == "cells" {print $$2}' build/units/$$unit.$$count.log); \
+			test -n "$$cells" || { echo "unit-cells: no cell count in build/units/$$unit.$$count.log"; exit 1; }; \
+			echo "unit-cells: butterflies $$count $$unit $$cells cells, $$(awk '$$1 == "registers" {print $$2}' build/units/$$unit.$$count.log) registers, $$(awk '$$1 == "area" {print $$2}' build/units/$$unit.$$count.log) um2 with macros"; \
+		done; \
+	done
+
+# Copy the frozen files and apply the patches, as for the ECO
+b2-rtl: private BUILD_DIR := $(B2_DIR)
+b2-rtl:
+	$(call stage,b2-rtl,$(sort $(wildcard rtl/*.v tb/*.sv)) $(B2_PATCHES),\
+		rm -rf $(B2_DIR)/rtl $(B2_DIR)/tb && mkdir -p $(B2_DIR)/rtl $(B2_DIR)/tb && \
+		cp rtl/*.v $(B2_DIR)/rtl/ && cp tb/*.sv $(B2_DIR)/tb/ && \
+		for patch in $(B2_PATCHES); do \
+			echo "applying $$patch"; \
+			patch -p1 -F0 --batch --no-backup-if-mismatch -d $(B2_DIR) -i "$$PWD/$$patch" > $(B2_DIR)/patch.out; \
+			status=$$?; cat $(B2_DIR)/patch.out; \
+			if [ $$status -ne 0 ] || grep -q -i "offset\|fuzz" $(B2_DIR)/patch.out; then \
+				echo "$$patch does not apply cleanly to the frozen files"; exit 1; \
+			fi; \
+		done)
+
+# Any stage target of the release on the derivative: make b2-synth, b2-place, b2-route, b2-eco
+b2-%: b2-rtl
+	@$(MAKE) --no-print-directory $* $(B2_VARS)
+
+b2-bench: b2-rtl
+	signoff run $(B2_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only design,bench --out $(B2_SIGNOFF_OUT)-bench
+
+# The whole sign-off run on the derivative's final layout, and the own checks on it
+b2-signoff: b2-eco
+	@status=0; \
+	$(call signoff_run,$(B2_SIGNOFF_CONFIG),$(B2_SIGNOFF_OUT),$(B2_DIR),$(B2_VARS) \
+		CHECK_NETLIST=$(B2_DIR)/11_eco.v CHECK_DEF=$(B2_DIR)/11_eco.def CTS_DEF=$(B2_DIR)/11_eco.def \
+		SPEF_SS=$(B2_SIGNOFF_OUT)/parasitics/SS.spef SPEF_TT=$(B2_SIGNOFF_OUT)/parasitics/TT.spef \
+		SPEF_FF=$(B2_SIGNOFF_OUT)/parasitics/FF.spef); \
+	exit $$status

@@ -32,7 +32,7 @@ foreach inst [$block getInsts] {
 set plain [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_L]
 set scan [[ord::get_db] findMaster SDFHx1_ASAP7_75t_L]
 set scan_area [expr {$flops * ([$scan getWidth] - [$plain getWidth]) * double([$plain getHeight]) / $dbu / $dbu}]
-set core_area [expr {($cell_area + $scan_area + $macro_area) / $utilization}]
+set core_area [expr {($cell_area + $scan_area + $spare_area + $macro_area) / $utilization}]
 set core_height [expr {sqrt($core_area / $aspect_ratio)}]
 set core_width [expr {$core_area / $core_height}]
 
@@ -41,7 +41,8 @@ set row_height 0.27
 set site_width 0.054
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-puts [format "Floorplan: cells %.0f um2, scan %.0f um2 on %d flops, macros %.0f um2" $cell_area $scan_area $flops $macro_area]
+puts [format "Floorplan: cells %.0f um2, scan %.0f um2 on %d flops, spares %.0f um2, macros %.0f um2" \
+    $cell_area $scan_area $flops $spare_area $macro_area]
 puts [format "Floorplan: %.0f%% gives a core of %.2f x %.2f um" [expr {100 * $utilization}] $core_width $core_height]
 
 # Keep the outline fixed at RTL freeze, and report the utilization that it now gives
@@ -50,7 +51,7 @@ set core_height $frozen_core_height
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "Floorplan: core %.2f x %.2f um, die %.2f x %.2f um, %.1f%% of the core" $core_width $core_height $die_width $die_height \
-    [expr {100 * ($cell_area + $scan_area + $macro_area) / ($core_width * $core_height)}]]
+    [expr {100 * ($cell_area + $scan_area + $spare_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
@@ -115,12 +116,15 @@ proc soft_blockage {x1 y1 x2 y2} {
 }
 
 # West bay: capture SRAMs upright on the south edge, in mirrored pairs facing a pin channel
+set west_orientation [expr {$capture_pins_north ? "R180" : "MY"}]
+set east_orientation [expr {$capture_pins_north ? "MX" : "R0"}]
+set capture_bottom [expr {$core_bottom + $capture_lift}]
 set x $core_left
 for {set pair 0} {$pair < 3} {incr pair} {
-    place_macro -macro_name [lindex $capture [expr {2 * $pair}]] -location [list $x $core_bottom] -orientation MY
+    place_macro -macro_name [lindex $capture [expr {2 * $pair}]] -location [list $x $capture_bottom] -orientation $west_orientation
     set channel_left [expr {$x + $narrow_width}]
     set x [expr {$channel_left + $capture_channel}]
-    place_macro -macro_name [lindex $capture [expr {2 * $pair + 1}]] -location [list $x $core_bottom] -orientation R0
+    place_macro -macro_name [lindex $capture [expr {2 * $pair + 1}]] -location [list $x $capture_bottom] -orientation $east_orientation
     set x [expr {$x + $narrow_width + $back_gap}]
 }
 
@@ -189,7 +193,7 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 
 # Capture stream on the west edge, beside the capture logic north of its SRAMs
 set capture_ports [get_ports {cap_*}]
-set macro_top [expr {$core_bottom + $narrow_height + $macro_halo}]
+set macro_top [expr {$capture_bottom + $narrow_height + $macro_halo}]
 set_io_pin_constraint -pin_names $capture_ports -region left:$macro_top-$die_height
 
 # Clocks and resets in the middle of the north edge, the core clock at its center

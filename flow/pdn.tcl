@@ -195,7 +195,7 @@ add_pdn_connect -grid straps -layers {M5 M6}
 add_pdn_connect -grid straps -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 add_pdn_connect -grid straps -layers {M7 M8}
 add_pdn_connect -grid straps -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
-define_pdn_grid -name sram_pins -macro -default -orient {R0 MY}
+define_pdn_grid -name sram_pins -macro -default -orient {R0 MY MX R180}
 add_pdn_connect -grid sram_pins -layers {M4 M5}
 pdngen
 

@@ -9,6 +9,9 @@ set core_margin 2.16
 set frozen_core_width 386.424
 set frozen_core_height 257.85
 
+# Spare cells that join the standard cells at placement, counted in the utilization
+set spare_area 0.0
+
 # Macro groups by master and instance name
 set capture_master fakeram7_2048x39
 set working_master fakeram7_256x256
@@ -16,6 +19,14 @@ set capture_pattern capture.*
 set memory_a_pattern fft.memory_a*
 set memory_b_pattern fft.memory_b*
 set store_pattern tone_store.*
+
+# Capture SRAMs stand with their pins at the bottom (0) or flipped to the top (1), where the
+# capture logic above them reads their data
+set capture_pins_north 0
+
+# Height of the rows left under the capture SRAMs, in um. Flipped SRAMs have their clock pin at
+# the bottom, and their leaf buffers need rows there.
+set capture_lift 0.0
 
 # Pin channels between facing macros, and the gap between stacked ones
 set capture_channel 8.0

@@ -1,0 +1,20 @@
+# Two-butterfly derivative settings
+
+# Spare cells placed with the standard cells: about 52 clusters of 4.68 um2
+set spare_area 245.0
+
+# Outline fixed from the first synthesis: 52% of macros, cells after scan and spares, 1.5:1
+set frozen_core_width 390.258
+set frozen_core_height 260.28
+
+# The extra width goes to the butterfly channel, which holds both butterflies, their twiddle
+# tables and their word registers, so that the gaps between macros stay as released
+set butterfly_channel 63.834
+
+# Capture SRAMs flipped, with their data pins at the top toward the capture logic, and lifted
+# by 16 rows, which leaves rows under them for the leaf buffers of their clock pins
+set capture_pins_north 1
+set capture_lift 4.32
+
+# Spare cells join the placement before the clock tree
+set spares_at_placement 1
