@@ -131,12 +131,17 @@ proc run_checks {} {
         dict incr counts [[$inst getMaster] getName]
         set box [$inst getBBox]
         set orient [$inst getOrient]
-        if {$orient ni {R0 MY}} {
-            result "macro orientation" 0 "[$inst getName] is $orient, only R0 and MY keep the SRAMs upright"
+        set allowed {R0 MY}
+        if {$capture_pins_north && [[$inst getMaster] getName] eq $capture_master} {
+            set allowed {MX R180}
+        }
+        if {$orient ni $allowed} {
+            result "macro orientation" 0 "[$inst getName] is $orient, only $allowed keep the SRAM upright with its pins where planned"
             continue
         }
-        set pin_x [expr {$orient eq "MY" ? [$box xMax] : [$box xMin]}]
-        lappend edges [list [$inst getName] $orient $pin_x [$box yMin] [$box yMax]]
+        set side [expr {$orient in {MY R180} ? "east" : "west"}]
+        set pin_x [expr {$side eq "east" ? [$box xMax] : [$box xMin]}]
+        lappend edges [list [$inst getName] $side $pin_x [$box yMin] [$box yMax]]
     }
     result "macro count" [expr {[dict get $counts $capture_master] == 6 && [dict get $counts $working_master] == 8}] $counts
     set channels [list $capture_channel $butterfly_channel $store_channel]
@@ -146,9 +151,9 @@ proc run_checks {} {
         set paired 0
         foreach other $edges {
             lassign $other other_name other_orient other_x other_bottom other_top
-            if {$orient eq "MY" && $other_orient eq "R0" && $other_bottom < $top && $bottom < $other_top} {
+            if {$orient eq "east" && $other_orient eq "west" && $other_bottom < $top && $bottom < $other_top} {
                 set width [microns [expr {$other_x - $pin_x}]]
-            } elseif {$orient eq "R0" && $other_orient eq "MY" && $other_bottom < $top && $bottom < $other_top} {
+            } elseif {$orient eq "west" && $other_orient eq "east" && $other_bottom < $top && $bottom < $other_top} {
                 set width [microns [expr {$pin_x - $other_x}]]
             } else {
                 continue
