@@ -1,6 +1,9 @@
 # Potomac-VSA build
 
 include tools/tools.mk
+# The ECO's point proofs read their command from a file of their own, because tools.mk is in
+# the key of every stage
+include tools/equiv_point.mk
 
 DESIGN := potomac
 BUTTERFLIES ?= 1
@@ -318,18 +321,25 @@ ECO_RELEASE_FILES = $(foreach file,11_eco.odb 11_eco.def 11_eco.v reports/scan_c
 ECO_LEFS = $(shell echo 'source flow/platform.tcl; puts [concat $$cell_lefs $$macro_lefs]' | tclsh)
 ECO_LIBS = $(shell echo 'source flow/platform.tcl; puts [corner_libs SS]' | tclsh)
 
-.PHONY: eco-points eco-layout
+.PHONY: eco-points eco-points-bad-inputs eco-layout
 eco-points: private BUILD_DIR := $(ECO_DIR)
 eco-points: eco-synth
-	$(call stage,eco-points,$(ECO_DIR)/eco-synth.key $(ECO_RELEASE_FILES) scripts/eco_points.py scripts/eco_cones.py,\
+	$(call stage,eco-points,$(ECO_DIR)/eco-synth.key $(ECO_RELEASE_FILES) scripts/eco_points.py scripts/eco_cones.py $(EQUIVALENCE_POINT_FILES),\
 		mkdir -p $(ECO_DIR)/release/parasitics $(ECO_DIR)/reports && \
 		cp $(ECO_RELEASE_DIR)/11_eco.odb $(ECO_RELEASE_DIR)/11_eco.def $(ECO_RELEASE_DIR)/11_eco.v $(ECO_DIR)/release/ && \
 		cp $(ECO_RELEASE_DIR)/reports/scan_chains.txt $(ECO_DIR)/reports/ && \
 		cp $(ECO_RELEASE_PARASITICS)/SS.spef $(ECO_RELEASE_PARASITICS)/TT.spef $(ECO_RELEASE_PARASITICS)/FF.spef $(ECO_DIR)/release/parasitics/ && \
 		rm -rf $(ECO_DIR)/points && \
 		python3 scripts/eco_points.py --old $(ECO_DIR)/release/11_eco.v --new $(ECO_DIR)/synth/$(DESIGN).v \
-			--lef $(ECO_LEFS) --liberty $(ECO_LIBS) --work $(ECO_DIR)/points --tcl $(ECO_DIR)/eco_patch.tcl)
+			--lef $(ECO_LEFS) --liberty $(ECO_LIBS) --work $(ECO_DIR)/points --tcl $(ECO_DIR)/eco_patch.tcl \
+			--prove "$(EQUIVALENCE_POINT)")
 	@grep -h "^eco_points:" $(ECO_DIR)/eco-points.log
+
+# Run the point proofs on bad inputs, each of which must stop them
+eco-points-bad-inputs: eco-points
+	PYTHONPATH=scripts python3 scripts/eco_points_bad_inputs.py --work $(ECO_DIR)/points_bad \
+		--old $(ECO_DIR)/release/11_eco.v --new $(ECO_DIR)/synth/$(DESIGN).v \
+		--lef $(ECO_LEFS) --liberty $(ECO_LIBS) --prove "$(EQUIVALENCE_POINT)"
 
 eco-layout: private BUILD_DIR := $(ECO_DIR)
 eco-layout: eco-points

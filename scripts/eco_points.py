@@ -6,6 +6,7 @@ import collections
 import gzip
 import pathlib
 import re
+import shlex
 import subprocess
 import sys
 
@@ -209,23 +210,37 @@ def leaf_symbol(name):
     return "leaf_" + re.sub(r"\W", "_", name)
 
 
-def prove(assignments, leaves, claims, work, label):
-    """Prove that every claim (a Verilog expression) holds for all leaf values."""
-    path = pathlib.Path(work) / f"{label}.v"
-    lines = ["module miter(" + ", ".join(sorted(leaves) + ["fail"]) + ");"]
+def module(leaves, assignments, outputs):
+    lines = ["module cone(" + ", ".join(sorted(leaves) + [f"out_{index}" for index in range(len(outputs))]) + ");"]
     lines += [f"  input {leaf};" for leaf in sorted(leaves)]
-    lines.append("  output fail;")
+    lines += [f"  output out_{index};" for index in range(len(outputs))]
     lines += assignments
-    lines.append("  assign fail = |{" + ", ".join(f"~({claim})" for claim in claims) + "};")
+    lines += [f"  assign out_{index} = {expression};" for index, expression in enumerate(outputs)]
     lines.append("endmodule")
-    path.write_text("\n".join(lines) + "\n")
-    result = subprocess.run(
-        ["yosys", "-p", f"read_verilog {path}; prep -top miter; flatten; "
-         "sat -prove fail 0 -set-init-zero -verify -show-ports -timeout 600"],
-        capture_output=True, text=True, timeout=900)
-    log = pathlib.Path(work) / f"{label}.log"
+    return "\n".join(lines) + "\n"
+
+
+def prove(command, golden, candidate, leaves, work, label):
+    """Prove every output of the candidate equal to the golden's for all leaf values.
+
+    golden and candidate are pairs of assignments and output expressions. A difference returns
+    False, and any result other than a proof or a difference stops the script."""
+    folder = pathlib.Path(work)
+    paths = []
+    for role, (assignments, outputs) in (("golden", golden), ("candidate", candidate)):
+        path = folder / f"{label}.{role}.v"
+        path.write_text(module(leaves, assignments, outputs))
+        paths.append(str(path))
+    result = subprocess.run(shlex.split(command) + paths + ["cone", str(folder / label)],
+                            capture_output=True, text=True)
+    log = folder / f"{label}.log"
     log.write_text(result.stdout + result.stderr)
-    return result.returncode == 0 and "SAT proof finished - no model found: SUCCESS" in result.stdout
+    if result.returncode == 0:
+        return True
+    if result.returncode == 1:
+        return False
+    print(result.stdout + result.stderr, end="")
+    raise SystemExit(f"FAIL the proof {label} ended without an answer (exit {result.returncode}), see {log}")
 
 
 # Registers of tone_interpolate's neighbors, by estimate part and role
@@ -365,6 +380,9 @@ def main():
     parser.add_argument("--width", type=int, default=4096, help="patterns simulated to pick candidates")
     parser.add_argument("--work", required=True, help="folder for the proofs")
     parser.add_argument("--tcl", required=True, help="patch written for the layout script")
+    parser.add_argument("--prove", required=True,
+                        help="equivalence command, run as COMMAND GOLDEN.v CANDIDATE.v TOP FOLDER; "
+                             "exit 0 is a proof and 1 a difference")
     args = parser.parse_args()
     pathlib.Path(args.work).mkdir(parents=True, exist_ok=True)
 
@@ -417,9 +435,9 @@ def main():
         for net, complement in candidates:
             lines, symbol = old.verilog([net], "n")
             _, leaves = old.cone([net])
-            claim = f"{symbol(net)} == {'~' if complement else ''}({term.text})"
+            claim = f"{'~' if complement else ''}({term.text})"
             leaves = {leaf_symbol(leaf) for leaf in leaves} | set(re.findall(r"leaf_\w+", term.text))
-            if prove(lines, leaves, [claim], args.work, "point_" + name):
+            if prove(args.prove, ([], [claim]), (lines, [symbol(net)]), leaves, args.work, "point_" + name):
                 points[name] = (net, complement)
                 break
             print(f"  {name}: {net} agrees on the patterns but is not equal")
@@ -472,9 +490,9 @@ def main():
     old_lines, old_symbol = old.verilog(old_nets, "old")
     new_lines, new_symbol = new.verilog(new_nets, "new")
     leaves = {leaf_symbol(leaf) for leaf in old.cone(old_nets)[1] | new.cone(new_nets)[1]}
-    claims = [f"{old_symbol(a)} == {new_symbol(b)}" for a, b in zip(old_nets, new_nets)]
     print(f"eco_points: proving {len(reached)} endpoints of the patch against the new netlist", flush=True)
-    if not prove(old_lines + new_lines, leaves, claims, args.work, "endpoints"):
+    if not prove(args.prove, (new_lines, [new_symbol(net) for net in new_nets]),
+                 (old_lines, [old_symbol(net) for net in old_nets]), leaves, args.work, "endpoints"):
         print(f"FAIL the patched layout netlist differs from the new netlist, see {args.work}/endpoints.log")
         return 1
     print(f"eco_points: {len(reached)} endpoints proven equal: " + ", ".join(reached[:4])
