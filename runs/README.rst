@@ -363,3 +363,13 @@ sign-off command writes it (``make signoff SIGNOFF_FLAGS=--record``), and its
      - 0
      - 10,083
      - release-1.2.rst
+   * - Point proofs of the dead-neighbor patch in the equivalence tool
+     - 3a98348 on the release build's ECO stages
+     - ``make eco-points``, ``make eco-points-bad-inputs``
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco-points-equivalence.rst

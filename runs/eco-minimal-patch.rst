@@ -184,8 +184,10 @@ which the spare-cell plan must hold:
 What stays open
 ---------------
 
-The point proofs run in Yosys's SAT solver, not in the team's equivalence
-tool, which was not tried on single nets. After the release build,
+The point proofs ran in Yosys's SAT solver, not in the team's equivalence
+tool, which was not tried on single nets. They have since moved to that tool
+with the same patch by hash (run record "Point proofs in the equivalence
+tool"). After the release build,
 ``tools/equiv.sh`` with ``NETLIST=build/eco/13_spares.v``,
 ``STAGES=build/eco/synth/stages`` and the patched RTL proved the released
 netlist, patch and spares included, equal to the RTL in 20 s (``Verdict:

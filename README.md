@@ -30,7 +30,8 @@ then rebuilt no layout stage, wrote every hand-off view of both, loaded each
 back and compared the timing models with sign-off, and `make handoff-docs`
 wrote the committed tables and pictures byte for byte. `signoff/pending` is
 empty (run record "Release 1.2"). Later commits change documents and the
-generator of the hand-off tables only.
+generator of the hand-off tables, and move the ECO's point proofs to the
+team's equivalence tool, which writes the same patch by hash.
 
 Release 1.2 is release 1.1 made ready for a metal-only fix. The dead-neighbor
 change of release 1.1 is now a patch of 62 cells at two proven points of the
@@ -136,6 +137,7 @@ Other targets:
 | `make handoff-docs` | After `make views`: the integration notes' generated tables in `doc/handoff/`, the README's layout picture and `doc/ir_vdd.png` and `doc/ir_vss.png`, from the views in `build/eco/views` |
 | `make signoff` | The whole rebuild from a clean checkout: the release 1.0.1 layout and its whole sign-off run with the project's own checks, then the functional ECO on its database with the spare cells, and the ECO's whole sign-off run with the own checks; fails on a failed or unreadable run. `SIGNOFF_FLAGS` passes `--record` or `--release` |
 | `make eco-rtl`, `make eco-bench`, `make eco-points`, `make eco-layout`, `make eco-image` | The functional ECO's patched RTL, its bench, its proven points of change and patch, its layout on the released database and its picture (`eco/README.rst`) |
+| `make eco-points-bad-inputs` | The point proofs on twelve bad inputs, each of which must stop them (`eco/README.rst`, Points of change) |
 | `make eco-spares`, `make eco-spares-image` | Spare cells for metal-only fixes on the ECO's layout, and a picture of their clusters ("Functional ECO of release 1.0.1", Spare cells and metal-only fixes; specification, Spare cells) |
 | `make clock-tree`, `make clock-gate-share`, `make vt-share`, `make reset-x`, `make scan-shift` | The project's own checks, which `make signoff` runs on the final layout |
 | `python3 model/make_cases.py --check` | Proof that the committed cases are current |
@@ -147,14 +149,18 @@ Other targets:
   distinct windows, and found no marker beyond the stock blocks' rules. On
   release 1.2's layout only the default draw ran, so not every spare cluster
   was drawn. The rest of the die had no rule check beyond the router's.
-- The ECO's points of change are proven with Yosys's SAT solver in
-  `scripts/eco_points.py`. The team's equivalence tool was not tried for these
-  net-level proofs. It was run on the whole released netlist, `13_spares.v`,
-  against the patched RTL (`tools/equiv.sh`, 20 s) and found it equivalent.
-  On release 1.0.1's unpatched netlist against the same RTL it ended
-  inconclusive after 1,389 s rather than with a counterexample, which the
-  script reports as a failure. The sign-off equivalence passes on the released
-  layout and is the check of record. This run is not part of `make signoff`.
+- The ECO's points of change and the 36 patched error registers are proven
+  with the team's equivalence tool in `scripts/eco_points.py`, and the patch is
+  the release's by hash (run record "Point proofs in the equivalence tool").
+  These proofs are combinational, with register outputs as inputs. The tool
+  was also run on the whole released netlist, `13_spares.v`, against the
+  patched RTL (`tools/equiv.sh`, 20 s) and found it equivalent. On release
+  1.0.1's unpatched netlist against the same RTL it ended inconclusive after
+  1,389 s rather than with a counterexample, which the script reports as a
+  failure. The sign-off equivalence passes on the released layout and is the
+  check of record. The whole-netlist run is not part of `make signoff`.
+  In a build made before that move, `make eco-points` reruns, and so do
+  `eco-layout` and the stages after it, whose keys hold the points stage's key.
 - The script of a metal-only fix, which would wire a patch to the spares and
   keep the base layers (`eco/README.rst`, Spare cells and metal-only fixes), is
   not written, because no fix has needed it. A patch type that the clusters do
