@@ -113,6 +113,7 @@ class Waveform:
     polarity: int = 0
     seed: int = 0
     dead: tuple = ()
+    faded: tuple = ()
 
     @property
     def log2_size(self):
@@ -193,6 +194,10 @@ def synthesize(wave):
     channel[list(wave.dead)] = 0
     spread = math.sqrt(np.sum(np.abs(channel) ** 2))
     rms = FULL_SCALE * 10 ** (-BACKOFF_DB / 20)
+
+    # Set faded tones after the level, so that the other tones keep the level they would have.
+    for faded_tone, value in wave.faded:
+        channel[faded_tone] = value
 
     # 2x or 1x LTF with its guard interval
     direct = populated & ((tone % 2 == 0) | (not wave.ltf_2x))
@@ -299,6 +304,7 @@ class Case:
     offsets: list = dataclasses.field(default_factory=list)
     impairments: dict = dataclasses.field(default_factory=dict)
     exact_peak: bool = False
+    notes: list = dataclasses.field(default_factory=list)
 
 
 # Cases
@@ -456,6 +462,118 @@ def case_dead_pilot():
 def case_dead_ltf2x():
     return dead_case("dead_ltf2x", "20 MHz 256-QAM, 2x LTF, nothing sent on even data tone 238 (-18)", 238,
                      ltf_2x=True, seed=720)
+
+
+# Small estimates after a 2x LTF: tone, aimed H in LTF mantissa LSB. Tone 100 is dead, 102 lies
+# beside it, 150 beside pilot 148, and odd tone 201 takes the mean of 200 and 202, which is -0.5j.
+SMALL_AIMS = ((100, 0), (102, 2), (150, -2), (200, 3j), (202, -4j))
+SMALL_NEIGHBORS = ((101, 2), (201, -0.5j))
+TRIM_TRIALS = 20000
+TRIM_STEP = 8
+
+
+def ltf_estimates(i, q, config):
+    """H of every tone, the reference sign removed, from the model's LTF transform."""
+    packet = model.Packet(np.asarray(i, dtype=np.int64), np.asarray(q, dtype=np.int64))
+    samples, _, log2_size = model.replay_ltf(packet, config, config.freq_offset, model.FIXED)
+    spectrum = model.fft(samples, log2_size)
+    tones = spectrum.tones
+    if config.ltf_2x and config.size > 256:
+        tones = np.zeros(config.size, dtype=np.complex128)
+        tones[0::2] = spectrum.tones
+    return tones * np.where(config.roles[:config.size] & 3 == 3, -1, 1)
+
+
+def trim_ltf(name, i, q, config, aims, seed):
+    """Nudge single LTF samples by one derotator step until every aimed estimate is exact.
+
+    The FFT's rounding leaves about 3 LSB rms on each estimate, as much as the aim itself, so
+    scaling the tone alone cannot set it to the bit. Each step keeps a nudge that does not move
+    the estimates further from their aims.
+    """
+    tones = [tone for tone, _ in aims]
+    goal = np.array([value for _, value in aims], dtype=np.complex128)
+
+    def miss(i, q):
+        error = ltf_estimates(i, q, config)[tones] - goal
+        return int(np.sum(np.abs(error.real) + np.abs(error.imag)))
+
+    rng = np.random.default_rng(seed)
+    best = miss(i, q)
+    for trial in range(TRIM_TRIALS):
+        if best == 0:
+            return i, q, trial
+        nudged = [i.copy(), q.copy()]
+        sample = config.ltf_start + int(rng.integers(config.ltf_length))
+        part = nudged[int(rng.integers(2))]
+        part[sample] += TRIM_STEP if rng.integers(2) else -TRIM_STEP
+        if not -FULL_SCALE - 1 <= part[sample] <= FULL_SCALE:
+            continue
+        score = miss(*nudged)
+        if score <= best:
+            (i, q), best = nudged, score
+    raise CaseError(f"{name}: the LTF trim left the estimates {best} LSB from their aims"
+                    f" after {TRIM_TRIALS} trials")
+
+
+def lsb_text(value):
+    real, imag = round(complex(value).real), round(complex(value).imag)
+    if imag == 0:
+        return f"{real}"
+    return f"{imag}j" if real == 0 else f"{real}{imag:+d}j"
+
+
+def check_small(name, store, tone, aim):
+    """Refuse a tone whose stored coefficient does not show the aimed estimate."""
+    fields = (int(store.coef_re[tone]), int(store.coef_im[tone]), int(store.coef_exp[tone]), int(store.flat[tone]))
+    if aim == 0:
+        if any(fields):
+            raise CaseError(f"{name}: tone {tone} is not dead (coef {fields[:3]}, flat {fields[3]})")
+        return
+
+    # An estimate of 8 LSB or less takes the largest coefficient of exponent 0 and reads flat 0.
+    # C = 1/H is conjugate, so its imaginary part has the opposite sign.
+    on_axis, off_axis = (fields[0], fields[1]) if aim.imag == 0 else (-fields[1], fields[0])
+    wanted = 2047 if (aim.real if aim.imag == 0 else aim.imag) > 0 else -2047
+    if on_axis != wanted or off_axis or fields[2] or fields[3]:
+        raise CaseError(f"{name}: tone {tone} does not show an estimate of {aim} LSB"
+                        f" (coef {fields[0]} {fields[1]} exponent {fields[2]}, flat {fields[3]})")
+
+
+def case_small_estimates():
+    name = "small_estimates"
+    layout = single_user(8, 8, seed=700)
+    channel = Channel(tilt_db=1.0, delay=0.3, phase_deg=20.0)
+    plain = Waveform(layout, qam_levels=4, symbols=2, polarity=polarity_bits(730), seed=730, channels=(channel,))
+    config = wave_config(plain)
+
+    # find each tone's gain from channel to estimate on the unfaded packet
+    estimate = ltf_estimates(*synthesize(plain), config)
+    response = channel.response(signed_tone(plain.size), plain.size)
+    gain = estimate / response
+
+    # Fade the tones in the LTF and the data alike, then trim the LTF to the bit. The odd tones that
+    # take a small estimate are faded in the data as well, or their equalized data would saturate.
+    faded = tuple((tone, complex(aim / gain[tone - tone % 2])) for tone, aim in SMALL_AIMS + SMALL_NEIGHBORS)
+    wave = dataclasses.replace(plain, faded=faded)
+    i, q = synthesize(wave)
+    trimmed_i, trimmed_q, trials = trim_ltf(name, i.copy(), q.copy(), config, SMALL_AIMS, seed=731)
+    nudged = np.count_nonzero(trimmed_i != i) + np.count_nonzero(trimmed_q != q)
+    before = ltf_estimates(i, q, config)
+    after = ltf_estimates(trimmed_i, trimmed_q, config)
+    notes = [f"    LTF trim: {nudged} I or Q values moved in {trials} trials"]
+    notes += [f"    tone {tone}: aimed {lsb_text(aim)}, {lsb_text(before[tone])} before the trim,"
+              f" {lsb_text(after[tone])} after" for tone, aim in SMALL_AIMS]
+
+    # check the store of the release that this case tests
+    stream = Stream()
+    stream.add(trimmed_i, trimmed_q)
+    analyzer = model.Analyzer(model.ECO)
+    analyzer.run(stream.beats(), [config])
+    for tone, aim in SMALL_AIMS + SMALL_NEIGHBORS:
+        check_small(name, analyzer.store, tone, aim)
+    return Case(name, "20 MHz 256-QAM, 2x LTF, estimates of 2 to 4 LSB on each axis and sign, beside a dead "
+                "tone and a pilot", stream, [config], store=True, notes=notes)
 
 
 def case_weak_ltf():
@@ -649,6 +767,9 @@ CASES += [case_phasor]
 CASES += [case_weak_ltf, case_scale_edge]
 CASES += [case_dead_tone, case_dead_pilot, case_dead_ltf2x]
 
+# Cases of the ECO alone, written with --eco
+ECO_CASES = [case_small_estimates]
+
 
 # Files
 
@@ -784,6 +905,7 @@ def describe(case, results):
         if result.evm_db is not None:
             text += f" EVM {result.evm_db:.1f} dB"
         lines.append(text + f" flags {','.join(flags) or '-'}")
+        lines += case.notes
 
         # impairment figures from the summary words
         words = result.words
@@ -873,10 +995,10 @@ def build(case, options=model.FIXED):
     return results, store_words
 
 
-def generate(folder, verbose=True, options=model.FIXED):
+def generate(folder, verbose=True, options=model.FIXED, makers=CASES):
     folder.mkdir(parents=True, exist_ok=True)
     written = []
-    for make in CASES:
+    for make in makers:
         started = time.time()
         case = make()
         results, store_words = build(case, options)
@@ -897,9 +1019,9 @@ def generate(folder, verbose=True, options=model.FIXED):
     return written
 
 
-def list_cases():
-    print("Cases written by model/make_cases.py into tests/cases/:")
-    for make in CASES:
+def list_cases(makers, folder):
+    print(f"Cases written by model/make_cases.py into {folder}/:")
+    for make in makers:
         case = make()
         packets = len(model.capture(case.stream.beats()))
         files = "writes, samples, summary" + (", store" if case.store else "")
@@ -911,6 +1033,8 @@ def list_cases():
     print("words 7 and 8 within 3% of their magnitude plus 2^12, word 9 within 3%. Store: roles and coefficients")
     print("exact, flat 3% plus 1 lsb of mantissa, sum and image exact (release 1.0.1's frozen testbench: sum")
     print("5% plus 2 lsb of mantissa, image 5% of magnitude plus 1 lsb).")
+    if ECO_CASES[0] in makers:
+        print("The ECO's testbench compares the summary and store of small_estimates exactly.")
 
 
 def main():
@@ -922,16 +1046,17 @@ def main():
                         help="model the release 1.1 ECO, which skips a dead even neighbor after a 2x LTF")
     args = parser.parse_args()
     options = model.ECO if args.eco else model.FIXED
+    makers = CASES + ECO_CASES if args.eco else CASES
     if args.out is None:
         args.out = pathlib.Path("eco/cases" if args.eco else "tests/cases")
 
     if args.list:
-        list_cases()
+        list_cases(makers, args.out)
         return 0
 
     try:
         if not args.check:
-            written = generate(args.out, options=options)
+            written = generate(args.out, options=options, makers=makers)
             for stale in sorted(set(p.name for p in args.out.glob("*.hex")) - set(written)):
                 (args.out / stale).unlink()
                 print(f"removed stale {stale}")
@@ -939,7 +1064,7 @@ def main():
             return 0
 
         with tempfile.TemporaryDirectory() as scratch:
-            written = generate(pathlib.Path(scratch), verbose=False, options=options)
+            written = generate(pathlib.Path(scratch), verbose=False, options=options, makers=makers)
             committed = set(p.name for p in args.out.glob("*.hex")) if args.out.is_dir() else set()
             missing = [name for name in written if name not in committed]
             differing = [name for name in written if name in committed
