@@ -13,7 +13,8 @@ SIGNOFF_FLAGS ?=
 
 # Functional ECO of release 1.0.1, built and judged in a folder of its own
 ECO_DIR := build/eco
-ECO_PATCHES := eco/dead_neighbor.patch eco/case_folder.patch eco/held_read.patch eco/exact_store.patch
+ECO_PATCHES := eco/dead_neighbor.patch eco/case_folder.patch eco/held_read.patch eco/exact_store.patch \
+	eco/small_estimates.patch
 ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)-eco.toml
 
 export DESIGN BUTTERFLIES BUILD_DIR RTL_FILES SYNTH_THREADS EQUIV_THREADS
