@@ -888,6 +888,11 @@ A received 0 decides to the innermost point, so on a 256-QAM packet the tone
 adds 2 grid^2 against a mean symbol power of 170. Use word 9[31:0] and the
 store's flat field to find dead tones.
 
+Note that a tone whose estimate is small but not 0 reads flat 0 as well (below
+22.6 LSB, and word 9[31:0] reads 0 below 11.3 LSB). Its coefficient is not 0.
+Below 6 LSB its larger part is +/-2,047 at exponent 0, because the reciprocal
+clamps the lifted mantissa. Check coef as well before you take a tone as dead.
+
 Odd neighbors after a 2x LTF
 ----------------------------
 

@@ -363,3 +363,13 @@ sign-off command writes it (``make signoff SIGNOFF_FLAGS=--record``), and its
      - 0
      - 10,083
      - release-1.2.rst
+   * - Bench, small channel estimates
+     - 730ce16, 2701b24 (and two copies of the patched RTL with a zero test changed by hand)
+     - RTL simulation; ECO, ``--only design,bench``
+     -
+     -
+     -
+     -
+     -
+     -
+     - small-estimates.rst

@@ -29,8 +29,9 @@ lock passed in both, and every own check passed on both layouts. `make views`
 then rebuilt no layout stage, wrote every hand-off view of both, loaded each
 back and compared the timing models with sign-off, and `make handoff-docs`
 wrote the committed tables and pictures byte for byte. `signoff/pending` is
-empty (run record "Release 1.2"). Later commits change documents and the
-generator of the hand-off tables only.
+empty (run record "Release 1.2"). Later commits change documents, the
+generator of the hand-off tables, and the ECO's testbench and cases, which
+gained the case small_estimates.
 
 Release 1.2 is release 1.1 made ready for a metal-only fix. The dead-neighbor
 change of release 1.1 is now a patch of 62 cells at two proven points of the
@@ -165,8 +166,11 @@ Other targets:
 - The spare cells cost 0.5 ps of setup (+31.6 to +31.1 ps), because the router
   moved wires of nets next to the new cells. The loss was not traced to a net.
 - A dead data tone decides to the innermost point, so the error words cannot
-  show the power that it lacks; the flatness words and the store show it. A
-  tone whose estimate is small but not exactly 0 was not simulated.
+  show the power that it lacks; the flatness words and the store show it. An
+  estimate of a few LSB also reads flatness 0, and only its coefficient tells
+  it from a dead tone. The ECO's testbench compares such estimates exactly in
+  the case small_estimates, which keeps to the two axes (run record "Small
+  channel estimates").
 - The core reset lost from the per-tone unit's store write (mutant 113 of
   seed 3) survives the core reset sweep, because the interface does not fix the
   cycle at which a core reset stops a sweep's writes.
