@@ -373,3 +373,13 @@ sign-off command writes it (``make signoff SIGNOFF_FLAGS=--record``), and its
      -
      -
      - eco-points-equivalence.rst
+   * - Bench, small channel estimates
+     - 730ce16, 2701b24 (and two copies of the patched RTL with a zero test changed by hand)
+     - RTL simulation; ECO, ``--only design,bench``
+     -
+     -
+     -
+     -
+     -
+     -
+     - small-estimates.rst
