@@ -107,7 +107,7 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(BUILD_DIR)/6_place.def
 
 check-floorplan: place
-	DEF=$(BUILD_DIR)/6_place.def openroad -no_init -exit scripts/check_floorplan.tcl
+	DEF=$(BUILD_DIR)/6_place.def $(LAYOUT) scripts/check_floorplan.tcl
 
 image: place
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD_DIR)/6_place.def IMAGE=$(BUILD_DIR)/layout_full.png WIDTH=2400 \
@@ -254,7 +254,7 @@ define write_views
 			CORNER=$$corner MODE=$$mode LAYOUT_STEM=$(3) SIGNOFF_RUN=$(4) $(LAYOUT) flow/views.tcl || exit 1; \
 		done; done && \
 		python3 scripts/ir_map.py --folder $(4)/ir --out $(BUILD_DIR)/views && \
-		$(PYTHON_EXE) scripts/views_check.py --views $(BUILD_DIR)/views --work $(BUILD_DIR)/views_work --signoff $(4))
+		VIEWS_TIMER="$(LAYOUT)" $(PYTHON_EXE) scripts/views_check.py --views $(BUILD_DIR)/views --work $(BUILD_DIR)/views_work --signoff $(4))
 	@cat $(BUILD_DIR)/views/model_vs_layout.txt
 endef
 

@@ -5,6 +5,7 @@ import argparse
 import json
 import os
 import re
+import shlex
 import subprocess
 import sys
 from pathlib import Path
@@ -34,6 +35,12 @@ parser.add_argument("--timeout", type=int, default=600, help="seconds for each t
 arguments = parser.parse_args()
 views = arguments.views
 arguments.work.mkdir(parents=True, exist_ok=True)
+
+# Take the timer's command line from the environment, which the Makefile sets
+timer = shlex.split(os.environ.get("VIEWS_TIMER", ""))
+if not timer:
+    fail("VIEWS_TIMER is not set: give the command that runs a Tcl script in the timer, as the Makefile does")
+note(f"timer: {' '.join(timer)}")
 
 # Check that every view is there and not empty
 design = "potomac"
@@ -263,8 +270,7 @@ def time_top(corner, mode):
     model = f"potomac_{corner}" if mode == "func" else f"potomac_{mode}_{corner}"
     note(f"{corner} {mode}: loading the abstract and {model}.lib in the timer, log in {log}")
     try:
-        result = subprocess.run(["openroad", "-threads", "2", "-no_init", "-no_splash", "-exit",
-                                 str(ROOT / "scripts" / "views_check.tcl")],
+        result = subprocess.run(timer + [str(ROOT / "scripts" / "views_check.tcl")],
                                 cwd=ROOT, capture_output=True, text=True, timeout=arguments.timeout,
                                 env={**os.environ, "VIEWS": str(views), "CORNER": corner, "MODE": mode,
                                      "MODEL": model, "WORK": str(arguments.work)})
@@ -370,7 +376,10 @@ lines += [
     f"  Reference flop",
 ]
 for corner in CORNERS:
-    for line in (arguments.work / f"arrival_func_{corner}.tsv").read_text().splitlines():
+    arrival = arguments.work / f"arrival_func_{corner}.tsv"
+    if not arrival.is_file():
+        fail(f"{arrival} not found: the views stage writes it")
+    for line in arrival.read_text().splitlines():
         clock, count, early, late, mean, reference, reference_early, reference_late, sinks, earliest, latest = line.split("\t")
         span = f"{float(reference_early):.1f}-{float(reference_late):.1f}"
         lines.append(f"{corner:<7}{clock:<7}{count:>7}{sinks:>7}{float(mean):>9.1f}{span:>14}{float(earliest):>10.1f}"
