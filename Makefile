@@ -441,3 +441,9 @@ b2-signoff: b2-eco
 		SPEF_SS=$(B2_SIGNOFF_OUT)/parasitics/SS.spef SPEF_TT=$(B2_SIGNOFF_OUT)/parasitics/TT.spef \
 		SPEF_FF=$(B2_SIGNOFF_OUT)/parasitics/FF.spef); \
 	exit $$status
+
+# The derivative's layout picture, from the views that make b2-release-views writes and checks
+.PHONY: handoff-docs-b2
+handoff-docs-b2:
+	@test -s $(B2_DIR)/views.key || { echo "handoff-docs-b2: no checked views in $(B2_DIR)/views, run make b2-release-views"; exit 1; }
+	python3 scripts/handoff_docs.py --views $(B2_DIR)/views --picture doc/layout_b2.png --picture-only --target handoff-docs-b2
