@@ -12,7 +12,7 @@ block is hardened flat in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with 14 SRAMs.
 
 ![Placed layout](doc/layout.png)
 
-The placed cells of release 1.2, drawn by `make handoff-docs` from the views of the release build (commit 36c75d0): the six capture SRAMs in the west bay with capture and the derotator in the strip above them by the capture pins, the working memories around the 60 um butterfly channel in the centre, the per-tone store in the east with its 12 um pin channel, and the other logic in the north strip and the butterfly channel. The 62 cells of the dead-neighbor patch and the 48 clusters of spare cells sit among them. Die 390.744 x 262.170 um.
+The placed cells of release 1.2, coloured by top-level unit and drawn by `make handoff-docs` from the views of the release build (commit 36c75d0). Capture and the derotator fill the strip above the six capture SRAMs in the west bay, by the capture pins. The FFT lies in the 60 um butterfly channel between its working memories, and the per-tone unit spreads from the north end of the channel toward the store's SRAMs in the east, whose logic lines their top edge. The sequencer, the registers, the summary and the AHB slave sit in the north strip. The white dots are the 48 clusters of spare cells, and grey marks the clock tree, the repair and port buffers, the tap columns and the end caps. A register takes its unit from the first level of its name. The logic that synthesis and repair left without a hierarchical name takes the unit of its nearest registers in the netlist, and the 16 of its 47,935 cells that reach no register are grey. Die 390.744 x 262.170 um.
 
 ## Release 1.2
 
@@ -31,7 +31,10 @@ back and compared the timing models with sign-off, and `make handoff-docs`
 wrote the committed tables and pictures byte for byte. `signoff/pending` is
 empty (run record "Release 1.2"). Later commits change documents and the
 generator of the hand-off tables, and move the ECO's point proofs to the
-team's equivalence tool, which writes the same patch by hash.
+team's equivalence tool, which writes the same patch by hash. They also run
+the floorplan check and the views load-back check in the layout tool, which
+gives the same verdicts and generated tables, and colour the layout picture by
+unit.
 
 Release 1.2 is release 1.1 made ready for a metal-only fix. The dead-neighbor
 change of release 1.1 is now a patch of 62 cells at two proven points of the
@@ -135,6 +138,7 @@ Other targets:
 | `make gds` | Fill, final database, DEF and GDS |
 | `make views` | Hand-off views after `make signoff`, those of release 1.2 (the ECO's layout with the spares) in `build/eco/views` and those of release 1.0.1 in `build/potomac/views`: GDS, abstract LEF, Liberty of both modes at SS, TT and FF, netlist and scan chains, SPEF, SDC with the clock arrival resolved, IR maps, DEF, and the models' comparison with sign-off (integration notes, Hand-off views) |
 | `make handoff-docs` | After `make views`: the integration notes' generated tables in `doc/handoff/`, the README's layout picture and `doc/ir_vdd.png` and `doc/ir_vss.png`, from the views in `build/eco/views` |
+| `make handoff-docs-b2` | After `make b2-release-views`: the two-butterfly derivative's layout picture `doc/layout_b2.png`, from the views in `build/potomac_b2/views` |
 | `make signoff` | The whole rebuild from a clean checkout: the release 1.0.1 layout and its whole sign-off run with the project's own checks, then the functional ECO on its database with the spare cells, and the ECO's whole sign-off run with the own checks; fails on a failed or unreadable run. `SIGNOFF_FLAGS` passes `--record` or `--release` |
 | `make eco-rtl`, `make eco-bench`, `make eco-points`, `make eco-layout`, `make eco-image` | The functional ECO's patched RTL, its bench, its proven points of change and patch, its layout on the released database and its picture (`eco/README.rst`) |
 | `make eco-points-bad-inputs` | The point proofs on twelve bad inputs, each of which must stop them (`eco/README.rst`, Points of change) |
