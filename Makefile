@@ -108,7 +108,7 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(BUILD_DIR)/6_place.def
 
 check-floorplan: place
-	DEF=$(BUILD_DIR)/6_place.def openroad -no_init -exit scripts/check_floorplan.tcl
+	DEF=$(BUILD_DIR)/6_place.def $(LAYOUT) scripts/check_floorplan.tcl
 
 image: place
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD_DIR)/6_place.def IMAGE=$(BUILD_DIR)/layout_full.png WIDTH=2400 \
@@ -255,7 +255,7 @@ define write_views
 			CORNER=$$corner MODE=$$mode LAYOUT_STEM=$(3) SIGNOFF_RUN=$(4) $(LAYOUT) flow/views.tcl || exit 1; \
 		done; done && \
 		python3 scripts/ir_map.py --folder $(4)/ir --out $(BUILD_DIR)/views && \
-		$(PYTHON_EXE) scripts/views_check.py --views $(BUILD_DIR)/views --work $(BUILD_DIR)/views_work --signoff $(4))
+		VIEWS_TIMER="$(LAYOUT)" $(PYTHON_EXE) scripts/views_check.py --views $(BUILD_DIR)/views --work $(BUILD_DIR)/views_work --signoff $(4))
 	@cat $(BUILD_DIR)/views/model_vs_layout.txt
 endef
 
@@ -442,3 +442,9 @@ b2-signoff: b2-eco
 		SPEF_SS=$(B2_SIGNOFF_OUT)/parasitics/SS.spef SPEF_TT=$(B2_SIGNOFF_OUT)/parasitics/TT.spef \
 		SPEF_FF=$(B2_SIGNOFF_OUT)/parasitics/FF.spef); \
 	exit $$status
+
+# The derivative's layout picture, from the views that make b2-release-views writes and checks
+.PHONY: handoff-docs-b2
+handoff-docs-b2:
+	@test -s $(B2_DIR)/views.key || { echo "handoff-docs-b2: no checked views in $(B2_DIR)/views, run make b2-release-views"; exit 1; }
+	python3 scripts/handoff_docs.py --views $(B2_DIR)/views --picture doc/layout_b2.png --picture-only --target handoff-docs-b2
