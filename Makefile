@@ -342,7 +342,7 @@ eco-layout: eco-points
 .PHONY: eco-spares eco-spares-image
 eco-spares: private BUILD_DIR := $(ECO_DIR)
 eco-spares: eco-layout
-	$(call stage,eco-spares,$(ECO_DIR)/12_eco.odb flow/eco_spares.tcl flow/gds_merge.py flow/settings/spares.tcl flow/settings/floorplan.tcl flow/settings/route.tcl flow/settings/cts.tcl flow/settings/finish.tcl flow/settings/global_place.tcl $(LAYOUT_HOOKS) $(COMMON),\
+	$(call stage,eco-spares,$(ECO_DIR)/12_eco.odb flow/eco_spares.tcl flow/spare_cells.tcl flow/gds_merge.py flow/settings/spares.tcl flow/settings/floorplan.tcl flow/settings/route.tcl flow/settings/cts.tcl flow/settings/finish.tcl flow/settings/global_place.tcl $(LAYOUT_HOOKS) $(COMMON),\
 		ROUTE_THREADS=$(LAYOUT_THREADS) $(LAYOUT) flow/eco_spares.tcl)
 	@grep -h "^Spares:" $(ECO_DIR)/eco-spares.log
 
