@@ -56,9 +56,10 @@ proc check_constraints {} {
 }
 
 # Stop on an endpoint without a clock or delay. The synchronizers of rst_n are bounded by
-# set_max_delay alone, and SI pins stay open until the chains are stitched.
+# set_max_delay alone, and SI pins stay open until the chains are stitched. A spare flop's clock
+# is tied low, so its clock pin passes when one of the spare tie cells drives it.
 proc check_endpoints {} {
-    global reports
+    global reports spare_prefix spare_tie_high spare_tie_low
     tee -quiet -file $reports/check_setup.txt {
         check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
     }
@@ -68,10 +69,15 @@ proc check_endpoints {} {
     set channel [open $reports/check_setup.txt]
     foreach line [split [read $channel] \n] {
         set word [string trim $line]
-        if {$word eq "" || [string match {\[*} $word] || [regexp {^Warning: There (is|are) \d+ unconstrained endpoint} $word]} continue
+        if {$word eq "" || [string match {\[*} $word] ||
+            [regexp {^Warning: There (is|are) \d+ (unconstrained endpoint|unclocked register/latch pin)} $word]} continue
         if {$word in $bounded} continue
         set iterm [$block findITerm $word]
         if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} continue
+        if {$iterm ne "NULL" && [info exists spare_prefix] && [string match ${spare_prefix}* $word]} {
+            set driver [[$iterm getNet] getFirstOutput]
+            if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] in [list $spare_tie_high $spare_tie_low]} continue
+        }
         lappend found $word
     }
     close $channel
