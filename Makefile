@@ -84,7 +84,7 @@ stitch: global_place
 		$(LAYOUT) flow/stitch.tcl)
 
 place: stitch
-	$(call stage,place,$(BUILD_DIR)/stitch.key flow/detail_place.tcl flow/settings/detail_place.tcl flow/settings/global_place.tcl $(COMMON),\
+	$(call stage,place,$(BUILD_DIR)/stitch.key flow/detail_place.tcl flow/place_spares.tcl flow/spare_cells.tcl flow/settings/detail_place.tcl flow/settings/global_place.tcl flow/settings/floorplan.tcl flow/settings/spares.tcl $(COMMON),\
 		$(LAYOUT) flow/detail_place.tcl)
 	@cat $(BUILD_DIR)/reports/6_place_timing.txt | head -4
 

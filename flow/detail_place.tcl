@@ -1,8 +1,10 @@
 # Detailed placement
 
 source flow/common.tcl
+source flow/settings/floorplan.tcl
 source flow/settings/global_place.tcl
 source flow/settings/detail_place.tcl
+source flow/settings/spares.tcl
 read_variant_settings
 
 read_db $build/5_stitch.odb
@@ -23,6 +25,11 @@ repair_design
 connect_supplies
 detailed_placement
 optimize_mirroring
+
+# Add the spare clusters of a layout that carries them from placement on
+if {$spares_at_placement} {
+    source flow/place_spares.tcl
+}
 check_placement -verbose
 
 check_endpoints

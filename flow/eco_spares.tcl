@@ -47,6 +47,7 @@ global_route -start_incremental
 
 # Place and tie the clusters
 set spare_stem 13_spares
+set spare_widest_first 0
 set spare_script [info script]
 source flow/spare_cells.tcl
 

@@ -199,7 +199,8 @@ proc pack {widths stretches aim_x aim_y} {
     return $spots
 }
 
-# Build each cluster: tie cells first, so that they stand in its middle, then the kit
+# Build each cluster: tie cells first, so that they stand in its middle, then the kit. The
+# cells are packed in this order or, where spare_widest_first is set, widest first.
 set spare_masters {}
 foreach {master count} $spare_kit {
     for {set copy 0} {$copy < $count} {incr copy} {
@@ -231,6 +232,11 @@ set tie_highs [expr {($high_pins + $spare_tie_fanout - 1) / $spare_tie_fanout}]
 set tie_lows [expr {($low_pins + $spare_tie_fanout - 1) / $spare_tie_fanout}]
 set cluster_masters [concat [lrepeat $tie_highs $spare_tie_high] [lrepeat $tie_lows $spare_tie_low] $spare_masters]
 set widths [lmap name $cluster_masters {[[ord::get_db] findMaster $name] getWidth}]
+if {$spare_widest_first} {
+    set order [lsort -integer -decreasing -indices $widths]
+} else {
+    set order [lsearch -all $widths *]
+}
 puts "Spares: $high_pins inputs tied high by $tie_highs and $low_pins tied low by $tie_lows tie cells a cluster"
 
 # Return the unit that holds most of the registers within a tile's reach of a point
@@ -263,13 +269,18 @@ foreach aim $aims {
     set spots {}
     for {set window $spare_window} {$window <= $spare_window_limit} {set window [expr {$window + $spare_window_step}]} {
         set half [expr {round($window * $dbu / 2)}]
-        set spots [pack $widths [free_stretches [expr {$aim_x - $half}] [expr {$aim_y - $half}] \
-            [expr {$aim_x + $half}] [expr {$aim_y + $half}]] $aim_x $aim_y]
+        set spots [pack [lmap index $order {lindex $widths $index}] [free_stretches [expr {$aim_x - $half}] \
+            [expr {$aim_y - $half}] [expr {$aim_x + $half}] [expr {$aim_y + $half}]] $aim_x $aim_y]
         if {[llength $spots]} break
     }
     if {![llength $spots]} {
         error "spares: no room for cluster $name within $spare_window_limit um of ([expr {$aim_x / double($dbu)}], [expr {$aim_y / double($dbu)}])"
     }
+    set placed [lrepeat [llength $widths] {}]
+    foreach index $order spot $spots {
+        lset placed $index $spot
+    }
+    set spots $placed
 
     # Place the cells and tie every input
     set high_nets {}

@@ -1,5 +1,9 @@
 # Spare cell settings
 
+# Place the clusters after legalization, before the clock tree, rather than on the ECO's routed
+# layout. A derivative that designs its spares in sets this to 1.
+set spares_at_placement 0
+
 # Name prefix of every spare cell, tie cells included, and of their nets
 set spare_prefix spare_
 
