@@ -1,8 +1,12 @@
 # Spare cell clusters
 
-# Note where every cell stands, to prove later that none moved
+# Note where every cell stands, to prove later that none moved. Stop on a layout that already
+# holds spares, such as one that took them at placement, because the new names would clash.
 set standing [dict create]
 foreach inst [$block getInsts] {
+    if {[string match ${spare_prefix}* [$inst getName]]} {
+        error "spares: the layout already holds spare cells, such as [$inst getName]"
+    }
     dict set standing [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
 set cells_before [llength [$block getInsts]]
