@@ -1341,6 +1341,27 @@ On release 1.1's layout, where the same grid gave 49 clusters, 24 served the
 per-tone unit and 9 the FFT, 6 the derotator, 5 the sequencer and 5 the
 registers and summary, by the unit that holds most registers within 32 um.
 
+A layout whose spares are designed in, such as the two-butterfly derivative's,
+takes them at placement instead. With ``spares_at_placement`` set to 1 in the
+derivative's settings, the detailed placement stage adds the clusters after
+legalization and before the clock tree, with the same kit, share, grid, floor
+and windows. The free sites are then the gaps of the legalized rows, and no
+other cell moves. Few of these gaps are as long as the spare flop (1.40 um),
+so each cluster is packed widest cell first. In the kit's order, 2 of the 46
+clusters of release 1.2's placement found no room within 16 um. The spares and
+their tie nets are FIRM and dont_touch, so that repair neither resizes a spare
+nor buffers a tie net, and the router routes the tie nets with the design. The
+clock tree and the scan chains leave the spares out as on the ECO's layout,
+and the stage's endpoint check passes a spare flop's clock pin only when a
+spare tie cell drives it. The clusters are listed in
+``reports/6_place_spares_clusters.txt``. Such a layout takes no ``eco-spares``
+stage, which stops on a layout that already holds spares.
+
+On release 1.2's placement the same rule gives 46 clusters, 1,702 spares and
+276 tie cells, 2.68% of the 63,599 logic cells (3.11% with the tie cells), and
+the median distance from a logic cell to a cluster's aim is 9.9 um (run record
+"Spare cells at placement").
+
 Pins and port budgets
 ---------------------
 
