@@ -363,3 +363,13 @@ sign-off command writes it (``make signoff SIGNOFF_FLAGS=--record``), and its
      - 0
      - 10,083
      - release-1.2.rst
+   * - Spare cells at placement, 46 clusters on release 1.2's placement
+     - 4ee39d9 on the release build's placement, ``spares_at_placement`` set
+     - Routed and final database, own checks
+     - +45.7
+     - 0
+     - +11.4
+     -
+     - 0
+     - 10,179
+     - spares-at-placement.rst
