@@ -91,7 +91,7 @@ stitch: global_place
 		$(LAYOUT) flow/stitch.tcl)
 
 place: stitch
-	$(call stage,place,$(BUILD_DIR)/stitch.key flow/detail_place.tcl flow/settings/detail_place.tcl flow/settings/global_place.tcl $(COMMON),\
+	$(call stage,place,$(BUILD_DIR)/stitch.key flow/detail_place.tcl flow/place_spares.tcl flow/spare_cells.tcl flow/settings/detail_place.tcl flow/settings/global_place.tcl flow/settings/floorplan.tcl flow/settings/spares.tcl $(COMMON),\
 		$(LAYOUT) flow/detail_place.tcl)
 	@cat $(BUILD_DIR)/reports/6_place_timing.txt | head -4
 
@@ -356,7 +356,7 @@ eco-layout: eco-points
 .PHONY: eco-spares eco-spares-image
 eco-spares: private BUILD_DIR := $(ECO_DIR)
 eco-spares: eco-layout
-	$(call stage,eco-spares,$(ECO_DIR)/12_eco.odb flow/eco_spares.tcl flow/gds_merge.py flow/settings/spares.tcl flow/settings/floorplan.tcl flow/settings/route.tcl flow/settings/cts.tcl flow/settings/finish.tcl flow/settings/global_place.tcl $(LAYOUT_HOOKS) $(COMMON),\
+	$(call stage,eco-spares,$(ECO_DIR)/12_eco.odb flow/eco_spares.tcl flow/spare_cells.tcl flow/gds_merge.py flow/settings/spares.tcl flow/settings/floorplan.tcl flow/settings/route.tcl flow/settings/cts.tcl flow/settings/finish.tcl flow/settings/global_place.tcl $(LAYOUT_HOOKS) $(COMMON),\
 		ROUTE_THREADS=$(LAYOUT_THREADS) $(LAYOUT) flow/eco_spares.tcl)
 	@grep -h "^Spares:" $(ECO_DIR)/eco-spares.log
 

@@ -383,3 +383,13 @@ sign-off command writes it (``make signoff SIGNOFF_FLAGS=--record``), and its
      -
      -
      - small-estimates.rst
+   * - Spare cells at placement, 46 clusters on release 1.2's placement
+     - 4ee39d9 on the release build's placement, ``spares_at_placement`` set
+     - Routed and final database, own checks
+     - +45.7
+     - 0
+     - +11.4
+     -
+     - 0
+     - 10,179
+     - spares-at-placement.rst
