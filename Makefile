@@ -355,6 +355,28 @@ eco-spares-image: eco-spares
 		openroad -threads 1 -no_init -exit scripts/spare_image.tcl
 	convert $(ECO_DIR)/spares_full.png -resize 800x $(ECO_DIR)/spares.png
 
+# Decap cells and their capacitance between VDD and VSS, before and after the spares, with the
+# report of removed fill checked against both layouts. Clear DECAP_BEFORE_DEF and DECAP_FILLERS
+# to count one layout alone. Each corner's voltage and temperature come from its Liberty.
+DECAP_DEF ?= $(ECO_DIR)/13_spares.def
+DECAP_BEFORE_DEF ?= $(ECO_DIR)/12_eco.def
+DECAP_FILLERS ?= $(ECO_DIR)/reports/13_spares_fillers.txt
+DECAP_DIR ?= $(ECO_DIR)/decap
+DECAP_MASTERS := $(foreach size,1 2 4 6 10,$(foreach flavour,L R SL,DECAPx$(size)_ASAP7_75t_$(flavour)))
+DECAP_CORNERS = $(foreach corner,TT SS FF,$(corner)=$(shell echo 'source flow/platform.tcl; puts [lindex [corner_libs $(corner)] 0]' | tclsh))
+
+.PHONY: decap-figures
+decap-figures:
+	@for file in $(DECAP_DEF) $(DECAP_BEFORE_DEF) $(DECAP_FILLERS); do \
+		test -s $$file || { echo "decap-figures: $$file is missing"; exit 1; }; \
+	done
+	@mkdir -p $(DECAP_DIR)
+	python3 scripts/decap_capacitance.py $(DECAP_MASTERS) $(addprefix --corner ,$(DECAP_CORNERS)) \
+		--work $(DECAP_DIR) --out $(DECAP_DIR)/capacitance.tsv
+	python3 scripts/decap_count.py --def $(DECAP_DEF) $(if $(DECAP_BEFORE_DEF),--before $(DECAP_BEFORE_DEF)) \
+		$(if $(DECAP_FILLERS),--fillers $(DECAP_FILLERS)) --capacitance $(DECAP_DIR)/capacitance.tsv \
+		--out $(DECAP_DIR)/figures.tsv
+
 # Layout picture of the ECO's final cells, without the wiring
 eco-image: eco-layout
 	QT_QPA_PLATFORM=offscreen DEF=$(ECO_DIR)/12_eco.def IMAGE=$(ECO_DIR)/layout_full.png WIDTH=2400 \
@@ -384,6 +406,13 @@ B2_VARS = BUILD_DIR=$(B2_DIR) BUTTERFLIES=2 RTL_FILES="$(B2_RTL_FILES)" VARIANT_
 	CHECK_RTL=$(B2_DIR)/rtl IR_FOLDER=$(B2_SIGNOFF_OUT)/ir POWER_SOURCES=signoff/potomac_b2.power_sources.toml
 
 .PHONY: b2-rtl b2-signoff b2-bench unit-cells
+
+# Decaps of the derivative's final layout alone
+B2_DECAP_DEF ?= $(B2_DIR)/11_eco.def
+.PHONY: b2-decap-figures
+b2-decap-figures:
+	@$(MAKE) --no-print-directory decap-figures DECAP_DEF=$(B2_DECAP_DEF) DECAP_BEFORE_DEF= DECAP_FILLERS= \
+		DECAP_DIR=$(B2_DIR)/decap
 
 # Synthesize each top-level unit alone, at one and two butterflies, for the size by unit
 UNITS := capture derotator fft tone tone_store sequencer summary regs ahb_port
