@@ -1341,6 +1341,93 @@ On release 1.1's layout, where the same grid gave 49 clusters, 24 served the
 per-tone unit and 9 the FFT, 6 the derotator, 5 the sequencer and 5 the
 registers and summary, by the unit that holds most registers within 32 um.
 
+Most of the fill that the spares replace is decap cells. On release 1.2's
+layout they take 1,547 decaps and 673 fillers, and the report of removed fill
+agrees cell by cell with the decaps and fillers that are gone between
+``12_eco.def`` and ``13_spares.def``. The kit's Liberty gives a decap no
+capacitance, so each decap master is simulated from the kit's extracted
+netlist and BSIM-CMG models at the voltage and temperature of each corner's
+Liberty, and its capacitance between VDD and VSS is read at 1 MHz. Every
+transistor of a decap is on, so the figure is mostly gate capacitance. At the
+1 GHz clock every master reads within 0.02% of it. The three threshold
+flavours of one size differ by 2% at most. ``make decap-figures`` gives you
+the figures below (run at commit 91cd69b on the release build's
+``12_eco.def`` and ``13_spares.def``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 16 16 26
+
+   * - Decap cells
+     - Each at TT
+     - Before
+     - After
+     - Removed
+   * - DECAPx1
+     - 0.560 to 0.571 fF
+     - 5,565
+     - 5,457
+     - 108 (1.94%)
+   * - DECAPx2
+     - 1.134 to 1.155 fF
+     - 8,655
+     - 8,196
+     - 459 (5.30%)
+   * - DECAPx4
+     - 2.191 to 2.234 fF
+     - 3,881
+     - 3,606
+     - 275 (7.09%)
+   * - DECAPx6
+     - 3.248 to 3.312 fF
+     - 5,783
+     - 5,524
+     - 259 (4.48%)
+   * - DECAPx10
+     - 5.360 to 5.467 fF
+     - 96,823
+     - 96,377
+     - 446 (0.46%)
+   * - All decaps
+     -
+     - 120,707
+     - 119,160
+     - 1,547 (1.28%)
+   * - Capacitance at TT (0.7 V, 25 C)
+     -
+     - 564.1 pF
+     - 559.6 pF
+     - 4.4 pF (0.78%)
+   * - Capacitance at SS (0.63 V, 100 C)
+     -
+     - 490.0 pF
+     - 486.2 pF
+     - 3.9 pF (0.79%)
+   * - Capacitance at FF (0.77 V, 0 C)
+     -
+     - 670.4 pF
+     - 665.1 pF
+     - 5.3 pF (0.78%)
+
+The spares therefore remove under 0.8% of the decap capacitance between VDD
+and VSS on the die, at every corner. Of the decaps removed, 1,101 are DECAPx1
+to DECAPx6, whose counts fall by 1.9% to 7.1%, while the DECAPx10 cells, which
+hold 93% of the capacitance, lose 0.46%. The capacitance of the spare and tie
+cells themselves, and of the logic cells, is not counted.
+
+As a check on DECAPx1_ASAP7_75t_R, which has three fins in each of its two
+transistors, the TT model's 1 nm equivalent oxide over a gate of 70.5 nm (both
+sides of the 32 nm fin and its 6.5 nm top) by 21 nm a fin, with the overlap
+capacitance, gives 0.44 fF. The kit's schematic netlist simulates to 0.40 fF,
+and the extracted wiring brings the cell to 0.56 fF. Note that the kit's model
+cards are written for BSIM-CMG 107, and the model that the simulator loads
+(111) ignores their ``version``, ``coremod``, ``capmod`` and ``nseg``.
+
+On the two-butterfly derivative, whose spares are placed before the clock
+tree, you run ``make b2-decap-figures``, which counts the final layout alone,
+named by ``B2_DECAP_DEF`` (``build/potomac_b2/11_eco.def`` by default). Its
+figures are not yet taken, because that layout has not been built.
+
 Pins and port budgets
 ---------------------
 

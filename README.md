@@ -109,9 +109,10 @@ project's sign-off, and only SIGNOFF PASS is signed off.
 | `runs/` | The table of runs and a record of each run that decided something |
 
 You need the installed sign-off command `signoff`, the four tools named in
-`tools/README.rst`, OpenROAD, KLayout, Verilator, Python 3 with NumPy, and the
-ASAP7 platform under `$FLOW_HOME/platforms/asap7`. `build/` holds every
-generated file and is not committed.
+`tools/README.rst`, OpenROAD, KLayout, Verilator, Python 3 with NumPy, the
+ASAP7 platform under `$FLOW_HOME/platforms/asap7`, and for the decap figures
+ngspice with the ASAP7 kit's cell netlists and models under `$PDK_ROOT/asap7`.
+`build/` holds every generated file and is not committed.
 
 The test command, which CI runs, is
 
@@ -137,6 +138,7 @@ Other targets:
 | `make signoff` | The whole rebuild from a clean checkout: the release 1.0.1 layout and its whole sign-off run with the project's own checks, then the functional ECO on its database with the spare cells, and the ECO's whole sign-off run with the own checks; fails on a failed or unreadable run. `SIGNOFF_FLAGS` passes `--record` or `--release` |
 | `make eco-rtl`, `make eco-bench`, `make eco-points`, `make eco-layout`, `make eco-image` | The functional ECO's patched RTL, its bench, its proven points of change and patch, its layout on the released database and its picture (`eco/README.rst`) |
 | `make eco-spares`, `make eco-spares-image` | Spare cells for metal-only fixes on the ECO's layout, and a picture of their clusters ("Functional ECO of release 1.0.1", Spare cells and metal-only fixes; specification, Spare cells) |
+| `make decap-figures`, `make b2-decap-figures` | Decap cells by master and their capacitance between VDD and VSS at TT, SS and FF, on the ECO's layout before and after the spares with the report of removed fill checked against both, or on the derivative's final layout alone (specification, Spare cells) |
 | `make clock-tree`, `make clock-gate-share`, `make vt-share`, `make reset-x`, `make scan-shift` | The project's own checks, which `make signoff` runs on the final layout |
 | `python3 model/make_cases.py --check` | Proof that the committed cases are current |
 
