@@ -7,7 +7,8 @@ the specification now carries or the reason for none. Rows 1 to 12 and the two
 near misses came from working concrete cases through the plan before design
 work. Rows 13 to 16 came later from reading the plan against the requirements,
 and rows 17 to 24 from reading the signed-off design of commit 2002666 against
-them.
+them. Rows D1 to D4 came from working the two-butterfly derivative's plan
+through before its layout.
 The last column names the testbench run, the flow stage or the check that
 covers the row.
 
@@ -235,3 +236,44 @@ covers the row.
      - The row gives the plan, its restatement at the first synthesis, the
        bar and the measured count, each for what it is.
      - README
+   * - D1
+     - The outline was to be fixed after the derivative's first full pass. Its
+       RTL is final before any layout, and with no die-area goal a first pass
+       that widened the die by 10 um (about 2,640 um^2) to ease the butterfly
+       channel would sign off and then become the outline.
+     - Medium
+     - The outline is derived from the first synthesis after scan, with the
+       spare cells counted, and fixed in the derivative's settings before the
+       first layout: core 390.258 x 260.280 um, die 394.578 x 264.600 um
+       (104,405 um^2). The limits hold the die within 1% of 104,300 um^2.
+     - ``goals`` (``die_area_um2``) in every whole run of
+       ``signoff/potomac_b2.toml``; the floorplan stage's utilization line
+   * - D2
+     - The release's limits did not pin the butterfly count. Built with the
+       top's default at 2, the release read 20,695 cycles a symbol, ratio
+       1.0105, and both release configurations would sign off a two-butterfly
+       layout under the release's name.
+     - Medium
+     - The release's limits require ``bench_butterflies`` of exactly 1 and the
+       derivative's exactly 2.
+     - ``goals`` in every configuration's run
+   * - D3
+     - The plan's four-pass packet at B = 2, about 205,000 cycles, did not
+       follow from its own steps: an LTF pass of 11,883, two data symbols of
+       41,312, a refit of 100, four passes of 213,180, capture and summary
+       11,284, about 224,500 in all (345,300 at B = 1).
+     - Low
+     - The plan states 224,500 and 345,300 cycles (65%). The sustained run
+       measured 225,076 and 345,908 cycles (65.1%).
+     - Sustained run (``workload``) of each bench
+   * - D4
+     - The power paragraph said that the B = 2 run packs the same SRAM traffic
+       into fewer cycles. The FFT reads each word pair four times a stage
+       instead of eight, the SRAMs count at fixed estimates (141.8 of
+       151.1 mW), and only about 9 mW of logic can change, so the drop stays
+       near 1.58%. The wrong premise could have led to straps over the
+       butterfly channel that take bus tracks for nothing.
+     - Low
+     - Power and IR drop are measured anew from the derivative's sustained
+       run, and no strap is added.
+     - ``power`` and ``ir`` in the derivative's whole runs
