@@ -1656,6 +1656,179 @@ from synthesis and repair, so the share stays under 1%. The project's own
 script counts the share on the final layout.
 
 
+Two-butterfly derivative
+========================
+
+The two-butterfly derivative (``potomac_b2``) is release 1.2's function with
+BUTTERFLIES = 2, the count that the requirements plan. Its RTL is the frozen
+RTL with the ECO's patches and one more, ``derivative/two_butterflies.patch``,
+which sets the top's default to 2, because sign-off elaborates the top without
+parameter overrides. ``make b2-rtl`` writes that copy to
+``build/potomac_b2/rtl``, and every stage target of the release runs on it as
+``make b2-<stage>`` (for example ``make b2-place`` or ``make b2-signoff``). Its
+settings file ``flow/settings/potomac_b2.tcl`` holds every number that differs
+from the release's, and each stage reads it after its own settings. Ports,
+clocks, modes, constraints, port budgets, limits and testbench are the
+release's. The sign-off configuration is ``signoff/potomac_b2.toml``, with the
+design file ``derivative/design.json`` and its twelve bench runs.
+
+The second butterfly cuts a 4,096-point symbol from 32,983 to 20,695 cycles in
+the sustained run (1.0105 times 8,192 + 12,288), and a four-pass packet from
+345,908 to 225,076 cycles (65.1%), against the plan's 345,300 and 224,500.
+Replay and the per-tone sweeps do not shrink with the butterfly count, so the
+packet gains less than the symbol.
+
+Size
+----
+
+Synthesis of the whole derivative gave 64,642 cells, 11,354 of them registers,
+and 51,192 um^2 with the macros, against 59,093 cells, 10,891 registers and
+50,487 um^2 for release 1.2's RTL at one butterfly. The table gives each unit
+synthesized alone at SS against the 1.0 ns clock (``make unit-cells``). Only
+the FFT grows; the registers' unit changes by the build register's constant.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Unit
+     - Cells, B = 1
+     - Cells, B = 2
+     - Registers, B = 1
+     - Registers, B = 2
+   * - ``capture``
+     - 911
+     - 911
+     - 201
+     - 201
+   * - ``derotator``
+     - 6,803
+     - 6,803
+     - 1,441
+     - 1,441
+   * - ``fft``
+     - 11,036
+     - 16,633
+     - 1,918
+     - 2,381
+   * - ``tone``
+     - 24,078
+     - 24,078
+     - 4,227
+     - 4,227
+   * - ``tone_store``
+     - 2,503
+     - 2,503
+     - 599
+     - 599
+   * - ``sequencer``
+     - 5,954
+     - 5,954
+     - 980
+     - 980
+   * - ``summary``
+     - 2,999
+     - 2,999
+     - 644
+     - 644
+   * - ``regs``
+     - 3,016
+     - 3,023
+     - 779
+     - 779
+   * - ``ahb_port``
+     - 319
+     - 319
+     - 98
+     - 98
+
+The FFT alone grows by 5,597 cells, 463 registers and 715 um^2 of standard
+cells, the second butterfly with its twiddle table and multipliers.
+
+Outline
+-------
+
+The derivative's RTL is final before its first layout, so the outline is
+derived from its first synthesis and fixed in its settings file before the
+floorplan, as the release's was at RTL freeze. It is 1.5 times as wide as tall
+at 52% starting utilization of macros, standard cells after scan and spare
+cells together. The spare cells are placed with the standard cells, so they
+count from the start. Their estimate is the release's rule applied to the
+derivative: 2.5% of about 73,000 logic cells (the synthesized count times the
+1.13 that the release grew by from synthesis to sign-off) in clusters of 37,
+about 49 clusters, and about 52 after each tile rounds its own share, at
+4.68 um^2 a cluster with its tie cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 65 35
+
+   * - Quantity
+     - Value
+   * - A_macros
+     - 42,666 um^2
+   * - Standard cells after synthesis
+     - 9,054 um^2
+   * - Scan flops, 11,354 at 0.073 um^2 more each
+     - 828 um^2
+   * - Spare cells, estimate
+     - 245 um^2
+   * - A_core = (42,666 + 9,054 + 828 + 245) / 0.52
+     - 101,525 um^2
+   * - Core W x H, snapped up to sites and rows
+     - 390.258 x 260.280 um
+   * - Die, with the release's 2.16 um margin
+     - 394.578 x 264.600 um (104,405 um^2)
+
+The floorplan stage prints the same derivation from the netlist on every run
+and the utilization that the fixed core gives (52.0%). The die lies within 1%
+of the planned 104,300 um^2, and the bumps stay the release's 8 x 5 grid of
+50 um, written to ``signoff/potomac_b2.power_sources.toml`` by the grid stage.
+The placed layout gave 54 clusters and 252.7 um^2 of spare and tie cells, 3%
+over the estimate.
+
+Floorplan
+---------
+
+The derivative keeps the release's three bays, macro order, halos, pin
+channels and the 8.86 um between macros that stand back to back. The core is
+3.834 um wider than the release's, and all of it goes to the butterfly
+channel, which becomes 63.834 um. The channel holds both butterflies, their
+twiddle tables and the word registers that they share. The second butterfly
+adds 715 um^2 of cells, and the wider channel adds 3.834 x 170.2 um = 653 um^2
+of rows between the working memories, so the channel's density stays near the
+release's. The placed layout read a mean density of 0.367 in the channel
+(peak bin 0.842), against 0.313 (0.835) in the release, and global routing of
+the clock-tree database left 1 full gcell edge there and 2 in the whole die
+(``make b2-capture-figures``). No other bay needs the width, so the scan pins
+in the channel's south edge and the taps of the clock trunk move with it.
+
+The capture SRAMs stand flipped top to bottom (R180 and MX), so that their data
+pins, which lie on the lowest 68 um of each SRAM's pin edge, face the capture
+logic in the strip above them. Their clock pin then lies at the bottom, where
+the release has no rows, so the SRAMs are lifted by 16 rows (4.32 um) and the
+rows under them take the clock leaf buffers. On the derivative's placement
+this cut the capture SRAM nets from 62,311 to 35,711 um of half-perimeter and
+from 63,765 to 36,664 um of global route, and placed setup was +37.1 ps
+against +28.1 ps with the release's orientation (run record "Two-butterfly
+derivative: first synthesis and floorplan").
+
+The spare cells are designed in: ``spares_at_placement`` puts the release's
+kit, share, grid and windows into the legalized placement before the clock
+tree, as the section "Spare cells" describes.
+
+Power and IR drop
+-----------------
+
+The sustained run at B = 2 is the derivative's heaviest draw, and its power and
+static IR drop are measured from that run's activity. The SRAMs count at their
+fixed estimates (141.9 mW of the total), the FFT reads each word pair four
+times a stage instead of eight, and only the logic's share can change, so the
+drop was expected near the release's 1.58%. The grid is the release's, with no
+straps added over the butterfly channel. The figures of the signed-off layout
+stand in the run record "Two-butterfly derivative: whole sign-off runs".
+
+
 Mutants that no test can show
 =============================
 
