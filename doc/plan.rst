@@ -1797,11 +1797,15 @@ channel, which becomes 63.834 um. The channel holds both butterflies, their
 twiddle tables and the word registers that they share. The second butterfly
 adds 715 um^2 of cells, and the wider channel adds 3.834 x 170.2 um = 653 um^2
 of rows between the working memories, so the channel's density stays near the
-release's. The placed layout read a mean density of 0.367 in the channel
-(peak bin 0.842), against 0.313 (0.835) in the release, and global routing of
-the clock-tree database left 1 full gcell edge there and 2 in the whole die
-(``make b2-capture-figures``). No other bay needs the width, so the scan pins
-in the channel's south edge and the taps of the clock trunk move with it.
+release's. Before the spares joined, the placed layout read a mean density of
+0.367 in the channel (peak bin 0.842), against 0.313 (0.835) in the release.
+With the spares and the clock tree's buffers it reads 0.420 (0.868), and
+global routing of the clock-tree database leaves an overflow of 5 tracks on 7
+full gcell edges, all of them in the channel, which the detailed router clears
+(``make b2-capture-figures``). The channel is the tightest place of the
+derivative, but no other bay holds congestion that would justify taking width
+from it. The scan pins in the channel's south edge and the taps of the clock
+trunk move with it.
 
 The capture SRAMs stand flipped top to bottom (R180 and MX), so that their data
 pins, which lie on the lowest 68 um of each SRAM's pin edge, face the capture
