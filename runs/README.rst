@@ -393,3 +393,43 @@ sign-off command writes it (``make signoff SIGNOFF_FLAGS=--record``), and its
      - 0
      - 10,179
      - spares-at-placement.rst
+   * - DRC draws on release 1.2's layout, seeds 2 and 3
+     - the release build of 3ce25d1
+     - ``--only drc --seed N``, every spare and patch cell drawn
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - drc-spare-windows.rst
+   * - Derivative, first synthesis and floorplan, capture SRAMs flipped and lifted against the release's orientation
+     - 111f0b6
+     - Detailed placement and a global route
+     - +37.1 (+28.1)
+     - 0
+     -
+     - 2 (1)
+     -
+     -
+     - b2-synthesis-floorplan.rst
+   * - Derivative, first whole sign-off run, no spares
+     - 895b057
+     - Whole sign-off and own checks, record not yet written
+     - +41.3
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 10,670
+     - b2-whole-signoff.rst
+   * - Derivative, whole sign-off run with spares at placement, SIGNOFF PASS
+     - c7d73a2
+     - Whole sign-off with ``--record`` and own checks, views
+     - +53.4
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 10,974
+     - b2-whole-signoff.rst
