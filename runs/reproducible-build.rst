@@ -103,6 +103,37 @@ stage up to date and wrote only the two views stages, whose GDS and DEF equal
 those above. ``make handoff-docs`` on either folder's views wrote the same
 bytes.
 
+Rebuild beside the two-butterfly derivative
+-------------------------------------------
+
+The derivative changed shared scripts: every stage now reads a derivative's
+settings file when one is named, the grid stage accepts SRAMs in every upright
+orientation, the floorplan stage takes a lift and a flip of the capture SRAMs,
+the placement stage can add spare cells, the spare code is shared between the
+ECO and placement, and the ECO's testbench gained the case small_estimates.
+Each of these leaves the release's numbers alone, but each changed a stage key,
+so the release build in the main checkout reran every stage from synthesis
+(``make eco`` and ``make eco-spares``). The final files came out with the
+hashes above::
+
+    0d1d12a6ba54ceaa...  potomac/11_eco.def
+    09b565806821d6ef...  potomac/11_eco.gds
+    245acf01d1b156c9...  potomac/11_eco.v
+    f1344182462a768f...  eco/13_spares.def
+    7774bfac87810f70...  eco/13_spares.gds
+    7f0d78fab6acaceb...  eco/13_spares.v
+
+``make signoff SIGNOFF_CORES=6`` on that build then found every stage up to
+date and ran both configurations with the own checks::
+
+    signoff: signoff/potomac.toml SIGNOFF PASS
+    SIGNOFF PASS potomac-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    signoff: signoff/potomac-eco.toml SIGNOFF PASS
+    signoff: every configuration and own check passed
+
+This ran on commit dbb08a7's build, with the record check passing in both
+configurations, so release 1.2's figures did not move.
+
 What stays open
 ---------------
 
