@@ -131,7 +131,7 @@ date and ran both configurations with the own checks::
     signoff: signoff/potomac-eco.toml SIGNOFF PASS
     signoff: every configuration and own check passed
 
-This ran on commit dbb08a7's build, with the record check passing in both
+This ran at commit e6854f7, with the record check passing in both
 configurations, so release 1.2's figures did not move.
 
 What stays open
