@@ -289,19 +289,24 @@ handoff-docs:
 
 .PHONY: eco-rtl eco-bench
 
-eco-rtl: private BUILD_DIR := $(ECO_DIR)
-eco-rtl:
-	$(call stage,eco-rtl,$(sort $(wildcard rtl/*.v tb/*.sv)) $(ECO_PATCHES),\
-		rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb && mkdir -p $(ECO_DIR)/rtl $(ECO_DIR)/tb && \
-		cp rtl/*.v $(ECO_DIR)/rtl/ && cp tb/*.sv $(ECO_DIR)/tb/ && \
-		for patch in $(ECO_PATCHES); do \
+# Copy the frozen RTL and testbench into folder $(1) and apply the patches $(2) to the copy
+define patched_copy
+		rm -rf $(1)/rtl $(1)/tb && mkdir -p $(1)/rtl $(1)/tb && \
+		cp rtl/*.v $(1)/rtl/ && cp tb/*.sv $(1)/tb/ && \
+		for patch in $(2); do \
 			echo "applying $$patch"; \
-			patch -p1 -F0 --batch --no-backup-if-mismatch -d $(ECO_DIR) -i "$$PWD/$$patch" > $(ECO_DIR)/patch.out; \
-			status=$$?; cat $(ECO_DIR)/patch.out; \
-			if [ $$status -ne 0 ] || grep -q -i "offset\|fuzz" $(ECO_DIR)/patch.out; then \
+			patch -p1 -F0 --batch --no-backup-if-mismatch -d $(1) -i "$$PWD/$$patch" > $(1)/patch.out; \
+			status=$$?; cat $(1)/patch.out; \
+			if [ $$status -ne 0 ] || grep -q -i "offset\|fuzz" $(1)/patch.out; then \
 				echo "$$patch does not apply cleanly to the frozen files"; exit 1; \
 			fi; \
-		done)
+		done
+endef
+
+
+eco-rtl: private BUILD_DIR := $(ECO_DIR)
+eco-rtl:
+	$(call stage,eco-rtl,$(sort $(wildcard rtl/*.v tb/*.sv)) $(ECO_PATCHES),$(call patched_copy,$(ECO_DIR),$(ECO_PATCHES)))
 
 # Synthesize the patched copy with the release's settings
 ECO_RTL_FILES = $(sort $(wildcard $(ECO_DIR)/rtl/*.v))
@@ -444,17 +449,7 @@ unit-cells: eco-rtl b2-rtl
 # Copy the frozen files and apply the patches, as for the ECO
 b2-rtl: private BUILD_DIR := $(B2_DIR)
 b2-rtl:
-	$(call stage,b2-rtl,$(sort $(wildcard rtl/*.v tb/*.sv)) $(B2_PATCHES),\
-		rm -rf $(B2_DIR)/rtl $(B2_DIR)/tb && mkdir -p $(B2_DIR)/rtl $(B2_DIR)/tb && \
-		cp rtl/*.v $(B2_DIR)/rtl/ && cp tb/*.sv $(B2_DIR)/tb/ && \
-		for patch in $(B2_PATCHES); do \
-			echo "applying $$patch"; \
-			patch -p1 -F0 --batch --no-backup-if-mismatch -d $(B2_DIR) -i "$$PWD/$$patch" > $(B2_DIR)/patch.out; \
-			status=$$?; cat $(B2_DIR)/patch.out; \
-			if [ $$status -ne 0 ] || grep -q -i "offset\|fuzz" $(B2_DIR)/patch.out; then \
-				echo "$$patch does not apply cleanly to the frozen files"; exit 1; \
-			fi; \
-		done)
+	$(call stage,b2-rtl,$(sort $(wildcard rtl/*.v tb/*.sv)) $(B2_PATCHES),$(call patched_copy,$(B2_DIR),$(B2_PATCHES)))
 
 # Any stage target of the release on the derivative: make b2-synth, b2-place, b2-route, b2-eco
 b2-%: b2-rtl
