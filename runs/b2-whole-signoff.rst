@@ -119,10 +119,21 @@ specification allows.
 The sustained run's four-pass packet, from one summary to the next, takes
 225,076 cycles (270,992 to 496,068 ns), against 345,908 at one butterfly.
 
+DRC draws
+---------
+
+Two more draws ran on the signed-off layout (``signoff run
+signoff/potomac_b2.toml -j 3 --only drc --seed N``, seeds 2 and 3), and both
+passed with 0 markers beyond the stock rules (154,807 and 152,478 stock
+markers, 2,054 and 2,009 s). The three draws hold 359 distinct windows of
+1,080, and 2,273 of the 2,322 spare and tie cells
+(``scripts/drc_cells.py``). Cluster ``spare_c29`` and six cells of
+``spare_c00`` were in none of them.
+
 Not checked
 -----------
 
-The DRC check drew the default 216 windows only. The hold margin at the
+726 windows of the die and the 49 spare cells above were in no DRC draw. The hold margin at the
 capture and result inputs fell from +11.7 to +8.0 ps between the two runs,
 when the spares came in and the clock tree and repair were built again, and
 was not traced further. The derivative's views were written

@@ -136,7 +136,7 @@ by `make handoff-docs-b2` from its views. Die 394.578 x 264.600 um.
 | Error floor | -50 dB | -62.94 dB |
 | Synthesized cells | 150,000 | 64,628; 75,931 placed, with 2,322 spare and tie cells |
 | Coverage, mutants | 90%; 85% and 70% | 98.6% and 96.7%; 90% and 85% |
-| Routing, DRC, LVS | no violation | passed; DRC 0 beyond the stock rules on the default draw |
+| Routing, DRC, LVS | no violation | passed; DRC 0 beyond the stock rules on the default draw and on seeds 2 and 3 |
 
 ## Using the repository
 
@@ -206,7 +206,9 @@ Other targets:
   2,064 spare and tie cells and the 62 patch cells, and 354 distinct windows,
   with no marker beyond those rules (run record "DRC windows over the spare
   cells and the patch of release 1.2"). The rest of the die had no rule check
-  beyond the router's. The derivative's layout had the default draw only.
+  beyond the router's. On the derivative's layout three draws (the default and
+seeds 2 and 3) held 359 windows and 2,273 of its 2,322 spare and tie cells;
+cluster spare_c29 and six cells of spare_c00 were drawn in none.
 - The ECO's points of change and the 36 patched error registers are proven
   with the team's equivalence tool in `scripts/eco_points.py`, and the patch is
   the release's by hash (run record "Point proofs in the equivalence tool").
