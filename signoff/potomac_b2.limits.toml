@@ -96,8 +96,8 @@ figure = "bench_butterflies"
 min = 2.0
 max = 2.0
 
-# outline 1.5:1 at 52% starting utilization, planned at 104,300 um2; narrowed to the derived outline at release
+# outline fixed from the first synthesis: die 394.578 x 264.600 um, 1.5:1 at 52% starting utilization
 [[goal]]
 figure = "die_area_um2"
-min = 103257.0
-max = 105343.0
+min = 104355.0
+max = 104455.0
