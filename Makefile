@@ -115,6 +115,18 @@ image: place
 		openroad -no_init -exit scripts/layout_image.tcl
 	convert $(BUILD_DIR)/layout_full.png -resize 800x $(BUILD_DIR)/layout.png
 
+# Hold at the capture and result inputs at FF, on the sign-off parasitics of HOLD_PARASITICS or on
+# the flow's estimates
+.PHONY: hold-trace
+HOLD_STAGE ?= 7_cts
+HOLD_PARASITICS ?= placement
+hold-trace:
+	@mkdir -p $(BUILD_DIR)/hold
+	STAGE_ODB=$(BUILD_DIR)/$(HOLD_STAGE).odb PARASITICS=$(HOLD_PARASITICS) OUT=$(BUILD_DIR)/hold/$(HOLD_STAGE).rpt \
+		$(LAYOUT) scripts/hold_trace.tcl > $(BUILD_DIR)/hold/$(HOLD_STAGE).log 2>&1 || \
+		{ tail -5 $(BUILD_DIR)/hold/$(HOLD_STAGE).log; exit 1; }
+	python3 scripts/hold_trace.py $(BUILD_DIR)/hold/$(HOLD_STAGE).rpt
+
 # Own checks: unknown outputs after reset, scan flush, Vt share, clock-gated share, clock tree, IR map.
 # CHECK_STAGE and CHECK_CTS_STAGE name the flow stages that the checks need, and are left
 # empty for a layout that another stage built.

@@ -44,6 +44,68 @@ proc read_constraints {} {
     set_dont_use $dont_use_cells
 }
 
+# The port budgets count from a reference register near the mean clock arrival. The flow's
+# constraints pick it when they are read, before any parasitics, and over the three corners at
+# once, where sign-off picks the register nearest the mean of one corner on extracted wires. The
+# two arrivals can differ by several picoseconds. Once the stage has its parasitics, this adds
+# each budget again against the register nearest the mean of the corner that binds it, given as
+# {min CORNER max CORNER}, so that the repairs meet the stricter of the two references.
+proc add_corner_port_references {corners} {
+    global reports
+    set budgets $reports/port_budgets.sdc
+    write_sdc $budgets
+    set channel [open $budgets]
+    set lines [split [read $channel] \n]
+    close $channel
+    set picked {}
+    set added {}
+    foreach line $lines {
+        if {![regexp {^set_(input|output)_delay (-?[\d.]+) -clock \[get_clocks \{(\w+)\}\] (-min |-max )?-add_delay -reference_pin \[get_pins \{([^\}]+)\}\] (.*)$} \
+                 $line -> side value clock bound reference ports]} {
+            if {[regexp {^set_(input|output)_delay .*-reference_pin} $line]} {
+                error "cannot read the port budget '$line'"
+            }
+            continue
+        }
+        set bounds [expr {$bound eq "" ? {min max} : [string range $bound 1 3]}]
+        foreach bound $bounds {
+            if {![dict exists $corners $bound]} continue
+            set corner [dict get $corners $bound]
+            if {![dict exists $picked $clock $corner]} {
+                dict set picked $clock $corner [corner_reference_pin $clock $corner]
+            }
+            set pin [dict get $picked $clock $corner]
+            if {$pin eq $reference} continue
+            lappend added [list set_${side}_delay $value -clock $clock -$bound -add_delay -reference_pin $pin $ports]
+        }
+    }
+    set channel [open $reports/port_references.sdc w]
+    foreach command $added {
+        lassign $command name value - clock bound - - pin ports
+        puts $channel "$name $value -clock \[get_clocks {$clock}\] $bound -add_delay -reference_pin \[get_pins {$pin}\] $ports"
+    }
+    close $channel
+    read_sdc $reports/port_references.sdc
+    foreach command [lsort -unique [lmap command $added {lrange $command 3 7}]] {
+        lassign $command clock bound - - pin
+        puts "Port budgets: $bound delays of $clock also count from $pin"
+    }
+    puts "Port budgets: [llength $added] added against the corners' own reference registers"
+}
+
+# The register whose clock arrival at the corner is nearest that corner's mean, as sign-off
+# takes it with the corner alone, ties going to the first name
+proc corner_reference_pin {clock corner} {
+    set found [::clock_arrival::sinks $clock]
+    if {![dict exists $found $corner]} {
+        error "no clock arrival of $clock at corner $corner"
+    }
+    set pins [dict get $found $corner]
+    set mean [::clock_arrival::mean $pins]
+    set ranked [lmap {pin time} $pins {list [expr {abs($time - $mean)}] [get_full_name $pin]}]
+    return [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
+}
+
 # Stop on a constraint that names nothing
 proc check_constraints {} {
     global reports

@@ -141,6 +141,9 @@ set_wire_rc -clock -layer $clock_wire_layer
 # Repair setup, then hold. Setup binds at SS and hold at FF. scan_en is left free, so the
 # shift paths into SI and SE get hold repair too.
 estimate_parasitics -placement
+if {[info exists port_reference_corners]} {
+    add_corner_port_references $port_reference_corners
+}
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $cts_hold_margin

@@ -37,6 +37,9 @@ set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "bu
 foreach corner {SS TT FF} {
     read_spef -corner $corner $parasitics/$corner.spef
 }
+if {[info exists port_reference_corners]} {
+    add_corner_port_references $port_reference_corners
+}
 report_stage 11_eco_before
 
 # Note where every cell stands and what it is, to find what the repair changes

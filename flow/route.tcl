@@ -39,6 +39,9 @@ if {[catch {global_route -congestion_report_file $reports/8_congestion.rpt} mess
 
 # Repair on the global routes, then legalize and reroute what moved
 estimate_parasitics -global_routing
+if {[info exists port_reference_corners]} {
+    add_corner_port_references $port_reference_corners
+}
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin

@@ -18,3 +18,6 @@ set capture_lift 4.32
 
 # Spare cells join the placement before the clock tree
 set spares_at_placement 1
+
+# Port budgets also count from the register that sign-off takes at the corner that binds them
+set port_reference_corners {min FF max SS}
