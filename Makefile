@@ -115,9 +115,16 @@ image: place
 		openroad -no_init -exit scripts/layout_image.tcl
 	convert $(BUILD_DIR)/layout_full.png -resize 800x $(BUILD_DIR)/layout.png
 
-# Hold at the capture and result inputs at FF, on the sign-off parasitics of HOLD_PARASITICS or on
-# the flow's estimates
-.PHONY: hold-trace
+# Global-route overflow of the routing stage by unit, layer and strap, and hold at the capture and
+# result inputs at FF, on the sign-off parasitics of PARASITICS or on the flow's estimates
+.PHONY: route-overflow hold-trace
+route-overflow: route
+	@mkdir -p $(BUILD_DIR)/overflow
+	STAGE_ODB=$(BUILD_DIR)/8_global_route.odb CONGESTION=$(BUILD_DIR)/reports/8_congestion.rpt \
+		OUT=$(BUILD_DIR)/overflow/edges.tsv $(LAYOUT) scripts/route_overflow.tcl > $(BUILD_DIR)/overflow/edges.log 2>&1 || \
+		{ tail -5 $(BUILD_DIR)/overflow/edges.log; exit 1; }
+	python3 scripts/route_overflow.py --edges $(BUILD_DIR)/overflow/edges.tsv --def $(BUILD_DIR)/8_global_route.def
+
 HOLD_STAGE ?= 7_cts
 HOLD_PARASITICS ?= placement
 hold-trace:

@@ -102,7 +102,18 @@ puts [format "Capture region: %d cells, %.0f um2, in (%.2f %.2f) to (%.2f %.2f) 
     [expr {double($x2) / $dbu}] [expr {double($y2) / $dbu}] \
     [expr {100 * $member_area * $dbu * $dbu / (double($x2 - [$core xMin]) * ($y2 - $y1))}]]
 
-global_placement -timing_driven -routability_driven -density $place_density
+# Routability-driven placement judges congestion from global routes. A layout may give those
+# routes the routing stage's layer adjustment, so that the placer sees the capacity that the
+# router will leave, and may aim the swelling of cells below full capacity, so that room stays
+# for the clock tree and the repair buffers that come after placement.
+if {[info exists placement_layer_adjustment]} {
+    set_global_routing_layer_adjustment $signal_layers $placement_layer_adjustment
+}
+set routability {}
+if {[info exists placement_routability_options]} {
+    set routability $placement_routability_options
+}
+global_placement -timing_driven -routability_driven -density $place_density {*}$routability
 
 # Buffer long and heavily loaded nets, the scan enable among them
 estimate_parasitics -placement

@@ -19,5 +19,13 @@ set capture_lift 4.32
 # Spare cells join the placement before the clock tree
 set spares_at_placement 1
 
+# Placement for routes. The placer judges congestion against full tracks, where global routing
+# keeps a quarter of each layer for the detailed router, so it gets the router's adjustment. The
+# channel's datapath is then spread a little more and aimed at 90% of that capacity, which leaves
+# room for the clock tree and the repair buffers that come after placement.
+set placement_layer_adjustment 0.25
+set place_density 0.70
+set placement_routability_options {-routability_target_rc_metric 0.9}
+
 # Port budgets also count from the register that sign-off takes at the corner that binds them
 set port_reference_corners {min FF max SS}
