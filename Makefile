@@ -467,8 +467,11 @@ b2-signoff: b2-eco
 		SPEF_FF=$(B2_SIGNOFF_OUT)/parasitics/FF.spef); \
 	exit $$status
 
-# The derivative's layout picture, from the views that make b2-release-views writes and checks
+# The derivative's tables, layout picture and IR maps, from the views that make b2-release-views
+# writes and checks. Its pin and scan chain tables are generated as well, because its pins and
+# chains differ from those that the release's notes give by hand.
 .PHONY: handoff-docs-b2
 handoff-docs-b2:
 	@test -s $(B2_DIR)/views.key || { echo "handoff-docs-b2: no checked views in $(B2_DIR)/views, run make b2-release-views"; exit 1; }
-	python3 scripts/handoff_docs.py --views $(B2_DIR)/views --picture doc/layout_b2.png --picture-only --target handoff-docs-b2
+	python3 scripts/handoff_docs.py --views $(B2_DIR)/views --out doc --suffix _b2 --pins-and-chains \
+		--target handoff-docs-b2 --views-target b2-release-views
