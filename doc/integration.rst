@@ -424,3 +424,205 @@ Known limits
   hash. It is tied to the checked DEF only because the same layout stage writes
   both.
 * The sign-off run's DRC covered 216 of the die's 1,080 windows.
+
+Two-butterfly derivative
+========================
+
+The derivative ``potomac_b2`` is release 1.2's function with two butterflies in
+the FFT. Its ports, clocks, modes, constraints, port budgets, resets and scan
+rules are those of release 1.2, and so are the supply pins, the obstructions
+and the cell name ``potomac`` in every view. If you have placed release 1.2, you
+place the derivative the same way, with its own outline, pin positions, clock
+arrival and scan chains. This section gives those, and everything that it does
+not mention is as described above (specification, Two-butterfly derivative).
+
+The derivative is not released yet. Its generated tables are written by ``make
+handoff-docs-b2`` into ``doc/handoff_b2/`` from the views in
+``build/potomac_b2/views``, and each names those views by the hash of their GDS.
+``make b2-release-views`` writes the same views as ``make views`` from the
+derivative's final layout (``11_eco``) and its whole sign-off run in
+``build/signoff/potomac_b2``, and loads each back with the same check. The
+figures in the text come from the run record "Two-butterfly derivative: whole
+sign-off runs".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Run
+     - Command
+     - Figures
+   * - Sign-off
+     - ``make b2-signoff SIGNOFF_FLAGS=--record`` on the build of commit
+       c7d73a2, the second run of the run record
+     - Power, the IR solution, port slack and the parasitics that the views
+       read, the cycle counts, and the project's own checks
+   * - Views
+     - ``make b2-release-views`` on that build, from the layout whose GDS hash
+       the sign-off report holds
+     - Pins, clock arrival, insertion and skew, scan chains, IR maps at 1.25
+       times power, and the models against sign-off
+   * - Hand-off figures
+     - ``make handoff-docs-b2`` on those views
+     - The tables in ``doc/handoff_b2/``, the layout picture
+       ``doc/layout_b2.png`` and the IR maps
+
+Outline and pins
+----------------
+
+The derivative's die is 3.834 um wider and 2.430 um taller than release
+1.2's, and the first lines below give its outline from the abstract. Every pin
+keeps its edge and layer, but the positions differ
+from release 1.2's along every edge, and the bits of a bus do not lie in order.
+Take each pin's position from the second table below or from the abstract.
+Positions are measured as in release 1.2's table, from the west end of the
+north and south edges and from the south end of the west edge (run Views,
+generated).
+
+.. include:: handoff_b2/pins.rst
+
+Supply
+------
+
+The derivative uses release 1.2's bump map and grid. The bumps lie at
+(25 + 50i, 25 + 50j) um from the die's lower-left corner, 8 x 5 of them, VDD
+where i + j is even and VSS where it is odd, and every bump lands on the M9
+straps of its own net. The extra width and height hold no bump. Sign-off feeds
+each rail at the same 160 M9 strap points as release 1.2's, because
+``signoff/potomac_b2.power_sources.toml`` equals ``signoff/power_sources.toml``.
+
+Clock arrival
+-------------
+
+The front-end and the measurement processor balance their flops to the block's
+clock arrival, as for release 1.2. The derivative's arrival is not release
+1.2's, so balance to the figures below, which the resolved constraints of its
+views hold. Sign-off sets every port delay from the reference flop's early and
+late arrival (run Views, generated).
+
+.. include:: handoff_b2/clock_reference.rst
+
+Insertion delay and skew are taken as for release 1.2 (run Views, generated).
+The ``clk`` figures agree within 0.1 ps with the project's clock tree check in
+the sign-off run.
+
+.. include:: handoff_b2/clock_insertion.rst
+
+At the top, add the arrival at the ``clk`` pin behind your own driver to the
+model's clock tree path (run Views, generated, ps).
+
+.. include:: handoff_b2/model_insertion.rst
+
+Scan
+----
+
+The derivative has 16 chains stitched by location, with the same ports, rules
+and clocks as release 1.2. The ``clk`` chains are longer, so the chains that
+deliver their input inverted are not the same (run Views, traced in the final
+netlist). The spare flops are on no chain.
+
+.. include:: handoff_b2/scan_chains.rst
+
+Power and IR drop
+-----------------
+
+The sustained run at two butterflies draws 154.0 mW at TT in functional mode,
+of which 141.9 mW are the SRAMs' estimates, against 151.1 mW for release 1.2.
+The worse rail drops 11.41 mV (1.63%) at that power. The grid is release 1.2's
+with no strap added. The limit and the scaling by 1.25 are those of release
+1.2 (run Views, generated).
+
+.. include:: handoff_b2/ir_drop.rst
+
+.. image:: ir_vdd_b2.png
+   :width: 100%
+
+.. image:: ir_vss_b2.png
+   :width: 100%
+
+The table gives the place of each rail's worst drop. In a hierarchy, the room
+that is left for a parent grid is 3% less the block's own figure in the table.
+
+Throughput
+----------
+
+The second butterfly halves the FFT's stage time, while replay and the per-tone
+sweeps keep their length, so a packet gains less than a symbol. The figures are
+the sustained run's at 1.0 GHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Release 1.2
+     - Derivative
+   * - Cycles per 4,096-point data symbol
+     - 32,983
+     - 20,695
+   * - Symbol cycles over 8,192 + 24,576 / B (limit 1.02)
+     - 1.0066
+     - 1.0105
+   * - Cycles per four-pass packet, from one summary to the next
+     - 345,908
+     - 225,076
+
+Changes from release 1.2
+------------------------
+
+The core is 3.834 um wider than release 1.2's, and all of that width goes to
+the butterfly channel between the FFT SRAM columns, which is 63.834 um wide.
+The channel holds both butterflies, their twiddle tables and the word
+registers that they share, and every M5 and M6 strap pair of the grid crosses
+it, as in release 1.2. The second butterfly adds 715 um^2 of cells there and
+the wider channel 653 um^2 of rows, so the channel's density stays near
+release 1.2's (specification, Two-butterfly derivative). The channel is the
+tightest place of the layout, and no other bay held congestion that called for
+the width. The scan pins in its south edge and the clock trunk's tap above it
+move with it.
+
+The six capture SRAMs stand flipped top to bottom (R180 and MX), so that their
+data pins, at the top, face the capture logic in the strip above them. Their
+clock pins then lie at the bottom, where release 1.2 has no rows, so the SRAMs
+are lifted by 16 rows (4.32 um), and the rows under them hold the leaf buffers
+of those clock pins. At placement the capture SRAM nets took 43% less wire
+(35,711 against 62,311 um of half-perimeter), and the worst slack into and out
+of the SRAMs rose (run record "Two-butterfly derivative: first synthesis and
+floorplan").
+
+The spare cells are placed with the standard cells, after legalization and
+before the clock tree, where release 1.2 added its 48 clusters to the routed
+layout. The derivative's RTL was final before its first layout, so the spares
+count in the outline from the start, and the clock tree, repair and router
+build around them. The layout holds 54 clusters, 2,322 spare and tie cells,
+with the same kit and density rule. As in release 1.2 their inputs are tied,
+their outputs are open and the spare flops' clocks are tied low. They are
+dont_touch, so a metal-only fix must clear that on the spares and tie nets it
+uses ("Functional ECO of release 1.0.1", Spare cells and metal-only fixes).
+
+Timing models
+-------------
+
+The views check compares the derivative's models with its sign-off run under
+the bounds of release 1.2 (run Views, generated, ps).
+
+.. include:: handoff_b2/models_func.rst
+
+.. include:: handoff_b2/models_shift.rst
+
+.. include:: handoff_b2/models_summary.rst
+
+Known limits of the derivative
+------------------------------
+
+* No sign-off run with the release bars (``--release``) was made on the
+  derivative.
+* Its hold margin is smallest on the capture and result inputs at FF, about
+  4 ps less than on release 1.2's layout (tables above). The cause was not
+  traced.
+* Its views name the cell ``potomac`` and the libraries ``potomac_SS``,
+  ``potomac_TT`` and ``potomac_FF`` (``potomac_shift_*`` in shift), as release
+  1.2's do, so one design can hold only one of the two blocks.
+* Three DRC draws covered 359 of the die's 1,080 windows, and 49 of the 2,322
+  spare and tie cells were in none of them.
+* The other limits of release 1.2 listed above apply as well.
