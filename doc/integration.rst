@@ -472,12 +472,11 @@ Outline and pins
 
 The derivative's die is 3.834 um wider and 2.430 um taller than release
 1.2's, and the first lines below give its outline from the abstract. Every pin
-keeps its edge and layer, but the positions differ
-from release 1.2's along every edge, and the bits of a bus do not lie in order.
-Take each pin's position from the second table below or from the abstract.
-Positions are measured as in release 1.2's table, from the west end of the
-north and south edges and from the south end of the west edge (run Views,
-generated).
+keeps its edge and layer, but the positions differ from release 1.2's along
+every edge, and the bits of a bus do not lie in order. Take each pin's position
+from the second table below or from the abstract. Positions are measured as in
+release 1.2's table, from the west end of the north and south edges and from
+the south end of the west edge (run Views, generated).
 
 .. include:: handoff_b2/pins.rst
 
