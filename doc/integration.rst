@@ -436,14 +436,14 @@ place the derivative the same way, with its own outline, pin positions, clock
 arrival and scan chains. This section gives those, and everything that it does
 not mention is as described above (specification, Two-butterfly derivative).
 
-The derivative is not released yet. Its generated tables are written by ``make
-handoff-docs-b2`` into ``doc/handoff_b2/`` from the views in
-``build/potomac_b2/views``, and each names those views by the hash of their GDS.
-``make b2-release-views`` writes the same views as ``make views`` from the
-derivative's final layout (``11_eco``) and its whole sign-off run in
-``build/signoff/potomac_b2``, and loads each back with the same check. The
-figures in the text come from the run record "Two-butterfly derivative: whole
-sign-off runs".
+The derivative is released as "Two-butterfly derivative release 1.0" from
+commit 20a5022. Its generated tables are written by ``make handoff-docs-b2``
+into ``doc/handoff_b2/`` from the views in ``build/potomac_b2/views``, and each
+names those views by the hash of their GDS. ``make b2-release-views`` writes
+the same views as ``make views`` from the derivative's final layout
+(``11_eco``) and its whole sign-off run in ``build/signoff/potomac_b2``, and
+loads each back with the same check. The figures in the text come from the
+release run (run record "Two-butterfly derivative: whole sign-off runs").
 
 .. list-table::
    :header-rows: 1
@@ -453,8 +453,8 @@ sign-off runs".
      - Command
      - Figures
    * - Sign-off
-     - ``make b2-signoff SIGNOFF_FLAGS=--record`` on the build of commit
-       c7d73a2, the second run of the run record
+     - ``make b2-signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit
+       20a5022
      - Power, the IR solution, port slack and the parasitics that the views
        read, the cycle counts, and the project's own checks
    * - Views
@@ -525,9 +525,9 @@ netlist). The spare flops are on no chain.
 Power and IR drop
 -----------------
 
-The sustained run at two butterflies draws 154.0 mW at TT in functional mode,
+The sustained run at two butterflies draws 153.8 mW at TT in functional mode,
 of which 141.9 mW are the SRAMs' estimates, against 151.1 mW for release 1.2.
-The worse rail drops 11.41 mV (1.63%) at that power. The grid is release 1.2's
+The worse rail drops 11.84 mV (1.69%) at that power. The grid is release 1.2's
 with no strap added. The limit and the scaling by 1.25 are those of release
 1.2 (run Views, generated).
 
@@ -614,14 +614,14 @@ the bounds of release 1.2 (run Views, generated, ps).
 Known limits of the derivative
 ------------------------------
 
-* No sign-off run with the release bars (``--release``) was made on the
-  derivative.
-* Its hold margin is smallest on the capture and result inputs at FF, about
-  4 ps less than on release 1.2's layout (tables above). The cause was not
-  traced.
+* Its worst hold margin is +10.6 ps at FF, on a path inside the block, about
+  1.6 ps less than on release 1.2's layout. The capture and result inputs
+  keep +25.7 ps (run record "Derivative: hold at the capture and result
+  inputs").
 * Its views name the cell ``potomac`` and the libraries ``potomac_SS``,
   ``potomac_TT`` and ``potomac_FF`` (``potomac_shift_*`` in shift), as release
   1.2's do, so one design can hold only one of the two blocks.
-* Three DRC draws covered 359 of the die's 1,080 windows, and 49 of the 2,322
-  spare and tie cells were in none of them.
+* DRC is drawn on 216 of the die's 1,080 windows a run. The default draw and
+  seeds 29, 4 and 14 hold every one of the 2,322 spare and tie cells (run
+  record "Derivative: DRC windows over the spare cells").
 * The other limits of release 1.2 listed above apply as well.

@@ -1802,7 +1802,12 @@ release's. Before the spares joined, the placed layout read a mean density of
 With the spares and the clock tree's buffers it reads 0.420 (0.868), and
 global routing of the clock-tree database leaves an overflow of 5 tracks on 7
 full gcell edges, all of them in the channel, which the detailed router clears
-(``make b2-capture-figures``). The channel is the tightest place of the
+(``make b2-capture-figures``). The placer had judged routability against full
+tracks, while the router keeps a quarter of each layer, so the derivative's
+placement takes the router's layer adjustment, a density of 0.70 and a
+routability aim of 0.9, and both global routes of the routing stage then end
+with no overflow (run record "Derivative: global-route overflow in the
+butterfly channel"). The channel is the tightest place of the
 derivative, but no other bay holds congestion that would justify taking width
 from it. The scan pins in the channel's south edge and the taps of the clock
 trunk move with it.

@@ -41,6 +41,14 @@ Layout
   their clock pins. This took 43% less wire on the capture SRAM nets at
   placement (run record "Two-butterfly derivative: first synthesis and
   floorplan").
+- The placer gets the routing stage's layer adjustment, a density of 0.70 and
+  a routability aim of 0.9, so that global routing ends with no overflow
+  (run record "Derivative: global-route overflow in the butterfly channel").
+- The clock tree, routing and ECO stages also time the port budgets against
+  the reference register that sign-off takes at FF for hold and at SS for
+  setup, which raised the hold margin of the capture and result inputs from
+  +8.0 to +25.7 ps (run record "Derivative: hold at the capture and result
+  inputs"). The constraint files are release 1.2's.
 - The spare cells are placed with the standard cells before the clock tree,
   54 clusters with 2,322 spare and tie cells, instead of being added to the
   routed layout. They are FIRM and dont_touch, their tie nets are routed with
@@ -67,7 +75,7 @@ Sign-off
 ========
 
 The release is built and signed off from a clean clone of commit
-RELEASE_COMMIT, with ``build/`` linked to a new, empty folder, by these
+20a5022, with ``build/`` linked to a new, empty folder, by these
 commands:
 
 ::
@@ -85,12 +93,13 @@ run's figures with the derivative's rows in ``runs/signoff.csv``, so figures
 that moved must be recorded first by a ``--record`` run on another build of
 the same commit, as for release 1.2.
 
-Until that run is made, the table gives the figures of the derivative's second
-whole sign-off run, on the build of commit c7d73a2 (``make b2-signoff
-SIGNOFF_FLAGS=--record``). It ended in SIGNOFF PASS with 28 checks passed, and
-every own check passed (run record "Two-butterfly derivative: whole sign-off
-runs"). Frozen, antenna, rebuilt, levels, faults and record were not
-applicable. The targets are those of ``signoff/potomac_b2.limits.toml`` and
+The figures were recorded first by a ``--record`` run on the build of commit
+53342d4, which has the same layout, and the release run compared them with
+that record. The table gives the release run's figures (run record
+"Two-butterfly derivative: whole sign-off runs"). The release run ended in SIGNOFF PASS with 29 checks passed, the record check
+among them, and every own check passed. Frozen, antenna, rebuilt, levels and
+faults were not applicable. ``make b2-release-views`` then rebuilt no layout
+stage and passed, and ``make handoff-docs-b2`` left ``git status`` clean. The targets are those of ``signoff/potomac_b2.limits.toml`` and
 the sign-off command's bars, with the own checks' limits from the
 specification.
 
@@ -120,7 +129,7 @@ specification.
      - bench, ``goals``
    * - Core clock setup, SS 0.63 V 100 C, ``func``
      - 1.0 GHz, 30 ps uncertainty
-     - +53.4 ps worst
+     - +36.4 ps worst
      - ``slack``
    * - Fabric clock ``hclk``
      - 500 MHz
@@ -128,11 +137,11 @@ specification.
      - ``slack``
    * - Hold, FF, ``func`` and ``shift``
      - 8 ps uncertainty
-     - +8.0 ps, at the capture and result inputs
+     - +10.6 ps, inside the block; +25.7 ps at the capture and result inputs
      - ``slack``
    * - Scan shift, ``shift`` mode
      - 100 MHz
-     - +4.45 ns setup at SS
+     - +4.53 ns setup at SS
      - ``slack``
    * - Port budgets from the clock arrival
      - Capture 400 ps, results 500 ps, AHB, ``hresetn`` and ``irq``
@@ -141,24 +150,24 @@ specification.
      - ``constrained``, ``sdc``, ``exceptions``, ``clocks``
    * - Synthesized cells
      - 150,000, which is 1.5 x the limits file's ``cells`` of 100,000
-     - 64,628 in the sign-off count, and 75,931 placed with the 2,322 spare
+     - 64,628 in the sign-off count, and 74,763 placed with the 2,322 spare
        and tie cells
      - ``size``
    * - Starting utilization, cells and macros over the core
      - 52%
-     - 52.0% at the floorplan, 53.1% in the sign-off run
+     - 52.0% at the floorplan, 53.0% in the sign-off run
      - floorplan stage, ``placement``
    * - Static IR drop per rail at the sustained run's power
      - 2.4%
-     - 11.41 mV, 1.63%, the worse rail
+     - 11.84 mV, 1.69%, the worse rail
      - ``ir``
    * - IR drop at 1.25 times that power
      - 3%
-     - VDD 2.04%, VSS 1.84%
+     - VDD 2.11%, VSS 1.94%
      - own check ``make ir-map``
    * - Power of the sustained run, TT
      - None, an input to the drop limit, with the SRAMs at 9 and 5 mW
-     - 154.0 mW, of which 141.9 mW are the SRAMs' estimates
+     - 153.8 mW, of which 141.9 mW are the SRAMs' estimates
      - ``power``
    * - Routing layers
      - Signals on M1 to M7, supply on M8 and M9
@@ -167,19 +176,19 @@ specification.
    * - DRC and LVS
      - No violation
      - DRC 0 beyond the stock blocks' rules on the default draw and on seeds
-       2 and 3, LVS passed
+       29, 4 and 14, which hold every spare and tie cell, LVS passed
      - ``drc``, ``lvs``
    * - ``clk`` insertion, registers and SRAM clock pins
      - 350 ps at every corner
-     - 284.7 ps at SS, 222.0 at TT, 188.6 at FF
+     - 289.3 ps at SS, 227.0 at TT, 193.5 at FF
      - own check ``make clock-tree``
    * - ``clk`` skew, registers and SRAM clock pins
      - 80 ps at every corner
-     - 40.0 ps at SS, 33.2 at TT, 31.2 at FF
+     - 46.0 ps at SS, 41.6 at TT, 38.9 at FF
      - own check ``make clock-tree``
    * - SRAM clock pin slew at TT
      - 60 ps
-     - 18.4 ps worst
+     - 18.1 ps worst
      - own check ``make clock-tree``
    * - Clock gating
      - 97% of the flops behind a gate
@@ -187,7 +196,7 @@ specification.
      - own check ``make clock-gate-share``
    * - SLVT share of cells
      - 28% at most
-     - 0.67% of 75,931 cells
+     - 0.70% of 74,763 cells
      - own check ``make vt-share``
    * - Coverage, lines and branches
      - 90%
@@ -213,20 +222,19 @@ Open items and known weaknesses
 
 The README lists what remains open for both products. For the derivative:
 
-- The release run has not been made. Its figures will replace those above.
-- The hold margin is +8.0 ps at FF on the capture and result inputs, about
-  4 ps under release 1.2's, and was not traced.
-- The butterfly channel holds the layout's only global-route overflow after the
-  clock tree (5 tracks on 7 gcell edges), which the detailed router clears.
-- The spare clusters lie up to 191.8 um from the few logic cells of tiles under
-  the floor of 150 cells (median 9.4 um), as on release 1.2.
-- Three DRC draws (the default and seeds 2 and 3) held 359 of the 1,080
-  windows and 2,273 of the 2,322 spare and tie cells. Cluster ``spare_c29`` and
-  six cells of ``spare_c00`` were in none of them.
+- The worst hold margin is +10.6 ps at FF, inside the block, 1.6 ps under
+  release 1.2's. The repair margins set it, and it was not raised.
+- Setup has +36.4 ps at SS, where the build before the placement change had
+  +53.4 ps.
+- The spare clusters lie up to 193.5 um from the few logic cells of tiles under
+  the floor of 150 cells (median 10.0 um, 95% within 17.9 um), as on release
+  1.2.
+- DRC runs on 216 of the 1,080 windows a draw. Four draws hold every spare and
+  tie cell, but the rest of the die is checked only where they fall.
 - The views name the cell ``potomac`` and its libraries as release 1.2's views
   do, so one design can hold only one of the two blocks.
-- The sign-off equivalence check passed, but 693 of its 36,618 compare points
-  rest on 20,000 random cycles rather than a proof (582 of 35,229 in a
-  sign-off run of release 1.2's layout).
+- The sign-off equivalence check passed, but 690 of its 36,618 compare points
+  rest on 20,000 random cycles rather than a proof (582 of 35,229 in a sign-off
+  run of release 1.2's layout).
 - Power and IR drop rest on the plan's SRAM power estimates, as for release
   1.2.

@@ -433,3 +433,53 @@ sign-off command writes it (``make signoff SIGNOFF_FLAGS=--record``), and its
      - 0
      - 10,974
      - b2-whole-signoff.rst
+   * - Derivative, trial builds of placement for routes (router's adjustment, density, routability aim)
+     - 0579282 with trial settings
+     - Global route of the routing stage
+     - +16.0 to +35.7
+     -
+     -
+     - 7 to 0
+     -
+     -
+     - b2-channel-overflow.rst
+   * - Derivative, trial builds with port budgets against each corner's reference register
+     - 0579282 with trial settings
+     - Sign-off ``--only slack`` on the routed layout
+     - +34.7 to +40.3
+     - 0
+     - +10.3 to +11.7
+     - 0
+     -
+     -
+     - b2-port-hold.rst
+   * - Derivative, whole sign-off run on the final layout, SIGNOFF PASS
+     - 53342d4
+     - Whole sign-off with ``--record`` and own checks, views
+     - +36.4
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 10,873
+     - b2-whole-signoff.rst
+   * - Derivative, DRC draws over the spare cells (default, seeds 29, 4, 14)
+     - 53342d4
+     - DRC
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - b2-drc-spare-windows.rst
+   * - Derivative release 1.0, clean clone, ``--release``, SIGNOFF PASS
+     - 20a5022
+     - Whole sign-off with the release bars and own checks, views, hand-off documents
+     - +36.4
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 10,873
+     - b2-whole-signoff.rst

@@ -130,12 +130,104 @@ markers, 2,054 and 2,009 s). The three draws hold 359 distinct windows of
 (``scripts/drc_cells.py``). Cluster ``spare_c29`` and six cells of
 ``spare_c00`` were in none of them.
 
+Third run, final layout
+-----------------------
+
+The placement settings of "Derivative: global-route overflow in the butterfly
+channel" and the port references of "Derivative: hold at the capture and
+result inputs" gave a new layout, and the build of commit 53342d4 went
+through a whole run with ``SIGNOFF_FLAGS=--record``, which rewrote the
+derivative's rows of ``runs/signoff.csv``. A first attempt of this run stopped
+when the disk filled during DRC window previews beside it (``No space left on
+device`` in the own check ``reset-x-netlist``), and was run again from the
+start after the previews' folders were removed::
+
+    PASS  drc          3 of 3 items passed, 2136 s
+            note: 148931 markers lie in 16 rules that stock blocks break too, and are not judged
+    figures: ... power_mw=153.79 period_ns=1 setup_slack_ns=0.036366 hold_slack_ns=0.010622 ...
+    SIGNOFF PASS potomac_b2: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    signoff: signoff/potomac_b2.toml SIGNOFF PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Second run (c7d73a2)
+     - Third run (53342d4)
+   * - Setup at SS, ``func``
+     - +53.4 ps
+     - +36.4 ps
+   * - Hold at FF, both modes
+     - +8.0 ps (``cap_q[16]``)
+     - +10.6 ps (``fft.sample_writer.load_sample[3]`` to
+       ``tone.pilot_sum_i[30]``)
+   * - Global-route overflow, routing stage
+     - 7 edges, 7 tracks
+     - none
+   * - Placed cells
+     - 75,931
+     - 74,763
+   * - Standard cell area
+     - 10,974 um^2
+     - 10,873 um^2
+   * - Wire
+     - 735,603 um
+     - 699,821 um
+   * - ``clk`` insertion, latest at SS, TT, FF (own check)
+     - 284.7, 222.0, 188.6 ps
+     - 289.3, 227.0, 193.5 ps
+   * - ``clk`` skew at SS, TT, FF (own check)
+     - 40.0, 33.2, 31.2 ps
+     - 46.0, 41.6, 38.9 ps
+   * - SLVT share (own check)
+     - 0.67% of 75,931
+     - 0.70% of 74,763
+   * - Clock-gated flops (own check)
+     - 97.3%
+     - 97.3%
+   * - Power of the sustained run, TT
+     - 154.0 mW
+     - 153.8 mW
+   * - Static IR drop, worse rail
+     - 11.41 mV, 1.63%
+     - 11.84 mV, 1.69%
+   * - IR drop at 1.25 times the power, VDD and VSS (own check)
+     - 2.04%, 1.84%
+     - 2.11%, 1.94%
+   * - Shift setup at SS
+     - +4.45 ns
+     - +4.53 ns
+   * - Cycles per 4,096-point symbol, mutants, coverage
+     - 20,695, 90% and 85%, 98.6% and 96.7%
+     - the same
+
+Every own check passed. The placement at a density of 0.70 spreads the
+datapath, which took 36,000 um of wire off and cost 17 ps of setup on the
+per-tone unit's paths, and the clock tree spans a wider placement, so skew
+rose by 6 to 8 ps, well inside the 80 ps limit.
+
+Release run
+-----------
+
+A clean clone of commit 20a5022, with ``build/`` linked to a new, empty
+folder, built the derivative and ran ``make b2-signoff SIGNOFF_CORES=8
+SIGNOFF_FLAGS=--release``. Its final DEF, GDS and netlist have the hashes of
+the third run's build (e9b2463a..., b7396fd8..., 69b83943...), and its figures
+equal the recorded row::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS potomac_b2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff: signoff/potomac_b2.toml SIGNOFF PASS
+
+Every own check passed with the third run's figures. ``make b2-release-views``
+on the same clone found every layout stage up to date, wrote the views and
+passed its check (models from -5.4 to +0.4 ps against sign-off, ``clk``
+insertion within 3.5 ps of the mean arrival), and ``make handoff-docs-b2``
+left ``git status`` clean.
+
 Not checked
 -----------
 
-726 windows of the die and the 49 spare cells above were in no DRC draw. The hold margin at the
-capture and result inputs fell from +11.7 to +8.0 ps between the two runs,
-when the spares came in and the clock tree and repair were built again, and
-was not traced further. The derivative's views were written
-and loaded back (``make b2-release-views``), but no release run with
-``--release`` was made, because its limits narrow the die at its release.
+The DRC draws and the "Not checked" notes of the second run concern its
+layout, which the third run replaced. The draws on the final layout are in
+"Derivative: DRC windows over the spare cells".
