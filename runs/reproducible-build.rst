@@ -134,6 +134,19 @@ date and ran both configurations with the own checks::
 This ran at commit e6854f7, with the record check passing in both
 configurations, so release 1.2's figures did not move.
 
+The derivative's release added settings to the shared layout scripts (port
+budgets against each corner's reference register, placement for the router's
+capacity), which release 1.2 does not set. Every stage of release 1.2 ran
+again in the main build and gave the same ``11_eco`` and ``13_spares`` DEF,
+GDS and netlists by hash. On a clean clone of commit 20a5022, with an empty
+build folder, ``make signoff SIGNOFF_CORES=8 SIGNOFF_FLAGS=--release`` then
+passed both configurations (29 and 30 checks, record included) and every own
+check, with the same hashes again::
+
+    0d1d12a6ba54ceaa  potomac/11_eco.def     f1344182462a768f  eco/13_spares.def
+    09b565806821d6ef  potomac/11_eco.gds     7774bfac87810f70  eco/13_spares.gds
+    245acf01d1b156c9  potomac/11_eco.v       7f0d78fab6acaceb  eco/13_spares.v
+
 What stays open
 ---------------
 

@@ -33,7 +33,10 @@ empty (run record "Release 1.2"). Later commits add the two-butterfly
 derivative, move the ECO's point proofs to the team's equivalence tool (the
 same patch by hash), add the case small_estimates to the ECO's testbench, run
 the floorplan check and the views load-back check in the layout tool (the same
-verdicts and generated tables), and colour the layout picture by unit.
+verdicts and generated tables), colour the layout picture by unit, and release
+the derivative. Its release commit 20a5022 rebuilt release 1.2's final files
+with the same hashes, and `make signoff SIGNOFF_FLAGS=--release` passed both
+configurations there again.
 
 Release 1.2 is release 1.1 made ready for a metal-only fix. The dead-neighbor
 change of release 1.1 is now a patch of 62 cells at two proven points of the
@@ -104,17 +107,29 @@ patches and `derivative/two_butterflies.patch`, which sets the top's default
 to 2. It is laid out by the release's scripts in `build/potomac_b2`, with its
 own numbers in `flow/settings/potomac_b2.tcl` (the outline from its first
 synthesis, a 63.8 um butterfly channel, the capture SRAMs flipped so that
-their data pins face the capture logic, and spare cells placed before the
-clock tree), and judged by `signoff/potomac_b2.toml` (specification,
-Two-butterfly derivative).
+their data pins face the capture logic, spare cells placed before the clock
+tree, a placement that keeps to the router's capacity, and port budgets also
+timed against the register that sign-off takes at each corner), and judged by
+`signoff/potomac_b2.toml` (specification, Two-butterfly derivative). Its
+release notes are in `doc/release-b2-1.0.rst`, and the integration notes'
+section "Two-butterfly derivative" tells you how it differs from release 1.2
+in place.
 
-Its status: not released. Its whole sign-off run on the build of commit
-c7d73a2 with the own checks (`make b2-signoff`, run record "Two-butterfly
-derivative: whole sign-off runs") ended in **SIGNOFF PASS**, 28 checks passed,
-and every own check passed, but no run with the release bars (`--release`)
-was made, because its limits narrow the die to its outline only at its
-release. The figures below come from that run, and the table above stays
-release 1.2's.
+Its status: released as "Two-butterfly derivative release 1.0". A clean clone
+of the release commit 20a5022, with `build/` linked to a new, empty folder,
+ended `make b2-signoff SIGNOFF_FLAGS=--release` in **SIGNOFF PASS** with the
+release bars (29 checks passed, the record check among them; frozen, antenna,
+rebuilt, levels and faults not applicable), and every own check passed.
+`make b2-release-views` then rebuilt no layout stage and passed its check, and
+`make handoff-docs-b2` rewrote the committed files byte for byte. The figures
+had moved from the recorded row, so they were recorded first by a `--record`
+run on the build of commit 53342d4, whose layout is the same by hash (run
+record "Two-butterfly derivative: whole sign-off runs"). On the same
+clone, `make signoff SIGNOFF_FLAGS=--release` then passed both configurations
+of release 1.2 with every own check, with the same final DEF, GDS and netlists
+by hash. The
+figures below come from the release run, and the table above stays release
+1.2's.
 
 Its placed cells, coloured by unit as above, are drawn in `doc/layout_b2.png`
 by `make handoff-docs-b2` from its views. Die 394.578 x 264.600 um.
@@ -122,21 +137,23 @@ by `make handoff-docs-b2` from its views. Die 394.578 x 264.600 um.
 | Target | Limit | Measured |
 |---|---|---|
 | Butterflies | exactly 2 | 2 |
-| Die outline | 103,257 to 105,343 um^2 | 104,405 um^2 (394.578 x 264.600 um), core 390.258 x 260.280 um, 52.0% at the floorplan, 53.1% in the sign-off run |
-| Core clock setup, SS | 1.0 GHz | +53.4 ps, TNS 0 |
-| Hold, FF, both modes | 8 ps uncertainty | +8.0 ps |
-| Scan shift | 100 MHz | +4.45 ns setup at SS |
+| Die outline | 104,355 to 104,455 um^2 | 104,405 um^2 (394.578 x 264.600 um), core 390.258 x 260.280 um, 52.0% at the floorplan, 53.0% in the sign-off run |
+| Core clock setup, SS | 1.0 GHz | +36.4 ps, TNS 0, inside the per-tone unit |
+| Hold, FF, both modes | 8 ps uncertainty | +10.6 ps, a register-to-register path; +25.7 ps at the capture and result inputs |
+| Scan shift | 100 MHz | +4.53 ns setup at SS |
 | Port budgets | as the release | constrained, sdc, exceptions and clocks passed |
-| `clk` insertion and skew, registers and SRAM clock pins | 350 ps and 80 ps | 284.7 ps and 40.0 ps at SS (222.0 and 33.2 at TT, 188.6 and 31.2 at FF) |
-| SLVT share | 28% | 0.67% of 75,931 cells |
+| `clk` insertion and skew, registers and SRAM clock pins | 350 ps and 80 ps | 289.3 ps and 46.0 ps at SS (227.0 and 41.6 at TT, 193.5 and 38.9 at FF) |
+| SLVT share | 28% | 0.70% of 74,763 cells |
 | Clock gating | | 97.3% of 11,354 flops |
-| Static IR drop per rail | 2.4% (3% at 1.25 times) | 11.41 mV, 1.63%; at 1.25 times, VDD 2.04% and VSS 1.84% |
-| Power of the sustained run, TT | | 154.0 mW, 141.9 mW of it the SRAMs' estimates |
+| Static IR drop per rail | 2.4% (3% at 1.25 times) | 11.84 mV, 1.69%; at 1.25 times, VDD 2.11% and VSS 1.94% |
+| Power of the sustained run, TT | | 153.8 mW, 141.9 mW of it the SRAMs' estimates |
 | Cycles per 4,096-point symbol | 1.02 x (8,192 + 24,576 / 2) | 20,695, ratio 1.0105 |
 | Error floor | -50 dB | -62.94 dB |
-| Synthesized cells | 150,000 | 64,628; 75,931 placed, with 2,322 spare and tie cells |
+| Synthesized cells | 150,000 | 64,628; 74,763 placed, with 2,322 spare and tie cells |
 | Coverage, mutants | 90%; 85% and 70% | 98.6% and 96.7%; 90% and 85% |
-| Routing, DRC, LVS | no violation | passed; DRC 0 beyond the stock rules on the default draw and on seeds 2 and 3 |
+| Global-route overflow | none before detailed routing | none on either global route of the routing stage |
+| Routing, DRC, LVS | no violation | passed; DRC 0 beyond the stock rules on the default draw and on seeds 29, 4 and 14, which together hold every spare and tie cell |
+| Timing models against sign-off | as the release | +0.4 ps most optimistic (`ahb_*` outputs hold at FF), -5.4 ps most pessimistic (`ahb_*` inputs setup at SS); insertion plus the pin's arrival within 3.5 ps of the mean arrival |
 
 ## Using the repository
 
@@ -186,7 +203,8 @@ Other targets:
 | `make gds` | Fill, final database, DEF and GDS |
 | `make views` | Hand-off views after `make signoff`, those of release 1.2 (the ECO's layout with the spares) in `build/eco/views` and those of release 1.0.1 in `build/potomac/views`: GDS, abstract LEF, Liberty of both modes at SS, TT and FF, netlist and scan chains, SPEF, SDC with the clock arrival resolved, IR maps, DEF, and the models' comparison with sign-off (integration notes, Hand-off views) |
 | `make handoff-docs` | After `make views`: the integration notes' generated tables in `doc/handoff/`, the README's layout picture and `doc/ir_vdd.png` and `doc/ir_vss.png`, from the views in `build/eco/views` |
-| `make handoff-docs-b2` | After `make b2-release-views`: the two-butterfly derivative's layout picture `doc/layout_b2.png`, from the views in `build/potomac_b2/views` |
+| `make handoff-docs-b2` | After `make b2-release-views`: the two-butterfly derivative's generated tables in `doc/handoff_b2/` (pins, scan chains, clock arrival, insertion, IR drop and models), its layout picture `doc/layout_b2.png` and `doc/ir_vdd_b2.png` and `doc/ir_vss_b2.png`, from the views in `build/potomac_b2/views` |
+| `make b2-route-overflow`, `make b2-hold-trace` | The routing stage's global-route overflow by unit, layer and strap, and the hold paths of the capture and result inputs at FF with both clocks expanded (`HOLD_STAGE`, `HOLD_PARASITICS`), on the derivative or, without `b2-`, on the release build |
 | `make signoff` | The whole rebuild from a clean checkout: the release 1.0.1 layout and its whole sign-off run with the project's own checks, then the functional ECO on its database with the spare cells, and the ECO's whole sign-off run with the own checks; fails on a failed or unreadable run. `SIGNOFF_FLAGS` passes `--record` or `--release` |
 | `make eco-rtl`, `make eco-bench`, `make eco-points`, `make eco-layout`, `make eco-image` | The functional ECO's patched RTL, its bench, its proven points of change and patch, its layout on the released database and its picture (`eco/README.rst`) |
 | `make eco-points-bad-inputs` | The point proofs on twelve bad inputs, each of which must stop them (`eco/README.rst`, Points of change) |
@@ -206,9 +224,10 @@ Other targets:
   2,064 spare and tie cells and the 62 patch cells, and 354 distinct windows,
   with no marker beyond those rules (run record "DRC windows over the spare
   cells and the patch of release 1.2"). The rest of the die had no rule check
-  beyond the router's. On the derivative's layout three draws (the default and
-seeds 2 and 3) held 359 windows and 2,273 of its 2,322 spare and tie cells;
-cluster spare_c29 and six cells of spare_c00 were drawn in none.
+  beyond the router's. On the derivative's final layout the default draw and
+  seeds 29, 4 and 14, picked by the windows that seeds 2 to 30 draw, hold every
+  one of its 2,322 spare and tie cells, with no marker beyond those rules
+  (run record "Derivative: DRC windows over the spare cells").
 - The ECO's points of change and the 36 patched error registers are proven
   with the team's equivalence tool in `scripts/eco_points.py`, and the patch is
   the release's by hash (run record "Point proofs in the equivalence tool").
@@ -267,16 +286,21 @@ cluster spare_c29 and six cells of spare_c00 were drawn in none.
 - The project's clock-tree check covers `clk`. The `hclk` insertion and skew
   come from the views stage's timer session only.
 
-- The two-butterfly derivative is not released. Its limits hold the die within
-  1% of the planned 104,300 um^2 and narrow to the derived outline
-  (394.578 x 264.600 um) only at its release, and no `--release` run of it
-  was made.
-- The derivative's hold margin is +8.0 ps at FF on the capture and result
-  inputs, 4 ps under release 1.2's, and was not traced. Its butterfly channel
-  holds the only global-route overflow of the layout (5 tracks on 7 gcell
-  edges after the clock tree), which the detailed router clears.
-- The derivative's spares lie up to 191.8 um from the few logic cells of tiles
-  under the floor of 150 cells (median 9.4 um), as on the release.
+- The derivative's worst hold margin is +10.6 ps at FF on a register path,
+  1.6 ps under release 1.2's, which the repair margins set. Its flow also
+  times the port budgets against the reference register that sign-off takes
+  at each corner (run record "Derivative: hold at the capture and result
+  inputs"). Release 1.2 was not rebuilt with that setting, so whether its
+  +12.2 ps would move is not known.
+- The derivative's placement at a density of 0.70 with the router's capacity
+  removed its global-route overflow and cost 17 ps of setup against the dense
+  placement (+36.4 against +53.4 ps). The last edge moved between trials, so
+  the margin to overflow is small (run record "Derivative: global-route
+  overflow in the butterfly channel").
+- The derivative's views name the cell `potomac` and its libraries as release
+  1.2's views do, so one design can hold only one of the two blocks.
+- The derivative's spares lie up to 193.5 um from the few logic cells of tiles
+  under the floor of 150 cells (median 10.0 um), as on the release.
 
 Runs and their records are in `runs/`. The tools, their versions and which tool
 runs each step are in `tools/README.rst`.
