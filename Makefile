@@ -427,6 +427,31 @@ clean:
 	rm -rf $(BUILD_DIR)
 
 
+# Release 1.3, the flatness floor as a metal-only fix on release 1.2's final layout. The frozen
+# RTL and testbench take release 1.2's patches and the floor's, in a folder of their own.
+METAL_DIR := build/metal
+METAL_PATCHES := $(ECO_PATCHES) eco/flat_floor.patch
+METAL_SIGNOFF_CONFIG := signoff/$(DESIGN)-metal.toml
+METAL_SIGNOFF_OUT := build/signoff/$(DESIGN)-metal
+METAL_RTL_FILES = $(sort $(wildcard $(METAL_DIR)/rtl/*.v))
+
+.PHONY: metal-rtl metal-synth metal-bench
+metal-rtl: private BUILD_DIR := $(METAL_DIR)
+metal-rtl:
+	$(call stage,metal-rtl,$(sort $(wildcard rtl/*.v tb/*.sv)) $(METAL_PATCHES),$(call patched_copy,$(METAL_DIR),$(METAL_PATCHES)))
+
+metal-synth: private BUILD_DIR := $(METAL_DIR)
+metal-synth: private RTL_FILES = $(METAL_RTL_FILES)
+metal-synth: metal-rtl
+	$(call stage,metal-synth,$(METAL_DIR)/metal-rtl.key tools/synth.tcl flow/platform.tcl constraints/func.sdc tools/tools.mk,\
+		mkdir -p $(METAL_DIR)/synth && SYNTH_DIR=$(METAL_DIR)/synth $(SYNTHESIZE))
+	@grep -h "cells," $(METAL_DIR)/metal-synth.log | tail -1
+
+# Run the testbench on the fix's copy with its cases
+metal-bench: metal-rtl
+	signoff run $(METAL_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only design,bench --out $(METAL_SIGNOFF_OUT)-bench
+
+
 # Two-butterfly derivative: release 1.2's function, the frozen RTL and testbench with the ECO's
 # patches, and the top's butterfly count at 2. It has its own build folder, settings file and
 # sign-off configuration, and runs the release's stage targets through a second make.
