@@ -10,3 +10,8 @@ proc restrict_net_layers {net layers} {
 proc clock_tree_limits {skew slew} {
     list -max_skew $skew -max_slew $slew -no_timing
 }
+
+# Bound the detailed router's wall time, in s, after which it stops with the violations left
+proc route_time_limit {seconds} {
+    list -droute_time_limit $seconds
+}
