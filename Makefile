@@ -447,35 +447,53 @@ metal-synth: metal-rtl
 		mkdir -p $(METAL_DIR)/synth && SYNTH_DIR=$(METAL_DIR)/synth $(SYNTHESIZE))
 	@grep -h "cells," $(METAL_DIR)/metal-synth.log | tail -1
 
+# Run the testbench on the fix's copy with its cases
+metal-bench: metal-rtl
+	signoff run $(METAL_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only design,bench --out $(METAL_SIGNOFF_OUT)-bench
+
 # Layout of the fix on release 1.2's final database: each patch cell takes a free spare of its
 # master, and only the changed nets are routed, below the held layers. METAL_RELEASE_DIR names
 # the build that holds 13_spares, and METAL_PATCH the patch. The stage copies the start into
 # release/, where the sign-off configuration reads it, so that a new run of eco-spares leaves
 # it alone.
 METAL_RELEASE_DIR ?= $(ECO_DIR)
-METAL_PATCH ?= $(METAL_DIR)/metal_patch.tcl
-METAL_RELEASE_FILES = $(foreach type,odb def v gds,$(METAL_RELEASE_DIR)/13_spares.$(type))
+METAL_PATCH ?= eco/metal_patch.tcl
+METAL_START_FILES = $(foreach type,odb def v gds,$(METAL_RELEASE_DIR)/13_spares.$(type))
 METAL_LAYOUT_FILES := flow/eco_metal.tcl flow/eco_metal_route.tcl flow/eco_metal_finish.tcl flow/metal_timing.tcl \
 	flow/def_splice.py flow/gds_merge.py flow/settings/metal.tcl flow/settings/spares.tcl flow/settings/route.tcl \
 	flow/settings/cts.tcl flow/settings/finish.tcl flow/settings/global_place.tcl $(LAYOUT_HOOKS) $(COMMON)
+# Rip-up passes for routed nets that fail the rule check
+METAL_RIPUP_PASSES := 1 2
+
+# Splice the routed wiring of the nets in $(2) into the DEF $(1), with the report $(3)
+metal_splice = python3 flow/def_splice.py --patched $(1) --routed $(METAL_DIR)/14_metal_routed.def --nets $(2) \
+	--out $(METAL_DIR)/14_metal_spliced.def --branch-suffix $(METAL_BRANCH_SUFFIX) --report $(3)
+METAL_BRANCH_SUFFIX = $(shell echo 'source flow/settings/metal.tcl; puts $$metal_branch_suffix' | tclsh)
 METAL_HELD_LAYERS = $(shell echo 'source flow/settings/metal.tcl; puts $$metal_held_layers' | tclsh)
 METAL_LAYER_NAMES = $(shell echo 'source flow/platform.tcl; puts $$platform_dir/KLayout/asap7.lyp' | tclsh)
 
 .PHONY: metal-layout metal-masks
 metal-layout: private BUILD_DIR := $(METAL_DIR)
 metal-layout:
-	@for file in $(METAL_RELEASE_FILES) $(METAL_PATCH); do \
+	@for file in $(METAL_START_FILES) $(METAL_PATCH); do \
 		test -s $$file || { echo "metal-layout: $$file is missing"; exit 1; }; \
 	done
-	$(call stage,metal-layout,$(METAL_RELEASE_FILES) $(METAL_PATCH) $(METAL_LAYOUT_FILES),\
+	$(call stage,metal-layout,$(METAL_START_FILES) $(METAL_PATCH) $(METAL_LAYOUT_FILES),\
 		rm -f $(METAL_DIR)/14_metal* $(METAL_DIR)/reports/14_metal* && \
-		mkdir -p $(METAL_DIR)/release && cp $(METAL_RELEASE_FILES) $(METAL_DIR)/release/ && \
+		mkdir -p $(METAL_DIR)/release && cp $(METAL_START_FILES) $(METAL_DIR)/release/ && \
 		METAL_PATCH=$(METAL_PATCH) $(LAYOUT) flow/eco_metal.tcl && \
 		ROUTE_THREADS=$(LAYOUT_THREADS) $(LAYOUT) flow/eco_metal_route.tcl && \
-		python3 flow/def_splice.py --patched $(METAL_DIR)/14_metal_patched.def --routed $(METAL_DIR)/14_metal_routed.def \
-			--nets $(METAL_DIR)/reports/14_metal_nets.tsv --out $(METAL_DIR)/14_metal_spliced.def \
-			--report $(METAL_DIR)/reports/14_metal_wiring.tsv && \
-		$(LAYOUT) flow/eco_metal_finish.tcl)
+		$(call metal_splice,$(METAL_DIR)/14_metal_patched.def,$(METAL_DIR)/reports/14_metal_nets.tsv,$(METAL_DIR)/reports/14_metal_wiring.tsv) && \
+		for pass in $(METAL_RIPUP_PASSES) done; do \
+			$(LAYOUT) flow/eco_metal_finish.tcl && break; \
+			test $$pass != done -a -s $(METAL_DIR)/reports/14_metal_ripup.tsv || exit 1; \
+			echo "Metal: rip-up pass $$pass"; \
+			mv $(METAL_DIR)/reports/14_metal_ripup.tsv $(METAL_DIR)/reports/14_metal_ripup_$$pass.tsv && \
+			cp $(METAL_DIR)/14_metal_spliced.def $(METAL_DIR)/14_metal_before_ripup.def && \
+			METAL_RIPUP=$(METAL_DIR)/reports/14_metal_ripup_$$pass.tsv ROUTE_THREADS=$(LAYOUT_THREADS) \
+				$(LAYOUT) flow/eco_metal_route.tcl && \
+			$(call metal_splice,$(METAL_DIR)/14_metal_before_ripup.def,$(METAL_DIR)/reports/14_metal_ripup_$$pass.tsv,$(METAL_DIR)/reports/14_metal_ripup_wiring_$$pass.tsv) || exit 1; \
+		done)
 	@grep -h "^Metal:" $(METAL_DIR)/metal-layout.log
 
 # Compare the masks of release 1.2 and the fix, layer by layer. A base layer or a held layer
@@ -486,10 +504,6 @@ metal-masks: metal-layout
 		python3 scripts/gds_layers.py --old $(METAL_DIR)/release/13_spares.gds --new $(METAL_DIR)/14_metal.gds \
 			--layers $(METAL_LAYER_NAMES) --held $(METAL_HELD_LAYERS) --out $(METAL_DIR)/reports/14_metal_masks.tsv)
 	@grep -h "^gds_layers:" $(METAL_DIR)/metal-masks.log
-
-# Run the testbench on the fix's copy with its cases
-metal-bench: metal-rtl
-	signoff run $(METAL_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only design,bench --out $(METAL_SIGNOFF_OUT)-bench
 
 
 # Two-butterfly derivative: release 1.2's function, the frozen RTL and testbench with the ECO's

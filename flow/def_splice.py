@@ -68,6 +68,7 @@ parser.add_argument("--patched", required=True, help="DEF with the patch and wit
 parser.add_argument("--routed", required=True, help="DEF of the routing session")
 parser.add_argument("--nets", required=True, help="list of changed nets, a TSV with net and route kind")
 parser.add_argument("--out", required=True, help="spliced DEF")
+parser.add_argument("--branch-suffix", required=True, help="suffix of a branch's net in the routing session")
 parser.add_argument("--report", required=True, help="TSV of the wiring that each changed net kept, lost and gained")
 arguments = parser.parse_args()
 
@@ -91,17 +92,18 @@ routed_lines, routed_entries = read_nets(arguments.routed)
 replacements = {}
 rows = []
 for name, kind in sorted(changed.items()):
-    escaped = re.sub(r"([\[\]])", r"\\\1", name)
-    key = escaped if escaped in patched_entries else name
-    if key not in patched_entries or key not in routed_entries:
+    branch = "branch" in kind.split(",")
+    key = name
+    routed_key = name + arguments.branch_suffix if branch else name
+    if key not in patched_entries or routed_key not in routed_entries:
         stop(f"net {name} is missing from one of the DEF files")
     first, last = patched_entries[key]
     old_pins, old_elements = split_entry("".join(patched_lines[first:last + 1]))
-    first, last = routed_entries[key]
+    first, last = routed_entries[routed_key]
     new_pins, new_elements = split_entry("".join(routed_lines[first:last + 1]))
     if not new_elements and len(new_pins) > 1:
         stop(f"net {name} has no wiring after routing")
-    if "branch" in kind.split(","):
+    if branch:
         # A branch keeps the net's wiring and adds the routed elements, which join its new pins
         # to the anchor pin
         if not set(new_pins) <= set(old_pins):
@@ -147,5 +149,6 @@ with open(arguments.out, "w") as handle:
             handle.write(patched_lines[number])
             number += 1
 print(f"def_splice: {len(replacements)} nets spliced into {arguments.out}")
-for row in rows:
-    print(f"def_splice: {row[0]} ({row[1]}): {row[2]} elements kept, {row[3]} lost on {row[5]}, {row[4]} gained on {row[6]}")
+lost = [row for row in rows if row[3] != "0"]
+print(f"def_splice: {sum(int(row[2]) for row in rows)} wiring elements kept, {sum(int(row[4]) for row in rows)} added, "
+      f"{sum(int(row[3]) for row in lost)} lost from {len(lost)} nets, see {arguments.report}")

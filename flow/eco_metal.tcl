@@ -166,7 +166,7 @@ proc distance {point points} {
     return $best
 }
 set waiting $metal_cells
-set taken {}
+set taken [dict create]
 while {[llength $waiting]} {
     set best_index -1
     set best_share -1.0
@@ -208,7 +208,7 @@ while {[llength $waiting]} {
     foreach net_name [dict values $connections] {
         dict lappend anchors $net_name [centre $inst]
     }
-    lappend taken [list $name $inst [lindex $chosen 1]]
+    dict set taken $name [list $inst [lindex $chosen 1]]
     puts [format "Metal: %s takes %s (%s), %.1f um of pin distance" $name [$inst getName] $master [expr {[lindex $chosen 1] / double($dbu)}]]
 }
 
@@ -216,9 +216,9 @@ while {[llength $waiting]} {
 # nets may be dont_touch, which blocks the change, so that is cleared first.
 set lost [dict create]
 set gained [dict create]
-foreach entry $metal_cells item $taken {
+foreach entry $metal_cells {
     lassign $entry name master connections
-    set inst [lindex $item 1]
+    set inst [lindex [dict get $taken $name] 0]
     $inst setDoNotTouch 0
     foreach {pin net_name} $connections {
         set iterm [$inst findITerm $pin]
@@ -275,7 +275,7 @@ foreach move $metal_moves {
         incr moved
     }
 }
-puts "Metal: [llength $taken] spares taken, [llength $new_nets] new nets, $moved loads moved"
+puts "Metal: [dict size $taken] spares taken, [llength $new_nets] new nets, $moved loads moved"
 
 # Return the pieces of a net's wire: kind (segment, patch or via), the shapes that it puts on
 # each layer as {layer x1 y1 x2 y2}, and what rebuilds it
@@ -451,12 +451,20 @@ proc prune_wire {net lost_pins new_pins} {
             return 0
         }
     }
-    odb::dbWire_destroy [$net getWire]
+    write_pieces $net [lmap i $kept {lindex $pieces $i}]
+    return 1
+}
+
+# Give a net a wire of the pieces given, in place of any that it has
+proc write_pieces {net pieces} {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
     set wire [odb::dbWire_create $net]
     set encoder [odb::dbWireEncoder]
     $encoder begin $wire
-    foreach i $kept {
-        lassign [lindex $pieces $i] kind boxes rebuild
+    foreach piece $pieces {
+        lassign $piece kind boxes rebuild
         lassign [lindex $boxes 0] layer x1 y1 x2 y2
         switch $kind {
             segment {
@@ -490,7 +498,6 @@ proc prune_wire {net lost_pins new_pins} {
         }
     }
     $encoder end
-    return 1
 }
 
 # Return the layers of a net's wire
@@ -505,11 +512,28 @@ proc wire_layers {net} {
 }
 
 # Sort the changed nets. A new net is routed. A net that loses pins is cut back from them, or
-# routed again whole where that cannot be done cleanly. A net that gains pins keeps its wires,
-# and its new pins are joined to them as a branch.
+# routed again whole where that cannot be done cleanly. A net that gains pins and has wires on
+# a held layer keeps its wires, and its new pins are joined to them as a branch.
 set routed [lsort $new_nets]
 set pruned {}
 set held_moves {}
+
+# Note the via on each load that moves to a new net. The new net takes it over, so that the
+# load keeps the way into its pin that the release's router found beside its neighbours.
+set handed [dict create]
+foreach move $metal_moves {
+    if {[lindex $move 1] ni $new_nets} continue
+    set pieces [wire_pieces [$block findNet [lindex $move 0]]]
+    foreach pin [lrange $move 2 end] {
+        set boxes [pin_boxes [[$block findInst [lindex $pin 0]] findITerm [lindex $pin 1]]]
+        foreach piece $pieces {
+            if {[lindex $piece 0] eq "via" && [touching [lindex $piece 1] $boxes 1]} {
+                dict lappend handed [lindex $move 1] $piece
+            }
+        }
+    }
+}
+
 foreach name [lsort [dict keys $lost]] {
     set net [$block findNet $name]
     set before [wire_layers $net]
@@ -517,7 +541,7 @@ foreach name [lsort [dict keys $lost]] {
         lappend pruned $name
         continue
     }
-    set held [lmap layer $before {expr {$layer in $metal_held_layers ? $layer : [continue]}}]
+    set held [lmap layer $before {expr {$layer in $metal_branch_layers ? $layer : [continue]}}]
     if {[llength $held]} {
         lappend held_moves [list $name $held]
     }
@@ -526,12 +550,26 @@ foreach name [lsort [dict keys $lost]] {
     }
     lappend routed $name
 }
+dict for {name pieces} $handed {
+    write_pieces [$block findNet $name] $pieces
+}
+
+# A net that gains pins and has no wire on M4 or above is routed again whole as well, since
+# that frees its old pins for the router
 set branches [dict create]
 foreach name [lsort [dict keys $gained]] {
-    if {$name ni $routed} {
+    if {$name in $routed} continue
+    set net [$block findNet $name]
+    if {[llength [lmap layer [wire_layers $net] {expr {$layer in $metal_branch_layers ? $layer : [continue]}}]]} {
         dict set branches $name [dict get $gained $name]
+        continue
     }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    lappend routed $name
 }
+set routed [lsort $routed]
 puts "Metal: [llength $pruned] nets cut back, [llength $routed] nets to route whole, [dict size $branches] nets to branch"
 foreach item $held_moves {
     puts "Metal: [lindex $item 0] had wires on held layers [join [lindex $item 1] {, }] and is routed again"
@@ -539,7 +577,7 @@ foreach item $held_moves {
 
 # Time the patch on estimated routes: the worst path through each patch cell
 estimate_parasitics -placement
-set spares [concat {*}[lmap entry $metal_cells item $taken {list [lindex $entry 0] [[lindex $item 1] getName]}]]
+set spares [concat {*}[lmap entry $metal_cells {list [lindex $entry 0] [[lindex [dict get $taken [lindex $entry 0]] 0] getName]}]]
 set patched_slacks [write_patch_timing $reports/14_metal_preroute_timing.txt \
     "Slack in ps on placement estimates of every wire, before routing" $spares $released_slacks]
 puts "Metal: patched design on estimated routes, setup and hold at SS and FF: $patched_slacks ps"
@@ -549,8 +587,9 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 set channel [open $reports/14_metal_spares.tsv w]
 puts $channel "# Spare cells taken by the patch, and the free spares left in each cluster (generated by flow/eco_metal.tcl)"
 puts $channel [join {cluster master spare x_um y_um patch_cell output_net pin_distance_um} \t]
-foreach entry $metal_cells item $taken {
-    lassign $item name inst cost
+foreach entry $metal_cells {
+    set name [lindex $entry 0]
+    lassign [dict get $taken $name] inst cost
     regexp "^(${spare_prefix}c\\d+)_" [$inst getName] -> cluster
     lassign [$inst getLocation] x y
     set outputs [lmap iterm [signal_iterms $inst] {expr {[$iterm isOutputSignal] ? [[$iterm getNet] getName] : [continue]}}]

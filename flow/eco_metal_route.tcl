@@ -7,14 +7,28 @@ source flow/settings/route.tcl
 source flow/settings/metal.tcl
 
 # Read the patched layout as DEF. This session is thrown away: only the wiring of the changed
-# nets leaves it, spliced into the patched DEF.
+# nets leaves it, spliced into the patched DEF. A rip-up pass reads the spliced DEF instead.
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
 }
-read_def $build/14_metal_patched.def
+read_def [expr {[info exists ::env(METAL_RIPUP)] ? "$build/14_metal_spliced.def" : "$build/14_metal_patched.def"}]
 source $build/14_metal_nets.tcl
 set block [ord::get_db_block]
+
+# In a rip-up pass, route again only the nets at fault in the spliced layout
+if {[info exists ::env(METAL_RIPUP)]} {
+    set metal_routed {}
+    set channel [open $::env(METAL_RIPUP)]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^(\S+)\twhole$} $line -> name]} {
+            lappend metal_routed $name
+            odb::dbWire_destroy [[$block findNet $name] getWire]
+        }
+    }
+    close $channel
+    set metal_branches {}
+}
 
 # Turn a net's wires into special wires of the same net, which the routers keep as they are
 proc hold_wires {net} {
@@ -48,7 +62,7 @@ proc centre {iterm} {
 }
 
 # Rank the pins that each branched net had by their distance to its new pins. The nearest is
-# the branch's anchor, the one old pin that stays connected here.
+# the branch's anchor.
 set anchors [dict create]
 dict for {name pins} $metal_branches {
     set net [$block findNet $name]
@@ -71,31 +85,37 @@ dict for {name pins} $metal_branches {
 }
 
 # Hold every net but the changed ones, the power grid and the clock tree included. A branched
-# net keeps its wires as special wires of its own, and only its anchor and new pins stay
-# connected, so that the router joins the new pins to the anchor alone.
+# net is held too, and its anchor and new pins move to a net of their own, the branch, which
+# the splice adds to the held net's wiring.
 set held 0
 set shapes 0
 foreach net [$block getNets] {
     set name [$net getName]
     if {$name in $metal_routed || [$net isSpecial]} continue
     incr shapes [hold_wires $net]
-    if {[dict exists $metal_branches $name]} {
-        set kept [concat [lrange [dict get $anchors $name] 0 0] [dict get $metal_branches $name]]
-        foreach iterm [$net getITerms] {
-            if {[list [[$iterm getInst] getName] [[$iterm getMTerm] getName]] ni $kept} {
-                $iterm disconnect
-            }
-        }
-        continue
-    }
     $net setSpecial
     incr held
+}
+proc pin_term {pin} {
+    global block
+    [$block findInst [lindex $pin 0]] findITerm [lindex $pin 1]
+}
+dict for {name pins} $metal_branches {
+    set branch [odb::dbNet_create $block ${name}$metal_branch_suffix]
+    foreach pin [concat [lrange [dict get $anchors $name] 0 0] $pins] {
+        set iterm [pin_term $pin]
+        $iterm disconnect
+        $iterm connect $branch
+    }
 }
 puts "Metal: $held nets held with $shapes shapes, [llength $metal_routed] nets routed whole and [dict size $metal_branches] branched"
 
 # Route the changed nets on the lowest layers. The global router stops on overflow, so a patch
 # that these layers cannot carry ends here, before detailed routing.
 lassign [split $metal_route_layers -] bottom top
+if {[info exists ::env(METAL_RIPUP)]} {
+    set bottom $metal_ripup_bottom_layer
+}
 set_routing_layers -signal $metal_route_layers
 global_route -congestion_report_file $reports/14_metal_congestion.rpt -verbose
 
@@ -118,11 +138,11 @@ for {set attempt 1} {1} {incr attempt} {
     set channel [open $reports/14_metal_route_$attempt.log]
     set log [read $channel]
     close $channel
-    if {$attempt > 5 || ![regexp {No access point for (\S+)/(\S+) } $log -> inst_name pin_name]} {
+    if {$attempt > 20 || ![regexp {No access point for (\S+)/(\S+) } $log -> inst_name pin_name]} {
         error $message
     }
     set iterm [[$block findInst $inst_name] findITerm $pin_name]
-    set name [[$iterm getNet] getName]
+    set name [string range [[$iterm getNet] getName] 0 end-[string length $metal_branch_suffix]]
     if {![dict exists $anchors $name] || [lindex [dict get $anchors $name] 0] ne [list $inst_name $pin_name]} {
         error $message
     }
@@ -131,8 +151,12 @@ for {set attempt 1} {1} {incr attempt} {
         error "metal: no pin of $name is open to a branch"
     }
     set anchor [lindex [dict get $anchors $name] 0]
+    set branch [$iterm getNet]
     $iterm disconnect
-    [[$block findInst [lindex $anchor 0]] findITerm [lindex $anchor 1]] connect [$block findNet $name]
+    $iterm connect [$block findNet $name]
+    set iterm [pin_term $anchor]
+    $iterm disconnect
+    $iterm connect $branch
     puts "Metal: $inst_name/$pin_name is shut in, so $name branches from [join $anchor /]"
 }
 set_thread_count $threads
