@@ -212,13 +212,13 @@ while {[llength $waiting]} {
     puts [format "Metal: %s takes %s (%s), %.1f um of pin distance" $name [$inst getName] $master [expr {[lindex $chosen 1] / double($dbu)}]]
 }
 
-# Take each spare's inputs off their tie nets and connect the patch. The spares and their tie
-# nets may be dont_touch, which blocks the change, so that is cleared first.
-set lost [dict create]
-set gained [dict create]
-foreach entry $metal_cells {
+# Take each spare's inputs off their tie nets and connect the patch, noting the tie net of
+# each input. The spares and their tie nets may be dont_touch, which blocks the change, so
+# that is cleared first.
+set origin [dict create]
+proc attach {entry inst} {
+    global block origin
     lassign $entry name master connections
-    set inst [lindex [dict get $taken $name] 0]
     $inst setDoNotTouch 0
     foreach {pin net_name} $connections {
         set iterm [$inst findITerm $pin]
@@ -239,16 +239,32 @@ foreach entry $metal_cells {
         if {$old ne "NULL"} {
             $old setDoNotTouch 0
             $iterm disconnect
-            dict lappend lost [$old getName] [list [$inst getName] $pin]
+            dict set origin [list [$inst getName] $pin] $old
         }
         $iterm connect $net
-        if {$net_name ni $new_nets} {
-            dict lappend gained $net_name [list [$inst getName] $pin]
-        }
     }
 }
 
+# Give a spare back its tie nets
+proc detach {entry inst} {
+    global origin
+    foreach {pin net_name} [lindex $entry 2] {
+        set iterm [$inst findITerm $pin]
+        $iterm disconnect
+        set key [list [$inst getName] $pin]
+        if {[dict exists $origin $key]} {
+            $iterm connect [dict get $origin $key]
+            dict unset origin $key
+        }
+    }
+}
+foreach entry $metal_cells {
+    attach $entry [lindex [dict get $taken [lindex $entry 0]] 0]
+}
+
 # Move the listed loads. Scan pins stay on their register's own net, because shift needs them.
+set lost [dict create]
+set moved_in [dict create]
 set moved 0
 foreach move $metal_moves {
     lassign $move old_name new_name
@@ -270,12 +286,160 @@ foreach move $metal_moves {
         $iterm connect $new
         dict lappend lost $old_name $pin
         if {$new_name ni $new_nets} {
-            dict lappend gained $new_name $pin
+            dict lappend moved_in $new_name $pin
         }
         incr moved
     }
 }
 puts "Metal: [dict size $taken] spares taken, [llength $new_nets] new nets, $moved loads moved"
+
+# Take each patch cell again, in turn, from the few free spares of its master nearest to its
+# pins, the one that it has among them, and keep the one that gives the best setup slack at
+# SS through the patch. Every spare stands where it was placed, so this only rewires.
+proc patch_outputs {} {
+    global taken
+    set pins {}
+    dict for {name item} $taken {
+        set inst [lindex $item 0]
+        foreach iterm [signal_iterms $inst] {
+            if {[$iterm isOutputSignal]} {
+                lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    get_pins $pins
+}
+proc patch_slack {} {
+    estimate_parasitics -placement
+    lindex [slacks SS [patch_outputs]] 0
+}
+set retaken 0
+foreach entry $metal_cells {
+    lassign $entry name master connections
+    lassign [dict get $taken $name] current
+    set ranked {}
+    foreach inst [concat [list $current] [dict get $free $master]] {
+        set cost 0
+        foreach net_name [lsort -unique [dict values $connections]] {
+            set points {}
+            foreach iterm [[$block findNet $net_name] getITerms] {
+                if {[$iterm getInst] ne $current} {
+                    lappend points [centre $iterm]
+                }
+            }
+            if {[llength $points]} {
+                incr cost [distance [centre $inst] $points]
+            }
+        }
+        lappend ranked [list $inst $cost]
+    }
+    set ranked [lsort -integer -index 1 [lsort -index 0 $ranked]]
+    set candidates [lrange $ranked 0 [expr {$metal_spare_candidates - 1}]]
+    if {[lsearch -index 0 $candidates $current] < 0} {
+        lappend candidates [lsearch -inline -index 0 $ranked $current]
+    }
+    set best [list $current [patch_slack] [lindex [lsearch -inline -index 0 $ranked $current] 1]]
+    foreach item $candidates {
+        lassign $item inst cost
+        if {$inst eq $current} continue
+        detach $entry [lindex [dict get $taken $name] 0]
+        attach $entry $inst
+        dict set taken $name [list $inst $cost]
+        set slack [patch_slack]
+        if {$slack > [lindex $best 1] + 0.05} {
+            set best [list $inst $slack $cost]
+        }
+    }
+    lassign $best inst slack cost
+    if {[lindex [dict get $taken $name] 0] ne $inst} {
+        detach $entry [lindex [dict get $taken $name] 0]
+        attach $entry $inst
+    }
+    dict set taken $name [list $inst $cost]
+    if {$inst ne $current} {
+        dict set free $master [concat [lsearch -all -inline -not -exact [dict get $free $master] $inst] [list $current]]
+        incr retaken
+        puts [format "Metal: %s takes %s instead of %s, %s ps at SS through the patch" $name [$inst getName] [$current getName] $slack]
+    }
+}
+puts "Metal: $retaken patch cells moved to other spares for timing"
+
+# Give each patch cell's latest inputs its fastest pins: try every order of each group of
+# interchangeable inputs, and keep the one with the best setup slack at SS through the cell.
+# This rewires the patch alone, so it is the one timing repair that a metal-only fix allows.
+proc orders {items} {
+    if {[llength $items] < 2} {
+        return [list $items]
+    }
+    set result {}
+    for {set i 0} {$i < [llength $items]} {incr i} {
+        foreach rest [orders [lreplace $items $i $i]] {
+            lappend result [concat [list [lindex $items $i]] $rest]
+        }
+    }
+    return $result
+}
+set swapped 0
+foreach entry $metal_cells {
+    lassign $entry name master
+    set inst [lindex [dict get $taken $name] 0]
+    set groups {}
+    foreach {pattern pattern_groups} $metal_swap_groups {
+        if {[regexp $pattern $master]} {
+            set groups $pattern_groups
+            break
+        }
+    }
+    set outputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+    foreach group $groups {
+        set pins [lmap pin $group {expr {[$inst findITerm $pin] ne "NULL" ? $pin : [continue]}}]
+        set nets [lmap pin $pins {[$inst findITerm $pin] getNet}]
+        set best {}
+        foreach order [lsort -unique [orders $nets]] {
+            foreach pin $pins net $order {
+                set iterm [$inst findITerm $pin]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            estimate_parasitics -placement
+            set slack [lindex [slacks SS $outputs] 0]
+            if {$slack ne "-" && ($best eq "" || $slack > [lindex $best 1] + 0.05 || ($order eq $nets && $slack >= [lindex $best 1] - 0.05))} {
+                set best [list $order $slack]
+            }
+        }
+        if {$best eq ""} continue
+        foreach pin $pins net [lindex $best 0] {
+            set iterm [$inst findITerm $pin]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        if {[lindex $best 0] ne $nets} {
+            incr swapped
+            puts "Metal: $name takes [join [lmap pin $pins net [lindex $best 0] {string cat $pin = [$net getName]}] {, }], [lindex $best 1] ps at SS"
+        }
+    }
+}
+puts "Metal: $swapped groups of inputs swapped"
+
+# Note the pins that each tie net loses to the spares finally taken
+dict for {key net} $origin {
+    dict lappend lost [$net getName] $key
+}
+
+# Note the pins that each released net gains, after the swaps
+set gained [dict create]
+foreach entry $metal_cells {
+    set inst [lindex [dict get $taken [lindex $entry 0]] 0]
+    foreach iterm [signal_iterms $inst] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && $net ne "NULL" && [$net getName] ni $new_nets} {
+            dict lappend gained [$net getName] [list [$inst getName] [[$iterm getMTerm] getName]]
+        }
+    }
+}
+dict for {name pins} $moved_in {
+    dict lappend gained $name {*}$pins
+}
 
 # Return the pieces of a net's wire: kind (segment, patch or via), the shapes that it puts on
 # each layer as {layer x1 y1 x2 y2}, and what rebuilds it

@@ -40,7 +40,7 @@ set violations [regexp -all -line {^violation type:} $report]
 puts "Metal: $violations rule violations around the changed nets, in {$area}"
 
 # Hand the nets at fault to a rip-up pass, which routes them again whole. A net with wires on
-# the layers that a rip-up must not touch stays as it is.
+# a held layer stays as it is.
 proc wire_layers {net} {
     set layers {}
     set wire [$net getWire]
@@ -68,7 +68,7 @@ if {$violations} {
         set name [string range $name 4 end]
         set net [$block findNet $name]
         if {$net eq "NULL" || [$net isSpecial]} continue
-        set kept [lmap layer [wire_layers $net] {expr {$layer in $metal_ripup_kept_layers ? $layer : [continue]}}]
+        set kept [lmap layer [wire_layers $net] {expr {$layer in $metal_held_layers ? $layer : [continue]}}]
         if {![llength $kept]} {
             lappend faulty $name
         }

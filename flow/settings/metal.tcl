@@ -1,30 +1,37 @@
 # Metal-only fix settings
 
-# Layers of the changed nets. The spares' pins are on M1 and their clusters lie within a few
-# microns of the logic, so M2 and M3 reach every pin that a patch connects.
-set metal_route_layers M2-M3
+# Free spares of a patch cell's master, nearest to its pins first, among which the timing
+# repair picks the one that gives the best setup slack through the patch
+set metal_spare_candidates 4
+
+# Groups of interchangeable inputs by master, which the timing repair may reorder
+set metal_swap_groups {
+    {^(AND|NAND|OR|NOR|XOR|XNOR)\d}  {{A B C D}}
+    {^(AO|AOI|OA|OAI)22}              {{A1 A2} {B1 B2}}
+    {^(AO|AOI|OA|OAI)21}              {{A1 A2}}
+}
 
 # Layers whose every wire and via must stay as released, the power grid and the clock trunks
-# included. The masks of these layers carry over from release 1.2 unchanged. The changed nets
-# are routed below M4 as well, and M4 changes only where a rip-up pass below takes up a net.
+# included. The masks of these layers carry over from release 1.2 unchanged.
 set metal_held_layers {M5 M6 M7 M8 M9 V4 V5 V6 V7 V8}
+
+# Layers of the changed nets. The spares' pins are on M1 and their clusters lie within a few
+# microns of the logic, so M2 and M3 reach every pin. M4 is added for speed: on M2 and M3
+# alone the routed patch lost another 8.5 ps at SS.
+set metal_route_layers M2-M4
+
+# A net that gains pins keeps its wires if they reach one of these layers, and its new pins
+# are joined to them as a branch. Any other such net is routed again whole.
+set metal_branch_layers [concat M4 $metal_held_layers]
+
+# Name suffix of a branch's net in the routing session
+set metal_branch_suffix __branch
+
+# Lowest layer of a rip-up pass. A load whose neighbours' vias leave no way in from M2 can
+# still be reached on M1.
+set metal_ripup_bottom_layer M1
 
 # Most router iterations, and its wall time in s, after which the stage stops with the
 # violations left
 set metal_route_iterations 64
 set metal_route_time_limit 900
-
-
-# Name suffix of a branch's net in the routing session
-set metal_branch_suffix __branch
-
-# Lowest layer of a rip-up pass, which may reach a pin whose neighbours leave no way in from M2
-set metal_ripup_bottom_layer M1
-
-# Layers whose wires a net that gains pins keeps, as a branch, rather than be routed again
-# whole. M4 is among them, so that it changes only where a rip-up pass takes up a net.
-set metal_branch_layers [concat M4 $metal_held_layers]
-
-# Layers on which a net at fault must have no wire for a rip-up pass to route it again. A
-# released net that the patch's wiring hems in is then routed again below M4.
-set metal_ripup_kept_layers {M5 M6 M7 M8 M9 V4 V5 V6 V7 V8}
