@@ -447,6 +447,32 @@ metal-synth: metal-rtl
 		mkdir -p $(METAL_DIR)/synth && SYNTH_DIR=$(METAL_DIR)/synth $(SYNTHESIZE))
 	@grep -h "cells," $(METAL_DIR)/metal-synth.log | tail -1
 
+# Points of the fix on release 1.2's final layout. The stage copies that layout, its scan chains
+# and the parasitics of its whole sign-off run into the fix's folder, as eco-points does for
+# release 1.1's, and keys on their content.
+METAL_RELEASE_DIR ?= $(ECO_DIR)
+METAL_RELEASE_PARASITICS ?= $(ECO_SIGNOFF_OUT)/parasitics
+METAL_RELEASE_FILES = $(foreach file,13_spares.odb 13_spares.def 13_spares.v reports/scan_chains.txt,$(METAL_RELEASE_DIR)/$(file)) \
+	$(foreach corner,SS TT FF,$(METAL_RELEASE_PARASITICS)/$(corner).spef)
+METAL_POINTS_ARGS = --old $(METAL_DIR)/release/13_spares.v --new $(METAL_DIR)/synth/$(DESIGN).v \
+	--lef $(ECO_LEFS) --liberty $(ECO_LIBS) --kit flow/settings/spares.tcl --prove "$(EQUIVALENCE_POINT)"
+
+.PHONY: metal-points metal-points-bad-inputs
+metal-points: private BUILD_DIR := $(METAL_DIR)
+metal-points: metal-synth
+	$(call stage,metal-points,$(METAL_DIR)/metal-synth.key $(METAL_RELEASE_FILES) flow/settings/spares.tcl scripts/metal_points.py scripts/eco_points.py scripts/eco_cones.py $(EQUIVALENCE_POINT_FILES),\
+		mkdir -p $(METAL_DIR)/release/parasitics $(METAL_DIR)/reports && \
+		cp $(METAL_RELEASE_DIR)/13_spares.odb $(METAL_RELEASE_DIR)/13_spares.def $(METAL_RELEASE_DIR)/13_spares.v $(METAL_DIR)/release/ && \
+		cp $(METAL_RELEASE_DIR)/reports/scan_chains.txt $(METAL_DIR)/reports/ && \
+		cp $(METAL_RELEASE_PARASITICS)/SS.spef $(METAL_RELEASE_PARASITICS)/TT.spef $(METAL_RELEASE_PARASITICS)/FF.spef $(METAL_DIR)/release/parasitics/ && \
+		rm -rf $(METAL_DIR)/points $(METAL_DIR)/metal_patch.tcl && \
+		python3 scripts/metal_points.py $(METAL_POINTS_ARGS) --work $(METAL_DIR)/points --tcl $(METAL_DIR)/metal_patch.tcl)
+	@grep -h "^metal_points:" $(METAL_DIR)/metal-points.log
+
+# Run the fix's point proofs on bad inputs, each of which must stop them
+metal-points-bad-inputs: metal-points
+	PYTHONPATH=scripts python3 scripts/metal_points_bad_inputs.py --work $(METAL_DIR)/points_bad $(METAL_POINTS_ARGS)
+
 # Run the testbench on the fix's copy with its cases
 metal-bench: metal-rtl
 	signoff run $(METAL_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only design,bench --out $(METAL_SIGNOFF_OUT)-bench
