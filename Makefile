@@ -454,6 +454,8 @@ METAL_RELEASE_DIR ?= $(ECO_DIR)
 METAL_RELEASE_PARASITICS ?= $(ECO_SIGNOFF_OUT)/parasitics
 METAL_RELEASE_FILES = $(foreach file,13_spares.odb 13_spares.def 13_spares.v reports/scan_chains.txt,$(METAL_RELEASE_DIR)/$(file)) \
 	$(foreach corner,SS TT FF,$(METAL_RELEASE_PARASITICS)/$(corner).spef)
+# The patch as reviewed, which the stage's own output must match
+METAL_PATCH := eco/metal_patch.tcl
 METAL_POINTS_ARGS = --old $(METAL_DIR)/release/13_spares.v --new $(METAL_DIR)/synth/$(DESIGN).v \
 	--lef $(ECO_LEFS) --liberty $(ECO_LIBS) --kit flow/settings/spares.tcl --prove "$(EQUIVALENCE_POINT)"
 
@@ -468,6 +470,8 @@ metal-points: metal-synth
 		rm -rf $(METAL_DIR)/points $(METAL_DIR)/metal_patch.tcl && \
 		python3 scripts/metal_points.py $(METAL_POINTS_ARGS) --work $(METAL_DIR)/points --tcl $(METAL_DIR)/metal_patch.tcl)
 	@grep -h "^metal_points:" $(METAL_DIR)/metal-points.log
+	@cmp -s $(METAL_DIR)/metal_patch.tcl $(METAL_PATCH) || \
+		{ echo "metal-points: the patch differs from $(METAL_PATCH); copy the new file after review"; exit 1; }
 
 # Run the fix's point proofs on bad inputs, each of which must stop them
 metal-points-bad-inputs: metal-points
