@@ -32,6 +32,7 @@ POINTS = {
 AND_TYPES = {4: "AND4x1", 3: "AND3x2", 2: "AND2x2"}
 NAND_TYPES = {4: "NAND4xp75", 3: "NAND3x1", 2: "NAND2x1"}
 OR_TYPE = "OR2x2"
+OR_AND_TYPE = "OA21x2"
 INVERTER_TYPE = "INVx1"
 PIN_NAMES = ["A", "B", "C", "D"]
 
@@ -93,21 +94,32 @@ class Patch:
         self.cells.append((name, self.master(cell_type), {**inputs, "Y": output}))
         return output
 
-    def all_of(self, nets):
-        """AND of some nets, as four-input ANDs until four nets or fewer remain."""
+    def all_of(self, nets, keep):
+        """AND of some nets, as four-input ANDs until keep nets or fewer remain."""
         queue = list(nets)
-        while len(queue) > 4:
+        while len(queue) > keep:
             queue = queue[4:] + [self.cell(AND_TYPES[4], queue[:4])]
         return queue
 
+    def none_of(self, nets):
+        return self.cell(INVERTER_TYPE, nets) if len(nets) == 1 else self.cell(NAND_TYPES[len(nets)], nets)
+
     def floor(self, point, complement, clear):
         """The point's value with the floor ORed in, in the point net's own polarity."""
-        nets = self.all_of(clear)
         if not complement:
+            nets = self.all_of(clear, 4)
             floor = nets[0] if len(nets) == 1 else self.cell(AND_TYPES[len(nets)], nets)
             return self.cell(OR_TYPE, [point, floor])
-        no_floor = self.cell(INVERTER_TYPE, nets) if len(nets) == 1 else self.cell(NAND_TYPES[len(nets)], nets)
-        return self.cell(AND_TYPES[2], [point, no_floor])
+
+        # The complement feeds an adder's carry chain, so its floor is a level of ANDs, two NANDs
+        # and an OA21. The zero flag joins at the NANDs, because its register stands farther away.
+        nets = clear[:-1]
+        while len(nets) > 7:
+            nets = [group[0] if len(group) == 1 else self.cell(AND_TYPES[len(group)], group)
+                    for group in (nets[index:index + 4] for index in range(0, len(nets), 4))]
+        nets.append(clear[-1])
+        half = (len(nets) + 1) // 2
+        return self.cell(OR_AND_TYPE, {"A1": self.none_of(nets[:half]), "A2": self.none_of(nets[half:]), "B": point})
 
     def check_totals(self, totals, clusters):
         needed = collections.Counter(master for _, master, _ in self.cells)
