@@ -125,8 +125,8 @@ class Patch:
         needed = collections.Counter(master for _, master, _ in self.cells)
         for master, count in sorted(needed.items()):
             if count > totals.get(master, 0):
-                raise SystemExit(f"FAIL the fix needs {count} {master} cells, and the {clusters} "
-                                 f"spare clusters hold {totals.get(master, 0)} in all")
+                raise SystemExit(f"FAIL the fix needs {count} {master} cells, more than the "
+                                 f"{totals.get(master, 0)} that the {clusters} spare clusters hold")
         return needed
 
     def apply(self, netlist):
