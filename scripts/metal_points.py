@@ -12,7 +12,8 @@ from eco_cones import SEQUENTIAL, cell_function_name, read_directions
 from eco_points import Design, Term, endpoint_net, fanout_endpoints, leaf_symbol, read_function_texts
 
 # Release 1.3's flatness floor. Each point is the net that carries the low bit of a value into
-# its registers; the floor holds when the other bits and the reciprocal's zero flag are all 0.
+# its registers, and the floor holds when the value's other bits and the reciprocal's zero flag
+# are all 0.
 POINTS = {
     "flat_code": {
         "source": "tone.flat_code[11][0]",
@@ -25,6 +26,7 @@ POINTS = {
         "upper": [f"tone.flat_value_4[{bit}]" for bit in range(1, 24)],
         "zero": "tone.reciprocal.zero_3",
         "registers": ["tone.flat_max_value", "tone.flat_min_value", "tone.flat_total"],
+        "carry": "tone.flat_total[0]",
     },
 }
 
@@ -33,6 +35,8 @@ AND_TYPES = {4: "AND4x1", 3: "AND3x2", 2: "AND2x2"}
 NAND_TYPES = {4: "NAND4xp75", 3: "NAND3x1", 2: "NAND2x1"}
 OR_TYPE = "OR2x2"
 OR_AND_TYPE = "OA21x2"
+OR_NAND_TYPE = "OAI21x1"
+NOR_TYPE = "NOR2x1"
 INVERTER_TYPE = "INVx1"
 PIN_NAMES = ["A", "B", "C", "D"]
 
@@ -104,22 +108,35 @@ class Patch:
     def none_of(self, nets):
         return self.cell(INVERTER_TYPE, nets) if len(nets) == 1 else self.cell(NAND_TYPES[len(nets)], nets)
 
-    def floor(self, point, complement, clear):
-        """The point's value with the floor ORed in, in the point net's own polarity."""
-        if not complement:
-            nets = self.all_of(clear, 4)
-            floor = nets[0] if len(nets) == 1 else self.cell(AND_TYPES[len(nets)], nets)
-            return self.cell(OR_TYPE, [point, floor])
+    def floor(self, point, clear):
+        """The point's value with the floor ORed in."""
+        nets = self.all_of(clear, 4)
+        floor = nets[0] if len(nets) == 1 else self.cell(AND_TYPES[len(nets)], nets)
+        return self.cell(OR_TYPE, [point, floor])
 
-        # The complement feeds an adder's carry chain, so its floor is a level of ANDs, two NANDs
-        # and an OA21. The zero flag joins at the NANDs, because its register stands farther away.
+    def no_floor(self, clear):
+        """Nets whose OR is the floor's complement: a level of ANDs and two NANDs.
+
+        The last net, the zero flag, joins at the NANDs, because its register stands farther
+        away than the value's."""
         nets = clear[:-1]
         while len(nets) > 7:
             nets = [group[0] if len(group) == 1 else self.cell(AND_TYPES[len(group)], group)
                     for group in (nets[index:index + 4] for index in range(0, len(nets), 4))]
         nets.append(clear[-1])
         half = (len(nets) + 1) // 2
-        return self.cell(OR_AND_TYPE, {"A1": self.none_of(nets[:half]), "A2": self.none_of(nets[half:]), "B": point})
+        return [self.none_of(nets[:half]), self.none_of(nets[half:])]
+
+    def floor_complement(self, point, no_floor):
+        """The complement of the floored value from the complement of the value."""
+        return self.cell(OR_AND_TYPE, {"A1": no_floor[0], "A2": no_floor[1], "B": point})
+
+    def floor_carry(self, point, addend, no_floor):
+        """The complement of the carry out of the low bit, floored value plus addend, from the
+        complement of the value and the addend's true net."""
+        floor = self.cell(NOR_TYPE, no_floor)
+        value = self.cell(INVERTER_TYPE, [point])
+        return self.cell(OR_NAND_TYPE, {"A1": value, "A2": floor, "B": addend})
 
     def check_totals(self, totals, clusters):
         needed = collections.Counter(master for _, master, _ in self.cells)
@@ -181,6 +198,47 @@ def blocked_reach(netlist, loads, start, blocked, targets):
     return found
 
 
+def find_point(design, loads, name, term, nets, prove, work, source=None, targets=None, complements=True):
+    """The first net proven equal to a term or to its complement, true nets first."""
+    candidates = sorted((net, complement) for net in nets
+                        for complement, value in ((False, term.value), (True, ~term.value & design.mask))
+                        if (complements or not complement) and design.value(net) == value)
+    candidates.sort(key=lambda item: item[1])
+    for net, complement in candidates:
+        # A point must carry every path from its source to the registers, or the floor would
+        # reach only some of them
+        if source is not None:
+            bypass = blocked_reach(design.netlist, loads, source, net, targets)
+            if bypass:
+                print(f"  {name}: {net} leaves {len(bypass)} paths to the registers, such as {sorted(bypass)[0]}")
+                continue
+        lines, symbol = design.verilog([net], "n")
+        _, leaves = design.cone([net])
+        claim = f"{'~' if complement else ''}({term.text})"
+        leaves = {leaf_symbol(leaf) for leaf in leaves} | set(re.findall(r"leaf_\w+", term.text))
+        if eco_points.prove(prove, ([], [claim]), (lines, [symbol(net)]), leaves, work, "point_" + name):
+            print(f"  {name}: {'~' if complement else ''}{net}, proven", flush=True)
+            return net, complement
+        print(f"  {name}: {net} agrees on the patterns but is not equal")
+    raise SystemExit(f"FAIL no net of the layout is proven equal to {name} ({len(candidates)} candidates)")
+
+
+def functional_loads(netlist, loads, net, scan_ports, skip=()):
+    """Load pins of a net that reach functional endpoints, and those that reach scan alone."""
+    functional, shift = [], []
+    for cell, pin in loads[net]:
+        if cell in skip:
+            continue
+        ends, scan_ends = reach(netlist, loads, cell, pin, scan_ports)
+        if ends and scan_ends:
+            raise SystemExit(f"FAIL {cell}/{pin} on {net} reaches both scan and functional endpoints, "
+                             f"such as {sorted(scan_ends)[0]}")
+        (functional if ends else shift).append((cell, pin))
+    if not functional:
+        raise SystemExit(f"FAIL {net} has no functional load")
+    return functional, shift
+
+
 def main():
     parser = argparse.ArgumentParser(description="Find and prove the points of the flatness floor on the spare layout.")
     parser.add_argument("--old", required=True, help="netlist of the layout with the spare cells")
@@ -209,7 +267,7 @@ def main():
           f"in {clusters} clusters, {len(kit)} masters in the kit", flush=True)
     loads = load_map(old.netlist)
 
-    # find each point among the nets that feed its registers, true nets first
+    # find each point among the nets that feed its registers
     found = {}
     for name, point in POINTS.items():
         targets = {f"{cell}/D": pins["D"] for cell, (master, pins) in old.netlist.cells.items()
@@ -222,57 +280,53 @@ def main():
             for pin, net in old.netlist.cells[cell][1].items():
                 if net is not None and (old.netlist.driver.get(net) == (cell, pin) or old.leaf(net)):
                     nets.add(net)
+        print(f"metal_points: {name}: {len(targets)} register inputs, {len(cells)} cells in their fan-in", flush=True)
         term = old.state(point["source"])
-        candidates = sorted((net, complement) for net in nets
-                            for complement, value in ((False, term.value), (True, ~term.value & old.mask))
-                            if old.value(net) == value)
-        candidates.sort(key=lambda item: item[1])
-        print(f"metal_points: {name}: {len(targets)} register inputs, {len(cells)} cells in their fan-in, "
-              f"{len(candidates)} candidates", flush=True)
-
-        # The point must carry every path from its source to the registers, or the floor
-        # would reach only some of them.
         source, _ = old.output(point["source"])
-        for net, complement in candidates:
-            bypass = blocked_reach(old.netlist, loads, source, net, targets)
-            if bypass:
-                print(f"  {name}: {net} leaves {len(bypass)} paths to the registers, such as {sorted(bypass)[0]}")
-                continue
-            lines, symbol = old.verilog([net], "n")
-            _, leaves = old.cone([net])
-            claim = f"{'~' if complement else ''}({term.text})"
-            leaves = {leaf_symbol(leaf) for leaf in leaves} | set(re.findall(r"leaf_\w+", term.text))
-            if eco_points.prove(args.prove, ([], [claim]), (lines, [symbol(net)]), leaves, args.work, "point_" + name):
-                found[name] = (net, complement)
-                break
-            print(f"  {name}: {net} agrees on the patterns but is not equal")
-        if name not in found:
-            print(f"FAIL no net of the layout is proven equal to {name} ({len(candidates)} candidates)")
-            return 1
-        print(f"  {name}: {'~' if found[name][1] else ''}{found[name][0]} = {point['source']}, proven", flush=True)
+        found[name] = find_point(old, loads, name, term, nets, args.prove, args.work, source, targets)
 
-    # Move only the functional loads. A scan input or shift-only logic on the point net stays on
+        # The value's low bit and the addend's meet in the sum's first carry, which leads the
+        # longest path of the sum. It takes the floor in a gate of its own.
+        if "carry" in point:
+            if not found[name][1]:
+                raise SystemExit(f"FAIL {name} is a true net, and the carry's floor takes the complement")
+            addend = old.state(point["carry"])
+            found[name + "_carry"] = find_point(old, loads, name + "_carry", ~(term & addend), nets,
+                                                args.prove, args.work, complements=False)
+            found[name + "_addend"] = find_point(old, loads, name + "_addend", addend, nets,
+                                                 args.prove, args.work, complements=False)
+
+    # Move only the functional loads. A scan input or shift-only logic on a point net stays on
     # its driver, or the floor would break the chain in shift.
     patch = Patch(kit, args.kit)
+    scan_ports = set(args.scan_ports)
     for name, point in POINTS.items():
         net, complement = found[name]
-        functional, shift = [], []
-        for cell, pin in loads[net]:
-            ends, scan_ends = reach(old.netlist, loads, cell, pin, set(args.scan_ports))
-            if ends and scan_ends:
-                raise SystemExit(f"FAIL {cell}/{pin} on {net} reaches both scan and functional endpoints, "
-                                 f"such as {sorted(scan_ends)[0]}")
-            (functional if ends else shift).append((cell, pin))
-        if not functional:
-            raise SystemExit(f"FAIL {name}: {net} has no functional load")
         clear = []
         for register in point["upper"] + [point["zero"]]:
             register_net, register_complement = old.output(register)
             clear.append(register_net if register_complement else patch.cell(INVERTER_TYPE, [register_net]))
-        floored = patch.floor(net, complement, clear)
-        patch.moves.append((net, floored, functional))
-        print(f"metal_points: {name}: {len(functional)} functional loads of {net} move to {floored}, "
-              f"{len(shift)} scan loads stay: " + ", ".join(f"{cell}/{pin}" for cell, pin in shift), flush=True)
+        moves = []
+        if not complement:
+            moves.append((net, patch.floor(net, clear), functional_loads(old.netlist, loads, net, scan_ports)))
+        else:
+            no_floor = patch.no_floor(clear)
+            skip = ()
+            if "carry" in point:
+                # The carry's own gate loses its every load, so it keeps the unfloored value
+                carry, _ = found[name + "_carry"]
+                carry_gate = old.netlist.driver[carry][0]
+                skip = (carry_gate,)
+                carry_floored = patch.floor_carry(net, found[name + "_addend"][0], no_floor)
+            moves.append((net, patch.floor_complement(net, no_floor),
+                          functional_loads(old.netlist, loads, net, scan_ports, skip)))
+            if "carry" in point:
+                moves.append((carry, carry_floored, functional_loads(old.netlist, loads, carry, scan_ports)))
+        for moved, floored, (functional, shift) in moves:
+            patch.moves.append((moved, floored, functional))
+            print(f"metal_points: {name}: {len(functional)} functional loads of {moved} move to {floored}, "
+                  f"{len(shift)} scan loads stay" + (": " if shift else "")
+                  + ", ".join(f"{cell}/{pin}" for cell, pin in shift), flush=True)
 
     # keep to the kit and to what its clusters hold
     needed = patch.check_totals(totals, clusters)

@@ -104,11 +104,14 @@ def main():
     work = pathlib.Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
 
+    points = [name + part for name, point in metal_points.POINTS.items()
+              for part in ([""] + (["_carry", "_addend"] if "carry" in point else []))]
     faults = [Fault(f"point_{name}", f"FAIL no net of the layout is proven equal to {name} ",
-                    label=f"point_{name}", golden=invert_first_leaf) for name in metal_points.POINTS]
+                    label=f"point_{name}", golden=invert_first_leaf) for name in points]
     differs = "FAIL the patched layout netlist differs from the new netlist"
     faults.append(Fault("endpoints_or_as_and", differs, swap=("OR2x2", "AND2x2")))
     faults.append(Fault("endpoints_nand_as_and", differs, swap=("NAND3x1", "AND3x2")))
+    faults.append(Fault("endpoints_oai_as_aoi", differs, swap=("OAI21x1", "AOI21x1")))
     # Each point is one register bit, which the equivalence tool proves without search, so only
     # the endpoint proof can be starved of its budget
     faults.append(Fault("endpoints_no_answer", "FAIL the proof endpoints ended without an answer",
