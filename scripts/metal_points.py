@@ -317,6 +317,7 @@ def main():
                 carry, _ = found[name + "_carry"]
                 carry_gate = old.netlist.driver[carry][0]
                 skip = (carry_gate,)
+                print(f"metal_points: {name}: {carry_gate} keeps its inputs while the loads of its output {carry} move", flush=True)
                 carry_floored = patch.floor_carry(net, found[name + "_addend"][0], no_floor)
             moves.append((net, patch.floor_complement(net, no_floor),
                           functional_loads(old.netlist, loads, net, scan_ports, skip)))
