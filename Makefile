@@ -473,6 +473,15 @@ metal-points: metal-synth
 	@cmp -s $(METAL_DIR)/metal_patch.tcl $(METAL_PATCH) || \
 		{ echo "metal-points: the patch differs from $(METAL_PATCH); copy the new file after review"; exit 1; }
 
+# Time the patch on the nearest free spares of release 1.2's layout, rewired in memory and on
+# placement estimates, ahead of the fix's own layout
+.PHONY: metal-patch-timing
+metal-patch-timing: private BUILD_DIR := $(METAL_DIR)
+metal-patch-timing: metal-points
+	$(LAYOUT) scripts/metal_patch_timing.tcl > $(METAL_DIR)/metal_patch_timing.log 2>&1 || \
+		{ tail -5 $(METAL_DIR)/metal_patch_timing.log; echo "metal-patch-timing: FAILED"; exit 1; }
+	@grep -h "^metal_patch_timing:" $(METAL_DIR)/metal_patch_timing.log
+
 # Run the fix's point proofs on bad inputs, each of which must stop them
 metal-points-bad-inputs: metal-points
 	PYTHONPATH=scripts python3 scripts/metal_points_bad_inputs.py --work $(METAL_DIR)/points_bad $(METAL_POINTS_ARGS)
