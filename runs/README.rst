@@ -483,3 +483,13 @@ sign-off command writes it (``make signoff SIGNOFF_FLAGS=--record``), and its
      - 0
      - 10,873
      - b2-whole-signoff.rst
+   * - Release 1.3 points and metal patch, trial timing on the nearest spares
+     - 7088e13 on release 1.2's final layout
+     - ``make metal-points``, ``make metal-points-bad-inputs``; ``make metal-patch-timing``, paths through the patch on placement estimates
+     - -15.8
+     -
+     - +55.7
+     -
+     -
+     -
+     - flat-floor-points.rst
