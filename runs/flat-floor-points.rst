@@ -126,7 +126,7 @@ The flat code's floor has +576.5 ps.
 Bad inputs
 ----------
 
-``make metal-points-bad-inputs`` ran ten bad inputs in 109 s, and each stopped
+``make metal-points-bad-inputs`` ran ten bad inputs in 97 s to 109 s (two runs), and each stopped
 the script with exit 1 and no patch written:
 
 .. list-table::
