@@ -82,7 +82,7 @@ reaches none.
      - 1
      - 48
 
-The patch is ``eco/metal_patch.tcl`` (sha256 ``0256675bd7119937...``), 16
+The patch is ``eco/metal_patch.tcl`` (sha256 ``bfbbfccd2a23d506...``), 16
 cells and 4 load pins moved.
 
 Timing trial
