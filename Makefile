@@ -249,7 +249,27 @@ signoff: eco
 	else \
 		echo "signoff: the ECO layout or its spares failed, so $(ECO_SIGNOFF_CONFIG) was not run"; status=1; \
 	fi; \
+	if $(MAKE) metal-layout; then \
+		$(call signoff_run,$(METAL_SIGNOFF_CONFIG),$(METAL_SIGNOFF_OUT),$(METAL_DIR),\
+			BUILD_DIR=$(METAL_DIR) CHECK_STAGE= CHECK_CTS_STAGE= CHECK_RTL=$(METAL_DIR)/rtl \
+			CHECK_NETLIST=$(METAL_DIR)/14_metal.v CHECK_DEF=$(METAL_DIR)/14_metal.def CTS_DEF=$(METAL_DIR)/14_metal.def \
+			SPEF_SS=$(METAL_SIGNOFF_OUT)/parasitics/SS.spef SPEF_TT=$(METAL_SIGNOFF_OUT)/parasitics/TT.spef \
+			SPEF_FF=$(METAL_SIGNOFF_OUT)/parasitics/FF.spef IR_FOLDER=$(METAL_SIGNOFF_OUT)/ir); \
+	else \
+		echo "signoff: the metal-only fix's layout failed, so $(METAL_SIGNOFF_CONFIG) was not run"; status=1; \
+	fi; \
 	if [ $$status -eq 0 ]; then echo "signoff: every configuration and own check passed"; fi; \
+	exit $$status
+
+# Release 1.3's whole sign-off run and own checks alone, on the fix's layout
+.PHONY: metal-signoff
+metal-signoff: metal-layout
+	@status=0; \
+	$(call signoff_run,$(METAL_SIGNOFF_CONFIG),$(METAL_SIGNOFF_OUT),$(METAL_DIR),\
+		BUILD_DIR=$(METAL_DIR) CHECK_STAGE= CHECK_CTS_STAGE= CHECK_RTL=$(METAL_DIR)/rtl \
+		CHECK_NETLIST=$(METAL_DIR)/14_metal.v CHECK_DEF=$(METAL_DIR)/14_metal.def CTS_DEF=$(METAL_DIR)/14_metal.def \
+		SPEF_SS=$(METAL_SIGNOFF_OUT)/parasitics/SS.spef SPEF_TT=$(METAL_SIGNOFF_OUT)/parasitics/TT.spef \
+		SPEF_FF=$(METAL_SIGNOFF_OUT)/parasitics/FF.spef IR_FOLDER=$(METAL_SIGNOFF_OUT)/ir); \
 	exit $$status
 
 # Write the hand-off views from a final layout and its whole sign-off run, then load each back
@@ -259,6 +279,7 @@ VIEWS_RUN := $(SIGNOFF_OUT)/report.json $(foreach corner,SS TT FF,$(SIGNOFF_OUT)
 	$(foreach mode,func shift,$(foreach corner,SS TT FF,$(foreach file,effective.sdc sta.tsv,\
 		$(SIGNOFF_OUT)/timing/$(mode)/$(corner)/$(file))))
 ECO_VIEWS_RUN := $(subst $(SIGNOFF_OUT)/,$(ECO_SIGNOFF_OUT)/,$(VIEWS_RUN))
+METAL_VIEWS_RUN := $(subst $(SIGNOFF_OUT)/,$(METAL_SIGNOFF_OUT)/,$(VIEWS_RUN))
 VIEWS_SCRIPTS := flow/views.tcl scripts/resolve_sdc.tcl scripts/latency_free_arcs.py scripts/ir_map.py scripts/views_check.py scripts/views_check.tcl \
 	constraints/shift.sdc $(COMMON)
 
@@ -278,11 +299,12 @@ define write_views
 	@cat $(BUILD_DIR)/views/model_vs_layout.txt
 endef
 
-# Release 1.1 hands off the ECO's layout, and the views of release 1.0.1 stay buildable.
-# The views sessions are short reads of the final database, so two threads serve. The setting
-# is private, because the stages before keep their own thread count in their keys.
-.PHONY: release-views eco-views
-views: release-views eco-views
+# Release 1.3 hands off the metal-only fix's layout, and the views of release 1.0.1 and 1.2
+# stay buildable. The views sessions are short reads of the final database, so two threads
+# serve. The setting is private, because the stages before keep their own thread count in
+# their keys.
+.PHONY: release-views eco-views metal-views
+views: release-views eco-views metal-views
 
 release-views: private LAYOUT_THREADS = 2
 release-views: eco
@@ -293,13 +315,20 @@ eco-views: private BUILD_DIR := $(ECO_DIR)
 eco-views: eco-spares
 	$(call write_views,eco-views,$(ECO_DIR)/eco-spares.key,13_spares,$(ECO_SIGNOFF_OUT),$(ECO_VIEWS_RUN))
 
+metal-views: private LAYOUT_THREADS = 2
+metal-views: private BUILD_DIR := $(METAL_DIR)
+metal-views: metal-layout
+	$(call write_views,metal-views,$(METAL_DIR)/metal-layout.key,14_metal,$(METAL_SIGNOFF_OUT),$(METAL_VIEWS_RUN))
+
 # Write the integration notes' tables, the README's layout picture and the IR maps from the
-# views of the released layout. The views stage's key exists only after its check passed.
-HANDOFF_VIEWS ?= $(ECO_DIR)/views
+# views of release 1.3, and release 1.2's beside them with the suffix _1.2. A views stage's key
+# exists only after its check passed.
 .PHONY: handoff-docs
 handoff-docs:
-	@test -s $(ECO_DIR)/eco-views.key || { echo "handoff-docs: no checked views in $(HANDOFF_VIEWS), run make views"; exit 1; }
-	python3 scripts/handoff_docs.py --views $(HANDOFF_VIEWS) --out doc
+	@test -s $(METAL_DIR)/metal-views.key || { echo "handoff-docs: no checked views in $(METAL_DIR)/views, run make views"; exit 1; }
+	@test -s $(ECO_DIR)/eco-views.key || { echo "handoff-docs: no checked views in $(ECO_DIR)/views, run make views"; exit 1; }
+	python3 scripts/handoff_docs.py --views $(METAL_DIR)/views --out doc
+	python3 scripts/handoff_docs.py --views $(ECO_DIR)/views --out doc --suffix _1.2
 
 
 # Functional ECO of release 1.0.1: the frozen RTL and testbench are copied and the patches
