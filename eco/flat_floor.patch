@@ -6,7 +6,7 @@
      output reg signed [11:0] coef_q,
 -    output reg [3:0] coef_exp
 +    output reg [3:0] coef_exp,
-+    output estimate_zero_3,
++    output estimate_zero_2,
 +    output estimate_zero_10
  );
  
@@ -16,7 +16,7 @@
      end
  
 +    // Tell the flatness floor which estimates are exactly 0, at its two points
-+    assign estimate_zero_3 = zero_3;
++    assign estimate_zero_2 = zero_2;
 +    assign estimate_zero_10 = zero_10;
 +
      // Scale up and saturate where the exponent would go below 0
@@ -29,7 +29,7 @@
      wire signed [11:0] coef_q_12;
      wire [3:0] coef_exp_12;
 +    wire estimate_zero_3;
-+    wire estimate_zero_10;
++    wire estimate_zero_11;
  
      tone_reciprocal reciprocal (
          .clk(datapath_clock),
@@ -39,18 +39,17 @@
          .coef_q(coef_q_12),
 -        .coef_exp(coef_exp_12)
 +        .coef_exp(coef_exp_12),
-+        .estimate_zero_3(estimate_zero_3),
-+        .estimate_zero_10(estimate_zero_10)
++        .estimate_zero_2(estimate_zero_3),
++        .estimate_zero_10(estimate_zero_11)
      );
  
      // Encode the flatness |2H|^2 from the slicer's squares
-@@ -779,11 +783,16 @@
+@@ -779,11 +783,15 @@
          .code(flat_code_5)
      );
  
-+    // A populated tone whose estimate is not exactly 0 reads at least 1, so that flat 0 marks an
-+    // estimate of exactly 0 (release 1.3). The reciprocal's zero flag is aligned with stage 11.
-+    wire flat_code_floor_11 = (flat_code[11] == 10'd0) && !estimate_zero_10;
++    // Floor a populated tone's flat code at 1 unless its estimate is exactly 0
++    wire flat_code_floor_11 = (flat_code[11] == 10'd0) && !estimate_zero_11;
 +
      always @(posedge datapath_clock) begin
          flat_code[6] <= flat_code_5;
@@ -62,32 +61,17 @@
      end
  
      // Track the flatness over populated tones, in units of 2^-8
-@@ -796,6 +805,9 @@
+@@ -796,8 +804,12 @@
      wire [3:0] role_4 = ltf_role[4];
      wire populated_4 = ltf_valid[4] & role_4[0];
  
-+    // Floor the summary's term as the store's, with the zero flag aligned with stage 4
-+    wire [23:0] flat_floored_4 = ((flat_value_4 == 24'd0) && !estimate_zero_3) ? 24'd1 : flat_value_4;
++    // Floor the summary's term in the same way, ahead of its register, so that the compares
++    // and the sum behind it keep their timing
++    wire flat_value_floor_3 = (flat_rounded[33:10] == 24'd0) && !estimate_zero_3;
 +
      always @(posedge datapath_clock) begin
-         flat_value_4 <= flat_rounded[33:10];
+-        flat_value_4 <= flat_rounded[33:10];
++        flat_value_4 <= flat_value_floor_3 ? 24'd1 : flat_rounded[33:10];
          if (state == IDLE) begin
-@@ -806,13 +818,13 @@
-                 populated_total <= 16'd0;
-             end
-         end else if (populated_4) begin
--            if ({8'd0, flat_value_4} > flat_max_value) begin
--                flat_max_value <= {8'd0, flat_value_4};
-+            if ({8'd0, flat_floored_4} > flat_max_value) begin
-+                flat_max_value <= {8'd0, flat_floored_4};
-             end
--            if ({8'd0, flat_value_4} < flat_min_value) begin
--                flat_min_value <= {8'd0, flat_value_4};
-+            if ({8'd0, flat_floored_4} < flat_min_value) begin
-+                flat_min_value <= {8'd0, flat_floored_4};
-             end
--            flat_total <= flat_total + {24'd0, flat_value_4};
-+            flat_total <= flat_total + {24'd0, flat_floored_4};
-             populated_total <= populated_total + 16'd1;
-         end
-     end
+             if (start && mode_ltf) begin
+                 flat_max_value <= 32'd0;

@@ -11,9 +11,11 @@ import eco_points
 from eco_cones import SEQUENTIAL, cell_function_name, read_directions
 from eco_points import Design, Term, endpoint_net, fanout_endpoints, leaf_symbol, read_function_texts
 
-# Release 1.3's flatness floor. Each point is the net that carries the low bit of a value into
-# its registers, and the floor holds when the value's other bits and the reciprocal's zero flag
-# are all 0.
+# Release 1.3's flatness floor. The store's floor sits on the flat code's register chain, at
+# the net that carries the low bit into flat_code[12], and holds when the code's other bits and
+# the reciprocal's zero flag are all 0. The summary's floor sits at the input of flat_value_4,
+# whose other inputs must all be 0, so that the compares and the sum behind the register keep
+# their timing.
 POINTS = {
     "flat_code": {
         "source": "tone.flat_code[11][0]",
@@ -22,11 +24,10 @@ POINTS = {
         "registers": ["tone.flat_code[12]"],
     },
     "flat_term": {
-        "source": "tone.flat_value_4[0]",
+        "input": "tone.flat_value_4[0]",
         "upper": [f"tone.flat_value_4[{bit}]" for bit in range(1, 24)],
-        "zero": "tone.reciprocal.zero_3",
-        "registers": ["tone.flat_max_value", "tone.flat_min_value", "tone.flat_total"],
-        "carry": "tone.flat_total[0]",
+        "zero": "tone.reciprocal.zero_2",
+        "registers": ["tone.flat_value_4"],
     },
 }
 
@@ -37,6 +38,8 @@ OR_TYPE = "OR2x2"
 OR_AND_TYPE = "OA21x2"
 OR_NAND_TYPE = "OAI21x1"
 NOR_TYPE = "NOR2x1"
+NOR_TYPES = {4: "NOR4xp75", 3: "NOR3x1", 2: "NOR2x1"}
+OR_OF_ANDS_TYPE = "AO22x1"
 INVERTER_TYPE = "INVx1"
 PIN_NAMES = ["A", "B", "C", "D"]
 
@@ -127,6 +130,17 @@ class Patch:
         half = (len(nets) + 1) // 2
         return [self.none_of(nets[:half]), self.none_of(nets[half:])]
 
+    def floor_input(self, point, inputs, clear):
+        """The register's low input with the floor ORed in, where the other inputs must all be 0
+        and the clear nets all 1: NORs of the inputs, two ANDs, and an AO22 whose second pair
+        both take the low input."""
+        nets = [self.cell(NOR_TYPES[len(group)], group) if len(group) > 1 else self.cell(INVERTER_TYPE, group)
+                for group in (inputs[index:index + 4] for index in range(0, len(inputs), 4))] + clear
+        half = (len(nets) + 1) // 2
+        ands = [group[0] if len(group) == 1 else self.cell(AND_TYPES[len(group)], group)
+                for group in (nets[:half], nets[half:])]
+        return self.cell(OR_OF_ANDS_TYPE, {"A1": ands[0], "A2": ands[1], "B1": point, "B2": point})
+
     def floor_complement(self, point, no_floor):
         """The complement of the floored value from the complement of the value."""
         return self.cell(OR_AND_TYPE, {"A1": no_floor[0], "A2": no_floor[1], "B": point})
@@ -156,6 +170,16 @@ class Patch:
             netlist.cells[name] = (master, dict(pins))
             netlist.driver[pins["Y"]] = (name, "Y")
             netlist.cell_inputs[name] = [(pin, net) for pin, net in pins.items() if pin != "Y"]
+
+
+def register_input(design, register):
+    """The net at the data input of a register bit."""
+    if register not in design.registers:
+        raise SystemExit(f"FAIL the netlist has no register {register}")
+    net = design.netlist.cells[design.registers[register]][1].get("D")
+    if net is None:
+        raise SystemExit(f"FAIL register {register} has no data input")
+    return net
 
 
 def load_map(netlist):
@@ -281,6 +305,12 @@ def main():
                 if net is not None and (old.netlist.driver.get(net) == (cell, pin) or old.leaf(net)):
                     nets.add(net)
         print(f"metal_points: {name}: {len(targets)} register inputs, {len(cells)} cells in their fan-in", flush=True)
+
+        # A register's own input needs no search, and the endpoint proof below covers it
+        if "input" in point:
+            found[name] = (register_input(old, point["input"]), False)
+            print(f"  {name}: {found[name][0]}, the input of {point['input']}", flush=True)
+            continue
         term = old.state(point["source"])
         source, _ = old.output(point["source"])
         found[name] = find_point(old, loads, name, term, nets, args.prove, args.work, source, targets)
@@ -303,11 +333,15 @@ def main():
     for name, point in POINTS.items():
         net, complement = found[name]
         clear = []
-        for register in point["upper"] + [point["zero"]]:
+        for register in ([] if "input" in point else point["upper"]) + [point["zero"]]:
             register_net, register_complement = old.output(register)
             clear.append(register_net if register_complement else patch.cell(INVERTER_TYPE, [register_net]))
         moves = []
-        if not complement:
+        if "input" in point:
+            inputs = [register_input(old, register) for register in point["upper"]]
+            cell = old.registers[point["input"]]
+            moves.append((net, patch.floor_input(net, inputs, clear), ([(cell, "D")], [])))
+        elif not complement:
             moves.append((net, patch.floor(net, clear), functional_loads(old.netlist, loads, net, scan_ports)))
         else:
             no_floor = patch.no_floor(clear)

@@ -20,7 +20,8 @@ def invert_first_leaf(expression):
 class Fault:
     """One bad input and the message that must stop the script."""
 
-    def __init__(self, name, expected, label=None, golden=None, steps=None, swap=None, kit_drop=None, clusters=None):
+    def __init__(self, name, expected, label=None, golden=None, steps=None, swap=None, kit_drop=None, clusters=None,
+                 zero=None):
         self.name = name
         self.expected = expected
         self.label = label
@@ -29,6 +30,7 @@ class Fault:
         self.swap = swap
         self.kit_drop = kit_drop
         self.clusters = clusters
+        self.zero = zero
         self.applied = 0
 
 
@@ -74,6 +76,13 @@ def run_case(fault, arguments, work):
         fault.applied += kit.count(fault.kit_drop)
         extra = ["--kit", str(bad_kit)]
 
+    # Take another stage's zero flag for one point
+    points = metal_points.POINTS
+    if fault.zero:
+        metal_points.POINTS = {name: dict(point) for name, point in points.items()}
+        metal_points.POINTS[fault.zero[0]]["zero"] = fault.zero[1]
+        fault.applied += 1
+
     (work / f"{fault.name}.tcl").unlink(missing_ok=True)
     eco_points.prove = faulty_prove
     metal_points.Patch.cell = faulty_cell
@@ -93,6 +102,7 @@ def run_case(fault, arguments, work):
         eco_points.prove = prove
         metal_points.Patch.cell = cell
         metal_points.spare_totals = totals
+        metal_points.POINTS = points
     (work / f"{fault.name}.log").write_text(output.getvalue())
     return status, output.getvalue()
 
@@ -104,20 +114,22 @@ def main():
     work = pathlib.Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
 
-    points = [name + part for name, point in metal_points.POINTS.items()
+    points = [name + part for name, point in metal_points.POINTS.items() if "input" not in point
               for part in ([""] + (["_carry", "_addend"] if "carry" in point else []))]
     faults = [Fault(f"point_{name}", f"FAIL no net of the layout is proven equal to {name} ",
                     label=f"point_{name}", golden=invert_first_leaf) for name in points]
     differs = "FAIL the patched layout netlist differs from the new netlist"
     faults.append(Fault("endpoints_or_as_and", differs, swap=("OR2x2", "AND2x2")))
-    faults.append(Fault("endpoints_nand_as_and", differs, swap=("NAND3x1", "AND3x2")))
-    faults.append(Fault("endpoints_oai_as_aoi", differs, swap=("OAI21x1", "AOI21x1")))
+    faults.append(Fault("endpoints_nor_as_nand", differs, swap=("NOR4xp75", "NAND4xp75")))
+    faults.append(Fault("endpoints_ao_as_aoi", differs, swap=("AO22x1", "AOI22x1")))
+    faults.append(Fault("endpoints_term_zero_late", differs, zero=("flat_term", "tone.reciprocal.zero_3")))
+    faults.append(Fault("endpoints_code_zero_early", differs, zero=("flat_code", "tone.reciprocal.zero_9")))
     # Each point is one register bit, which the equivalence tool proves without search, so only
     # the endpoint proof can be starved of its budget
     faults.append(Fault("endpoints_no_answer", "FAIL the proof endpoints ended without an answer",
                         label="endpoints", steps=1))
-    faults.append(Fault("kit_without_nand4", "FAIL the spare kit in ", kit_drop="NAND4xp75_ASAP7_75t_L"))
-    faults.append(Fault("one_cluster", "FAIL the fix needs 8 AND4x1_ASAP7_75t_L cells, more than the 4 that",
+    faults.append(Fault("kit_without_nor4", "FAIL the spare kit in ", kit_drop="NOR4xp75_ASAP7_75t_L"))
+    faults.append(Fault("one_cluster", "FAIL the fix needs 5 NOR4xp75_ASAP7_75t_L cells, more than the 1 that",
                         clusters=1))
 
     # run each case and keep those that did not stop as expected
