@@ -317,8 +317,14 @@ eco-views: eco-spares
 
 metal-views: private LAYOUT_THREADS = 2
 metal-views: private BUILD_DIR := $(METAL_DIR)
-metal-views: metal-layout
+metal-views: metal-layout eco-views
 	$(call write_views,metal-views,$(METAL_DIR)/metal-layout.key,14_metal,$(METAL_SIGNOFF_OUT),$(METAL_VIEWS_RUN))
+	@if cmp -s $(METAL_DIR)/views/$(DESIGN).lef $(ECO_DIR)/views/$(DESIGN).lef; then \
+		echo "metal-views: the abstract equals release 1.2's"; \
+	else \
+		diff $(ECO_DIR)/views/$(DESIGN).lef $(METAL_DIR)/views/$(DESIGN).lef | head -20; \
+		echo "metal-views: the abstract differs from release 1.2's"; exit 1; \
+	fi
 
 # Write the integration notes' tables, the README's layout picture and the IR maps from the
 # views of release 1.3, and release 1.2's beside them with the suffix _1.2. A views stage's key
