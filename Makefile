@@ -526,12 +526,9 @@ metal-bench: metal-rtl
 	signoff run $(METAL_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only design,bench --out $(METAL_SIGNOFF_OUT)-bench
 
 # Layout of the fix on release 1.2's final database: each patch cell takes a free spare of its
-# master, and only the changed nets are routed, below the held layers. METAL_RELEASE_DIR names
-# the build that holds 13_spares, and METAL_PATCH the patch. The stage copies the start into
-# release/, where the sign-off configuration reads it, so that a new run of eco-spares leaves
-# it alone.
-METAL_RELEASE_DIR ?= $(ECO_DIR)
-METAL_PATCH ?= eco/metal_patch.tcl
+# master, and only the changed nets are routed, below the held layers. The stage copies the
+# start from METAL_RELEASE_DIR into release/, where the sign-off configuration reads it, so that
+# a new run of eco-spares leaves it alone, and reads the patch that METAL_PATCH names.
 METAL_START_FILES = $(foreach type,odb def v gds,$(METAL_RELEASE_DIR)/13_spares.$(type))
 METAL_LAYOUT_FILES := flow/eco_metal.tcl flow/eco_metal_route.tcl flow/eco_metal_finish.tcl flow/metal_timing.tcl \
 	flow/def_splice.py flow/gds_merge.py flow/settings/metal.tcl flow/settings/spares.tcl flow/settings/route.tcl \

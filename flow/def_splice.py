@@ -106,6 +106,7 @@ for name, kind in sorted(changed.items()):
     if branch:
         # A branch keeps the net's wiring and adds the routed elements, which join its new pins
         # to the anchor pin
+        new_pins = [pin for pin in new_pins if not pin.startswith("PIN ")]
         if not set(new_pins) <= set(old_pins):
             stop(f"branch {name} connects pins that the net lacks")
         if not old_elements:

@@ -499,10 +499,10 @@ proc pin_boxes {iterm} {
 # the rest would still touch a lost pin, would not join the kept pins, or holds a wire that the
 # encoder cannot give back exactly, and when fewer than two of the pins stay.
 proc prune_wire {net lost_pins new_pins} {
-    global block
+    global block metal_held_layers route_metals
     set pieces [wire_pieces $net]
     if {![llength $pieces]} {
-        return 0
+        return {}
     }
     set kept_pins {}
     foreach iterm [$net getITerms] {
@@ -510,8 +510,11 @@ proc prune_wire {net lost_pins new_pins} {
             lappend kept_pins [pin_boxes $iterm]
         }
     }
-    if {[llength $kept_pins] < 2} {
-        return 0
+    set held [lmap piece $pieces {
+        expr {[llength [lmap box [lindex $piece 1] {expr {[lindex $box 0] in $metal_held_layers ? 1 : [continue]}}]] > 0}
+    }]
+    if {[llength $kept_pins] < 2 && 1 ni $held} {
+        return {}
     }
     set lost_boxes [concat {*}[lmap pin $lost_pins {pin_boxes [[$block findInst [lindex $pin 0]] findITerm [lindex $pin 1]]}]]
 
@@ -527,6 +530,9 @@ proc prune_wire {net lost_pins new_pins} {
                 lset terminal $i 1
             }
         }
+        if {[lindex $held $i]} {
+            lset terminal $i 1
+        }
         for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
             if {[lindex $pieces $j 0] ne "patch" && [touching $boxes [lindex $pieces $j 1]]} {
                 lset links $i [concat [lindex $links $i] $j]
@@ -535,8 +541,9 @@ proc prune_wire {net lost_pins new_pins} {
         }
     }
 
-    # Drop dead ends until each one left ends on a kept pin. A piece whose neighbours touch each
-    # other, such as a via where two wires of a layer meet, joins nothing and goes as well.
+    # Drop dead ends until each one left ends on a kept pin. A via whose neighbours touch each
+    # other, such as one where two wires of a layer meet, joins nothing and goes as well. A
+    # short wire between two vias stays, although their metal touches.
     set alive [lmap piece $pieces {expr {[lindex $piece 0] ne "patch"}}]
     set changed 1
     while {$changed} {
@@ -544,7 +551,7 @@ proc prune_wire {net lost_pins new_pins} {
         for {set i 0} {$i < $count} {incr i} {
             if {![lindex $alive $i] || [lindex $terminal $i]} continue
             set neighbours [lmap j [lindex $links $i] {expr {[lindex $alive $j] ? $j : [continue]}}]
-            set joined 1
+            set joined [expr {[llength $neighbours] <= 1 || [lindex $pieces $i 0] eq "via"}]
             foreach j $neighbours {
                 foreach k $neighbours {
                     if {$j < $k && $k ni [lindex $links $j]} {
@@ -576,7 +583,7 @@ proc prune_wire {net lost_pins new_pins} {
     }
     foreach i $kept {
         if {[touching [lindex $pieces $i 1] $lost_boxes 1]} {
-            return 0
+            return {}
         }
     }
     set reached {}
@@ -600,7 +607,35 @@ proc prune_wire {net lost_pins new_pins} {
             }
         }
         if {!$joined} {
-            return 0
+            return {}
+        }
+    }
+    foreach i $kept {
+        if {[lindex $pieces $i 0] ne "patch" && $i ni $reached} {
+            return {}
+        }
+    }
+
+    # Note each held piece that the cut leaves as a dead end, by its shape on the highest
+    # routing layer below the held ones, where a branch can join it
+    set ends {}
+    foreach i $kept {
+        if {![lindex $held $i] || [lindex $pieces $i 0] eq "patch"} continue
+        set degree 0
+        foreach j [lindex $links $i] {
+            incr degree [lindex $alive $j]
+        }
+        set on_pin 0
+        foreach pin $kept_pins {
+            if {[touching [lindex $pieces $i 1] $pin 1]} {
+                set on_pin 1
+            }
+        }
+        if {$degree > 1 || $on_pin} continue
+        foreach box [lindex $pieces $i 1] {
+            if {[lindex $box 0] in $route_metals} {
+                lappend ends $box
+            }
         }
     }
 
@@ -612,11 +647,11 @@ proc prune_wire {net lost_pins new_pins} {
         lassign [lindex $boxes 0] layer x1 y1 x2 y2
         set width [[lindex $pieces $i 2] getWidth]
         if {min($x2 - $x1, $y2 - $y1) != $width || $x2 - $x1 == $y2 - $y1} {
-            return 0
+            return {}
         }
     }
     write_pieces $net [lmap i $kept {lindex $pieces $i}]
-    return 1
+    return [list cut $ends]
 }
 
 # Give a net a wire of the pieces given, in place of any that it has
@@ -678,6 +713,11 @@ proc wire_layers {net} {
 # Sort the changed nets. A new net is routed. A net that loses pins is cut back from them, or
 # routed again whole where that cannot be done cleanly. A net that gains pins and has wires on
 # a held layer keeps its wires, and its new pins are joined to them as a branch.
+lassign [lmap layer [split $metal_route_layers -] {string range $layer 1 end}] low high
+set route_metals {}
+for {set level $low} {$level <= $high} {incr level} {
+    lappend route_metals M$level
+}
 set routed [lsort $new_nets]
 set pruned {}
 set held_moves {}
@@ -698,11 +738,19 @@ foreach move $metal_moves {
     }
 }
 
+set cut_ends [dict create]
 foreach name [lsort [dict keys $lost]] {
     set net [$block findNet $name]
     set before [wire_layers $net]
-    if {[prune_wire $net [dict get $lost $name] [expr {[dict exists $gained $name] ? [dict get $gained $name] : {}}]]} {
+    set cut [prune_wire $net [dict get $lost $name] [expr {[dict exists $gained $name] ? [dict get $gained $name] : {}}]]
+    if {[llength $cut]} {
         lappend pruned $name
+        if {[llength [lindex $cut 1]]} {
+            dict set cut_ends $name [lindex $cut 1]
+            if {![dict exists $gained $name]} {
+                puts "Metal: $name keeps a dead end on a held layer, since it gains no pin to join it"
+            }
+        }
         continue
     }
     set held [lmap layer $before {expr {$layer in $metal_branch_layers ? $layer : [continue]}}]
@@ -785,6 +833,7 @@ set channel [open $build/14_metal_nets.tcl w]
 puts $channel "# Nets of the patch for the routing session (generated by flow/eco_metal.tcl)"
 puts $channel [list set metal_routed $routed]
 puts $channel [list set metal_branches $branches]
+puts $channel [list set metal_cut_ends $cut_ends]
 puts $channel [list set metal_spares $spares]
 puts $channel [list set metal_released_slacks $extracted_slacks]
 close $channel

@@ -102,11 +102,34 @@ proc pin_term {pin} {
 }
 dict for {name pins} $metal_branches {
     set branch [odb::dbNet_create $block ${name}$metal_branch_suffix]
-    foreach pin [concat [lrange [dict get $anchors $name] 0 0] $pins] {
+    foreach pin $pins {
         set iterm [pin_term $pin]
         $iterm disconnect
         $iterm connect $branch
     }
+
+    # Join the branch to the dead end that cutting the net left on a held layer, through a pin
+    # on its shape below the held layers, which the held net gives up here. Otherwise join it
+    # to the anchor pin.
+    if {[dict exists $metal_cut_ends $name]} {
+        lassign [lindex [dict get $metal_cut_ends $name] 0] layer x1 y1 x2 y2
+        set term [odb::dbBTerm_create $branch ${name}$metal_branch_suffix]
+        set shape [odb::dbBPin_create $term]
+        odb::dbBox_create $shape [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2
+        $shape setPlacementStatus FIRM
+        foreach swire [[$block findNet $name] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box xMin] < $x2 && $x1 < [$box xMax] && [$box yMin] < $y2 && $y1 < [$box yMax]} {
+                    odb::dbSBox_destroy $box
+                }
+            }
+        }
+        dict set anchors $name {}
+        continue
+    }
+    set iterm [pin_term [lindex [dict get $anchors $name] 0]]
+    $iterm disconnect
+    $iterm connect $branch
 }
 puts "Metal: $held nets held with $shapes shapes, [llength $metal_routed] nets routed whole and [dict size $metal_branches] branched"
 
