@@ -421,6 +421,70 @@ foreach entry $metal_cells {
 }
 puts "Metal: $swapped groups of inputs swapped"
 
+# Write the patch's connections as they now stand
+set metal_cells [lmap entry $metal_cells {
+    set inst [lindex [dict get $taken [lindex $entry 0]] 0]
+    lreplace $entry 2 2 [concat {*}[lmap {pin net_name} [lindex $entry 2] {list $pin [[[$inst findITerm $pin] getNet] getName]}]]
+}]
+
+# Drive a patch input that lies far from every pin of its released net through a spare
+# buffer near that net, so that the register or gate that drives the net does not carry the
+# long wire (the zero flag's register missed the slew limit by 36 ps without it)
+set buffered 0
+foreach entry $metal_cells {
+    lassign $entry name master connections
+    set inst [lindex [dict get $taken $name] 0]
+    foreach {pin net_name} $connections {
+        if {$net_name in $new_nets || [[$inst findITerm $pin] isOutputSignal]} continue
+        set net [$block findNet $net_name]
+        set points {}
+        foreach iterm [$net getITerms] {
+            if {![string match ${spare_prefix}* [[$iterm getInst] getName]]} {
+                lappend points [centre $iterm]
+            }
+        }
+        set far [distance [centre [$inst findITerm $pin]] $points]
+        if {$far <= $metal_buffer_distance * $dbu} continue
+
+        # Take the free buffer nearest to the net's own pins, the first master of the list
+        # where a cluster holds several
+        set chosen {}
+        foreach buffer_master $metal_buffer_masters {
+            if {![dict exists $free $buffer_master]} continue
+            foreach spare [dict get $free $buffer_master] {
+                set length [distance [centre $spare] $points]
+                if {$chosen eq "" || $length < [lindex $chosen 1] - $metal_buffer_cluster * $dbu} {
+                    set chosen [list $spare $length $buffer_master]
+                }
+            }
+        }
+        if {$chosen eq ""} {
+            error "metal: no spare buffer is left for $name/$pin"
+        }
+        lassign $chosen spare length buffer_master
+        set buffer_name metal_buffer_$buffered
+        set buffer_net metal_buffer_net_$buffered
+        if {[$block findNet $buffer_net] ne "NULL"} {
+            error "metal: the layout already has a net $buffer_net"
+        }
+        set buffer_entry [list $buffer_name $buffer_master [list A $net_name Y $buffer_net]]
+        attach $buffer_entry $spare
+        lappend new_nets $buffer_net
+        dict set taken $buffer_name [list $spare $length]
+        dict set free $buffer_master [lsearch -all -inline -not -exact [dict get $free $buffer_master] $spare]
+        set iterm [$inst findITerm $pin]
+        $iterm disconnect
+        $iterm connect [$block findNet $buffer_net]
+        set index [lsearch -index 0 $metal_cells $name]
+        lset metal_cells $index 2 [dict replace $connections $pin $buffer_net]
+        lappend metal_cells $buffer_entry
+        incr buffered
+        puts [format "Metal: %s/%s lies %.1f um from %s, so %s (%s) drives it" $name $pin [expr {$far / double($dbu)}] \
+            $net_name [$spare getName] $buffer_master]
+    }
+}
+puts "Metal: $buffered spare buffers taken for far inputs"
+
 # Note the pins that each tie net loses to the spares finally taken
 dict for {key net} $origin {
     dict lappend lost [$net getName] $key

@@ -11,6 +11,13 @@ set metal_swap_groups {
     {^(AO|AOI|OA|OAI)21}              {{A1 A2}}
 }
 
+# A patch input farther than this from every pin of its released net, in um, is driven
+# through a spare buffer near the net. The buffer is the first of these masters that the
+# nearest cluster has free, where clusters lie within the given distance, in um.
+set metal_buffer_distance 40.0
+set metal_buffer_masters {BUFx3_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+set metal_buffer_cluster 5.0
+
 # Layers whose every wire and via must stay as released, the power grid and the clock trunks
 # included. The masks of these layers carry over from release 1.2 unchanged.
 set metal_held_layers {M5 M6 M7 M8 M9 V4 V5 V6 V7 V8}
