@@ -493,3 +493,13 @@ sign-off command writes it (``make signoff SIGNOFF_FLAGS=--record``), and its
      -
      -
      - flat-floor-points.rst
+   * - Release 1.3 metal-only layout, frozen and slack checks
+     - 7b79956 on release 1.2's final layout
+     - ``make metal-layout``, ``make metal-masks``; sign-off ``--only frozen,slack``
+     - +31.1
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 10,083
+     - metal-route.rst
