@@ -249,7 +249,7 @@ signoff: eco
 	else \
 		echo "signoff: the ECO layout or its spares failed, so $(ECO_SIGNOFF_CONFIG) was not run"; status=1; \
 	fi; \
-	if $(MAKE) metal-layout; then \
+	if $(MAKE) metal-masks; then \
 		$(call signoff_run,$(METAL_SIGNOFF_CONFIG),$(METAL_SIGNOFF_OUT),$(METAL_DIR),\
 			BUILD_DIR=$(METAL_DIR) CHECK_STAGE= CHECK_CTS_STAGE= CHECK_RTL=$(METAL_DIR)/rtl \
 			CHECK_NETLIST=$(METAL_DIR)/14_metal.v CHECK_DEF=$(METAL_DIR)/14_metal.def CTS_DEF=$(METAL_DIR)/14_metal.def \
@@ -263,7 +263,7 @@ signoff: eco
 
 # Release 1.3's whole sign-off run and own checks alone, on the fix's layout
 .PHONY: metal-signoff
-metal-signoff: metal-layout
+metal-signoff: metal-masks
 	@status=0; \
 	$(call signoff_run,$(METAL_SIGNOFF_CONFIG),$(METAL_SIGNOFF_OUT),$(METAL_DIR),\
 		BUILD_DIR=$(METAL_DIR) CHECK_STAGE= CHECK_CTS_STAGE= CHECK_RTL=$(METAL_DIR)/rtl \
@@ -545,7 +545,7 @@ METAL_LAYER_NAMES = $(shell echo 'source flow/platform.tcl; puts $$platform_dir/
 
 .PHONY: metal-layout metal-masks
 metal-layout: private BUILD_DIR := $(METAL_DIR)
-metal-layout:
+metal-layout: metal-points
 	@for file in $(METAL_START_FILES) $(METAL_PATCH); do \
 		test -s $$file || { echo "metal-layout: $$file is missing"; exit 1; }; \
 	done
