@@ -484,6 +484,12 @@ def ltf_estimates(i, q, config):
     return tones * np.where(config.roles[:config.size] & 3 == 3, -1, 1)
 
 
+def ltf_exponent(i, q, config):
+    packet = model.Packet(np.asarray(i, dtype=np.int64), np.asarray(q, dtype=np.int64))
+    samples, _, log2_size = model.replay_ltf(packet, config, config.freq_offset, model.FIXED)
+    return model.fft(samples, log2_size).exponent
+
+
 def trim_ltf(name, i, q, config, aims, seed):
     """Nudge single LTF samples by one derotator step until every aimed estimate is exact.
 
@@ -514,6 +520,62 @@ def trim_ltf(name, i, q, config, aims, seed):
             (i, q), best = nudged, score
     raise CaseError(f"{name}: the LTF trim left the estimates {best} LSB from their aims"
                     f" after {TRIM_TRIALS} trials")
+
+
+STEER_TRIALS = 4000
+STEER_CHOICES = 48
+STEER_SCALES = (1, -1, 4, -4)
+
+
+def steer_ltf(name, i, q, config, aims, slack, seed, step=TRIM_STEP):
+    """Nudge LTF samples until every aimed estimate lies within its slack of the aim.
+
+    Random nudges, as trim_ltf makes them, need thousands of trials for ten tones. Here each
+    trial tries the nudges that a linear view of the transform expects to help most. A nudge of
+    one sample moves tone k by the same amount turned by W^(nk), so the effect of every nudge
+    follows from two measured at the first sample. The FFT's rounding still decides the last
+    LSB, so a nudge is kept only when the model's estimates move no further from their aims.
+    """
+    tones = np.array([tone for tone, _ in aims])
+    goal = np.array([value for _, value in aims], dtype=np.complex128)
+    allowed = np.asarray(slack, dtype=np.float64)
+    first, length = config.ltf_start, config.ltf_length
+
+    def cost(error):
+        return np.sum(np.maximum(np.abs(error.real) + np.abs(error.imag) - allowed, 0), axis=-1)
+
+    # measure the effect of a large nudge of I and of Q at the first LTF sample
+    base = ltf_estimates(i, q, config)[tones]
+    probe = 64 * step
+    effects = []
+    for part in range(2):
+        nudged = [i.copy(), q.copy()]
+        nudged[part][first] += probe
+        effects.append((ltf_estimates(*nudged, config)[tones] - base) * step / probe)
+    turn = np.exp(-2j * np.pi * np.outer(np.arange(length), tones) / config.size)
+    moves = np.concatenate([scale * effects[part] * turn for scale in STEER_SCALES for part in range(2)])
+
+    rng = np.random.default_rng(seed)
+    error = ltf_estimates(i, q, config)[tones] - goal
+    best = cost(error)
+    for trial in range(STEER_TRIALS):
+        if best == 0:
+            return i, q, trial
+        predicted = cost(error[None, :] + moves)
+        ranked = np.argsort(predicted + rng.random(len(moves)) * 0.5)[:STEER_CHOICES]
+        choice = int(ranked[rng.integers(len(ranked))])
+        sample = first + choice % length
+        part = (choice // length) % 2
+        nudged = [i.copy(), q.copy()]
+        nudged[part][sample] += STEER_SCALES[choice // (2 * length)] * step
+        if not -FULL_SCALE - 1 <= nudged[part][sample] <= FULL_SCALE:
+            continue
+        trial_error = ltf_estimates(*nudged, config)[tones] - goal
+        score = cost(trial_error)
+        if score <= best:
+            (i, q), best, error = nudged, score, trial_error
+    raise CaseError(f"{name}: the LTF steering left the estimates {best:.0f} LSB beyond their slack"
+                    f" after {STEER_TRIALS} trials")
 
 
 def lsb_text(value):
@@ -574,6 +636,176 @@ def case_small_estimates():
         check_small(name, analyzer.store, tone, aim)
     return Case(name, "20 MHz 256-QAM, 2x LTF, estimates of 2 to 4 LSB on each axis and sign, beside a dead "
                 "tone and a pilot", stream, [config], store=True, notes=notes)
+
+
+# Flatness floor of release 1.3. Store flat 0 and a summary term of 0 mean |2H|^2 under 2048 and
+# 512 (|H| under 22.6 and 11.3 LSB) before the floor.
+FLAT_STORE_LIMIT = 2048
+FLAT_SUMMARY_LIMIT = 512
+
+
+def floor_views(stream, config):
+    """Store, LTF sweep and summary of the packet as release 1.2 and release 1.3 give them."""
+    views = {}
+    for release, options in (("1.2", model.ECO), ("1.3", model.METAL)):
+        analyzer = model.Analyzer(options)
+        results = analyzer.run(stream.beats(), [config])
+        views[release] = (analyzer.store, results[-1].passes[-1].ltf, results[-1].words)
+    return views
+
+
+def floor_problem(condition, tone, config, views):
+    """Describe how a tone misses its condition, or return None when the model shows it."""
+    size = config.size
+    roles = config.roles[:size]
+    old_store, old_ltf, _ = views["1.2"]
+    store, ltf, _ = views["1.3"]
+    doubled = ltf.doubled
+    value = complex(doubled[tone])
+    power = int(round(value.real ** 2 + value.imag ** 2))
+    flat = int(store.flat[tone])
+    term = int(ltf.flat_terms[tone])
+    old_flat = int(old_store.flat[tone])
+    old_term = int(old_ltf.flat_terms[tone])
+    coef = (int(store.coef_re[tone]), int(store.coef_im[tone]), int(store.coef_exp[tone]))
+    lower = complex(doubled[(tone - 1) % size])
+    upper = complex(doubled[(tone + 1) % size])
+    found = f"2H {lsb_text(value)}, flat {old_flat} then {flat}, summary term {old_term} then {term}"
+    if roles[tone] & 3 not in (1, 3):
+        return f"not populated ({found})"
+
+    # an estimate of exactly 0 keeps flat 0 and a zero coefficient
+    if condition in ("dead", "lonely", "cancel"):
+        if value != 0 or flat or term or any(coef):
+            return f"does not read as a zero estimate ({found})"
+        if condition == "lonely" and (tone % 2 == 0 or (lower != 0 and not roles[tone] & model.ROLE_USER_START)
+                                      or (upper != 0 and not roles[(tone + 1) % size] & model.ROLE_USER_START)):
+            return f"has a usable neighbor (2H {lsb_text(lower)} below, {lsb_text(upper)} above)"
+        if condition == "cancel" and (tone % 2 == 0 or lower == 0 or upper == 0 or lower + upper != 0):
+            return f"does not average two cancelling neighbors (2H {lsb_text(lower)} and {lsb_text(upper)})"
+        return None
+
+    # every other condition is a weak, nonzero estimate that the floor lifts
+    if value == 0 or power >= FLAT_STORE_LIMIT or old_flat != 0 or flat != 1:
+        return f"is not a weak estimate lifted to flat 1 ({found})"
+    if term != max(old_term, 1) or (old_term == 0) != (power < FLAT_SUMMARY_LIMIT):
+        return f"summary term does not follow the floor ({found})"
+    checks = {
+        "small": power < FLAT_SUMMARY_LIMIT,
+        "mid": power >= FLAT_SUMMARY_LIMIT,
+        "one": power == 4 and (value.real == 0 or value.imag == 0),
+        "half": tone % 2 == 1 and power == 1 and lower != 0 and upper != 0,
+        "pilot": bool(roles[tone] & model.ROLE_PILOT),
+        "start": bool(roles[tone] & model.ROLE_USER_START),
+    }
+    return None if checks[condition] else f"does not show condition {condition} ({found})"
+
+
+FLOOR_TITLES = {
+    "dead": "dead tone", "lonely": "odd tone without a usable neighbor", "cancel": "odd tone between cancelling neighbors",
+    "small": "under 11.3 LSB", "mid": "between 11.3 and 22.6 LSB", "one": "exactly 1 LSB",
+    "half": "odd tone interpolated to 0.5 LSB", "pilot": "weak pilot", "start": "weak user start",
+}
+
+
+def floor_case(name, title, layout, ltf_2x, aims, conditions, symbols, seed, qam=4, step=TRIM_STEP,
+               data_fades=(), every_tone_weak=False):
+    """A packet whose aimed estimates show each floor condition in the model, or a CaseError.
+
+    aims holds (signed tone, H in LSB, slack), conditions (signed tone, condition), and data_fades
+    (signed odd tone, H) for odd tones whose data must be faded as their interpolated estimate.
+    """
+    channel = Channel(tilt_db=1.0, delay=0.3, phase_deg=20.0)
+    plain = Waveform(layout, qam_levels=qam, symbols=symbols, ltf_2x=ltf_2x, polarity=polarity_bits(seed), seed=seed,
+                     channels=(channel,))
+    config = wave_config(plain)
+    size = plain.size
+
+    # find each tone's gain from channel to estimate on the unfaded packet
+    estimate = ltf_estimates(*synthesize(plain), config)
+    gain = estimate / channel.response(signed_tone(size), size)
+    carrier = (lambda tone: tone - tone % 2) if ltf_2x else (lambda tone: tone)
+
+    # Fade the aimed tones in the LTF and the data, then trim the LTF. Fading every tone lowers the
+    # LTF's block exponent, which scales the estimates, so the fades are set again at the new one.
+    targets = [(tone % size, value) for tone, value, _ in aims]
+    fades = targets + [(tone % size, value) for tone, value in data_fades]
+    exponent = ltf_exponent(*synthesize(plain), config)
+    for attempt in range(3):
+        wave = dataclasses.replace(plain, faded=tuple((tone, complex(value / gain[carrier(tone)])) for tone, value in fades))
+        i, q = synthesize(wave)
+        faded_exponent = ltf_exponent(i, q, config)
+        if faded_exponent == exponent:
+            break
+        gain *= 2.0 ** (exponent - faded_exponent)
+        exponent = faded_exponent
+    trimmed_i, trimmed_q, trials = steer_ltf(name, i.copy(), q.copy(), config, targets,
+                                             [slack for _, _, slack in aims], seed=seed + 1, step=step)
+    nudged = np.count_nonzero(trimmed_i != i) + np.count_nonzero(trimmed_q != q)
+    stream = Stream()
+    stream.add(trimmed_i, trimmed_q)
+
+    # check every condition in the model of both releases
+    views = floor_views(stream, config)
+    problems = []
+    for tone, condition in conditions:
+        problem = floor_problem(condition, tone % size, config, views)
+        if problem:
+            problems.append(f"tone {tone} ({FLOOR_TITLES[condition]}) {problem}")
+    old_words, words = views["1.2"][2], views["1.3"][2]
+    if every_tone_weak:
+        populated = int(np.count_nonzero(np.isin(config.roles[:size] & 3, (1, 3))))
+        if old_words[9] != 0 or old_words[10] != 0 or words[9] != (1 << 32) | 1 or words[10] != populated:
+            problems.append(f"summary words 9 and 10 read {old_words[9]:#x} {old_words[10]} then {words[9]:#x}"
+                            f" {words[10]}, not every one of {populated} tones lifted to 1")
+    if problems:
+        raise CaseError(f"{name}: " + "; ".join(problems))
+
+    notes = [f"    LTF trim: {nudged} I or Q values moved in {trials} trials"]
+    doubled = views["1.3"][1].doubled
+    notes += [f"    tone {tone}: {FLOOR_TITLES[condition]}, 2H {lsb_text(doubled[tone % size])},"
+              f" flat {int(views['1.2'][0].flat[tone % size])} then {int(views['1.3'][0].flat[tone % size])}"
+              for tone, condition in conditions]
+    notes.append(f"    word 9 {old_words[9]:#018x} then {words[9]:#018x}, word 10 {old_words[10]} then {words[10]}")
+    return Case(name, title, stream, [config], store=True, notes=notes)
+
+
+def case_floor_ltf2x():
+    layout = single_user(8, 8, seed=700)
+    aims = [(30, 0, 0), (32, 0, 0), (56, 5 - 6j, 2), (-60, -13 + 9j, 3), (70, 1, 0), (84, 3, 0), (86, -2, 0),
+            (-30, 1200 + 400j, 0), (-28, -1200 - 400j, 0), (108, -8 + 6j, 2), (2, 4 - 9j, 2)]
+    conditions = [(30, "dead"), (31, "lonely"), (56, "small"), (-60, "mid"), (70, "one"), (85, "half"),
+                  (-29, "cancel"), (108, "pilot"), (2, "start")]
+    return floor_case("floor_ltf2x", "20 MHz 256-QAM, 2x LTF, every flatness floor condition of the odd and even tones",
+                      layout, True, aims, conditions, symbols=2, seed=740, data_fades=((85, 0.5),))
+
+
+def case_floor_ltf1x():
+    layout = single_user(8, 8, seed=700)
+    aims = [(-100, 0, 0), (56, 5 - 6j, 2), (-60, -13 + 9j, 3), (70, -1j, 0), (46, 6 + 8j, 2), (-122, -9 - 4j, 2)]
+    conditions = [(-100, "dead"), (56, "small"), (-60, "mid"), (70, "one"), (46, "pilot"), (-122, "start")]
+    return floor_case("floor_ltf1x", "20 MHz 256-QAM, 1x LTF, weak data tones, pilot and user start beside a dead tone",
+                      layout, False, aims, conditions, symbols=2, seed=751)
+
+
+def case_floor_4096():
+    layout = single_user(12, 32, seed=101)
+    aims = [(516, 0, 0), (600, 6 + 5j, 2), (-1096, 15 - 10j, 3), (700, 1, 0), (800, -1 + 2j, 0), (802, 2 - 2j, 0),
+            (-896, 1200 + 400j, 0), (-894, -1200 - 400j, 0), (950, -9 + 5j, 2), (1036, 8 + 7j, 2)]
+    conditions = [(516, "dead"), (515, "lonely"), (600, "small"), (-1096, "mid"), (700, "one"), (801, "half"),
+                  (-895, "cancel"), (950, "pilot"), (1036, "start")]
+    return floor_case("floor_4096", "320 MHz 256-QAM, 2x LTF, every flatness floor condition at 4,096 points",
+                      layout, True, aims, conditions, symbols=1, seed=760, data_fades=((801, 0.5),))
+
+
+def case_floor_weak():
+    layout = make_layout(8, [(-100, -93, 0), (30, 37, 0)], 0, seed=771)
+    tones = [tone for tone in range(-100, -92)] + [tone for tone in range(30, 38)]
+    aims = [(tone, complex(round(6 * math.cos(k * math.pi / 8)), round(6 * math.sin(k * math.pi / 8))), 2)
+            for k, tone in enumerate(tones)]
+    conditions = [(tone, "start" if tone in (-1000, 300) else "small") for tone in tones]
+    return floor_case("floor_weak", "20 MHz QPSK, 1x LTF, 16 populated tones, every estimate under 11.3 LSB",
+                      layout, False, aims, conditions, symbols=1, seed=770, qam=2, step=2, every_tone_weak=True)
 
 
 def case_weak_ltf():
@@ -769,6 +1001,9 @@ CASES += [case_dead_tone, case_dead_pilot, case_dead_ltf2x]
 
 # Cases of the ECO alone, written with --eco
 ECO_CASES = [case_small_estimates]
+
+# Cases of the flatness floor, written with --metal
+FLOOR_CASES = [case_floor_ltf2x, case_floor_ltf1x, case_floor_4096, case_floor_weak]
 
 
 # Files
@@ -1035,20 +1270,31 @@ def list_cases(makers, folder):
     print("5% plus 2 lsb of mantissa, image 5% of magnitude plus 1 lsb).")
     if ECO_CASES[0] in makers:
         print("The ECO's testbench compares the summary and store of small_estimates exactly.")
+    if FLOOR_CASES[0] in makers:
+        print("Release 1.3's testbench compares flat and words 9 and 10 of every case exactly, and the summary")
+        print("(but the cycle count of word 2) and store of the floor cases exactly.")
 
 
 def main():
     parser = argparse.ArgumentParser(description="Write the Potomac-VSA test cases.")
-    parser.add_argument("--out", type=pathlib.Path, help="case folder (tests/cases, or eco/cases with --eco)")
+    parser.add_argument("--out", type=pathlib.Path,
+                        help="case folder (tests/cases, eco/cases with --eco, eco/floor_cases with --metal)")
     parser.add_argument("--check", action="store_true", help="regenerate and compare with --out")
     parser.add_argument("--list", action="store_true", help="describe the cases")
-    parser.add_argument("--eco", action="store_true",
-                        help="model the release 1.1 ECO, which skips a dead even neighbor after a 2x LTF")
+    release = parser.add_mutually_exclusive_group()
+    release.add_argument("--eco", action="store_true",
+                         help="model the release 1.1 ECO, which skips a dead even neighbor after a 2x LTF")
+    release.add_argument("--metal", action="store_true",
+                         help="model release 1.3, the ECO with the flatness floor, and add the floor cases")
     args = parser.parse_args()
-    options = model.ECO if args.eco else model.FIXED
-    makers = CASES + ECO_CASES if args.eco else CASES
+    if args.metal:
+        options, makers, folder = model.METAL, CASES + ECO_CASES + FLOOR_CASES, "eco/floor_cases"
+    elif args.eco:
+        options, makers, folder = model.ECO, CASES + ECO_CASES, "eco/cases"
+    else:
+        options, makers, folder = model.FIXED, CASES, "tests/cases"
     if args.out is None:
-        args.out = pathlib.Path("eco/cases" if args.eco else "tests/cases")
+        args.out = pathlib.Path(folder)
 
     if args.list:
         list_cases(makers, args.out)

@@ -92,12 +92,17 @@ class Options:
     coef: str = "fixed"
     equalizer: str = "fixed"
     skip_dead_neighbor: bool = False
+    flat_floor: bool = False
 
 
 FIXED = Options()
 
 # Release 1.1 ECO, in which an interpolated tone skips an even neighbor whose estimate is 0
 ECO = Options(skip_dead_neighbor=True)
+
+# Release 1.3, the ECO with the flatness floor: a populated tone whose estimate is not exactly 0
+# reads at least 1 in the store's flat field and in its summary term
+METAL = Options(skip_dead_neighbor=True, flat_floor=True)
 
 
 # Configuration
@@ -466,6 +471,8 @@ class LtfResult:
     flat_max: int
     flat_min: int
     flat_sum: int
+    doubled: np.ndarray = None
+    flat_terms: np.ndarray = None
 
 
 def ltf_sweep(store, spectrum, config, options=FIXED):
@@ -513,6 +520,9 @@ def ltf_sweep(store, spectrum, config, options=FIXED):
     else:
         flat_store = np.where(estimate, uf10_encode(round_half_up(power4 / 4096)), 0)
         flat_summary = round_half_up(power4 / 1024).astype(np.int64)
+    if options.flat_floor:
+        flat_store = np.where(estimate & (flat_store == 0), 1, flat_store)
+        flat_summary = np.where(estimate & (flat_summary == 0), 1, flat_summary)
 
     # coefficients
     coef_re, coef_im, coef_exp = reciprocal(round_half_up(doubled.real).astype(np.int64),
@@ -537,7 +547,8 @@ def ltf_sweep(store, spectrum, config, options=FIXED):
     return LtfResult(int(np.count_nonzero(populated)),
                      int(values.max()) if values.size else 0,
                      int(values.min()) if values.size else 0,
-                     int(values.sum()))
+                     int(values.sum()),
+                     doubled, np.where(populated, flat_summary, 0))
 
 
 @dataclasses.dataclass
