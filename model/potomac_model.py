@@ -93,6 +93,7 @@ class Options:
     equalizer: str = "fixed"
     skip_dead_neighbor: bool = False
     flat_floor: bool = False
+    flat_single_rounding: bool = False
 
 
 FIXED = Options()
@@ -101,8 +102,10 @@ FIXED = Options()
 ECO = Options(skip_dead_neighbor=True)
 
 # Release 1.3, the ECO with the flatness floor: a populated tone whose estimate is not exactly 0
-# reads at least 1 in the store's flat field and in its summary term
-METAL = Options(skip_dead_neighbor=True, flat_floor=True)
+# reads at least 1 in the store's flat field and in its summary term. Its flat field is rounded
+# once, as the block encodes it, where the default rounds to an integer first and can land one
+# mantissa step off.
+METAL = Options(skip_dead_neighbor=True, flat_floor=True, flat_single_rounding=True)
 
 
 # Configuration
@@ -515,7 +518,10 @@ def ltf_sweep(store, spectrum, config, options=FIXED):
     power4 = doubled.real ** 2 + doubled.imag ** 2
     if options.fft == "fixed":
         power4 = power4.astype(np.int64)
-        flat_store = np.where(estimate, uf10_encode((power4 + 2048) >> 12), 0)
+        if options.flat_single_rounding:
+            flat_store = np.where(estimate, uf10_encode(power4, fraction=12), 0)
+        else:
+            flat_store = np.where(estimate, uf10_encode((power4 + 2048) >> 12), 0)
         flat_summary = (power4 + 512) >> 10
     else:
         flat_store = np.where(estimate, uf10_encode(round_half_up(power4 / 4096)), 0)
