@@ -430,7 +430,7 @@ clean:
 # Release 1.3, the flatness floor as a metal-only fix on release 1.2's final layout. The frozen
 # RTL and testbench take release 1.2's patches and the floor's, in a folder of their own.
 METAL_DIR := build/metal
-METAL_PATCHES := $(ECO_PATCHES) eco/flat_floor.patch
+METAL_PATCHES := $(ECO_PATCHES) eco/flat_floor.patch eco/flat_floor_bench.patch
 METAL_SIGNOFF_CONFIG := signoff/$(DESIGN)-metal.toml
 METAL_SIGNOFF_OUT := build/signoff/$(DESIGN)-metal
 METAL_RTL_FILES = $(sort $(wildcard $(METAL_DIR)/rtl/*.v))

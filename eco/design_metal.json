@@ -68,22 +68,22 @@
     ],
     "inc": [],
     "data": [
-      "eco/cases"
+      "eco/floor_cases"
     ],
-    "seconds": 13,
+    "seconds": 14,
     "plusargs": [
-      "+test=workload +cases=eco/cases",
-      "+test=floor +cases=eco/cases",
-      "+test=sizes +cases=eco/cases",
-      "+test=orders +cases=eco/cases",
-      "+test=ltf2x +cases=eco/cases",
-      "+test=impair +cases=eco/cases",
-      "+test=overflow +cases=eco/cases",
-      "+test=ahb +cases=eco/cases",
-      "+test=malformed +cases=eco/cases",
-      "+test=reset_core +cases=eco/cases",
-      "+test=reset_fabric +cases=eco/cases",
-      "+test=reset_fabric_slow +cases=eco/cases"
+      "+test=workload +cases=eco/floor_cases",
+      "+test=floor +cases=eco/floor_cases",
+      "+test=sizes +cases=eco/floor_cases",
+      "+test=orders +cases=eco/floor_cases",
+      "+test=ltf2x +cases=eco/floor_cases",
+      "+test=impair +cases=eco/floor_cases",
+      "+test=overflow +cases=eco/floor_cases",
+      "+test=ahb+malformed +cases=eco/floor_cases",
+      "+test=reset_core +cases=eco/floor_cases",
+      "+test=reset_fabric +cases=eco/floor_cases",
+      "+test=reset_fabric_slow +cases=eco/floor_cases",
+      "+test=flat_floor +cases=eco/floor_cases"
     ]
   },
   "spec": "doc/plan.rst",
