@@ -451,6 +451,17 @@ metal-synth: metal-rtl
 metal-bench: metal-rtl
 	signoff run $(METAL_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only design,bench --out $(METAL_SIGNOFF_OUT)-bench
 
+# Run the orders run of the fix's bench, which ends with small_estimates, on release 1.2's cases and
+# on the fix's. The first must fail on the floored fields alone and the second pass, so the sign-off
+# run's own verdict is left to the judging step.
+.PHONY: metal-bench-old-cases
+metal-bench-old-cases: metal-rtl
+	python3 scripts/metal_old_cases.py configure --design eco/design_metal.json --config $(METAL_SIGNOFF_CONFIG) \
+		--work $(METAL_DIR)/old_cases
+	-signoff run $(METAL_DIR)/old_cases/$(notdir $(METAL_SIGNOFF_CONFIG)) -j $(SIGNOFF_CORES) --only bench \
+		--out $(METAL_SIGNOFF_OUT)-old-cases
+	python3 scripts/metal_old_cases.py judge --bench $(METAL_SIGNOFF_OUT)-old-cases/bench
+
 
 # Two-butterfly derivative: release 1.2's function, the frozen RTL and testbench with the ECO's
 # patches, and the top's butterfly count at 2. It has its own build folder, settings file and
