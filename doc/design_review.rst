@@ -8,7 +8,8 @@ near misses came from working concrete cases through the plan before design
 work. Rows 13 to 16 came later from reading the plan against the requirements,
 and rows 17 to 24 from reading the signed-off design of commit 2002666 against
 them. Rows D1 to D4 came from working the two-butterfly derivative's plan
-through before its layout.
+through before its layout, and rows M1 to M3 concern release 1.3's metal-only
+fix, the flatness floor.
 The last column names the testbench run, the flow stage or the check that
 covers the row.
 
@@ -277,3 +278,34 @@ covers the row.
      - Power and IR drop are measured anew from the derivative's sustained
        run, and no strap is added.
      - ``power`` and ``ir`` in the derivative's whole runs
+   * - M1
+     - Every register drives its QN net, which also feeds the SI pin of the
+       next flop in its chain. A floor gate that took over every sink of
+       ``flat_code[11]``'s net would move the successor's SI pin onto the
+       floor gate and break shift.
+     - High
+     - Only functional loads move to the spare. SI pins and scan-out buffers
+       stay on the original driver.
+     - The scan shift simulation through every chain on the fix's layout (own
+       check ``scan-shift`` in ``make signoff``), and the point proofs
+       (``make metal-points``)
+   * - M2
+     - The clusters hold LVT cells only, and AND3x2 is their only three-input
+       AND. A patch written in the synthesis library's masters could name a
+       type that no cluster holds. The kit's NAND4xp75 and NOR4xp75 are
+       allowed for the patch, although the flow's dont-use list bars them.
+     - High
+     - The patch is written in the kit's masters from the kit table
+       (``spare_kit``), and the writer stops on a type that the kit lacks.
+     - The patch's master list against the kit table in ``make metal-points``,
+       the timing of the placed patch before routing (``make metal-layout``),
+       and the fix's whole sign-off run
+   * - M3
+     - An odd tone after a 2x LTF whose two usable neighbors cancel, such as
+       1,200 + 400j and -1,200 - 400j, has an estimate of exactly 0. A floor
+       keyed on the neighbors being usable would lift it to flat 1.
+     - Medium
+     - The floor keys on the reciprocal's zero flag, so flat stays 0 there.
+       The interface specification lists such a tone with the dead ones.
+     - Case floor_ltf2x (tone -29, between -30 and -28) and case floor_4096
+       (tone -895, between -896 and -894) in the run flat_floor

@@ -798,7 +798,8 @@ m x 2^e. The block rounds to nearest when it encodes and saturates at 63 x 2^15.
   max(abs(coef_i), abs(coef_q)) is in 1,024 to 2,047 unless coef_exp has
   saturated at 0 or 15. A tone without an estimate has coef 0 and flat 0.
 * flat is abs(H)^2 in (LTF mantissa)^2 x 2^-10, with the reference sign removed.
-  For an odd tone after a 2x LTF, H is the interpolated one.
+  For an odd tone after a 2x LTF, H is the interpolated one. From release 1.3 a
+  populated tone whose H is not exactly 0 reads at least 1 (Dead tones).
 * sum, for a populated non-pilot tone, runs over the pass's data symbols and
   adds abs(e)^2 in grid^2 x 2^-8, where e is the equalized tone minus its
   decision. For a null tone it adds abs(Y)^2 of the unequalized FFT mantissa
@@ -847,7 +848,15 @@ A transmitter may send nothing on a tone that the roles mark as populated.
 When the LTF bin of such a tone is exactly 0, its estimate H is 0, and the
 block still treats the tone as populated. You find it in the flatness results.
 A populated odd tone after a 2x LTF that has no usable neighbor has no
-estimate and gives the same results.
+estimate and gives the same results, and so does one whose two usable
+neighbors cancel (1,200 + 400j and -1,200 - 400j, say), because their mean is
+exactly 0.
+
+In release 1.3, flat 0 means exactly this. A populated tone whose estimate is
+not exactly 0 reads at least 1 in the store's flat field and at least 1 in its
+term of word 9[31:0], word 9[63:32] and word 10, however small the estimate
+is. A null tone and a tone without an estimate keep 0. Every other field,
+every cycle count and the behavior of every port stay as in release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -888,10 +897,57 @@ A received 0 decides to the innermost point, so on a 256-QAM packet the tone
 adds 2 grid^2 against a mean symbol power of 170. Use word 9[31:0] and the
 store's flat field to find dead tones.
 
-Note that a tone whose estimate is small but not 0 reads flat 0 as well (below
-22.6 LSB, and word 9[31:0] reads 0 below 11.3 LSB). Its coefficient is not 0.
-Below 6 LSB its larger part is +/-2,047 at exponent 0, because the reciprocal
-clamps the lifted mantissa. Check coef as well before you take a tone as dead.
+A weak tone reads as follows in release 1.3. H is in LTF mantissa LSB.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Result
+     - Populated tone with H not exactly 0
+   * - Store flat
+     - abs(H)^2 x 2^-10 rounded, or 1 where that rounds to 0 (abs(H) under
+       22.6)
+   * - Its term in words 9 and 10
+     - abs(H)^2 x 2^-8 rounded, or 1 where that rounds to 0 (abs(H) under
+       11.3)
+   * - Word 9[31:0]
+     - 0 only when a populated tone has an estimate of exactly 0
+   * - Store coef
+     - Not 0. Below 6 LSB its larger part is +/-2,047 at exponent 0, because
+       the reciprocal clamps the lifted mantissa
+
+The floor cases of release 1.3 (floor_ltf2x, floor_ltf1x, floor_4096 and
+floor_weak) hold a tone of each kind, at 256 and 4,096 points after a 1x and a
+2x LTF. In floor_weak every one of the 16 populated tones lies under 11.3 LSB,
+so word 9 reads 1 in both halves and word 10 reads 16. These figures come
+from ``python3 model/make_cases.py --metal``, and the testbench matched them
+on the fix's RTL in the bench check of its sign-off configuration.
+
+Weak tones in release 1.2
+-------------------------
+
+Release 1.2 and the releases before it read flat 0 for a weak tone as for a
+dead one. Check coef as well before you take a tone as dead there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Result
+     - Populated tone with H not exactly 0, release 1.2
+   * - Store flat
+     - abs(H)^2 x 2^-10 rounded, so 0 below 22.6 LSB
+   * - Its term in words 9 and 10
+     - abs(H)^2 x 2^-8 rounded, so 0 below 11.3 LSB, and word 9[31:0] then
+       reads 0 with no dead tone in the packet
+   * - Store coef
+     - As in release 1.3
+
+In small_estimates, release 1.2 reads flat 0 on the six tones of 0.5 to 4 LSB
+where release 1.3 reads 1, and word 10 is 6 lower. In the last packet of orders,
+whose second user lies 73 dB down, 62 tones read flat 0 and word 9[31:0] reads
+0, against 1 in release 1.3.
 
 Odd neighbors after a 2x LTF
 ----------------------------

@@ -1838,6 +1838,63 @@ straps added over the butterfly channel. The figures of the signed-off layout
 stand in the run record "Two-butterfly derivative: whole sign-off runs".
 
 
+Flatness floor (release 1.3)
+============================
+
+Release 1.3 is a metal-only fix on release 1.2's final layout
+(``build/eco/13_spares``), made from its spare cells. It changes one rule of the
+flatness results, so that flat 0 tells you that a populated tone's estimate is
+exactly 0. That is a dead tone, an odd tone after a 2x LTF without a usable
+neighbor, or an odd tone whose two usable neighbors cancel (1,200 + 400j and
+-1,200 - 400j, say). A populated tone whose estimate is not exactly 0 reads at
+least 1 in the store's flat field and at least 1 in its term of summary words
+9[31:0], 9[63:32] and 10. A null tone and a tone without an estimate keep 0.
+
+The RTL change is ``eco/flat_floor.patch``, applied after release 1.2's
+patches. The reciprocal already tests its input, the estimate 2H, for 0, and
+the patch brings that flag out at the two stages where the floor is applied.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - Point
+     - Floor
+     - Zero flag
+   * - Store flat, per-tone pipeline stage 12
+     - ``flat_code[12]`` is 1 where ``flat_code[11]`` is 0 and the estimate is
+       not, else ``flat_code[11]``
+     - ``reciprocal.zero_10``
+   * - Summary term, stage 4
+     - ``flat_floored_4`` is 1 where ``flat_value_4`` is 0 and the estimate is
+       not, else ``flat_value_4``. It feeds the largest and smallest compares
+       and the sum
+     - ``reciprocal.zero_3``
+
+The store's flat field is abs(H)^2 x 2^-10 rounded to nearest, which is 0 for
+abs(H)^2 under 512, that is abs(H) under 22.6 LSB of the LTF mantissa. The
+summary's term is abs(H)^2 x 2^-8 rounded, which is 0 for abs(H)^2 under 128,
+that is abs(H) under 11.3 LSB. Between 11.3 and 22.6 LSB only the store's field
+is lifted, because the term already reads 1 or more there.
+
+Everything else stays as in release 1.2: every other store field and summary
+word, the coefficient of a weak tone, the populated count, every cycle count,
+and the behavior of every port. Rows M1 to M3 of the design review give what
+the metal-only layout must keep.
+
+The model takes the floor as an option (``model.METAL``), and
+``python3 model/make_cases.py --metal`` writes ``eco/floor_cases/``. That folder
+holds release 1.2's cases written again with the floor and the four floor
+cases, which aim a tone at each condition at 256 and 4,096 points after a 1x
+and a 2x LTF. The generator refuses a floor case unless the models of release
+1.2 and 1.3 show each aimed condition. The fix's testbench patch
+(``eco/flat_floor_bench.patch``) compares the flat field and words 9 and 10 of
+every case exactly, checks in every store read that a populated tone reads
+flat 0 exactly where its coefficient is 0 and a null tone reads 0, and runs the
+floor cases in the run flat_floor with the whole summary (but the cycle count)
+and store compared exactly.
+
+
 Mutants that no test can show
 =============================
 
