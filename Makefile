@@ -465,7 +465,7 @@ clean:
 # Release 1.3, the flatness floor as a metal-only fix on release 1.2's final layout. The frozen
 # RTL and testbench take release 1.2's patches and the floor's, in a folder of their own.
 METAL_DIR := build/metal
-METAL_PATCHES := $(ECO_PATCHES) eco/flat_floor.patch
+METAL_PATCHES := $(ECO_PATCHES) eco/flat_floor.patch eco/flat_floor_bench.patch
 METAL_SIGNOFF_CONFIG := signoff/$(DESIGN)-metal.toml
 METAL_SIGNOFF_OUT := build/signoff/$(DESIGN)-metal
 METAL_RTL_FILES = $(sort $(wildcard $(METAL_DIR)/rtl/*.v))
@@ -575,6 +575,17 @@ metal-masks: metal-layout
 		python3 scripts/gds_layers.py --old $(METAL_DIR)/release/13_spares.gds --new $(METAL_DIR)/14_metal.gds \
 			--layers $(METAL_LAYER_NAMES) --held $(METAL_HELD_LAYERS) --out $(METAL_DIR)/reports/14_metal_masks.tsv)
 	@grep -h "^gds_layers:" $(METAL_DIR)/metal-masks.log
+
+# Run the orders run of the fix's bench, which ends with small_estimates, on release 1.2's cases and
+# on the fix's. The first must fail on the floored fields alone and the second pass, so the sign-off
+# run's own verdict is left to the judging step.
+.PHONY: metal-bench-old-cases
+metal-bench-old-cases: metal-rtl
+	python3 scripts/metal_old_cases.py configure --design eco/design_metal.json --config $(METAL_SIGNOFF_CONFIG) \
+		--work $(METAL_DIR)/old_cases
+	-signoff run $(METAL_DIR)/old_cases/$(notdir $(METAL_SIGNOFF_CONFIG)) -j $(SIGNOFF_CORES) --only bench \
+		--out $(METAL_SIGNOFF_OUT)-old-cases
+	python3 scripts/metal_old_cases.py judge --bench $(METAL_SIGNOFF_OUT)-old-cases/bench
 
 
 # Two-butterfly derivative: release 1.2's function, the frozen RTL and testbench with the ECO's

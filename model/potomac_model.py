@@ -92,12 +92,20 @@ class Options:
     coef: str = "fixed"
     equalizer: str = "fixed"
     skip_dead_neighbor: bool = False
+    flat_floor: bool = False
+    flat_single_rounding: bool = False
 
 
 FIXED = Options()
 
 # Release 1.1 ECO, in which an interpolated tone skips an even neighbor whose estimate is 0
 ECO = Options(skip_dead_neighbor=True)
+
+# Release 1.3, the ECO with the flatness floor: a populated tone whose estimate is not exactly 0
+# reads at least 1 in the store's flat field and in its summary term. Its flat field is rounded
+# once, as the block encodes it, where the default rounds to an integer first and can land one
+# mantissa step off.
+METAL = Options(skip_dead_neighbor=True, flat_floor=True, flat_single_rounding=True)
 
 
 # Configuration
@@ -466,6 +474,8 @@ class LtfResult:
     flat_max: int
     flat_min: int
     flat_sum: int
+    doubled: np.ndarray = None
+    flat_terms: np.ndarray = None
 
 
 def ltf_sweep(store, spectrum, config, options=FIXED):
@@ -508,11 +518,17 @@ def ltf_sweep(store, spectrum, config, options=FIXED):
     power4 = doubled.real ** 2 + doubled.imag ** 2
     if options.fft == "fixed":
         power4 = power4.astype(np.int64)
-        flat_store = np.where(estimate, uf10_encode((power4 + 2048) >> 12), 0)
+        if options.flat_single_rounding:
+            flat_store = np.where(estimate, uf10_encode(power4, fraction=12), 0)
+        else:
+            flat_store = np.where(estimate, uf10_encode((power4 + 2048) >> 12), 0)
         flat_summary = (power4 + 512) >> 10
     else:
         flat_store = np.where(estimate, uf10_encode(round_half_up(power4 / 4096)), 0)
         flat_summary = round_half_up(power4 / 1024).astype(np.int64)
+    if options.flat_floor:
+        flat_store = np.where(estimate & (flat_store == 0), 1, flat_store)
+        flat_summary = np.where(estimate & (flat_summary == 0), 1, flat_summary)
 
     # coefficients
     coef_re, coef_im, coef_exp = reciprocal(round_half_up(doubled.real).astype(np.int64),
@@ -537,7 +553,8 @@ def ltf_sweep(store, spectrum, config, options=FIXED):
     return LtfResult(int(np.count_nonzero(populated)),
                      int(values.max()) if values.size else 0,
                      int(values.min()) if values.size else 0,
-                     int(values.sum()))
+                     int(values.sum()),
+                     doubled, np.where(populated, flat_summary, 0))
 
 
 @dataclasses.dataclass
