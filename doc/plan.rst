@@ -1853,6 +1853,8 @@ least 1 in the store's flat field and at least 1 in its term of summary words
 The RTL change is ``eco/flat_floor.patch``, applied after release 1.2's
 patches. The reciprocal already tests its input, the estimate 2H, for 0, and
 the patch brings that flag out at the two stages where the floor is applied.
+The summary's floor sits ahead of ``flat_value_4`` rather than behind it, so
+that the compares and the 48-bit sum keep release 1.2's timing.
 
 .. list-table::
    :header-rows: 1
@@ -1866,10 +1868,10 @@ the patch brings that flag out at the two stages where the floor is applied.
        not, else ``flat_code[11]``
      - ``reciprocal.zero_10``
    * - Summary term, stage 4
-     - ``flat_floored_4`` is 1 where ``flat_value_4`` is 0 and the estimate is
-       not, else ``flat_value_4``. It feeds the largest and smallest compares
-       and the sum
-     - ``reciprocal.zero_3``
+     - ``flat_value_4`` takes 1 where its input (``flat_rounded[33:10]``) is 0
+       and the estimate is not, else its input. The largest and smallest
+       compares and the sum behind it are unchanged
+     - ``reciprocal.zero_2``
 
 The store's flat field is abs(H)^2 x 2^-10 rounded to nearest, which is 0 for
 abs(H)^2 under 512, that is abs(H) under 22.6 LSB of the LTF mantissa. The
