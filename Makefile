@@ -531,7 +531,7 @@ metal-bench: metal-rtl
 # a new run of eco-spares leaves it alone, and reads the patch that METAL_PATCH names.
 METAL_START_FILES = $(foreach type,odb def v gds,$(METAL_RELEASE_DIR)/13_spares.$(type))
 METAL_LAYOUT_FILES := flow/eco_metal.tcl flow/eco_metal_route.tcl flow/eco_metal_finish.tcl flow/metal_timing.tcl \
-	flow/def_splice.py flow/gds_merge.py flow/settings/metal.tcl flow/settings/spares.tcl flow/settings/route.tcl \
+	flow/def_splice.py flow/via_corners.py flow/gds_merge.py flow/settings/metal.tcl flow/settings/spares.tcl flow/settings/route.tcl \
 	flow/settings/cts.tcl flow/settings/finish.tcl flow/settings/global_place.tcl $(LAYOUT_HOOKS) $(COMMON)
 # Rip-up passes for routed nets that fail the rule check
 METAL_RIPUP_PASSES := 1 2
@@ -561,6 +561,14 @@ metal-layout: metal-points
 			echo "Metal: rip-up pass $$pass"; \
 			mv $(METAL_DIR)/reports/14_metal_ripup.tsv $(METAL_DIR)/reports/14_metal_ripup_$$pass.tsv && \
 			cp $(METAL_DIR)/14_metal_spliced.def $(METAL_DIR)/14_metal_before_ripup.def && \
+			awk -F'\t' '$$2 == "branch" {print $$1 "\twhole"}' $(METAL_DIR)/reports/14_metal_ripup_$$pass.tsv \
+				> $(METAL_DIR)/reports/14_metal_restore_$$pass.tsv && \
+			if [ -s $(METAL_DIR)/reports/14_metal_restore_$$pass.tsv ]; then \
+				python3 flow/def_splice.py --patched $(METAL_DIR)/14_metal_before_ripup.def --routed $(METAL_DIR)/14_metal_patched.def \
+					--nets $(METAL_DIR)/reports/14_metal_restore_$$pass.tsv --out $(METAL_DIR)/14_metal_spliced.def \
+					--branch-suffix $(METAL_BRANCH_SUFFIX) --report $(METAL_DIR)/reports/14_metal_restore_wiring_$$pass.tsv && \
+				cp $(METAL_DIR)/14_metal_spliced.def $(METAL_DIR)/14_metal_before_ripup.def; \
+			fi && \
 			METAL_RIPUP=$(METAL_DIR)/reports/14_metal_ripup_$$pass.tsv ROUTE_THREADS=$(LAYOUT_THREADS) \
 				$(LAYOUT) flow/eco_metal_route.tcl && \
 			$(call metal_splice,$(METAL_DIR)/14_metal_before_ripup.def,$(METAL_DIR)/reports/14_metal_ripup_$$pass.tsv,$(METAL_DIR)/reports/14_metal_ripup_wiring_$$pass.tsv) || exit 1; \

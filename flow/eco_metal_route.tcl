@@ -16,18 +16,32 @@ read_def [expr {[info exists ::env(METAL_RIPUP)] ? "$build/14_metal_spliced.def"
 source $build/14_metal_nets.tcl
 set block [ord::get_db_block]
 
-# In a rip-up pass, route again only the nets at fault in the spliced layout
+# In a rip-up pass, route again only the nets at fault in the spliced layout. A branch that
+# is routed again has its released wiring back, and avoids the anchor pin that held the cut
+# at fault.
+set avoid [dict create]
 if {[info exists ::env(METAL_RIPUP)]} {
     set metal_routed {}
+    set branches {}
     set channel [open $::env(METAL_RIPUP)]
     foreach line [split [read $channel] \n] {
-        if {[regexp {^(\S+)\twhole$} $line -> name]} {
+        if {[regexp {^(\S+)\twhole\t} $line -> name]} {
             lappend metal_routed $name
             odb::dbWire_destroy [[$block findNet $name] getWire]
+        } elseif {[regexp {^(\S+)\tbranch\t(.+)$} $line -> name points]} {
+            dict set branches $name [dict get $metal_branches $name]
+            dict set avoid $name [lmap point [split $points ,] {split $point}]
         }
     }
     close $channel
-    set metal_branches {}
+    set metal_branches $branches
+    set ends [dict create]
+    dict for {name end} $metal_cut_ends {
+        if {[dict exists $metal_branches $name]} {
+            dict set ends $name $end
+        }
+    }
+    set metal_cut_ends $ends
 }
 
 # Turn a net's wires into special wires of the same net, which the routers keep as they are
@@ -71,6 +85,15 @@ dict for {name pins} $metal_branches {
     foreach iterm [$net getITerms] {
         set pin [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
         if {$pin in $pins} continue
+        set box [$iterm getBBox]
+        set shut 0
+        foreach point [expr {[dict exists $avoid $name] ? [dict get $avoid $name] : {}}] {
+            lassign $point x y
+            if {[$box xMin] <= $x && $x <= [$box xMax] && [$box yMin] <= $y && $y <= [$box yMax]} {
+                set shut 1
+            }
+        }
+        if {$shut} continue
         lassign [centre $iterm] x y
         set length 0
         foreach point $points {
