@@ -56,7 +56,7 @@
          field = k == 0 ? "flat_a" : "flat_b";
          return 1'b0;
        end
-@@ -831,6 +826,26 @@
+@@ -831,6 +826,29 @@
      return 1'b1;
    endfunction
  
@@ -73,9 +73,12 @@
 +      flat_rule_tones++;
 +      if (role[0] ? (flat == '0) != coef_zero : flat != '0) begin
 +        flat_rule_failures++;
-+        if (flat_rule_failures <= 8)
-+          fail($sformatf("%s: tone %0d, role 0x%h, reads flat 0x%03h with a %s coefficient", what,
-+                         k == 0 ? tone_a : tone_b, role, flat, coef_zero ? "zero" : "nonzero"));
++        if (flat_rule_failures <= 8 && coef_zero)
++          fail($sformatf("%s: tone %0d, role 0x%h, reads flat 0x%03h with a zero coefficient", what,
++                         k == 0 ? tone_a : tone_b, role, flat));
++        else if (flat_rule_failures <= 8)
++          fail($sformatf("%s: tone %0d, role 0x%h, reads flat 0 with a nonzero coefficient", what,
++                         k == 0 ? tone_a : tone_b, role));
 +      end
 +    end
 +  endfunction
@@ -83,7 +86,7 @@
    task automatic check_store(string what);
      logic [255:0] got;
      string field;
-@@ -850,6 +865,8 @@
+@@ -850,6 +868,8 @@
          odd_pair = half == 1;
          if (odd_pair)
            odd_tones_checked += 2;
@@ -92,7 +95,7 @@
          if (!pair_close(got[128 * half +: 128], case_store[1 + s][128 * half +: 128], field)) begin
            store_failures++;
            if (odd_pair && (field == "coef_a" || field == "coef_b"))
-@@ -1473,6 +1490,29 @@
+@@ -1473,6 +1493,29 @@
      step("small_estimates: summary and store compared exactly");
    endtask
  
@@ -122,7 +125,7 @@
    task automatic run_ltf2x();
      power_up();
      run_case("ltf2x");
-@@ -2674,10 +2714,52 @@
+@@ -2674,10 +2717,52 @@
      endcase
    endfunction
  
@@ -175,7 +178,7 @@
      if (test_name == "reset_fabric" || test_name == "reset_fabric_slow")
        hclk_phase = 0.05;
      if (test_name == "reset_fabric_slow") begin
-@@ -2689,21 +2771,8 @@
+@@ -2689,21 +2774,8 @@
      clocks_set = 1'b1;
      $display("potomac_tb: run %s, clk %0.3f ns, hclk %0.3f ns rising from %0.2f ns", test_name, clk_period,
               hclk_period, hclk_phase + hclk_period);
@@ -199,7 +202,7 @@
      finish_run();
      $finish;
    end
-@@ -2711,8 +2780,8 @@
+@@ -2711,8 +2783,8 @@
    // Watchdog
    initial begin
      wait (clocks_set);
