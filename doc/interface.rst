@@ -921,8 +921,9 @@ The floor cases of release 1.3 (floor_ltf2x, floor_ltf1x, floor_4096 and
 floor_weak) hold a tone of each kind, at 256 and 4,096 points after a 1x and a
 2x LTF. In floor_weak every one of the 16 populated tones lies under 11.3 LSB,
 so word 9 reads 1 in both halves and word 10 reads 16. These figures come
-from ``python3 model/make_cases.py --metal``, and the testbench matched them
-on the fix's RTL in the bench check of its sign-off configuration.
+from ``python3 model/make_cases.py --metal`` at commit 8bbae4f, and the
+testbench matched them on the fix's RTL in the bench check of its sign-off
+configuration.
 
 Weak tones in release 1.2
 -------------------------

@@ -383,6 +383,16 @@ sign-off command writes it (``make signoff SIGNOFF_FLAGS=--record``), and its
      -
      -
      - small-estimates.rst
+   * - Bench, flatness floor of release 1.3
+     - 8bbae4f, 09f8fb7 (and the fix's bench on release 1.2's RTL and cases, and three changes of the floor by hand)
+     - RTL simulation; the fix, ``--only design,bench`` and ``--only coverage,mutants``
+     -
+     -
+     -
+     -
+     -
+     -
+     - flat-floor-bench.rst
    * - Spare cells at placement, 46 clusters on release 1.2's placement
      - 4ee39d9 on the release build's placement, ``spares_at_placement`` set
      - Routed and final database, own checks
