@@ -33,6 +33,23 @@ potomac-eco,symbol_cycles_over_plan,1.00656
 potomac-eco,synth_cells,59079
 potomac-eco,timed_endpoints,48664
 potomac-eco,wire_length_um,686994
+potomac-metal,bench_butterflies,1
+potomac-metal,bench_floor_db,-62.94
+potomac-metal,bench_symbol_cycles,32983
+potomac-metal,cell_area_um2,10082.6
+potomac-metal,core_area_um2,99430.8
+potomac-metal,die_area_um2,102441
+potomac-metal,excepted_endpoints,373
+potomac-metal,exceptions,15
+potomac-metal,hold_slack_ns,0.012222
+potomac-metal,max_delays_ns,13
+potomac-metal,period_ns,1
+potomac-metal,power_mw,151.068
+potomac-metal,setup_slack_ns,0.031085
+potomac-metal,symbol_cycles_over_plan,1.00656
+potomac-metal,synth_cells,59171
+potomac-metal,timed_endpoints,48664
+potomac-metal,wire_length_um,687670
 potomac_b2,bench_butterflies,2
 potomac_b2,bench_floor_db,-62.94
 potomac_b2,bench_symbol_cycles,20695
