@@ -51,22 +51,23 @@ net ``_061402_`` again alone, with M1 allowed:
 Masks
 -----
 
-``make metal-masks`` passed: no base layer and no held layer differs.
+``make metal-masks`` passed on both layouts: no base layer and no held layer
+differs. The second column is the layout after the V1 corner fix below.
 
-==========  ================
-Layer       Shapes differing
-==========  ================
-M1          124
-V1          122
-M2          500
-V2          179
-M3          735
-V3          291
-M4          451
-V4 to V8    0
-M5 to M9    0
-Base        0
-==========  ================
+==========  =============  ===============
+Layer       First layout   After the V1 fix
+==========  =============  ===============
+M1          124            123
+V1          122            121
+M2          500            498
+V2          179            179
+M3          735            747
+V3          291            299
+M4          451            463
+V4 to V8    0              0
+M5 to M9    0              0
+Base        0              0
+==========  =============  ===============
 
 The check was seen to fail twice on bad inputs, both made from ``14_metal.gds``
 with KLayout: one M6 shape of VDD moved by 36 nm (``60/0 M6 drawing (held): 2
@@ -128,6 +129,40 @@ What failed
 - The first patch (16 cells, the floor behind ``flat_value_4``) missed setup at
   SS by 11.1 ps in sign-off's slack check on M2 and M3, and by 1.1 ps on M2 to
   M4 after the input swaps. The floor ahead of ``flat_value_4`` replaced it.
+
+V1 corner spacing
+-----------------
+
+The first whole sign-off run of the fix (``make metal-signoff
+SIGNOFF_FLAGS=--record``) failed drc on one marker, every other check passing:
+
+::
+
+    rule/V1.S.2 fail 1 of 'Min. corner-to-corner spacing between two V1 instances—both with a 5 nm M2 end-cap : 23nm' at (260.70, 205.68) in potomac; stock blocks have none
+
+The branch of ``_022506_`` (the input of ``flat_value_4[1]``, which gained a
+NOR4 input) started from its anchor pin, the driver's output, with a new V1 cut
+20.1 nm corner to corner from the net's held cut on the same pin. The router's
+technology LEF has no corner rule for V1, so the router's own check passed it.
+Release 1.2's 244,243 V1 cuts hold no such pair, and the first fix held this one.
+
+The finish step now lists every V1 cut of a changed net that stands closer
+than 23 nm corner to corner to another (``flow/via_corners.py``). Such a branch
+goes to the rip-up pass, which puts its released wiring back and branches it
+again from a pin that holds neither cut. In the rebuilt layout the first pass
+listed the pair, and the rip-up pass branched ``_022506_`` from another pin:
+
+::
+
+    via_corners: 244280 VIA12 cuts read, 2 pairs of a changed net too close corner to corner
+    Metal: _010686_, _061402_, _022506_ to be routed again
+    Metal: rip-up pass 1
+    Metal: 72908 nets held with 1448126 shapes, 2 nets routed whole and 1 branched
+    via_corners: 244278 VIA12 cuts read, 0 pairs of a changed net too close corner to corner
+
+The drc check reads 216 of the die's 1,080 windows, and the patch's cuts lie in
+more windows than those. The corner check covers every V1 cut of the changed
+nets. The same rule for V2 and V3 was not seen, and the check does not cover it.
 
 Left open: the layout tool's wiring check reports 24 dead ends on the cut-back
 tie nets, short stubs where a via on a taken spare's input went. They are
