@@ -513,3 +513,23 @@ sign-off command writes it (``make signoff SIGNOFF_FLAGS=--record``), and its
      - 0
      - 10,083
      - metal-route.rst
+   * - Release 1.3 first whole sign-off, drc failed on one V1 corner marker
+     - ddf297c
+     - Whole sign-off with own checks
+     - +31.1
+     - 0
+     - +12.2
+     - 0
+     - 1
+     - 10,083
+     - release-1.3.rst
+   * - Release 1.3 whole sign-off with the V1 corner check, recorded
+     - 2fd0522
+     - Whole sign-off with own checks, ``--record``
+     - +31.1
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 10,083
+     - release-1.3.rst
