@@ -20,6 +20,13 @@ ECO_PATCHES := eco/dead_neighbor.patch eco/case_folder.patch eco/held_read.patch
 	eco/small_estimates.patch
 ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)-eco.toml
 
+# Metal-only fix of release 1.2's final layout (release 1.3), built and judged in a folder of
+# its own
+METAL_DIR := build/metal
+METAL_PATCHES := $(ECO_PATCHES) eco/flat_floor.patch eco/flat_floor_bench.patch
+METAL_SIGNOFF_CONFIG := signoff/$(DESIGN)-metal.toml
+METAL_SIGNOFF_OUT := build/signoff/$(DESIGN)-metal
+
 export DESIGN BUTTERFLIES BUILD_DIR RTL_FILES SYNTH_THREADS EQUIV_THREADS
 
 SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl flow/platform.tcl constraints/func.sdc tools/tools.mk
@@ -464,10 +471,6 @@ clean:
 
 # Release 1.3, the flatness floor as a metal-only fix on release 1.2's final layout. The frozen
 # RTL and testbench take release 1.2's patches and the floor's, in a folder of their own.
-METAL_DIR := build/metal
-METAL_PATCHES := $(ECO_PATCHES) eco/flat_floor.patch eco/flat_floor_bench.patch
-METAL_SIGNOFF_CONFIG := signoff/$(DESIGN)-metal.toml
-METAL_SIGNOFF_OUT := build/signoff/$(DESIGN)-metal
 METAL_RTL_FILES = $(sort $(wildcard $(METAL_DIR)/rtl/*.v))
 
 .PHONY: metal-rtl metal-synth metal-bench
