@@ -9,16 +9,19 @@ takes results, AHB-Lite and the interrupt on the north edge. The behavior of
 every port is in the interface specification, and the floorplan, clocking and
 power grid in the specification.
 
-The block of release 1.2 is release 1.0.1's routed layout with two changes
-made on that database: the dead-neighbor patch of 62 cells, and 48 clusters of
-spare cells for metal-only fixes (``eco/README.rst``). The outline, the pins,
-the clock tree and every released cell are unchanged, so the pins, the port
+The block of release 1.3 is release 1.2's final layout with one metal-only
+fix, the flatness floor, made of 15 of its spare cells (section Release 1.3).
+Release 1.2 is release 1.0.1's routed layout with two changes made on that
+database: the dead-neighbor patch of 62 cells, and 48 clusters of spare cells
+for metal-only fixes (``eco/README.rst``). The outline, the pins, the clock
+tree and every released cell are unchanged in both, so the pins, the port
 budgets and the scan chains are those of release 1.0.1.
 
 Every figure below comes from one of three runs, and each table names its run.
 The tables marked as generated are written by ``make handoff-docs`` from the
-views of the released layout, so they always match the views in
-``build/eco/views``.
+views of release 1.3, so they always match the views in ``build/metal/views``.
+The same target writes release 1.2's tables from ``build/eco/views`` into
+``doc/handoff_1.2/``.
 
 .. list-table::
    :header-rows: 1
@@ -28,8 +31,8 @@ views of the released layout, so they always match the views in
      - Command
      - Figures
    * - Sign-off
-     - ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit
-       36c75d0, release 1.2 (run record "Release 1.2")
+     - ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of the
+       release commit of release 1.3 (run record "Release 1.3")
      - Power, the IR solution, port slack and the parasitics that the views
        read, and the project's own checks
    * - Views
@@ -303,9 +306,11 @@ because the sign-off run writes node voltages at the cell pins only.
 Hand-off views
 ==============
 
-``make views`` writes the views of release 1.2 into ``build/eco/views`` from
-its final layout (``13_spares``) and the whole sign-off run in
-``build/signoff/potomac-eco``, and those of release 1.0.1 into
+``make views`` writes the views of release 1.3 into ``build/metal/views`` from
+its final layout (``14_metal``) and the whole sign-off run in
+``build/signoff/potomac-metal``, those of release 1.2 into ``build/eco/views``
+from ``13_spares`` and ``build/signoff/potomac-eco``, and those of release
+1.0.1 into
 ``build/potomac/views`` from ``11_eco`` and ``build/signoff/potomac``. It
 refuses a sign-off run whose report holds another hash of the final DEF or GDS
 than the files in the build, and its key covers the content of the parasitics,
@@ -424,6 +429,49 @@ Known limits
   hash. It is tied to the checked DEF only because the same layout stage writes
   both.
 * The sign-off run's DRC covered 216 of the die's 1,080 windows.
+
+Release 1.3
+===========
+
+If you have placed release 1.2, release 1.3 drops into the same place. The fix
+takes 13 spare gates and two spare buffers of release 1.2's layout and rewires
+them on M1 to M4, so the outline, the pins, the cells and their places, the
+clock tree, the scan chains and M5 to M9 with their vias are those of release
+1.2 (``make views`` fails if the abstract differs from release 1.2's, and the
+fix's [frozen] sign-off table holds the rest). You replace the GDS, the DEF,
+the netlist, the SPEF and the Liberty models. The masks that change are M1 to
+M4 and V1 to V3 (release notes of release 1.3, Masks that change).
+
+The port budgets, the clock arrival at the pin, insertion, skew, power and IR
+drop stay as for release 1.2 within the figures of the generated tables. The
+timing models of release 1.3 read each port group's slack within 1.0 ps of
+release 1.2's, and they keep the same bounds against sign-off (run Views,
+generated). Release 1.2's generated tables stay in ``doc/handoff_1.2/``.
+
+The function change is in the flatness results alone, and your software reads
+flat 0 as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Tone
+     - Release 1.2
+     - Release 1.3
+   * - Populated, estimate exactly 0 (dead, or an odd tone without a usable
+       neighbor or with cancelling neighbors)
+     - flat 0
+     - flat 0
+   * - Populated, estimate under 22.6 LSB but not 0
+     - flat 0 in the store, and 0 in its term of word 9 under 11.3 LSB
+     - flat 1 or more in the store and in its term of words 9 and 10
+   * - Null, or without an estimate
+     - flat 0
+     - flat 0
+
+With release 1.3 you can take flat 0 of a populated tone as a zero estimate
+without reading its coefficient. With release 1.2 you must also read coef,
+which is 0 only for a zero estimate (interface specification, Dead tones).
 
 Two-butterfly derivative
 ========================

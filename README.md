@@ -12,7 +12,58 @@ block is hardened flat in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with 14 SRAMs.
 
 ![Placed layout](doc/layout.png)
 
-The placed cells of release 1.2, coloured by top-level unit and drawn by `make handoff-docs` from the views of the release build (commit 36c75d0). Capture and the derotator fill the strip above the six capture SRAMs in the west bay, by the capture pins. The FFT lies in the 60 um butterfly channel between its working memories, and the per-tone unit spreads from the north end of the channel toward the store's SRAMs in the east, whose logic lines their top edge. The sequencer, the registers, the summary and the AHB slave sit in the north strip. The white dots are the 48 clusters of spare cells, and grey marks the clock tree, the repair and port buffers, the tap columns and the end caps. A register takes its unit from the first level of its name. The logic that synthesis and repair left without a hierarchical name takes the unit of its nearest registers in the netlist, and the 16 of its 47,935 cells that reach no register are grey. Die 390.744 x 262.170 um.
+The placed cells of release 1.3, coloured by top-level unit and drawn by `make handoff-docs` from its views (the cells and their places are release 1.2's; release 1.2's picture is `doc/layout_1.2.png`). Capture and the derotator fill the strip above the six capture SRAMs in the west bay, by the capture pins. The FFT lies in the 60 um butterfly channel between its working memories, and the per-tone unit spreads from the north end of the channel toward the store's SRAMs in the east, whose logic lines their top edge. The sequencer, the registers, the summary and the AHB slave sit in the north strip. The white dots are the 48 clusters of spare cells, and grey marks the clock tree, the repair and port buffers, the tap columns and the end caps. A register takes its unit from the first level of its name. The logic that synthesis and repair left without a hierarchical name takes the unit of its nearest registers in the netlist, and the 16 of its 47,935 cells that reach no register are grey. Die 390.744 x 262.170 um.
+
+## Release 1.3
+
+Release 1.3 changes one rule of the flatness results: flat 0 now marks a
+populated tone whose channel estimate is exactly 0, and every other populated
+tone reads at least 1 in the store's flat field and in its term of summary
+words 9 and 10. In release 1.2 an estimate under 22.6 LSB read flat 0 in the
+store (under 11.3 LSB in word 9), as a dead tone does, so software had to read
+coef as well. Every other result, every cycle count and every port stay as in
+release 1.2.
+
+The change is made in the metal layers alone, on release 1.2's final layout,
+as a fix after tape-out would be. The RTL change is `eco/flat_floor.patch` on
+the copy of release 1.2's RTL. `make metal-points` proves its two points in
+release 1.2's final netlist and writes the patch in the spare kit's masters,
+13 gates (`eco/metal_patch.tcl`). `make metal-layout` takes each gate from the
+nearest free spare of its master, adds two spare buffers for far inputs, and
+routes only the changed nets, on M2 to M4, with every wire and via of M5 to M9
+held. No cell is added, removed, resized or moved, fill included, and `make
+metal-masks` finds changes on M1 to M4 and V1 to V3 alone.
+`signoff/potomac-metal.toml` judges the result against release 1.2's final DEF
+in a [frozen] table that keeps the ports, pins, pin order, outline, clock tree,
+base layers and M5 to M9 with V4 to V8. The release notes are in
+`doc/release-1.3.rst`, and the integration notes' section "Release 1.3" tells
+you what changes if you placed release 1.2.
+
+Its status: built and signed off on the recorded run. `make metal-signoff
+SIGNOFF_FLAGS=--record` on commit 2fd0522 ended in **SIGNOFF PASS** with 29
+checks passed (antenna, rebuilt, levels, faults and record not applicable), and
+every own check passed on the fix's layout, the scan flush through all 16
+chains among them. A first whole run had failed drc on one V1 corner-spacing
+marker of the patch's wiring, which the layout stage now checks and routes
+again (run record "Release 1.3"). The figures below come from the recorded
+run.
+
+| Target | Limit | Release 1.3 |
+|---|---|---|
+| Core clock setup, SS, `func` | 1.0 GHz | +31.1 ps, TNS 0 (release 1.2: +31.1 ps) |
+| Hold, FF, `func` and `shift` | 8 ps uncertainty | +12.2 ps in both modes (+12.2 ps) |
+| Scan shift, `shift` mode | 100 MHz | +4.53 ns setup at SS; all 16 chains flushed through 10,891 flops on the final netlist |
+| Port budgets | as release 1.2 | constrained 19 of 19, sdc 21 of 21, exceptions 3 of 3, clocks 16 of 16 |
+| `clk` insertion and skew | 350 ps and 80 ps | 285.0 and 33.5 ps at SS, 220.8 and 30.0 at TT, 187.3 and 29.2 at FF, as release 1.2 |
+| SRAM clock pin slew, TT | 60 ps | 25.9 ps |
+| SLVT share, gated share | 28%; 97% | 0.73% of 68,798 cells; 97.2% of 10,891 flops |
+| Static IR drop, worse rail | 2.4% (3% at 1.25 times) | 11.05 mV, 1.58%; at 1.25 times, VDD 1.97% and VSS 1.56% |
+| Power of the sustained run, TT | | 151.1 mW, 141.8 mW of it the SRAMs' estimates |
+| Cycles per 4,096-point symbol, error floor | 1.02 x (8,192 + 24,576 / B); -50 dB | 32,983 at B = 1 (1.0066); -62.94 dB |
+| Coverage, mutants | 90%; 85% and 70% | 98.6% and 96.7%; 93.3% and 85% |
+| Frozen against release 1.2 | no cell added, removed, resized or moved; held layers unchanged | 0, 0, 0, 0; 62 nets rerouted; M5 to M9 and V4 to V8 unchanged |
+| Routing, DRC, LVS | no violation | routing 6 of 6, DRC 0 beyond the stock rules on the default draw, LVS 7 of 7 |
+| Timing models against sign-off | +2 and -15 ps; insertion within 5 ps | +0.3 ps most optimistic, -14.5 ps most pessimistic, as release 1.2's; each port group within 1.0 ps of release 1.2's models; `clk` insertion plus the pin's arrival within 1.4 ps; the abstract equals release 1.2's |
 
 ## Release 1.2
 
@@ -167,10 +218,10 @@ by `make handoff-docs-b2` from its views. Die 394.578 x 264.600 um.
 | `flow/` | One layout script a stage, with its settings in `flow/settings/` |
 | `tools/` | The tool commands, the synthesis script and which tool runs each step (see `tools/README.rst`) |
 | `scripts/` | The project's own checks and helper scripts |
-| `signoff/` | The sign-off configurations of the release, its functional ECO and the two-butterfly derivative, the locked limits and the open items |
+| `signoff/` | The sign-off configurations of release 1.0.1, its functional ECO (release 1.2), the metal-only fix (release 1.3) and the two-butterfly derivative, the locked limits and the open items |
 | `derivative/` | The two-butterfly derivative's patch to the top and its design file |
-| `eco/` | The functional ECO of releases 1.1 and 1.2: the patches to a copy of the frozen RTL and testbench, the cases of the ECO, two hand-made fabric-side changes for the bench (`eco/mutants/`, never built) and the ECO's notes |
-| `doc/` | Specification, interface, design review, integration notes and release notes, those of the two-butterfly derivative in `doc/release-b2-1.0.rst`; `doc/handoff/`, `doc/layout.png` and the IR maps are generated by `make handoff-docs`, and `doc/handoff_b2/` and the derivative's pictures by `make handoff-docs-b2` |
+| `eco/` | The functional ECO of releases 1.1 and 1.2 and the metal-only fix of release 1.3: the patches to a copy of the frozen RTL and testbench, the cases of each (`eco/cases/`, `eco/floor_cases/`), the fix's patch in spare cells (`eco/metal_patch.tcl`, generated), two hand-made fabric-side changes for the bench (`eco/mutants/`, never built) and the notes |
+| `doc/` | Specification, interface, design review, integration notes and release notes, those of the two-butterfly derivative in `doc/release-b2-1.0.rst`; `doc/handoff/`, `doc/layout.png` and the IR maps (release 1.3's) and `doc/handoff_1.2/` with release 1.2's pictures are generated by `make handoff-docs`, and `doc/handoff_b2/` and the derivative's pictures by `make handoff-docs-b2` |
 | `runs/` | The table of runs and a record of each run that decided something |
 
 You need the installed sign-off command `signoff`, the four tools named in
@@ -185,7 +236,8 @@ The test command, which CI runs, is
 
 It runs the lock, design, bench, coverage and mutant checks of the sign-off
 command, the cases check and the lock, design and bench checks of the
-functional ECO on its patched copy of the RTL, the flow through detailed
+functional ECO and of the metal-only fix on their patched copies of the RTL,
+the flow through detailed
 placement, the equivalence proof of the
 placed netlist against the RTL, the early sign-off on the placed DEF, the
 floorplan and scan check and the four-state reset check. Beside them it runs
@@ -201,16 +253,19 @@ Other targets:
 | `make equivalence` | Proof that the placed netlist equals the RTL |
 | `make route` | Clock tree, repair and routing |
 | `make gds` | Fill, final database, DEF and GDS |
-| `make views` | Hand-off views after `make signoff`, those of release 1.2 (the ECO's layout with the spares) in `build/eco/views` and those of release 1.0.1 in `build/potomac/views`: GDS, abstract LEF, Liberty of both modes at SS, TT and FF, netlist and scan chains, SPEF, SDC with the clock arrival resolved, IR maps, DEF, and the models' comparison with sign-off (integration notes, Hand-off views) |
-| `make handoff-docs` | After `make views`: the integration notes' generated tables in `doc/handoff/`, the README's layout picture and `doc/ir_vdd.png` and `doc/ir_vss.png`, from the views in `build/eco/views` |
+| `make views` | Hand-off views after `make signoff`, those of release 1.3 (the metal-only fix) in `build/metal/views`, those of release 1.2 (the ECO's layout with the spares) in `build/eco/views` and those of release 1.0.1 in `build/potomac/views`: GDS, abstract LEF, Liberty of both modes at SS, TT and FF, netlist and scan chains, SPEF, SDC with the clock arrival resolved, IR maps, DEF, and the models' comparison with sign-off (integration notes, Hand-off views) |
+| `make handoff-docs` | After `make views`: the integration notes' generated tables in `doc/handoff/`, the README's layout picture and `doc/ir_vdd.png` and `doc/ir_vss.png`, from release 1.3's views in `build/metal/views`, and release 1.2's in `doc/handoff_1.2/` and the pictures with the suffix `_1.2` from `build/eco/views` |
 | `make handoff-docs-b2` | After `make b2-release-views`: the two-butterfly derivative's generated tables in `doc/handoff_b2/` (pins, scan chains, clock arrival, insertion, IR drop and models), its layout picture `doc/layout_b2.png` and `doc/ir_vdd_b2.png` and `doc/ir_vss_b2.png`, from the views in `build/potomac_b2/views` |
 | `make b2-route-overflow`, `make b2-hold-trace` | The routing stage's global-route overflow by unit, layer and strap, and the hold paths of the capture and result inputs at FF with both clocks expanded (`HOLD_STAGE`, `HOLD_PARASITICS`), on the derivative or, without `b2-`, on the release build |
-| `make signoff` | The whole rebuild from a clean checkout: the release 1.0.1 layout and its whole sign-off run with the project's own checks, then the functional ECO on its database with the spare cells, and the ECO's whole sign-off run with the own checks; fails on a failed or unreadable run. `SIGNOFF_FLAGS` passes `--record` or `--release` |
+| `make signoff` | The whole rebuild from a clean checkout: the release 1.0.1 layout and its whole sign-off run with the project's own checks, then the functional ECO on its database with the spare cells and the ECO's whole sign-off run, then the metal-only fix of release 1.3 on that database and its whole sign-off run, each with the own checks; fails on a failed or unreadable run. `SIGNOFF_FLAGS` passes `--record` or `--release` |
 | `make eco-rtl`, `make eco-bench`, `make eco-points`, `make eco-layout`, `make eco-image` | The functional ECO's patched RTL, its bench, its proven points of change and patch, its layout on the released database and its picture (`eco/README.rst`) |
 | `make eco-points-bad-inputs` | The point proofs on twelve bad inputs, each of which must stop them (`eco/README.rst`, Points of change) |
 | `make eco-spares`, `make eco-spares-image` | Spare cells for metal-only fixes on the ECO's layout, and a picture of their clusters ("Functional ECO of release 1.0.1", Spare cells and metal-only fixes; specification, Spare cells) |
 | `make decap-figures`, `make b2-decap-figures` | Decap cells by master and their capacitance between VDD and VSS at TT, SS and FF, on the ECO's layout before and after the spares with the report of removed fill checked against both, or on the derivative's final layout alone (specification, Spare cells) |
 | `make b2-<stage>`, `make b2-signoff`, `make b2-release-views` | Any stage of the flow on the two-butterfly derivative in `build/potomac_b2`, its whole sign-off run with the own checks, and its views |
+| `make metal-rtl`, `make metal-bench`, `make metal-bench-old-cases` | Release 1.3's patched RTL and testbench, its bench with the floor cases, and the orders run on release 1.2's cases, which must fail on the floored fields alone |
+| `make metal-points`, `make metal-points-bad-inputs`, `make metal-patch-timing` | The fix's proven points and its patch in the spare kit's masters, the proofs on nine bad inputs, and a timing trial of the patch on the nearest spares (`eco/README.rst`, Release 1.3 points) |
+| `make metal-layout`, `make metal-masks`, `make metal-signoff` | The fix's metal-only layout on release 1.2's final database, the layer-by-layer comparison of the two GDS files, and release 1.3's whole sign-off run with the own checks |
 | `make unit-cells` | Each top-level unit synthesized alone at one and two butterflies |
 | `make clock-tree`, `make clock-gate-share`, `make vt-share`, `make reset-x`, `make scan-shift` | The project's own checks, which `make signoff` runs on the final layout |
 | `python3 model/make_cases.py --check` | Proof that the committed cases are current |
@@ -240,22 +295,32 @@ Other targets:
   check of record. The whole-netlist run is not part of `make signoff`.
   In a build made before that move, `make eco-points` reruns, and so do
   `eco-layout` and the stages after it, whose keys hold the points stage's key.
-- The script of a metal-only fix, which would wire a patch to the spares and
-  keep the base layers (`eco/README.rst`, Spare cells and metal-only fixes), is
-  not written, because no fix has needed it: the case small_estimates showed
-  no fault of the RTL. A patch type that the clusters do not hold would have
-  to be built from those that they do.
+- Release 1.3's layout stage checks the changed nets' V1 cuts corner to corner,
+  a rule of the deck that the router lacks, after the first whole run of the
+  fix failed on one such pair. The same rule for V2 and V3 is not checked, and
+  the drc check drew only its default 216 windows on the fix's layout (run
+  record "Release 1.3: metal-only layout of the flatness floor").
+- Release 1.3's routed patch changes M4 as well as M1 to M3, because the patch
+  lost 8.5 ps of setup on M2 and M3 alone. The layout tool's wiring check
+  reports 24 dead-end stubs on the tie nets that the taken spares left, which
+  are neither opens nor shorts.
+- The fix's testbench runs ahb and malformed as one run, because the sign-off
+  command takes twelve runs at most and the run flat_floor is the thirteenth
+  test. The gate-level bench ran in the sign-off run's gatesim only.
+- The summary floor's point is the data input of `flat_value_4[0]`, which needs
+  no search and is proven only by the endpoint proof, as are the patch's gates.
 - The sign-off command writes the date of each run into its SPEF. The project
   keys its stages and copies the views' parasitics without that line, so only
   the SPEF in the sign-off output folder differs from run to run.
 - The spare cells cost 0.5 ps of setup (+31.6 to +31.1 ps), because the router
   moved wires of nets next to the new cells. The loss was not traced to a net.
 - A dead data tone decides to the innermost point, so the error words cannot
-  show the power that it lacks; the flatness words and the store show it. An
-  estimate of a few LSB also reads flatness 0, and only its coefficient tells
-  it from a dead tone. The ECO's testbench compares such estimates exactly in
-  the case small_estimates, which keeps to the two axes (run record "Small
-  channel estimates").
+  show the power that it lacks; the flatness words and the store show it. In
+  release 1.2 an estimate of a few LSB also reads flatness 0, and only its
+  coefficient tells it from a dead tone; release 1.3 floors such a tone at 1.
+  The ECO's testbench compares such estimates exactly in the case
+  small_estimates, which keeps to the two axes (run record "Small channel
+  estimates"), and the fix's testbench the floor cases.
 - The core reset lost from the per-tone unit's store write (mutant 113 of
   seed 3) survives the core reset sweep, because the interface does not fix the
   cycle at which a core reset stops a sweep's writes.
