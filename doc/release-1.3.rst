@@ -157,11 +157,22 @@ release 1.2's models) and found the abstract equal to release 1.2's. ``make
 handoff-docs`` wrote the integration notes' tables from them, and release
 1.2's into ``doc/handoff_1.2/``.
 
+The release run followed on a clean clone of the release commit aca5284, with
+``build/`` linked to a new, empty folder: ``make signoff
+SIGNOFF_FLAGS=--release`` rebuilt every stage and ended in SIGNOFF PASS with
+the release bars in release 1.0.1's configuration (29 checks), release 1.2's
+(30) and this release's (30, frozen and record among them), with every own
+check on each layout. Release 1.2's final DEF, GDS and netlist and this
+release's final DEF kept their hashes, ``make views`` and ``make
+handoff-docs`` passed and left ``git status`` clean, and ``make b2-eco`` on the
+same clone rebuilt the derivative's final files with their hashes (run record
+"Release 1.3", release run).
+
 Figures against the targets
 ===========================
 
-The figures are those of the recorded whole run, with release 1.2's from its
-release run beside them.
+The figures are those of the release run, which equal the recorded run's, with
+release 1.2's from its release run beside them.
 
 .. list-table::
    :header-rows: 1

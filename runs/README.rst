@@ -533,3 +533,13 @@ sign-off command writes it (``make signoff SIGNOFF_FLAGS=--record``), and its
      - 0
      - 10,083
      - release-1.3.rst
+   * - Release 1.3 release run, releases 1.0.1, 1.2 and 1.3 from an empty build folder
+     - aca5284, clean clone
+     - ``make signoff SIGNOFF_FLAGS=--release``, three whole sign-offs with own checks
+     - +31.1
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 10,083
+     - release-1.3.rst

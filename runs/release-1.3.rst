@@ -90,3 +90,59 @@ clock pin slew of 25.9 ps at TT.
 Not run in either: DRC beyond the default draw of 216 of the die's 1,080
 windows. The layout stage's V1 corner check covers every V1 cut of the changed
 nets, and no other rule of the deck was checked outside the drawn windows.
+
+Release run
+-----------
+
+A clean clone of the release commit aca5284, with ``build/`` linked to a new,
+empty folder, ran ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=8``. It
+rebuilt every stage from synthesis on and ran the three configurations one
+after another, each followed by the own checks on its layout, in 3 hours 27
+minutes (the fix's run shared the machine with the two drc draws below for its
+last hour).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Checks passed
+     - Not applicable
+   * - ``signoff/potomac.toml``, release 1.0.1's layout
+     - SIGNOFF PASS
+     - 29, record 19 of 19 among them
+     - frozen, antenna, rebuilt, levels, faults
+   * - ``signoff/potomac-eco.toml``, release 1.2's layout
+     - SIGNOFF PASS
+     - 30, frozen 8 of 8 and record 19 of 19 among them
+     - antenna, rebuilt, levels, faults
+   * - ``signoff/potomac-metal.toml``, the fix's layout
+     - SIGNOFF PASS
+     - 30, frozen 16 of 16 and record 19 of 19 among them
+     - antenna, rebuilt, levels, faults
+
+Every own check passed on each of the three layouts: reset-x on the RTL and the
+netlist, the scan flush through all 16 chains (10,891 flops), the SLVT share,
+the gated share, the clock tree and the IR map. The layouts came out with the
+hashes of earlier builds: release 1.0.1's ``11_eco`` DEF, GDS and netlist
+``0d1d12a6``, ``09b56580``, ``245acf01``; release 1.2's ``13_spares``
+``f1344182``, ``7774bfac``, ``7f0d78fa``; and the fix's ``14_metal`` DEF
+``c66df38f`` (GDS ``d7b2747d``, netlist ``5411a616``), the recorded run's. The
+mask comparison found the seven changed layers with the counts of the release
+notes, and the fix's figures equal the recorded run's: setup +31.085 ps at SS
+and +298.6 ps at FF, hold +35.7 ps at SS and +12.222 ps at FF in both modes,
+shift setup +4,533.7 ps at SS, 62 nets rerouted, 151.068 mW, IR drop 11.05 mV
+(1.58%), and 144,331 markers of the stock rules on the default draw.
+
+On the same clone, ``make b2-eco SIGNOFF_CORES=4``, run beside the release run,
+rebuilt the derivative from synthesis on, and its final DEF, GDS and netlist
+have the hashes of its release (``e9b2463a``, ``b7396fd8``, ``69b83943``).
+
+``make views`` then ran on the same clone and rebuilt no layout stage. It wrote
+the views of release 1.0.1, release 1.2 and the fix, loaded each back and
+compared the timing models with each sign-off run within the release's bounds,
+and found the fix's abstract equal to release 1.2's. A second ``make views``
+found all 24 stages up to date and exited with 0. ``make handoff-docs`` wrote
+the integration notes' tables, the IR maps and the layout picture of release
+1.3 and of release 1.2 byte for byte as committed (``handoff_docs: PASS``), and
+``git status`` stayed clean.

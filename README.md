@@ -39,14 +39,25 @@ base layers and M5 to M9 with V4 to V8. The release notes are in
 `doc/release-1.3.rst`, and the integration notes' section "Release 1.3" tells
 you what changes if you placed release 1.2.
 
-Its status: built and signed off on the recorded run. `make metal-signoff
-SIGNOFF_FLAGS=--record` on commit 2fd0522 ended in **SIGNOFF PASS** with 29
-checks passed (antenna, rebuilt, levels, faults and record not applicable), and
-every own check passed on the fix's layout, the scan flush through all 16
-chains among them. A first whole run had failed drc on one V1 corner-spacing
-marker of the patch's wiring, which the layout stage now checks and routes
-again (run record "Release 1.3"). The figures below come from the recorded
-run.
+Its status: signed off. A clean clone of the release commit aca5284, with
+`build/` linked to a new, empty folder, ended `make signoff
+SIGNOFF_FLAGS=--release` in **SIGNOFF PASS** with the release bars in all three
+configurations: release 1.0.1's layout (`signoff/potomac.toml`, 29 checks
+passed; frozen, antenna, rebuilt, levels and faults not applicable), release
+1.2's (`signoff/potomac-eco.toml`, 30 checks passed) and the fix's
+(`signoff/potomac-metal.toml`, 30 checks passed, frozen and record among them;
+antenna, rebuilt, levels and faults not applicable). The lock passed in each,
+and every own check passed on each layout, the scan flush through all 16 chains
+(10,891 flops) among them. The stages rebuilt release 1.2's final DEF, GDS and
+netlist with their hashes (`f1344182`, `7774bfac`, `7f0d78fa`) and the fix's
+final DEF of the recorded run (`c66df38f`). `make views` and `make
+handoff-docs` then passed and left `git status` clean, and on the same clone
+`make b2-eco` rebuilt the derivative's final DEF, GDS and netlist with the same
+hashes (run record "Release 1.3", release run). The recorded run on commit
+2fd0522 had ended in SIGNOFF PASS as well, after a first run had failed drc on
+one V1 corner-spacing marker of the patch's wiring, which the layout stage now
+checks and routes again. The figures below come from the release run; they
+equal the recorded run's.
 
 | Target | Limit | Release 1.3 |
 |---|---|---|
@@ -307,6 +318,11 @@ Other targets:
 - The fix's testbench runs ahb and malformed as one run, because the sign-off
   command takes twelve runs at most and the run flat_floor is the thirteenth
   test. The gate-level bench ran in the sign-off run's gatesim only.
+- `make metal-points`, and the fix's layout targets behind it, read release
+  1.2's final files and the parasitics of its sign-off run, which only `make
+  signoff` writes, in its second configuration, and make does not build them as
+  prerequisites. On an empty build folder `make metal-layout` stops on the
+  missing files; run `make signoff`, which builds them in order, first.
 - The summary floor's point is the data input of `flat_value_4[0]`, which needs
   no search and is proven only by the endpoint proof, as are the patch's gates.
 - The sign-off command writes the date of each run into its SPEF. The project
