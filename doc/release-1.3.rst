@@ -166,7 +166,10 @@ check on each layout. Release 1.2's final DEF, GDS and netlist and this
 release's final DEF kept their hashes, ``make views`` and ``make
 handoff-docs`` passed and left ``git status`` clean, and ``make b2-eco`` on the
 same clone rebuilt the derivative's final files with their hashes (run record
-"Release 1.3", release run).
+"Release 1.3", release run). The drc check then ran alone with seeds 2 and 3
+on the same layout, and with the default draw their windows hold every area
+that the fix adds to the masks, with no marker beyond the stock rules (run
+record "Release 1.3", DRC draws over the patch).
 
 Figures against the targets
 ===========================
@@ -248,7 +251,7 @@ release 1.2's from its release run beside them.
      -
    * - Routing, DRC, LVS
      - no violation
-     - passed, DRC on the default 216 windows
+     - passed; DRC on the default draw and seeds 2 and 3, which hold every added area
      - passed
 
 Open items and known weaknesses
@@ -256,11 +259,12 @@ Open items and known weaknesses
 
 Nothing stands in ``signoff/pending``. New in this release:
 
-- The drc check drew its default 216 of 1,080 windows on the fix's layout, and
-  the patch's wires lie in more windows than those. The layout stage checks the
-  changed nets' V1 cuts corner to corner everywhere, after one such marker
-  failed the first run, but no other rule of the deck was checked outside the
-  drawn windows, the same corner rule for V2 and V3 among them.
+- The drc check's default draw of 216 of 1,080 windows and seeds 2 and 3, run
+  after the release run, hold every one of the 944 areas that the fix adds to
+  M1 to M4 and V1 to V3, with no marker beyond the stock rules. The spacing
+  from an added shape to a shape beyond its window's reach is judged only where
+  another drawn window holds both, and the layout stage checks the corner rule
+  for V1 cuts alone, not for V2 and V3.
 - M4 changes as well as M1 to M3, so the masks from M5 up are reused and M1 to
   M4 with V1 to V3 are new.
 - The layout tool's wiring check reports 24 dead-end stubs on the tie nets that

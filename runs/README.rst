@@ -543,3 +543,13 @@ sign-off command writes it (``make signoff SIGNOFF_FLAGS=--record``), and its
      - 0
      - 10,083
      - release-1.3.rst
+   * - Release 1.3 drc draws with seeds 2 and 3 over the patch
+     - aca5284, clean clone, fix layout
+     - sign-off ``--only drc --seed N``; ``scripts/drc_changes.py``
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - release-1.3.rst

@@ -89,7 +89,7 @@ clock pin slew of 25.9 ps at TT.
 
 Not run in either: DRC beyond the default draw of 216 of the die's 1,080
 windows. The layout stage's V1 corner check covers every V1 cut of the changed
-nets, and no other rule of the deck was checked outside the drawn windows.
+nets; the draws over the whole patch came after the release run (below).
 
 Release run
 -----------
@@ -146,3 +146,50 @@ found all 24 stages up to date and exited with 0. ``make handoff-docs`` wrote
 the integration notes' tables, the IR maps and the layout picture of release
 1.3 and of release 1.2 byte for byte as committed (``handoff_docs: PASS``), and
 ``git status`` stayed clean.
+
+DRC draws over the patch
+------------------------
+
+After the release run, the drc check ran alone on the same clone's fix layout
+(DEF ``c66df38f``) with two more draws, ``signoff run
+signoff/potomac-metal.toml --only drc --seed N -j 5`` for N = 2 and 3, each with
+an output folder of its own. Both passed, 3 of 3 items, with no marker beyond
+the rules that stock blocks break too (145,777 and 145,313 markers of those
+rules, which are not judged). A first start of the two at 2 threads each was
+stopped when it would have run past the time left, and started again at 5; its
+windows were not kept.
+
+Three scripts read the windows that the three draws checked (the release run's
+default draw and seeds 2 and 3):
+
+- ``scripts/drc_windows.py``: 216, 83 and 55 new windows, 354 distinct of
+  1,080.
+- ``scripts/drc_cells.py`` with the 15 spares that the patch took: the default
+  draw already holds all 15, and each seed holds 14 or 15 of them.
+- ``scripts/drc_changes.py``, new here: it takes the areas that the fix's GDS
+  adds to release 1.2's on M1 to M4 and V1 to V3, flattened and merged, and
+  counts those that overlap a shape of a drawn window on their layer. A window
+  holds the whole shapes that touch its square, so such an area was checked
+  with the shape that made it.
+
+::
+
+    drc_changes: layer 19/0: 2 areas added
+    drc_changes: layer 21/0: 78 areas added
+    drc_changes: layer 20/0: 89 areas added
+    drc_changes: layer 25/0: 131 areas added
+    drc_changes: layer 30/0: 205 areas added
+    drc_changes: layer 35/0: 295 areas added
+    drc_changes: layer 40/0: 144 areas added
+    drc_changes: build/signoff/potomac-metal/drc: 216 windows hold 881 of the 944 added areas, 881 new, 881 so far
+    drc_changes: build/signoff/metal-drc-seed2/drc: 216 windows hold 921 of the 944 added areas, 41 new, 922 so far
+    drc_changes: build/signoff/metal-drc-seed3/drc: 216 windows hold 801 of the 944 added areas, 22 new, 944 so far
+    drc_changes: 0 of 944 added areas in no drawn window
+
+So every shape that the fix adds lay in at least one checked window, with no
+marker beyond the stock rules. What this does not show: a window's shapes end
+where its reach ends, so the spacing from an added shape to a shape beyond that
+window is judged only where another drawn window holds both. The script stops
+on an input that it cannot judge; it was seen to stop with exit 2 when given
+release 1.2's GDS as both layouts ("the later layout adds nothing on the layers
+given").

@@ -73,7 +73,7 @@ equal the recorded run's.
 | Cycles per 4,096-point symbol, error floor | 1.02 x (8,192 + 24,576 / B); -50 dB | 32,983 at B = 1 (1.0066); -62.94 dB |
 | Coverage, mutants | 90%; 85% and 70% | 98.6% and 96.7%; 93.3% and 85% |
 | Frozen against release 1.2 | no cell added, removed, resized or moved; held layers unchanged | 0, 0, 0, 0; 62 nets rerouted; M5 to M9 and V4 to V8 unchanged |
-| Routing, DRC, LVS | no violation | routing 6 of 6, DRC 0 beyond the stock rules on the default draw, LVS 7 of 7 |
+| Routing, DRC, LVS | no violation | routing 6 of 6, DRC 0 beyond the stock rules on the default draw, and on seeds 2 and 3, which with it hold every area that the fix adds; LVS 7 of 7 |
 | Timing models against sign-off | +2 and -15 ps; insertion within 5 ps | +0.3 ps most optimistic, -14.5 ps most pessimistic, as release 1.2's; each port group within 1.0 ps of release 1.2's models; `clk` insertion plus the pin's arrival within 1.4 ps; the abstract equals release 1.2's |
 
 ## Release 1.2
@@ -308,9 +308,13 @@ Other targets:
   `eco-layout` and the stages after it, whose keys hold the points stage's key.
 - Release 1.3's layout stage checks the changed nets' V1 cuts corner to corner,
   a rule of the deck that the router lacks, after the first whole run of the
-  fix failed on one such pair. The same rule for V2 and V3 is not checked, and
-  the drc check drew only its default 216 windows on the fix's layout (run
-  record "Release 1.3: metal-only layout of the flatness floor").
+  fix failed on one such pair. The same rule for V2 and V3 is not checked by
+  the stage. The drc check's default draw and seeds 2 and 3 on the fix's
+  layout hold every one of the 944 areas that the fix adds to M1 to M4 and V1
+  to V3 and all 15 spares that it took, with no marker beyond the stock rules
+  (`scripts/drc_changes.py`, run record "Release 1.3", DRC draws over the
+  patch); the spacing from an added shape to one beyond its window's reach is
+  judged only where another drawn window holds both.
 - Release 1.3's routed patch changes M4 as well as M1 to M3, because the patch
   lost 8.5 ps of setup on M2 and M3 alone. The layout tool's wiring check
   reports 24 dead-end stubs on the tie nets that the taken spares left, which
