@@ -217,7 +217,8 @@ the first beat that capture sees when it next takes beats.
        With ``cap_eop`` as well, the packet ends one sample long.
    * - In a packet, beat with ``cap_eop``
      - Written at the next address and ends the packet
-   * - In a packet, beat that would be sample 12,289 or later
+   * - In a packet, beat without ``cap_sop`` that would be sample 12,289 or
+       later
      - Discarded and sets the truncated flag. Every beat is then discarded up to
        and including the next end-flag beat, which ends the packet. A start
        flag in this stretch is ignored.
@@ -330,23 +331,27 @@ taken.
 A populated tone is one whose role has the LTF reference +1 or -1. Pilots are
 populated. The power sums and the image sum run over the last pass's data
 symbols, each symbol's terms scaled by 4^e_D with its own block exponent e_D.
+Every rounding to nearest in the store and the summary goes half up.
 Word 3 sums abs(e)^2 over every populated non-pilot tone of every data symbol of
 the last pass, and word 4[63:32] counts those tone-symbols. The image sum runs
-over every pair of the store. With M = 2^QAM_LEVELS levels an axis, the EVM is
+over every pair of the store. With no populated tone, words 9 and 10 are 0.
+With M = 2^QAM_LEVELS levels an axis, the EVM is
 
 .. math::
 
    \mathrm{EVM\ (dB)} = 10 \log_{10}
    \frac{w_3\, 2^{-16}}{w_4[63{:}32]\cdot \tfrac{2}{3}\,(M^2 - 1)}.
 
-Flags are set for the whole packet. Saturation is set if the derotator, the FFT
-or the per-tone unit saturated in any pass, and parity error if any replay met a
-parity mismatch. Converged is set when the last pass's refit met CONV_THRESH.
+Flags are set for the whole packet. Saturation is set if, in any pass, the
+derotator or the FFT saturated or the per-tone unit saturated on a data tone,
+and parity error if any replay met a parity mismatch. Converged is set when the
+last pass's refit met CONV_THRESH.
 
 A packet is short when its LTF window is not wholly captured. It is not
 measured, its summary is sent at once with the short flag, passes run 0, S 0,
-and words 1 to 10 all 0. A packet with no complete data window is measured in
-one pass with delta 0 and is converged.
+word 1 holding FREQ_OFFSET and a delta of 0, and words 2 to 10 all 0. A packet
+with no complete data window is measured in one pass with delta 0 and is
+converged.
 
 
 AHB-Lite slave
@@ -525,17 +530,18 @@ domain and are reset by a core reset only.
      - PACKET_COUNT
      - RO
      - 0
-     - [15:0] summaries sent since core reset
+     - [31:0] summaries sent since core reset
    * - 0x05C
      - LAST_OFFSET
      - RO
      - 0
-     - [31:0] offset of the last pass of the last packet (word 1[63:32])
+     - [31:0] offset of the last pass of the last packet (word 1[63:32]),
+       loaded when the packet's summary starts
    * - 0x080 + 4j
      - PILOT[j], j = 0 to 31
      - RW
      - 0
-     - [11:0] tone (FFT bin 0 to N - 1), [16] sign, 1 for -1
+     - [11:0] tone (FFT bin, taken modulo N), [16] sign, 1 for -1
    * - 0x8000 to 0xFFFF
      - Store
      - RW
@@ -559,8 +565,9 @@ STATUS.busy is 1 from the beat that starts a packet until the packet's summary
 has been taken. When a start beat waits in the skid register, busy may drop for
 as little as one cycle between the two packets. STATUS.capturing is 1 from the
 beat that starts a packet to the beat that ends it. STATUS bit 3 (configuration
-locked) equals busy. STATUS[11:8] and STATUS[14:12] show e_L and the passes run
-from the last summary sent.
+locked) equals busy. From the end of a packet's capture, STATUS[14:12] counts
+its passes begun and STATUS[11:8] holds the e_L of its latest LTF transform,
+both from 0. Between packets they show those of the last summary sent.
 
 Measurement configuration
 -------------------------
@@ -600,15 +607,15 @@ start at the same phase. The correction is
    \delta = \mathrm{round}\left(2^{16}\,
    \frac{\sum_s dt_s\,\theta_s}{\sum_s dt_s^2}\right)
 
-in 2^-32 turn a sample, rounded half away from zero and saturated to
-+/-(2^31 - 1). The sums are exact. Every measured window lies in the 12,288
-captured samples, so abs(dt_s) is at most 12,288 - (N + N_L)/2, which is
-12,096 at N = 256 and 9,216 at N = 4,096. With the 127 symbols that
-SYMBOL_COUNT can hold, sum(dt_s^2) stays under 2^35 and abs(theta_s) under
-2^22, and abs(sum(dt_s theta_s)) stays under 2^43. The pass has converged when
-abs(delta) is at most CONV_THRESH. The summary is sent when the pass has
-converged or PASS_CONFIG passes have run, and otherwise the next pass uses
-f + delta.
+in 2^-32 turn a sample, rounded half away from zero and saturated to +/-(2^31 -
+1). The sums are exact. Every measured window lies in the 12,288 captured
+samples, so abs(dt_s) is at most 12,288 - (N + N_L)/2, which is 12,096 at N =
+256 and 9,216 at N = 4,096. With the 127 symbols that SYMBOL_COUNT can hold,
+sum(dt_s^2) stays under 2^35 and abs(theta_s) under 2^22, and abs(sum(dt_s
+theta_s)) stays under 2^43. The pass has converged when abs(delta) is at most
+CONV_THRESH. The correction delta is 0 when sum(dt_s^2) is 0. The summary is
+sent when the pass has converged or PASS_CONFIG passes have run, and otherwise
+the next pass uses f + delta modulo 2^32.
 
 The pilot table's first PILOT_COUNT entries give the tones and signs whose
 equalized values set each data symbol's common phase. Bit s of PILOT_POLARITY
@@ -803,7 +810,7 @@ m x 2^e. The block rounds to nearest when it encodes and saturates at 63 x 2^15.
 * sum, for a populated non-pilot tone, runs over the pass's data symbols and
   adds abs(e)^2 in grid^2 x 2^-8, where e is the equalized tone minus its
   decision. For a null tone it adds abs(Y)^2 of the unequalized FFT mantissa
-  x 2^-10. For a pilot it stays 0.
+  x 2^-10. For a pilot, whatever its reference, it stays 0.
 * image runs over the pass's data symbols and adds Y_a Y_b (unequalized
   mantissas, complex product) x 2^-16, kept as (image_i + j image_q) x
   2^image_exp with max(abs(image_i), abs(image_q)) in 256 to 511 unless
@@ -912,7 +919,8 @@ A weak tone reads as follows in release 1.3. H is in LTF mantissa LSB.
      - abs(H)^2 x 2^-8 rounded, or 1 where that rounds to 0 (abs(H) under
        11.3)
    * - Word 9[31:0]
-     - 0 only when a populated tone has an estimate of exactly 0
+     - 0 only when a populated tone has an estimate of exactly 0, or when no
+       tone is populated
    * - Store coef
      - Not 0. Below 6 LSB its larger part is +/-2,047 at exponent 0, because
        the reciprocal clamps the lifted mantissa
@@ -1080,7 +1088,9 @@ transfer while ``hresetn`` is low.
        crossing is aligned after it, ends with ERROR and has no effect. One in
        flight when the reset begins also ends with ERROR, and the core may have
        performed it just before. That matters only for a store write, since the
-       reset clears the registers. Transfers get OKAY again within 16 ``hclk``
+       reset clears the registers. A transfer that the core performed before
+       ``rst_n`` fell may still end OKAY up to 3 ``hclk`` cycles after
+       ``rst_n`` falls. Transfers get OKAY again within 16 ``hclk``
        cycles after ``rst_n`` rises.
      - At the first edge with ``hresetn`` low, HREADYOUT is 1 and HRESP 0. A
        write cut off in flight is performed once or not at all, never twice.
@@ -1093,7 +1103,8 @@ transfer while ``hresetn`` is low.
        IRQ_ENABLE again after the reset
    * - State
      - Registers take their reset values, the packet number restarts at 0, and a
-       measurement in progress is abandoned. The SRAM contents, the store
+       measurement in progress is abandoned. A sweep's store writes stop within
+       4 ``clk`` cycles after ``rst_n`` falls. The SRAM contents, the store
        included, are kept.
      - The core keeps its measurement, registers and store.
 

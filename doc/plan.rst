@@ -364,23 +364,23 @@ between the windows count. The output is
 
    y = x\, e^{-j 2\pi \phi / 2^{32}} / 8,
 
-rounded to 16 bits. The CORDIC rotates a quadrant first, then makes 16
-micro-rotations, then corrects its gain K by the factor round(2^16 / (8K)). The
-division by 8 costs one bit against a full-scale component (2^17 / 8 = 2^14 in
-a 16-bit word), and leaves room for the rotation. The largest modulus, a
-full-scale sample at 45 degrees, leaves at 23,170, under 32,767. The residual
-angle of 16 micro-rotations is under atan(2^-15), which is at -90 dB and is left
-out below.
+rounded to 16 bits. The CORDIC rotates a quadrant first, negating parts exactly,
+then makes 16 micro-rotations, then corrects its gain K by the factor round(2^16
+/ (8K)). The division by 8 costs one bit against a full-scale component (2^17 /
+8 = 2^14 in a 16-bit word), and leaves room for the rotation. The largest
+modulus, a full-scale sample at 45 degrees, leaves at 23,170, under 32,767. The
+residual angle of 16 micro-rotations is under atan(2^-15), which is at -90 dB
+and is left out below.
 
 The quadrant is the phase rounded to the nearest quarter turn, with a phase
 half-way between two quadrants going to the higher one, and the residual is the
-rest of the phase truncated to 2^-24 turn. The micro-rotations work on 24-bit
-words that hold the sample with 4 guard bits, and their shifts truncate.
-Micro-rotation k (0 to 15) uses atan(2^-k) rounded to 2^-24 turn. It turns the
-sample clockwise when the remaining residual is zero or positive, and
-counterclockwise when it is negative. The gain correction multiplies by 4,975,
-and the product is divided by 2^20 and rounded half up. These rules fix the
-derotator's output to the bit.
+rest of the phase truncated toward minus infinity to 2^-24 turn. The
+micro-rotations work on 24-bit words that hold the sample with 4 guard bits, and
+their shifts truncate. Micro-rotation k (0 to 15) uses atan(2^-k) rounded to
+2^-24 turn. It turns the sample clockwise when the remaining residual is zero or
+positive, and counterclockwise when it is negative. The gain correction
+multiplies by 4,975, and the product is divided by 2^20 and rounded half up.
+These rules fix the derotator's output to the bit.
 
 Rounding noise in the FFT
 -------------------------
@@ -640,14 +640,15 @@ of two that keeps both parts within a 20-bit word, truncated, and given 2 guard
 bits. A quarter turn then brings it into the right half-plane, and 16
 micro-rotations follow with truncating shifts. The quarter turn and each
 micro-rotation are clockwise when the imaginary part is zero or positive, and
-the quarter turn negates a part by inverting its bits. The gain starts on the
-real axis as EQ_GAIN times 39,797 (round(2^16 / K)), which is EQ_GAIN / K with
-16 fractional bits after the lowest 8 bits are dropped, and the rotations
-restore the factor K. The phasor is the result rounded half up to 8 fractional
-bits and saturated to 16 bits, which is EQ_GAIN e^(-j angle(P)) within the
-residual angle atan(2^-15). With no pilots, or with P = 0, the phasor is
-EQ_GAIN. The pilot phase theta for the refit is the sum of the turns' angles,
-taken at 2^-20 turn (atan(2^-k) rounded) and rounded to 2^-16 turn.
+the quarter turn negates a part by inverting its bits. A clockwise quarter turn
+takes the gain from (G, 0) to (0, -G - 1), a counterclockwise one to (0, G). The
+gain starts on the real axis as EQ_GAIN times 39,797 (round(2^16 / K)), which is
+EQ_GAIN / K with 16 fractional bits after the lowest 8 bits are dropped, and the
+rotations restore the factor K. The phasor is the result rounded half up to 8
+fractional bits and saturated to 16 bits, which is EQ_GAIN e^(-j angle(P))
+within the residual angle atan(2^-15). With no pilots, or with P = 0, the phasor
+is EQ_GAIN. The pilot phase theta for the refit is the sum of the turns' angles,
+taken at 2^-20 turn (atan(2^-k) rounded) and rounded half up to 2^-16 turn.
 
 Reciprocal
 ----------
@@ -2013,9 +2014,10 @@ the store write that it requested in the cycle in which the core reset takes
 effect. The reset_core run resets the core on every cycle of an LTF sweep's
 store writes, and the mutant passes it. With the mutant, the first store word is
 seen written when the reset comes 1,403 cycles after the packet's end beat
-instead of 1,404, and every other check holds. The interface does not fix the
-cycle at which a core reset stops a sweep's writes, so no test can require
-1,404.
+instead of 1,404, and every other check holds. The interface lets a sweep's
+store writes go on for up to 4 ``clk`` cycles after ``rst_n`` falls. The
+block's last write lands at the third ``clk`` edge after the fall and the
+mutant's at the fourth, so no test can require 1,404.
 
 Three former survivors are caught since the section Reciprocal fixes the
 reciprocal to the bit and the testbench compares the coefficient fields

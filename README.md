@@ -342,8 +342,9 @@ Other targets:
   small_estimates, which keeps to the two axes (run record "Small channel
   estimates"), and the fix's testbench the floor cases.
 - The core reset lost from the per-tone unit's store write (mutant 113 of
-  seed 3) survives the core reset sweep, because the interface does not fix the
-  cycle at which a core reset stops a sweep's writes.
+  seed 3) survives the core reset sweep. Its extra write lands at the fourth
+  `clk` edge after `rst_n` falls, and the interface lets a sweep's writes go on
+  for up to 4 cycles.
 - Two fabric-side changes made by hand (the core not setting `abandoned`, the
   slave not waiting for alignment) pass release 1.0.1's frozen testbench. The
   ECO's testbench catches the first with store reads held across a fabric
