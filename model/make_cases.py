@@ -808,6 +808,54 @@ def case_floor_weak():
                       layout, False, aims, conditions, symbols=1, seed=770, qam=2, step=2, every_tone_weak=True)
 
 
+# Exact error sum of release 1.4. Release 1.3 clips each data symbol's error sum at 2^40 - 1 and
+# keeps 46 bits of word 3.
+ERROR_SUM_CLIP = 1 << 40
+ERROR_SUM_BITS = 46
+ERROR_SUM_SYMBOLS = 24
+
+
+def case_error_sum():
+    name = "error_sum"
+    layout = single_user(10, 16, seed=801)
+    wave = Waveform(layout, qam_levels=1, symbols=1, ltf_2x=False, seed=802,
+                    channels=(Channel(tilt_db=1.0, delay=0.4, phase_deg=35.0),))
+    i, q = synthesize(wave)
+
+    # Scale the lead and LTF down by 1.8 and set EQ_GAIN to its largest. Every equalized data tone
+    # then lies about 163 grid units out on each axis, and the pilots, sqrt(2) times further out
+    # on the real axis, stay inside the slicer's range.
+    factor = 1.8
+    end = wave.ltf_start + wave.size
+    i[:end] = model.round_half_up(i[:end] / factor)
+    q[:end] = model.round_half_up(q[:end] / factor)
+    stream = Stream()
+    stream.add(i, q)
+
+    # measure the one data window again and again, so that word 3 needs more than 46 bits
+    config = wave_config(wave, symbol_count=ERROR_SUM_SYMBOLS)
+    config.symbol_stride = 0
+    config.eq_gain = (1 << 15) - 1
+
+    # refuse the case unless release 1.3's clip and word width would change word 3
+    result = model.Analyzer(model.METAL).run(stream.beats(), [config])[-1]
+    sums = [int(symbol.error_sum) for symbol in result.passes[-1].symbols]
+    word = result.words[3]
+    if max(sums, default=0) <= ERROR_SUM_CLIP:
+        raise CaseError(f"{name}: no data symbol's error sum exceeds 2^40 (largest {max(sums, default=0):#x})")
+    if word < 1 << ERROR_SUM_BITS:
+        raise CaseError(f"{name}: word 3 {word:#x} fits in {ERROR_SUM_BITS} bits")
+    clipped = sum(min(value, ERROR_SUM_CLIP - 1) for value in sums) & ((1 << ERROR_SUM_BITS) - 1)
+    low, high = min(sums), max(sums)
+    spread = f"{low:#x} (2^{math.log2(low):.2f})"
+    if high != low:
+        spread += f" to {high:#x} (2^{math.log2(high):.2f})"
+    notes = [f"    symbol error sums {spread} in {len(sums)} symbols",
+             f"    word 3 {word:#x} (2^{math.log2(word):.2f}), {clipped:#x} with release 1.3's clip"]
+    return Case(name, "80 MHz QPSK, 1x LTF 5.1 dB down, EQ_GAIN 0x7fff, one data window measured 24 times",
+                stream, [config], store=True, notes=notes)
+
+
 def case_weak_ltf():
     layout = single_user(8, 32, seed=321)
     wave = Waveform(layout, qam_levels=2, symbols=2, ltf_2x=False, cfo_hz=10.0e3, polarity=polarity_bits(322),
@@ -1004,6 +1052,9 @@ ECO_CASES = [case_small_estimates]
 
 # Cases of the flatness floor, written with --metal
 FLOOR_CASES = [case_floor_ltf2x, case_floor_ltf1x, case_floor_4096, case_floor_weak]
+
+# Cases of release 1.4's exact error sum, written with --metal as well
+EXACT_CASES = [case_error_sum]
 
 
 # Files
@@ -1273,6 +1324,9 @@ def list_cases(makers, folder):
     if FLOOR_CASES[0] in makers:
         print("Release 1.3's testbench compares flat and words 9 and 10 of every case exactly, and the summary")
         print("(but the cycle count of word 2) and store of the floor cases exactly.")
+    if EXACT_CASES[0] in makers:
+        print("Release 1.4's testbench compares the summary (but the cycle count of word 2) and store of error_sum")
+        print("exactly.")
 
 
 def main():
@@ -1285,10 +1339,11 @@ def main():
     release.add_argument("--eco", action="store_true",
                          help="model the release 1.1 ECO, which skips a dead even neighbor after a 2x LTF")
     release.add_argument("--metal", action="store_true",
-                         help="model release 1.3, the ECO with the flatness floor, and add the floor cases")
+                         help="model release 1.3, the ECO with the flatness floor, and add the floor cases"
+                              " and error_sum")
     args = parser.parse_args()
     if args.metal:
-        options, makers, folder = model.METAL, CASES + ECO_CASES + FLOOR_CASES, "eco/floor_cases"
+        options, makers, folder = model.METAL, CASES + ECO_CASES + FLOOR_CASES + EXACT_CASES, "eco/floor_cases"
     elif args.eco:
         options, makers, folder = model.ECO, CASES + ECO_CASES, "eco/cases"
     else:
