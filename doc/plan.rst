@@ -1898,6 +1898,33 @@ floor cases in the run flat_floor with the whole summary (but the cycle count)
 and store compared exactly.
 
 
+Exact error sum (release 1.4)
+=============================
+
+Word 3 is the exact error power sum of the last pass for every legal input. A
+data tone's error is under 2^16 on each axis in 2^-8 grid, since the slicer
+subtracts an odd grid point from a 17-bit Z, so its power is under 2^33 in
+grid^2 x 2^-16. The per-tone unit sums a symbol's at most 4,096 tones in 46 bits
+(under 2^45) and hands all 46 to the summary. The summary adds the low 32 bits
+at once and the high 14 a cycle later with the carry, as for the other sums,
+into a 52-bit total that holds 64 symbols (under 2^51), and word 3 is that total
+with 12 zero bits above it.
+
+The RTL change is ``eco/exact_error.patch``, applied after release 1.3's
+patches. It adds 6 bits to the held high half and 6 to the total, so 12 flops,
+and changes no other result. Release 1.4 is laid out anew from the patched copy
+by the release's scripts in ``build/exact``, with the spare cells placed before
+the clock tree (``flow/settings/potomac_exact.tcl``), and judged by
+``signoff/potomac-exact.toml`` with the release's limits. Its testbench patch
+(``eco/exact_error_bench.patch``) adds the run error_sum, which measures one
+QPSK data window 24 times with a gain that puts each symbol's error sum past
+2^40 and word 3 past 2^46, and compares the whole summary (but the cycle count)
+and the store exactly. The case is written by ``python3 model/make_cases.py
+--metal`` into ``eco/floor_cases/``, beside the cases of release 1.3, and the
+generator refuses it unless a symbol's sum in the model passes 2^40 and word 3
+passes 2^46.
+
+
 Mutants that no test can show
 =============================
 
