@@ -271,12 +271,13 @@ release-views: private LAYOUT_THREADS = 2
 release-views: eco
 	$(call write_views,views,$(BUILD_DIR)/eco.key,11_eco,$(SIGNOFF_OUT),$(VIEWS_RUN))
 
-# Write the integration notes' tables, the README's layout picture and the IR maps from the
-# release's views. A views stage's key exists only after its check passed.
+# Write the integration notes' tables, pins and scan chains among them, the README's layout
+# picture and the IR maps from the release's views. A views stage's key exists only after its
+# check passed.
 .PHONY: handoff-docs
 handoff-docs:
 	@test -s $(EXACT_DIR)/views.key || { echo "handoff-docs: no checked views in $(EXACT_DIR)/views, run make views"; exit 1; }
-	python3 scripts/handoff_docs.py --views $(EXACT_DIR)/views --out doc
+	python3 scripts/handoff_docs.py --views $(EXACT_DIR)/views --out doc --pins-and-chains
 
 # Copy the frozen RTL and testbench into folder $(1) and apply the patches $(2) to the copy. A
 # hunk that needs an offset or fuzz stops the stage, because the patches must match the frozen
