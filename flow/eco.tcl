@@ -61,6 +61,47 @@ if {[sta::worst_slack -min] < $eco_hold_margin} {
     repair_timing -hold -hold_margin $eco_hold_margin
 }
 
+# Bring in the SRAM clock pins that end the tree. The tree builder balances each SRAM's leaf
+# buffer with the flops, but the leaf and its wire to the pin come after it, so an SRAM far down
+# a channel can arrive after every flop and set the block's insertion alone. While the latest
+# SRAM pin arrives after the latest flop, the tree buffer that drives its leaf takes the next
+# size of the tree's cells.
+if {[info exists eco_sram_clock_balance] && $eco_sram_clock_balance} {
+    set flop_pins {}
+    set sram_pins {}
+    foreach pin [get_pins -hierarchical */clk] {
+        if {[string match $sram_master_pattern [get_property [get_cells -of_objects $pin] ref_name]]} {
+            lappend sram_pins $pin
+        }
+    }
+    foreach pin [get_pins -hierarchical */CLK] {
+        if {[string match *DF* [get_property [get_cells -of_objects $pin] ref_name]] &&
+            [get_property $pin arrival_max_rise] ne ""} {
+            lappend flop_pins $pin
+        }
+    }
+    while {1} {
+        set latest_flop [tcl::mathfunc::max {*}[lmap pin $flop_pins {get_property $pin arrival_max_rise}]]
+        set late_pin [lindex [lsort -real -decreasing -index 1 [lmap pin $sram_pins {list $pin [get_property $pin arrival_max_rise]}]] 0]
+        lassign $late_pin pin arrival
+        puts [format "ECO: latest flop clock %.1f ps, latest SRAM clock %.1f ps at %s" $latest_flop $arrival [get_full_name $pin]]
+        if {$arrival <= $latest_flop} {
+            break
+        }
+        set leaf [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+        set leaf_input [get_pins -of_objects $leaf -filter "direction == input"]
+        set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $leaf_input] -filter "direction == output"]]
+        set size [lsearch $tree_buffers [get_property $driver ref_name]]
+        if {$size < 0 || $size == [llength $tree_buffers] - 1} {
+            puts "ECO: [get_full_name $driver] ([get_property $driver ref_name]) cannot grow, the SRAM stays latest"
+            break
+        }
+        set bigger [lindex $tree_buffers [expr {$size + 1}]]
+        puts "ECO: [get_full_name $driver] [get_property $driver ref_name] to $bigger"
+        replace_cell $driver $bigger
+    }
+}
+
 # Legalize with the unchanged cells locked, so that only new and resized cells move
 set changed {}
 foreach inst [$block getInsts] {
