@@ -415,3 +415,15 @@ exact-%: exact-rtl
 
 exact-bench: exact-rtl
 	signoff run $(EXACT_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only design,bench --out $(EXACT_SIGNOFF_OUT)-bench
+
+# Run error_sum on release 1.3's RTL with release 1.4's testbench. It must fail, and on word 3
+# alone, so the sign-off run's own verdict is left to the judging step.
+EXACT_OLD_DIR := $(EXACT_DIR)/old_rtl
+.PHONY: exact-bench-old-rtl
+exact-bench-old-rtl: exact-rtl
+	@$(call patched_copy,$(EXACT_OLD_DIR),$(METAL_PATCHES) eco/exact_error_bench.patch)
+	python3 scripts/exact_old_rtl.py configure --design eco/design_exact.json --config $(EXACT_SIGNOFF_CONFIG) \
+		--source $(EXACT_DIR) --copy $(EXACT_OLD_DIR) --work $(EXACT_OLD_DIR)
+	-signoff run $(EXACT_OLD_DIR)/$(notdir $(EXACT_SIGNOFF_CONFIG)) -j $(SIGNOFF_CORES) --only design,bench \
+		--out $(EXACT_SIGNOFF_OUT)-old-rtl
+	python3 scripts/exact_old_rtl.py judge --bench $(EXACT_SIGNOFF_OUT)-old-rtl/bench
