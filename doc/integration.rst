@@ -9,19 +9,15 @@ takes results, AHB-Lite and the interrupt on the north edge. The behavior of
 every port is in the interface specification, and the floorplan, clocking and
 power grid in the specification.
 
-The block of release 1.3 is release 1.2's final layout with one metal-only
-fix, the flatness floor, made of 15 of its spare cells (section Release 1.3).
-Release 1.2 is release 1.0.1's routed layout with two changes made on that
-database: the dead-neighbor patch of 62 cells, and 48 clusters of spare cells
-for metal-only fixes (``eco/README.rst``). The outline, the pins, the clock
-tree and every released cell are unchanged in both, so the pins, the port
-budgets and the scan chains are those of release 1.0.1.
+The block of release 1.4 is laid out anew from the RTL of release 1.3 with the
+exact error sum of summary word 3 (section Release 1.4). Its outline, pin
+edges, port budgets, clocks, resets and scan rules are those of the releases
+before it, and its pin positions, clock arrival, scan chains, spare cells and
+views are its own.
 
 Every figure below comes from one of three runs, and each table names its run.
 The tables marked as generated are written by ``make handoff-docs`` from the
-views of release 1.3, so they always match the views in ``build/metal/views``.
-The same target writes release 1.2's tables from ``build/eco/views`` into
-``doc/handoff_1.2/``.
+views of release 1.4, so they always match the views in ``build/exact/views``.
 
 .. list-table::
    :header-rows: 1
@@ -32,13 +28,13 @@ The same target writes release 1.2's tables from ``build/eco/views`` into
      - Figures
    * - Sign-off
      - ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of the
-       release commit of release 1.3 (run record "Release 1.3")
+       release commit of release 1.4 (run record "Release 1.4")
      - Power, the IR solution, port slack and the parasitics that the views
        read, and the project's own checks
    * - Views
      - ``make views`` on that build
-     - Clock arrival, insertion and skew, scan chains, IR maps at 1.25 times
-       power, and the models against sign-off
+     - Pins, clock arrival, insertion and skew, scan chains, IR maps at 1.25
+       times power, and the models against sign-off
    * - Hand-off figures
      - ``make handoff-docs`` on that build
      - The generated tables, the layout picture in the README and the IR maps
@@ -49,47 +45,9 @@ Pins
 Signal pins lie on M4 on the west edge and on M5 on the north and south edges.
 The east edge has no pins. Positions are the pin centers in um along the edge,
 from the west end of the north and south edges and from the south end of the
-west edge (run Views, from the abstract).
+west edge (run Views, generated, from the abstract).
 
-.. list-table::
-   :header-rows: 1
-   :widths: 10 8 52 30
-
-   * - Edge
-     - Layer
-     - Ports
-     - Position
-   * - West
-     - M4
-     - ``cap_i[17:0]``, ``cap_q[17:0]``, ``cap_sop``, ``cap_eop``,
-       ``cap_valid``, ``cap_ready``
-     - 171.7 to 177.0
-   * - North
-     - M5
-     - ``ahb_trans[0]``
-     - 78.2
-   * - North
-     - M5
-     - ``irq``, ``ahb_sel``, ``ahb_write``, ``ahb_trans[1]``, ``ahb_size``,
-       ``ahb_addr``, ``ahb_wdata``, ``ahb_ready``, ``ahb_readyout``,
-       ``ahb_resp``, ``ahb_rdata``
-     - 172.8 to 181.4
-   * - North
-     - M5
-     - ``rst_n``, ``hresetn``, ``hclk``
-     - 193.2 to 193.4
-   * - North
-     - M5
-     - ``clk``
-     - 196.3
-   * - North
-     - M5
-     - ``res_ready``, ``res_valid``, ``res_last``, ``res_data[63:0]``
-     - 256.5 to 277.1
-   * - South
-     - M5
-     - ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``
-     - 208.2 to 264.8
+.. include:: handoff/pins.rst
 
 VDD and VSS are pins over the whole grid, on M1 to M3 and M5 to M9, with the
 M9 straps under the bumps. M8 and M9 carry only supply. The abstract blocks
@@ -171,17 +129,18 @@ run.
 .. include:: handoff/clock_insertion.rst
 
 The clock tree is built from SLVT buffers, which are the block's only SLVT
-cells (503 cells, or 0.73% of the 68,798 placed cells with the spare cells
-counted, in the sign-off run's VT share check). The latest ``clk`` sink is a flop at every corner, according to the
-clock tree check in the sign-off run. It is ``tone_store.bus_record[146]`` at SS
-and ``derotator.x[3][13]`` at TT and FF. The latest SRAM clock pin arrives at
-279.5 ps at SS. The insertion leaves 65.0 ps of room below 350 ps at SS, which
-a top can use up if it drives ``clk`` with a much slower driver than
-BUFx2_ASAP7_75t_R.
+cells (529 cells, or 0.77% of the 68,867 placed cells with the spare cells
+counted, in the sign-off run's VT share check). According to the clock tree
+check in the sign-off run, the latest ``clk`` sink is the flop
+``tone_store.read_tone_delayed`` at SS and TT and the clock pin of
+``tone_store.store_sram_2`` at FF, and the earliest is the clock pin of capture
+bank 3 at SS and TT. The latest SRAM clock pin arrives at 282.8 ps at SS. The
+insertion leaves 65.6 ps of room below 350 ps at SS, which a top can use up if
+it drives ``clk`` with a much slower driver than BUFx2_ASAP7_75t_R.
 
-About 97% of the flops sit behind clock gates (10,586 of 10,891 through 25
+About 97% of the flops sit behind clock gates (10,598 of 10,903 through 25
 gates, from the gated-share check in the sign-off run). ``scan_en`` is the test
-enable of every gate, so every gate is open in shift. The 48 spare flops have
+enable of every gate, so every gate is open in shift. The 46 spare flops have
 their clock pins tied low and belong to no clock tree.
 
 Resets
@@ -203,31 +162,13 @@ its test enable, and every SRAM chip enable is held off, so the macros keep thei
 inverted output and no buffer in a chain inverts, so a chain with an odd number
 of flops delivers its input inverted. The chain list of the views gives every
 chain's flops in order from ``scan_in`` to ``scan_out`` (run Views, traced in the
-final netlist).
+final netlist). Chain 15 is clocked by ``hclk`` and every other by ``clk``.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 15 15 40
+.. include:: handoff/scan_chains.rst
 
-   * - Chains
-     - Flops
-     - Clock
-     - Inverted at ``scan_out``
-   * - 0, 2, 4, 6, 8, 10, 12
-     - 719
-     - ``clk``
-     - Yes
-   * - 1, 3, 5, 7, 9, 11, 13, 14
-     - 720
-     - ``clk``
-     - No
-   * - 15
-     - 98
-     - ``hclk``
-     - No
-
-The chains hold all 10,891 functional flops, and the sign-off run's scan flush
-shifted through every chain. The 48 spare flops are on no chain. The macros are outside the chains and have no
+The chains hold every functional flop, and the sign-off run's scan flush
+shifted through every chain. The spare flops are on no chain. The macros are
+outside the chains and have no
 built-in test. The store can be written and read over AHB, while the capture
 buffer and the working memories are reached only through a measurement.
 
@@ -247,7 +188,7 @@ Power at the sustained run
 --------------------------
 
 The sustained run (back-to-back 320 MHz 4096-QAM packets with four refit passes)
-draws 151.1 mW at TT in functional mode (sign-off run). The SRAM models carry
+draws 151.2 mW at TT in functional mode (sign-off run). The SRAM models carry
 no access power, so the sign-off run adds 9 mW for each 256x256 and 5 mW for
 each 2048x39 at full access to the 2.8 mW that each model gives. These 102 mW
 are estimates, and so is every power and IR figure that contains them.
@@ -259,15 +200,15 @@ are estimates, and so is every power and IR figure that contains them.
    * - Share (sign-off run)
      - mW
    * - Total
-     - 151.1
+     - 151.2
    * - Macros, with the full-access estimates
-     - 141.8
+     - 141.7
    * - Clock network
-     - 2.2
+     - 2.3
    * - Flops
      - 4.0
    * - Logic
-     - 3.1
+     - 3.2
 
 IR drop
 -------
@@ -285,8 +226,9 @@ cell and SRAM supply pin.
 .. image:: ir_vss.png
    :width: 100%
 
-Both rails are worst by the store SRAMs in the east, where the table gives the
-supply pin of the worst drop. The pictures are drawn with north up and copied
+VDD is worst at the clock leaf buffer on the top edge of the lower SRAM of the
+FFT's west working memory, and VSS by the store SRAMs in the east. The table
+gives the supply pin of each worst drop. The pictures are drawn with north up and copied
 from the views by ``make handoff-docs``.
 
 In a hierarchy
@@ -299,19 +241,16 @@ times. When a parent grid sits between the bumps and the block, the parent
 takes the M9 and M8 share, and its own drop at the block's M9 straps must stay
 within 1.5% at 1.25 times the block's power. The block's figures above include
 its own M9 and M8, so the room that is actually left for the parent is
-3% - 1.97% = 1.03% on VDD and 3% - 1.56% = 1.44% on VSS. The split of the
+3% - 2.09% = 0.91% on VDD and 3% - 1.56% = 1.44% on VSS. The split of the
 block's own drop between M9 and M8 and the layers below was not measured,
 because the sign-off run writes node voltages at the cell pins only.
 
 Hand-off views
 ==============
 
-``make views`` writes the views of release 1.3 into ``build/metal/views`` from
-its final layout (``14_metal``) and the whole sign-off run in
-``build/signoff/potomac-metal``, those of release 1.2 into ``build/eco/views``
-from ``13_spares`` and ``build/signoff/potomac-eco``, and those of release
-1.0.1 into
-``build/potomac/views`` from ``11_eco`` and ``build/signoff/potomac``. It
+``make views`` writes the views of release 1.4 into ``build/exact/views`` from
+its final layout (``11_eco``) and the whole sign-off run in
+``build/signoff/potomac-exact``. It
 refuses a sign-off run whose report holds another hash of the final DEF or GDS
 than the files in the build, and its key covers the content of the parasitics,
 the sign-off report and the IR solution, so a new sign-off run remakes the
@@ -386,10 +325,10 @@ the check fails beyond either bound (run Views, generated, ps).
 
 .. include:: handoff/models_summary.rst
 
-The largest difference is on ``res_ready`` hold at SS, where the model reads
-14.5 ps less. The model is written in the router's timer, whose flat timing of
-that path gives the same 54.3 ps, while sign-off's timer takes 13.6 ps longer
-over one AO32x1 of the early path. ``rst_n`` has no hold check in either.
+The largest difference is on the ``cap_*`` inputs' hold at SS, where the model
+reads 6.5 ps less (51.2 against 57.7 ps). The model is written in the router's
+timer, and the difference was not traced further. ``rst_n`` has no hold check
+in either.
 
 ``rst_n``, and ``hresetn`` into ``clk`` registers, are bounded by a maximum
 delay that ignores clock latency. A Liberty setup arc counts from the clock pin
@@ -397,9 +336,7 @@ and so takes the block's insertion off, which such a bound at the top never
 adds back. The model therefore gives these arcs as the delay from the pin to the
 capturing flop plus its setup time, at every clock slew. Time these pins only
 under those bounds, because a bound from a clock edge would read them too
-pessimistic by the insertion. On release 1.0.1's views, ``hresetn`` into ``clk``
-registers read 725.5 ps of slack at SS in the model against 725.6 ps at
-sign-off.
+pessimistic by the insertion.
 
 The model's clock tree path on ``clk`` counts from the block's pin. At the top,
 add the arrival at the pin behind your own driver, here the constraints'
@@ -415,9 +352,9 @@ Known limits
 * The SRAMs have one typical timing view for every corner and no power data of
   their own, so every timing figure through a macro and every power and IR
   figure is an estimate.
-* The Liberty models read port hold up to 14.5 ps lower than the sign-off run
-  (``res_ready`` at SS), because they are written in the router's timer. They
-  read no port slack more than 0.3 ps above it.
+* The Liberty models read port hold up to 6.5 ps lower than the sign-off run
+  (``cap_*`` inputs at SS), because they are written in the router's timer. They
+  read no port slack more than 0.5 ps above it.
 * The models leave out path exceptions with ``-through`` or ``-to``. No such
   exception reaches a port except ``hresetn``'s bound into ``clk`` registers,
   which its arcs carry as described above.
@@ -430,48 +367,36 @@ Known limits
   both.
 * The sign-off run's DRC covered 216 of the die's 1,080 windows.
 
-Release 1.3
+Release 1.4
 ===========
 
-If you have placed release 1.2, release 1.3 drops into the same place. The fix
-takes 13 spare gates and two spare buffers of release 1.2's layout and rewires
-them on M1 to M4, so the outline, the pins, the cells and their places, the
-clock tree, the scan chains and M5 to M9 with their vias are those of release
-1.2 (``make views`` fails if the abstract differs from release 1.2's, and the
-fix's [frozen] sign-off table holds the rest). You replace the GDS, the DEF,
-the netlist, the SPEF and the Liberty models. The masks that change are M1 to
-M4 and V1 to V3 (release notes of release 1.3, Masks that change).
+Release 1.4 is a new layout, so you replace every view: the GDS, the DEF, the
+abstract, the netlist with its scan chains, the SPEF, the Liberty models and the
+resolved constraints. The outline, the pin edges and layers, the supply pins,
+the port budgets and the bump map are those of release 1.3. The floorplan places
+the pins from the netlist, so 120 of the 235 signal pins stand elsewhere along
+their edge than in release 1.3, and the bits of a bus do not keep release 1.3's
+order. Take each pin's position from the table in Pins or from the abstract. The
+clock arrival at the flops differs, so the front-end and the measurement
+processor balance to the figures of Port budgets above, which the resolved
+constraints hold. The scan chains hold 10,903 flops, 12 more than release 1.3's,
+in the chain lengths of the generated table.
 
-The port budgets, the clock arrival at the pin, insertion, skew, power and IR
-drop stay as for release 1.2 within the figures of the generated tables. The
-timing models of release 1.3 read each port group's slack within 1.0 ps of
-release 1.2's, and they keep the same bounds against sign-off (run Views,
-generated). Release 1.2's generated tables stay in ``doc/handoff_1.2/``.
+The function change is in summary word 3 alone. It is now the exact error sum
+of the last pass and can use 52 bits, where release 1.3 kept 46 and clipped
+each data symbol at 2^40 - 1. Read word 3 as a 64-bit unsigned value. The EVM
+formula of the interface specification is unchanged, and it now holds also for
+packets whose symbols pass 2^40 (interface specification, Result stream).
 
-The function change is in the flatness results alone, and your software reads
-flat 0 as follows:
+The 46 clusters of spare cells are placed with the standard cells, before the
+clock tree, as in the two-butterfly derivative. Their inputs are tied, their
+outputs are open and the spare flops' clocks are tied low. They are
+dont_touch, so a metal-only fix must clear that on the spares and tie nets that
+it uses ("Functional ECO of release 1.0.1", Spare cells and metal-only fixes).
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Tone
-     - Release 1.2
-     - Release 1.3
-   * - Populated, estimate exactly 0 (dead, or an odd tone without a usable
-       neighbor or with cancelling neighbors)
-     - flat 0
-     - flat 0
-   * - Populated, estimate under 22.6 LSB but not 0
-     - flat 0 in the store, and 0 in its term of word 9 under 11.3 LSB
-     - flat 1 or more in the store and in its term of words 9 and 10
-   * - Null, or without an estimate
-     - flat 0
-     - flat 0
-
-With release 1.3 you can take flat 0 of a populated tone as a zero estimate
-without reading its coefficient. With release 1.2 you must also read coef,
-which is 0 only for a zero estimate (interface specification, Dead tones).
+Flat 0 keeps release 1.3's meaning: a populated tone reads flat 0 exactly when
+its channel estimate is 0, so you can take it as a dead tone without reading
+its coefficient (interface specification, Dead tones).
 
 Two-butterfly derivative
 ========================
@@ -672,4 +597,6 @@ Known limits of the derivative
 * DRC is drawn on 216 of the die's 1,080 windows a run. The default draw and
   seeds 29, 4 and 14 hold every one of the 2,322 spare and tie cells (run
   record "Derivative: DRC windows over the spare cells").
-* The other limits of release 1.2 listed above apply as well.
+* It has neither release 1.3's flatness floor nor release 1.4's exact error
+  sum, so its word 3 clips each data symbol at 2^40 - 1.
+* The other limits of the release listed above apply as well.

@@ -1249,9 +1249,11 @@ Spare cells
 ~~~~~~~~~~~
 
 From release 1.2 the block carries spare cells, so that a fix after tape-out
-can be made in the metal layers alone. ``make eco-spares`` adds them to the
-routed layout of the functional ECO, in sites that fill held, and moves no
-released cell. Every input of a spare is tied through a tie cell, the spare
+can be made in the metal layers alone. In release 1.4 they are placed with the
+standard cells, after legalization and before the clock tree
+(``spares_at_placement``), as in the two-butterfly derivative. Release 1.2
+added them to the routed layout of its functional ECO, in sites that fill
+held. Every input of a spare is tied through a tie cell, the spare
 flop's clock is tied low and its reset held, and every output is left open.
 The spares are on no scan chain and in no clock tree, and they count as cells
 in the SLVT share and in the utilization.
@@ -1582,9 +1584,14 @@ placed at the pins before the tree is built, so that the tree builder balances
 them with the flops and never puts the SRAMs on a separate macro tree. The
 clock-tree stage stops if legalization moves a leaf buffer more than 30 um from
 its pin. The capture region fills the rows over the capture SRAMs, where a leaf
-buffer has been moved 21 um. Clock gates sit beside the registers they gate. Most registers are
-behind a gate, and the gated branches set the depth of the tree, so the
-ungated registers and the SRAM pins are delayed to meet them.
+buffer has been moved 21 um. The tree builder balances the leaf buffer's input,
+and the leaf and its wire come after it, so on a routed layout an SRAM pin can
+still end the tree. Where the settings ask for it (release 1.4), the ECO stage
+then upsizes the tree buffer ahead of that leaf, one size a step, until no SRAM
+pin arrives after the latest flop at SS. Clock gates sit beside the registers
+they gate. Most registers are behind a gate, and the gated branches set the
+depth of the tree, so the ungated registers and the SRAM pins are delayed to
+meet them.
 
 Insertion delay must be 350 ps or less and skew 80 ps or less at every corner,
 counting the registers and the SRAM clock pins. Sign-off's clock figures leave
@@ -1843,7 +1850,7 @@ Flatness floor (release 1.3)
 ============================
 
 Release 1.3 is a metal-only fix on release 1.2's final layout
-(``build/eco/13_spares``), made from its spare cells. It changes one rule of the
+(built at commit 8c8ef49), made from its spare cells. It changes one rule of the
 flatness results, so that flat 0 tells you that a populated tone's estimate is
 exactly 0. That is a dead tone, an odd tone after a 2x LTF without a usable
 neighbor, or an odd tone whose two usable neighbors cancel (1,200 + 400j and
@@ -1914,7 +1921,8 @@ The RTL change is ``eco/exact_error.patch``, applied after release 1.3's
 patches. It adds 6 bits to the held high half and 6 to the total, so 12 flops,
 and changes no other result. Release 1.4 is laid out anew from the patched copy
 by the release's scripts in ``build/exact``, with the spare cells placed before
-the clock tree (``flow/settings/potomac_exact.tcl``), and judged by
+the clock tree and the ECO stage's balance of the SRAM clock pins
+(``flow/settings/potomac_exact.tcl``), and judged by
 ``signoff/potomac-exact.toml`` with the release's limits. Its testbench patch
 (``eco/exact_error_bench.patch``) adds the run error_sum, which measures one
 QPSK data window 24 times with a gain that puts each symbol's error sum past

@@ -553,3 +553,43 @@ sign-off command writes it (``make signoff SIGNOFF_FLAGS=--record``), and its
      - 0
      -
      - release-1.3.rst
+   * - Release 1.4 bench, error_sum on release 1.3's RTL and on the patched RTL
+     - 62034e8 (``make exact-bench-old-rtl``), be66d01
+     - RTL simulation, sign-off ``--only design,bench``
+     -
+     -
+     -
+     -
+     -
+     -
+     - release-1.4.rst
+   * - Release 1.4 first layout, spares at placement; views failed on the model's clock insertion
+     - 6f97630
+     - Whole sign-off with ``--record`` and own checks, views
+     - +45.5
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 10,118
+     - release-1.4.rst
+   * - Release 1.4 trials: tree skew limit 30 and 20 ps, spares after routing
+     - 6f97630 with trial settings
+     - Routing; sign-off ``slack`` for the spares trial
+     - +41.6 (spares trial)
+     - 0
+     - +4.6 (spares trial)
+     - 0
+     - 0
+     -
+     - release-1.4.rst
+   * - Release 1.4 with the SRAM clock balance in the ECO stage, SIGNOFF PASS
+     - b57a35a
+     - Whole sign-off with ``--record`` and own checks, views, hand-off documents
+     - +45.5
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 10,118
+     - release-1.4.rst

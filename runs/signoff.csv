@@ -33,6 +33,23 @@ potomac-eco,symbol_cycles_over_plan,1.00656
 potomac-eco,synth_cells,59079
 potomac-eco,timed_endpoints,48664
 potomac-eco,wire_length_um,686994
+potomac-exact,bench_butterflies,1
+potomac-exact,bench_floor_db,-62.94
+potomac-exact,bench_symbol_cycles,32983
+potomac-exact,cell_area_um2,10118.3
+potomac-exact,core_area_um2,99430.8
+potomac-exact,die_area_um2,102441
+potomac-exact,excepted_endpoints,373
+potomac-exact,exceptions,15
+potomac-exact,hold_slack_ns,0.007361
+potomac-exact,max_delays_ns,13
+potomac-exact,period_ns,1
+potomac-exact,power_mw,151.18
+potomac-exact,setup_slack_ns,0.045542
+potomac-exact,symbol_cycles_over_plan,1.00656
+potomac-exact,synth_cells,58721
+potomac-exact,timed_endpoints,48712
+potomac-exact,wire_length_um,686561
 potomac-metal,bench_butterflies,1
 potomac-metal,bench_floor_db,-62.94
 potomac-metal,bench_symbol_cycles,32983
