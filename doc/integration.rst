@@ -365,7 +365,8 @@ Known limits
 * The views are read from the final database, which the content check does not
   hash. It is tied to the checked DEF only because the same layout stage writes
   both.
-* The sign-off run's DRC covered 216 of the die's 1,080 windows.
+* The sign-off run's DRC covers 216 of the die's 1,080 windows. The default
+  draw and seeds 2 and 3 passed on release 1.4's layout.
 
 Release 1.4
 ===========

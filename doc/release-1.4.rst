@@ -71,6 +71,16 @@ compared the models with sign-off within their bounds (insertion 1.1 ps from
 the mean arrival), and ``make handoff-docs`` wrote the integration notes'
 tables.
 
+The release run followed on a clean clone of the release commit 5171288, with
+``build/`` linked to a new, empty folder: ``make signoff
+SIGNOFF_FLAGS=--release SIGNOFF_CORES=8`` rebuilt every stage and ended in
+SIGNOFF PASS with the release bars, 29 checks with the record check among
+them, and every own check. The final DEF, netlist and GDS kept the recorded
+run's hashes (``bb8dbe99``, ``3587841c``, ``a2697829``), and ``make views``
+and ``make handoff-docs`` passed and left ``git status`` clean. The drc check
+also ran alone with seeds 2 and 3 on the recorded run's layout, and found no
+marker beyond the stock rules.
+
 
 Figures against the targets
 ===========================
@@ -145,7 +155,7 @@ Figures against the targets
      - +0.3 ps, -14.5 ps; 1.4 ps
    * - Routing, DRC, LVS
      - no violation
-     - passed; DRC on the default draw of 216 windows
+     - passed; DRC on the default draw and seeds 2 and 3
      - passed
 
 Open items and known weaknesses
@@ -164,8 +174,9 @@ Nothing stands in ``signoff/pending``. New in this release:
   unevenly is not mended by it.
 - The bench joins flat_floor with error_sum, and ahb with malformed, to keep
   within the twelve runs that the sign-off command takes.
-- The drc check drew 216 of the die's 1,080 windows. Since every mask is new,
-  the rest of the die had no rule check beyond the router's.
+- The drc check draws 216 of the die's 1,080 windows a run. Since every mask
+  is new, the die outside the windows of the default draw and seeds 2 and 3
+  had no rule check beyond the router's, and those windows were not counted.
 - The two-butterfly derivative keeps release 1.2's function, and its word 3
   still clips each symbol at 2^40 - 1.
 - Releases 1.2 and 1.3 are no longer built by ``make signoff`` or CI. Their

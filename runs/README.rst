@@ -593,3 +593,23 @@ sign-off command writes it (``make signoff SIGNOFF_FLAGS=--record``), and its
      - 0
      - 10,118
      - release-1.4.rst
+   * - Release 1.4 drc draws with seeds 2 and 3
+     - the layout of b57a35a
+     - sign-off ``--only drc --seed N``
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - release-1.4.rst
+   * - Release 1.4 release run, SIGNOFF PASS with the release bars
+     - 5171288, clean clone
+     - ``make signoff SIGNOFF_FLAGS=--release``, own checks, views, hand-off documents
+     - +45.5
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 10,118
+     - release-1.4.rst

@@ -205,3 +205,24 @@ of 2 ps left alone; it was not traced further. The release's pins moved: the
 floorplan places them from the netlist, and 120 of the 235 signal pins stand
 elsewhere than on release 1.3's layout (the floorplans of the frozen RTL and of
 the patched copy compared).
+
+DRC draws
+---------
+
+``signoff run signoff/potomac-exact.toml --only drc --seed N -j 5`` with seeds
+2 and 3, each with its own output folder, on the layout of the recorded run
+passed, with 147,809 and 146,134 markers in the 16 rules that stock blocks
+break too and none beyond them. The windows of the three draws were not
+counted.
+
+Release run
+-----------
+
+A clean clone of the release commit 5171288, with ``build/`` linked to a new,
+empty folder, ran ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=8``. It
+rebuilt every stage and ended in **SIGNOFF PASS** with 29 checks, record 19 of
+19 among them (frozen, antenna, rebuilt, levels and faults not applicable), in
+about 50 minutes with the layout, and every own check passed. The final DEF,
+netlist and GDS equal the recorded run's by hash (``bb8dbe99``, ``3587841c``,
+``a2697829``). ``make views`` and ``make handoff-docs`` then passed on the
+same clone and left ``git status`` clean.

@@ -39,16 +39,19 @@ release 1.3 is kept. The release notes are in `doc/release-1.4.rst`, and the
 integration notes' section "Release 1.4" tells you what changes if you placed
 release 1.3.
 
-Release 1.4's status: signed off. `make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=8`
-on commit b57a35a rebuilt the layout from synthesis and ended in **SIGNOFF
-PASS** with 28 checks (frozen, antenna, rebuilt, levels, faults and record not
-applicable, the last because the run wrote the record), and every own check
-passed on the final layout: reset-x on the RTL and the netlist, the scan flush
-through all 16 chains (10,903 flops), the SLVT share, the gated share, the
-clock tree and the IR map. `make views` then wrote every hand-off view, loaded
-each back and compared the timing models with sign-off within their bounds,
-and `make handoff-docs` wrote the generated tables and pictures (run record
-"Release 1.4"). `signoff/pending` is empty.
+Release 1.4's status: signed off. A clean clone of the release commit
+5171288, with `build/` linked to a new, empty folder, ended `make signoff
+SIGNOFF_FLAGS=--release SIGNOFF_CORES=8` in **SIGNOFF PASS** with the release
+bars, 29 checks passed (the record check among them; frozen, antenna, rebuilt,
+levels and faults not applicable), and every own check passed on the final
+layout: reset-x on the RTL and the netlist, the scan flush through all 16
+chains (10,903 flops), the SLVT share, the gated share, the clock tree and the
+IR map. It rebuilt the final DEF, netlist and GDS of the recorded run on commit
+b57a35a with their hashes (`bb8dbe99`, `3587841c`, `a2697829`). `make views`
+then wrote every hand-off view, loaded each back and compared the timing
+models with sign-off within their bounds, and `make handoff-docs` rewrote the
+committed tables and pictures byte for byte, so `git status` stayed clean (run
+record "Release 1.4"). `signoff/pending` is empty.
 
 Releases 1.2 and 1.3 were changes on release 1.0.1's database (a functional
 ECO with spare cells, then a metal-only fix), and their notes are in `doc/`.
@@ -59,9 +62,9 @@ CI. At commit 8c8ef49, `make signoff` rebuilds and signs off releases 1.0.1,
 
 ## Targets and results
 
-The figures are those of release 1.4 from the recorded whole sign-off run of commit b57a35a (run record
-"Release 1.4"), unless the row names
-another run. Release 1.3's figure follows in brackets where it differs. The
+The figures are those of release 1.4 from the release run of commit 5171288,
+which equal those of the recorded run on commit b57a35a (run record "Release
+1.4"), unless the row names another run. Release 1.3's figure follows in brackets where it differs. The
 sign-off command is the project's sign-off, and only SIGNOFF PASS is signed
 off.
 
@@ -90,7 +93,7 @@ off.
 | Mutants caught, all and control | 85% and 70% | 93.3% (28 of 30) and 85% (17 of 20) on the default draw | `mutants` |
 | Bench on the synthesized and final netlists | every run, three random starts and all ones | 24 of 24 | `gatesim` |
 | Timing models against flat sign-off, every port group, both modes, every corner (hand-off) | at most 2 ps more and 15 ps less slack than sign-off; `clk` insertion within 5 ps of the mean arrival | +0.5 ps most optimistic (`ahb_*` outputs hold at FF), -6.5 ps most pessimistic (`cap_*` inputs hold at SS); insertion plus the pin's arrival within 1.1 ps of the mean arrival (+0.3 and -14.5 ps, 1.4 ps) | `make views`, `make handoff-docs` (integration notes, Models against sign-off) |
-| Routing, DRC and LVS | no violation | routing 6 of 6, DRC 0 beyond the stock blocks' rules on the 216 windows drawn (145,273 stock-rule markers), LVS 7 of 7 | `routing`, `drc`, `lvs` |
+| Routing, DRC and LVS | no violation | routing 6 of 6, DRC 0 beyond the stock blocks' rules on the 216 windows drawn (145,273 stock-rule markers), and on seeds 2 and 3, LVS 7 of 7 | `routing`, `drc`, `lvs` |
 
 ## Two-butterfly derivative
 
@@ -212,8 +215,10 @@ Other targets:
 Nothing stands in `signoff/pending`.
 
 - The drc check draws 216 of the 1,080 windows of 10 um. On release 1.4's
-  layout the default draw found no marker beyond the stock blocks' rules, and
-  the rest of the die had no rule check beyond the router's.
+  layout the default draw and seeds 2 and 3 (run alone after the recorded run)
+  found no marker beyond the stock blocks' rules. The windows that they drew
+  were not counted against the die, and the rest of it had no rule check
+  beyond the router's.
 - The timing model's `clk` insertion is checked against the layout's mean
   arrival within 5 ps, and the model gives the earliest and latest sink. On
   release 1.4's first layout the lower store SRAMs' clock pins ended the tree,
