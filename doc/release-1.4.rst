@@ -80,6 +80,8 @@ run's hashes (``bb8dbe99``, ``3587841c``, ``a2697829``), and ``make views``
 and ``make handoff-docs`` passed and left ``git status`` clean. The drc check
 also ran alone with seeds 2 and 3 on the recorded run's layout, and found no
 marker beyond the stock rules.
+On the same clone ``make b2-eco`` rebuilt the two-butterfly derivative's final
+DEF, GDS and netlist with their release hashes.
 
 
 Figures against the targets

@@ -226,3 +226,9 @@ about 50 minutes with the layout, and every own check passed. The final DEF,
 netlist and GDS equal the recorded run's by hash (``bb8dbe99``, ``3587841c``,
 ``a2697829``). ``make views`` and ``make handoff-docs`` then passed on the
 same clone and left ``git status`` clean.
+
+On the same clone ``make b2-eco`` rebuilt the two-butterfly derivative's final
+DEF, GDS and netlist with their release hashes (``e9b2463a``, ``b7396fd8``,
+``69b83943``), so the ECO stage's new step, which the derivative's settings
+leave off, changes nothing there. CI (``.ci/run`` on a clean clone of 8b0e861)
+passed 15 of 15 steps in 958 s.
