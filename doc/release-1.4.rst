@@ -5,7 +5,7 @@ Potomac-VSA release 1.4
 Release 1.4 is release 1.3's function with summary word 3 made the exact error
 power sum of the last pass for every legal input. The change adds 12 flops, so
 the block is laid out anew from its RTL by the release's scripts, with the same
-outline, pin order, grid, limits and spare cell kit.
+outline, pin edges, grid, limits and spare cell kit.
 
 Change
 ======
@@ -49,7 +49,9 @@ release 1.0.1's run (``flow/settings/potomac_exact.tcl``):
   its 5 ps of the mean arrival.
 
 No cell of release 1.3 is kept, so every mask changes, and the configuration
-``signoff/potomac-exact.toml`` has no [frozen] table.
+``signoff/potomac-exact.toml`` has no [frozen] table. The floorplan places the
+pins from the netlist, so 120 of the 235 signal pins stand elsewhere along
+their edge than in release 1.3 (integration notes, Release 1.4).
 
 What was run
 ============
