@@ -565,9 +565,10 @@ STATUS.busy is 1 from the beat that starts a packet until the packet's summary
 has been taken. When a start beat waits in the skid register, busy may drop for
 as little as one cycle between the two packets. STATUS.capturing is 1 from the
 beat that starts a packet to the beat that ends it. STATUS bit 3 (configuration
-locked) equals busy. From the end of a packet's capture, STATUS[14:12] counts
-its passes begun and STATUS[11:8] holds the e_L of its latest LTF transform,
-both from 0. Between packets they show those of the last summary sent.
+locked) equals busy. From one clk cycle after STATUS.capturing falls,
+STATUS[14:12] counts the packet's passes begun and STATUS[11:8] holds the e_L
+of its latest LTF transform, both from 0. Until then, and between packets, they
+show those of the last summary sent.
 
 Measurement configuration
 -------------------------
