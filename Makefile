@@ -321,11 +321,12 @@ clean:
 	rm -rf $(BUILD_DIR)
 
 
-# Two-butterfly derivative: release 1.2's function, the frozen RTL and testbench with the ECO's
-# patches, and the top's butterfly count at 2. It has its own build folder, settings file and
-# sign-off configuration, and runs the release's stage targets through a second make.
+# Two-butterfly derivative: release 1.2's function with release 1.4's exact error sum, the frozen
+# RTL and testbench with the ECO's patches, the top's butterfly count at 2, release 1.4's RTL
+# mend and the derivative's test of it. It has its own build folder, settings file and sign-off
+# configuration, and runs the release's stage targets through a second make.
 B2_DIR := build/potomac_b2
-B2_PATCHES = $(ECO_PATCHES) derivative/two_butterflies.patch
+B2_PATCHES = $(ECO_PATCHES) derivative/two_butterflies.patch eco/exact_error.patch derivative/exact_error_bench.patch
 B2_SETTINGS := flow/settings/potomac_b2.tcl
 B2_SIGNOFF_CONFIG := signoff/potomac_b2.toml
 B2_SIGNOFF_OUT := build/signoff/potomac_b2
@@ -370,6 +371,21 @@ b2-%: b2-rtl
 
 b2-bench: b2-rtl
 	signoff run $(B2_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only design,bench --out $(B2_SIGNOFF_OUT)-bench
+
+# Run the derivative's error_sum on its RTL without release 1.4's mend, with its own testbench. It
+# must fail, and on word 3 alone, so the sign-off run's own verdict is left to the judging step.
+B2_OLD_DIR := $(B2_DIR)/old_rtl
+B2_OLD_PATCHES := $(filter-out eco/exact_error.patch,$(B2_PATCHES))
+B2_ERROR_SUM_RUN := +test=error_sum +cases=derivative/cases
+.PHONY: b2-bench-old-rtl
+b2-bench-old-rtl: b2-rtl
+	@$(call patched_copy,$(B2_OLD_DIR),$(B2_OLD_PATCHES))
+	python3 scripts/exact_old_rtl.py configure --design derivative/design.json --config $(B2_SIGNOFF_CONFIG) \
+		--source $(B2_DIR) --copy $(B2_OLD_DIR) --work $(B2_OLD_DIR) --run "$(B2_ERROR_SUM_RUN)"
+	-signoff run $(B2_OLD_DIR)/$(notdir $(B2_SIGNOFF_CONFIG)) -j $(SIGNOFF_CORES) --only design,bench \
+		--out $(B2_SIGNOFF_OUT)-old-rtl
+	python3 scripts/exact_old_rtl.py judge --bench $(B2_SIGNOFF_OUT)-old-rtl/bench --run "$(B2_ERROR_SUM_RUN)" \
+		--label "the derivative's RTL without the mend"
 
 # The whole sign-off run on the derivative's final layout, and the own checks on it
 b2-signoff: b2-eco

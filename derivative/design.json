@@ -68,9 +68,10 @@
     ],
     "inc": [],
     "data": [
-      "eco/cases"
+      "eco/cases",
+      "derivative/cases"
     ],
-    "seconds": 13,
+    "seconds": 19,
     "plusargs": [
       "+test=workload +cases=eco/cases",
       "+test=floor +cases=eco/cases",
@@ -79,11 +80,11 @@
       "+test=ltf2x +cases=eco/cases",
       "+test=impair +cases=eco/cases",
       "+test=overflow +cases=eco/cases",
-      "+test=ahb +cases=eco/cases",
-      "+test=malformed +cases=eco/cases",
+      "+test=ahb+malformed +cases=eco/cases",
       "+test=reset_core +cases=eco/cases",
       "+test=reset_fabric +cases=eco/cases",
-      "+test=reset_fabric_slow +cases=eco/cases"
+      "+test=reset_fabric_slow +cases=eco/cases",
+      "+test=error_sum +cases=derivative/cases"
     ]
   },
   "spec": "doc/plan.rst",

@@ -808,14 +808,15 @@ def case_floor_weak():
                       layout, False, aims, conditions, symbols=1, seed=770, qam=2, step=2, every_tone_weak=True)
 
 
-# Exact error sum of release 1.4. Release 1.3 clips each data symbol's error sum at 2^40 - 1 and
-# keeps 46 bits of word 3.
+# Exact error sum of release 1.4 and of the two-butterfly derivative. Release 1.3, and the
+# derivative before it took the same mend, clip each data symbol's error sum at 2^40 - 1 and keep
+# 46 bits of word 3.
 ERROR_SUM_CLIP = 1 << 40
 ERROR_SUM_BITS = 46
 ERROR_SUM_SYMBOLS = 24
 
 
-def case_error_sum():
+def case_error_sum(options=model.METAL, before="release 1.3's clip"):
     name = "error_sum"
     layout = single_user(10, 16, seed=801)
     wave = Waveform(layout, qam_levels=1, symbols=1, ltf_2x=False, seed=802,
@@ -837,8 +838,8 @@ def case_error_sum():
     config.symbol_stride = 0
     config.eq_gain = (1 << 15) - 1
 
-    # refuse the case unless release 1.3's clip and word width would change word 3
-    result = model.Analyzer(model.METAL).run(stream.beats(), [config])[-1]
+    # refuse the case unless the earlier clip and word width would change word 3
+    result = model.Analyzer(options).run(stream.beats(), [config])[-1]
     sums = [int(symbol.error_sum) for symbol in result.passes[-1].symbols]
     word = result.words[3]
     if max(sums, default=0) <= ERROR_SUM_CLIP:
@@ -851,7 +852,7 @@ def case_error_sum():
     if high != low:
         spread += f" to {high:#x} (2^{math.log2(high):.2f})"
     notes = [f"    symbol error sums {spread} in {len(sums)} symbols",
-             f"    word 3 {word:#x} (2^{math.log2(word):.2f}), {clipped:#x} with release 1.3's clip"]
+             f"    word 3 {word:#x} (2^{math.log2(word):.2f}), {clipped:#x} with {before}"]
     return Case(name, "80 MHz QPSK, 1x LTF 5.1 dB down, EQ_GAIN 0x7fff, one data window measured 24 times",
                 stream, [config], store=True, notes=notes)
 
@@ -1055,6 +1056,15 @@ FLOOR_CASES = [case_floor_ltf2x, case_floor_ltf1x, case_floor_4096, case_floor_w
 
 # Cases of release 1.4's exact error sum, written with --metal as well
 EXACT_CASES = [case_error_sum]
+
+
+# The two-butterfly derivative's case of the exact error sum, written with --b2: the ECO's
+# arithmetic, which has no flatness floor
+def case_error_sum_b2():
+    return case_error_sum(model.ECO, "the derivative's earlier clip")
+
+
+B2_CASES = [case_error_sum_b2]
 
 
 # Files
@@ -1327,12 +1337,16 @@ def list_cases(makers, folder):
     if EXACT_CASES[0] in makers:
         print("Release 1.4's testbench compares the summary (but the cycle count of word 2) and store of error_sum")
         print("exactly.")
+    if B2_CASES[0] in makers:
+        print("The two-butterfly derivative's testbench compares the summary (but the cycle count of word 2) and")
+        print("store of error_sum exactly.")
 
 
 def main():
     parser = argparse.ArgumentParser(description="Write the Potomac-VSA test cases.")
     parser.add_argument("--out", type=pathlib.Path,
-                        help="case folder (tests/cases, eco/cases with --eco, eco/floor_cases with --metal)")
+                        help="case folder (tests/cases, eco/cases with --eco, eco/floor_cases with --metal,"
+                             " derivative/cases with --b2)")
     parser.add_argument("--check", action="store_true", help="regenerate and compare with --out")
     parser.add_argument("--list", action="store_true", help="describe the cases")
     release = parser.add_mutually_exclusive_group()
@@ -1341,8 +1355,13 @@ def main():
     release.add_argument("--metal", action="store_true",
                          help="model release 1.3, the ECO with the flatness floor, and add the floor cases"
                               " and error_sum")
+    release.add_argument("--b2", action="store_true",
+                         help="model the two-butterfly derivative, the ECO with the exact error sum, and write"
+                              " its case error_sum alone")
     args = parser.parse_args()
-    if args.metal:
+    if args.b2:
+        options, makers, folder = model.ECO, B2_CASES, "derivative/cases"
+    elif args.metal:
         options, makers, folder = model.METAL, CASES + ECO_CASES + FLOOR_CASES + EXACT_CASES, "eco/floor_cases"
     elif args.eco:
         options, makers, folder = model.ECO, CASES + ECO_CASES, "eco/cases"

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-# Release 1.4's error_sum run on release 1.3's RTL
+# The error_sum run of release 1.4, or of the two-butterfly derivative, on the RTL before the
+# exact error sum: it must fail, and on word 3 alone
 
 import argparse
 import json
@@ -9,7 +10,14 @@ from pathlib import Path
 
 TAG = "exact_old_rtl"
 RUN = "+test=error_sum +cases=eco/floor_cases"
-LOG = "run.test=error_sum,cases=floor_cases.log"
+
+
+def log_name(run):
+    """The sign-off command's log of a run: its plusargs joined by commas, a folder by its last name."""
+    parts = [part.lstrip("+") for part in run.split()]
+    parts = [part.split("=", 1)[0] + "=" + part.split("=", 1)[1].rstrip("/").split("/")[-1] if "=" in part else part
+             for part in parts]
+    return "run." + ",".join(parts) + ".log"
 
 # The only failures that the clip may cause: word 3 of the case's summary, in the exact compare
 # and in the run's own check
@@ -31,7 +39,7 @@ def configure(arguments):
         if moved == group["files"]:
             fail(f"no file of {arguments.design} lies in {source}")
         group["files"] = moved
-    design["bench"]["plusargs"] = [RUN]
+    design["bench"]["plusargs"] = [arguments.run]
     arguments.work.mkdir(parents=True, exist_ok=True)
     design_path = arguments.work / "design.json"
     design_path.write_text(json.dumps(design, indent=2) + "\n")
@@ -45,7 +53,7 @@ def configure(arguments):
 
 
 def judge(arguments):
-    log = arguments.bench / LOG
+    log = arguments.bench / log_name(arguments.run)
     if not log.is_file():
         fail(f"no log of the run error_sum in {arguments.bench}")
     lines = log.read_text(errors="replace").splitlines()
@@ -54,7 +62,7 @@ def judge(arguments):
         fail(f"{log} holds {len(verdicts)} verdict lines")
     verdict = lines[verdicts[0]]
     if not verdict.startswith("BENCH FAIL"):
-        fail(f"error_sum on release 1.3's RTL: {verdict}, expected a failure on word 3")
+        fail(f"error_sum on {arguments.label}: {verdict}, expected a failure on word 3")
 
     # every listed failure is word 3
     listed = []
@@ -66,21 +74,24 @@ def judge(arguments):
         fail(f"{verdict} lists no failure")
     for line in listed:
         if not CLIPPED.match(line):
-            fail(f"error_sum on release 1.3's RTL fails on more than word 3: {line}")
+            fail(f"error_sum on {arguments.label} fails on more than word 3: {line}")
         print(f"{TAG}:   {line}")
-    print(f"{TAG}: error_sum on release 1.3's RTL: {verdict}, on word 3 alone")
+    print(f"{TAG}: error_sum on {arguments.label}: {verdict}, on word 3 alone")
     print(f"{TAG}: PASS")
 
 
-parser = argparse.ArgumentParser(description="Run release 1.4's error_sum on release 1.3's RTL.")
+parser = argparse.ArgumentParser(description="Run error_sum on the RTL before the exact error sum.")
 commands = parser.add_subparsers(dest="command", required=True)
 step = commands.add_parser("configure", help="write the bench's design and configuration")
 step.add_argument("--design", type=Path, required=True)
 step.add_argument("--config", type=Path, required=True)
 step.add_argument("--source", required=True, help="folder of the copy that the design names")
-step.add_argument("--copy", type=Path, required=True, help="folder of release 1.3's copy")
+step.add_argument("--copy", type=Path, required=True, help="folder of the copy without the mend")
 step.add_argument("--work", type=Path, required=True)
+step.add_argument("--run", default=RUN, help=f"the run's plusargs (default {RUN!r})")
 step = commands.add_parser("judge", help="read the run's log")
 step.add_argument("--bench", type=Path, required=True, help="bench folder of the sign-off run")
+step.add_argument("--run", default=RUN, help=f"the run's plusargs (default {RUN!r})")
+step.add_argument("--label", default="release 1.3's RTL", help="what the RTL is, for the messages")
 arguments = parser.parse_args()
 configure(arguments) if arguments.command == "configure" else judge(arguments)
