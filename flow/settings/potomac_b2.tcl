@@ -29,3 +29,6 @@ set placement_routability_options {-routability_target_rc_metric 0.9}
 
 # Port budgets also count from the register that sign-off takes at the corner that binds them
 set port_reference_corners {min FF max SS}
+
+# Upsize the tree buffer ahead of an SRAM leaf while that SRAM clock pin ends the tree
+set eco_sram_clock_balance 1
