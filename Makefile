@@ -344,14 +344,14 @@ b2-decap-figures:
 	@$(MAKE) --no-print-directory decap-figures DECAP_DEF=$(B2_DECAP_DEF) DECAP_BEFORE_DEF= DECAP_FILLERS= \
 		DECAP_DIR=$(B2_DIR)/decap
 
-# Synthesize each top-level unit alone, at one and two butterflies, for the size by unit
+# Synthesize each top-level unit of the derivative's RTL alone, at one and two butterflies, for
+# the size by unit
 UNITS := capture derotator fft tone tone_store sequencer summary regs ahb_port
-unit-cells: exact-rtl b2-rtl
+unit-cells: b2-rtl
 	@mkdir -p build/units
 	@for count in 1 2; do \
-		folder=$$( [ $$count = 1 ] && echo $(EXACT_DIR)/rtl || echo $(B2_DIR)/rtl ); \
 		for unit in $(UNITS); do \
-			UNIT=$$unit BUTTERFLIES=$$count RTL_FILES="$$(ls $$folder/*.v | tr '\n' ' ')" \
+			UNIT=$$unit BUTTERFLIES=$$count RTL_FILES="$$(ls $(B2_DIR)/rtl/*.v | tr '\n' ' ')" \
 				$(UNIT_SYNTHESIZE) > build/units/$$unit.$$count.log 2>&1 || \
 				{ echo "unit-cells: $$unit at $$count butterflies FAILED, see build/units/$$unit.$$count.log"; exit 1; }; \
 			cells=$$(awk '$$1 == "cells" {print $$2}' build/units/$$unit.$$count.log); \

@@ -1668,17 +1668,22 @@ Two-butterfly derivative
 ========================
 
 The two-butterfly derivative (``potomac_b2``) is release 1.2's function with
-BUTTERFLIES = 2, the count that the requirements plan. Its RTL is the frozen
-RTL with the ECO's patches and one more, ``derivative/two_butterflies.patch``,
-which sets the top's default to 2, because sign-off elaborates the top without
-parameter overrides. ``make b2-rtl`` writes that copy to
+release 1.4's exact error sum and BUTTERFLIES = 2, the count that the
+requirements plan. It has no flatness floor. Its RTL is the frozen RTL with the
+ECO's patches, ``derivative/two_butterflies.patch``, which sets the top's
+default to 2, because sign-off elaborates the top without parameter overrides,
+and ``eco/exact_error.patch`` (section "Exact error sum"). ``make b2-rtl``
+writes that copy to
 ``build/potomac_b2/rtl``, and every stage target of the release runs on it as
 ``make b2-<stage>`` (for example ``make b2-place`` or ``make b2-signoff``). Its
 settings file ``flow/settings/potomac_b2.tcl`` holds every number that differs
 from the release's, and each stage reads it after its own settings. Ports,
-clocks, modes, constraints, port budgets, limits and testbench are the
-release's. The sign-off configuration is ``signoff/potomac_b2.toml``, with the
-design file ``derivative/design.json`` and its twelve bench runs.
+clocks, modes, constraints, port budgets and limits are the release's. The
+testbench is release 1.2's with ``derivative/exact_error_bench.patch``, which
+adds the run error_sum (section "Exact error sum") and lets a run join tests
+with '+'. The sign-off configuration is ``signoff/potomac_b2.toml``, with the
+design file ``derivative/design.json`` and its twelve bench runs, in which
+ahb and malformed share one run.
 
 The second butterfly cuts a 4,096-point symbol from 32,983 to 20,695 cycles in
 the sustained run (1.0105 times 8,192 + 12,288), and a four-pass packet from
@@ -1689,11 +1694,11 @@ packet gains less than the symbol.
 Size
 ----
 
-Synthesis of the whole derivative gave 64,642 cells, 11,354 of them registers,
-and 51,192 um^2 with the macros, against 59,093 cells, 10,891 registers and
-50,487 um^2 for release 1.2's RTL at one butterfly. The table gives each unit
-synthesized alone at SS against the 1.0 ns clock (``make unit-cells``). Only
-the FFT grows; the registers' unit changes by the build register's constant.
+Synthesis of the whole derivative gives 65,003 cells, 11,366 of them
+registers, and 51,230 um^2 with the macros. The table gives each unit of the
+derivative's RTL synthesized alone at SS against the 1.0 ns clock, at one and
+two butterflies (``make unit-cells``). Only the FFT grows; the registers' unit
+changes by the build register's constant.
 
 .. list-table::
    :header-rows: 1
@@ -1720,8 +1725,8 @@ the FFT grows; the registers' unit changes by the build register's constant.
      - 1,918
      - 2,381
    * - ``tone``
-     - 24,078
-     - 24,078
+     - 23,882
+     - 23,882
      - 4,227
      - 4,227
    * - ``tone_store``
@@ -1735,10 +1740,10 @@ the FFT grows; the registers' unit changes by the build register's constant.
      - 980
      - 980
    * - ``summary``
-     - 2,999
-     - 2,999
-     - 644
-     - 644
+     - 3,067
+     - 3,067
+     - 656
+     - 656
    * - ``regs``
      - 3,016
      - 3,023
