@@ -53,16 +53,17 @@ foreach {bay pattern} $clock_bays {
         if {![[$inst getMaster] isBlock] || ![string match $pattern [$inst getName]]} continue
         set box [$inst getBBox]
         if {$x1 eq ""} {
-            lassign [list [$box xMin] [$box xMax] [$box yMax]] x1 x2 y2
+            lassign [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]] x1 x2 y1 y2
         }
         set x1 [expr {min($x1, [$box xMin])}]
         set x2 [expr {max($x2, [$box xMax])}]
+        set y1 [expr {min($y1, [$box yMin])}]
         set y2 [expr {max($y2, [$box yMax])}]
     }
     if {$x1 eq ""} {
         error "no macro matches $pattern for the $bay clock tap"
     }
-    lappend bays [list $bay $x1 $x2 $y2]
+    lappend bays [list $bay $x1 $x2 $y2 $y1]
 }
 set bays [lsort -integer -index 1 $bays]
 
@@ -73,22 +74,46 @@ foreach west [lrange $bays 0 end-1] east [lrange $bays 1 end] {
 foreach bay $bays {
     set tap_loads([lindex $bay 0]) {}
 }
+# With sram_pin_taps set, the clock pins that lie on the lower edge of their SRAM (SRAMs
+# flipped to face their data pins up) go to a second tap of their bay, under its macros, so that
+# the tree does not reach them from the tap above the bay around the macros.
+set low_taps {}
 foreach pin [get_pins -of_objects [get_nets clk] -filter "direction == input"] {
-    set x [[[$block findITerm [get_full_name $pin]] getBBox] xCenter]
+    set box [[$block findITerm [get_full_name $pin]] getBBox]
+    set x [$box xCenter]
     set index 0
     while {$index < [llength $edges] && $x >= [lindex $edges $index]} {
         incr index
     }
-    lappend tap_loads([lindex $bays $index 0]) $pin
+    lassign [lindex $bays $index] name x1 x2 y2 y1
+    set inst [[$block findITerm [get_full_name $pin]] getInst]
+    if {[info exists sram_pin_taps] && $sram_pin_taps &&
+        [string match $sram_master_pattern [[$inst getMaster] getName]] &&
+        [$box yCenter] < [[$inst getBBox] yCenter]} {
+        if {$name ni $low_taps} {
+            lappend low_taps $name
+            set low_loads($name) {}
+        }
+        lappend low_loads($name) $pin
+        continue
+    }
+    lappend tap_loads($name) $pin
 }
 
 foreach bay $bays {
-    lassign $bay name x1 x2 y2
+    lassign $bay name x1 x2 y2 y1
     set location [nearest_row_point [expr {($x1 + $x2) / 2.0 / $dbu}] [expr {double($y2) / $dbu + $tap_clearance}]]
     set tap [insert_buffer -buffer_cell $trunk_buffer -load_pins $tap_loads($name) -location $location \
         -buffer_name clock_$name -net_name clock_$name]
     set_dont_touch $tap
     puts "Clock tree: $name tap at $location um drives [llength $tap_loads($name)] loads"
+    if {$name in $low_taps} {
+        set location [nearest_row_point [expr {($x1 + $x2) / 2.0 / $dbu}] [expr {double($y1) / $dbu - $tap_clearance}]]
+        set tap [insert_buffer -buffer_cell $trunk_buffer -load_pins $low_loads($name) -location $location \
+            -buffer_name clock_${name}_low -net_name clock_${name}_low]
+        set_dont_touch $tap
+        puts "Clock tree: $name low tap at $location um drives [llength $low_loads($name)] SRAM clock pins"
+    }
 }
 keep_on_layers [get_nets clk] $trunk_layers
 

@@ -32,3 +32,7 @@ set port_reference_corners {min FF max SS}
 
 # Upsize the tree buffer ahead of an SRAM leaf while that SRAM clock pin ends the tree
 set eco_sram_clock_balance 1
+
+# The capture SRAMs' clock pins face the bottom of their bay, so they take a tap of their own
+# under the macros, beside their leaf buffers
+set sram_pin_taps 1
