@@ -102,6 +102,104 @@ if {[info exists eco_sram_clock_balance] && $eco_sram_clock_balance} {
     }
 }
 
+# Center the clock insertion on the sinks. The block's timing model gives the midpoint of the
+# earliest and latest clk sink (registers and SRAM clock pins) as its insertion, and the top
+# balances to it, so a few late branches pull it off the sinks' mean arrival. While that
+# midpoint lies more than eco_clock_centre_margin ps after the mean at the slow corner, each
+# tree buffer on the clock path of the latest sink is tried one size up and one size down among
+# the tree's cells, and the one change that brings the midpoint nearest the mean is kept. The
+# step stops when no change brings it nearer. Hold and setup are then repaired again where
+# they fail.
+proc clock_centre_offset {sinks} {
+    set earliest inf
+    set latest -inf
+    set sum 0.0
+    foreach pin $sinks {
+        set arrival [get_property $pin arrival_max_rise]
+        set sum [expr {$sum + $arrival}]
+        if {$arrival < $earliest} {
+            set earliest $arrival
+        }
+        if {$arrival > $latest} {
+            set latest $arrival
+            set late_pin $pin
+        }
+    }
+    set mean [expr {$sum / [llength $sinks]}]
+    list [expr {($earliest + $latest) / 2.0 - $mean}] $earliest $latest $mean $late_pin
+}
+
+if {[info exists eco_clock_centre_margin]} {
+    set sinks [all_registers -clock clk -clock_pins]
+    puts "ECO: [llength $sinks] clk sinks for the insertion's midpoint"
+    for {set round 0} {1} {incr round} {
+        lassign [clock_centre_offset $sinks] offset earliest latest mean late_pin
+        puts [format "ECO: clk sinks from %.1f to %.1f ps, mean %.1f ps, midpoint %+.1f ps from the mean, latest %s" \
+            $earliest $latest $mean $offset [get_full_name $late_pin]]
+        if {$offset <= $eco_clock_centre_margin} {
+            break
+        }
+        if {$round == $eco_clock_centre_rounds} {
+            puts "ECO: the midpoint stays [format %.1f $offset] ps from the mean after $round rounds"
+            break
+        }
+
+        # The tree buffers on the latest sink's clock path, through its clock gates, up to the
+        # trunk's tap
+        set path {}
+        set pin $late_pin
+        while {1} {
+            set driver_pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+            if {[llength $driver_pin] != 1} {
+                break
+            }
+            set driver [get_cells -of_objects $driver_pin]
+            set master [get_property $driver ref_name]
+            if {[lsearch $tree_buffers $master] >= 0 && ![[$block findInst [get_full_name $driver]] isDoNotTouch]} {
+                lappend path $driver
+                set pin [get_pins -of_objects $driver -filter "direction == input"]
+            } elseif {[get_property $driver is_clock_gate]} {
+                set pin [get_pins -of_objects $driver -filter "lib_pin_name == CLK"]
+            } else {
+                break
+            }
+        }
+
+        set best {}
+        set best_offset $offset
+        foreach driver $path {
+            set master [get_property $driver ref_name]
+            set size [lsearch $tree_buffers $master]
+            foreach step {1 -1} {
+                set trial [expr {$size + $step}]
+                if {$trial < 0 || $trial >= [llength $tree_buffers]} {
+                    continue
+                }
+                replace_cell $driver [lindex $tree_buffers $trial]
+                set trial_offset [lindex [clock_centre_offset $sinks] 0]
+                replace_cell $driver $master
+                if {$trial_offset < $best_offset - 0.1} {
+                    set best [list $driver [lindex $tree_buffers $trial]]
+                    set best_offset $trial_offset
+                }
+            }
+        }
+        if {$best eq ""} {
+            puts "ECO: no size of the [llength $path] tree buffers ahead of [get_full_name $late_pin] brings the midpoint nearer"
+            break
+        }
+        lassign $best driver master
+        puts [format "ECO: %s %s to %s, midpoint %+.1f ps" [get_full_name $driver] [get_property $driver ref_name] $master $best_offset]
+        replace_cell $driver $master
+    }
+    if {[sta::worst_slack -max] < $eco_setup_margin} {
+        repair_timing -setup -setup_margin $eco_setup_margin
+    }
+    if {[sta::worst_slack -min] < $eco_hold_margin} {
+        repair_timing -hold -hold_margin $eco_hold_margin
+    }
+}
+
 # Legalize with the unchanged cells locked, so that only new and resized cells move
 set changed {}
 foreach inst [$block getInsts] {

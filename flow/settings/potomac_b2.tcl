@@ -36,3 +36,8 @@ set eco_sram_clock_balance 1
 # The capture SRAMs' clock pins face the bottom of their bay, so they take a tap of their own
 # under the macros, beside their leaf buffers
 set sram_pin_taps 1
+
+# The ECO stage resizes tree buffers on the latest sink's clock path while the midpoint of the
+# earliest and latest clk sink lies more than this many ps after their mean arrival at SS
+set eco_clock_centre_margin 2.0
+set eco_clock_centre_rounds 20
