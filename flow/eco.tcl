@@ -105,37 +105,48 @@ if {[info exists eco_sram_clock_balance] && $eco_sram_clock_balance} {
 # Center the clock insertion on the sinks. The block's timing model gives the midpoint of the
 # earliest and latest clk sink (registers and SRAM clock pins) as its insertion, and the top
 # balances to it, so a few late branches pull it off the sinks' mean arrival. While that
-# midpoint lies more than eco_clock_centre_margin ps after the mean at the slow corner, each
-# tree buffer on the clock path of the latest sink is tried one size up and one size down among
-# the tree's cells, and the one change that brings the midpoint nearest the mean is kept. The
-# step stops when no change brings it nearer. Hold and setup are then repaired again where
-# they fail.
+# midpoint lies more than eco_clock_centre_margin ps after the mean, in the late arrivals (the
+# slow corner) or in the early ones (the fast corner), each tree buffer on the clock paths of
+# the eco_clock_centre_paths latest sinks, through their clock gates, is tried one size up and
+# one size down among the tree's cells, and the one change that brings the midpoints nearest the
+# means is kept, judged by the two midpoints' distances after their means together. The step
+# stops when no change brings them nearer. Hold and setup are then repaired again where they
+# fail.
 proc clock_centre_offset {sinks} {
-    set earliest inf
-    set latest -inf
-    set sum 0.0
-    foreach pin $sinks {
-        set arrival [get_property $pin arrival_max_rise]
-        set sum [expr {$sum + $arrival}]
-        if {$arrival < $earliest} {
-            set earliest $arrival
+    set result {}
+    set total 0.0
+    foreach property {arrival_max_rise arrival_min_rise} {
+        set earliest inf
+        set latest -inf
+        set sum 0.0
+        foreach pin $sinks {
+            set arrival [get_property $pin $property]
+            set sum [expr {$sum + $arrival}]
+            if {$arrival < $earliest} {
+                set earliest $arrival
+            }
+            if {$arrival > $latest} {
+                set latest $arrival
+                set late_pin $pin
+            }
         }
-        if {$arrival > $latest} {
-            set latest $arrival
-            set late_pin $pin
+        set mean [expr {$sum / [llength $sinks]}]
+        set offset [expr {($earliest + $latest) / 2.0 - $mean}]
+        set total [expr {$total + max($offset, 0.0)}]
+        if {$result eq "" || $offset > [lindex $result 0]} {
+            set result [list $offset $earliest $latest $mean $late_pin $property]
         }
     }
-    set mean [expr {$sum / [llength $sinks]}]
-    list [expr {($earliest + $latest) / 2.0 - $mean}] $earliest $latest $mean $late_pin
+    lappend result $total
 }
 
 if {[info exists eco_clock_centre_margin]} {
     set sinks [all_registers -clock clk -clock_pins]
     puts "ECO: [llength $sinks] clk sinks for the insertion's midpoint"
     for {set round 0} {1} {incr round} {
-        lassign [clock_centre_offset $sinks] offset earliest latest mean late_pin
-        puts [format "ECO: clk sinks from %.1f to %.1f ps, mean %.1f ps, midpoint %+.1f ps from the mean, latest %s" \
-            $earliest $latest $mean $offset [get_full_name $late_pin]]
+        lassign [clock_centre_offset $sinks] offset earliest latest mean late_pin property total
+        puts [format "ECO: clk sinks by %s from %.1f to %.1f ps, mean %.1f ps, midpoint %+.1f ps from the mean, latest %s" \
+            $property $earliest $latest $mean $offset [get_full_name $late_pin]]
         if {$offset <= $eco_clock_centre_margin} {
             break
         }
@@ -144,10 +155,13 @@ if {[info exists eco_clock_centre_margin]} {
             break
         }
 
-        # The tree buffers on the latest sink's clock path, through its clock gates, up to the
-        # trunk's tap
+        # The tree buffers on the clock paths of the latest sinks, through their clock gates, up
+        # to the trunk's tap
+        set late_pins [lrange [lsort -real -decreasing -index 1 \
+            [lmap sink $sinks {list $sink [get_property $sink $property]}]] 0 [expr {$eco_clock_centre_paths - 1}]]
         set path {}
-        set pin $late_pin
+        foreach late $late_pins {
+        set pin [lindex $late 0]
         while {1} {
             set driver_pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
             if {[llength $driver_pin] != 1} {
@@ -155,8 +169,12 @@ if {[info exists eco_clock_centre_margin]} {
             }
             set driver [get_cells -of_objects $driver_pin]
             set master [get_property $driver ref_name]
-            if {[lsearch $tree_buffers $master] >= 0 && ![[$block findInst [get_full_name $driver]] isDoNotTouch]} {
-                lappend path $driver
+            if {[lsearch $tree_buffers $master] >= 0 || [get_property $driver is_buffer]} {
+                # the taps and the SRAM leaf buffers are dont_touch and keep their size
+                if {[lsearch $tree_buffers $master] >= 0 && ![[$block findInst [get_full_name $driver]] isDoNotTouch] &&
+                    [get_full_name $driver] ni [lmap cell $path {get_full_name $cell}]} {
+                    lappend path $driver
+                }
                 set pin [get_pins -of_objects $driver -filter "direction == input"]
             } elseif {[get_property $driver is_clock_gate]} {
                 set pin [get_pins -of_objects $driver -filter "lib_pin_name == CLK"]
@@ -164,9 +182,10 @@ if {[info exists eco_clock_centre_margin]} {
                 break
             }
         }
+        }
 
         set best {}
-        set best_offset $offset
+        set best_total $total
         foreach driver $path {
             set master [get_property $driver ref_name]
             set size [lsearch $tree_buffers $master]
@@ -176,20 +195,21 @@ if {[info exists eco_clock_centre_margin]} {
                     continue
                 }
                 replace_cell $driver [lindex $tree_buffers $trial]
-                set trial_offset [lindex [clock_centre_offset $sinks] 0]
+                set trial_total [lindex [clock_centre_offset $sinks] end]
                 replace_cell $driver $master
-                if {$trial_offset < $best_offset - 0.1} {
+                if {$trial_total < $best_total - 0.1} {
                     set best [list $driver [lindex $tree_buffers $trial]]
-                    set best_offset $trial_offset
+                    set best_total $trial_total
                 }
             }
         }
         if {$best eq ""} {
-            puts "ECO: no size of the [llength $path] tree buffers ahead of [get_full_name $late_pin] brings the midpoint nearer"
+            puts "ECO: no size of the [llength $path] tree buffers ahead of the [llength $late_pins] latest sinks brings the midpoint nearer"
             break
         }
         lassign $best driver master
-        puts [format "ECO: %s %s to %s, midpoint %+.1f ps" [get_full_name $driver] [get_property $driver ref_name] $master $best_offset]
+        puts [format "ECO: %s %s to %s, midpoints %.1f ps after the means together" [get_full_name $driver] \
+            [get_property $driver ref_name] $master $best_total]
         replace_cell $driver $master
     }
     if {[sta::worst_slack -max] < $eco_setup_margin} {

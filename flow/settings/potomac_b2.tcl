@@ -37,7 +37,9 @@ set eco_sram_clock_balance 1
 # under the macros, beside their leaf buffers
 set sram_pin_taps 1
 
-# The ECO stage resizes tree buffers on the latest sink's clock path while the midpoint of the
-# earliest and latest clk sink lies more than this many ps after their mean arrival at SS
+# The ECO stage resizes tree buffers on the clock paths of the latest sinks while the midpoint
+# of the earliest and latest clk sink lies more than this many ps after their mean arrival, in
+# the late arrivals at SS or the early ones at FF
 set eco_clock_centre_margin 2.0
 set eco_clock_centre_rounds 20
+set eco_clock_centre_paths 100
