@@ -402,22 +402,23 @@ its coefficient (interface specification, Dead tones).
 Two-butterfly derivative
 ========================
 
-The derivative ``potomac_b2`` is release 1.2's function with two butterflies in
-the FFT. Its ports, clocks, modes, constraints, port budgets, resets and scan
-rules are those of release 1.2, and so are the supply pins, the obstructions
+The derivative ``potomac_b2`` is release 1.2's function with release 1.4's
+exact error sum and two butterflies in the FFT. Its ports, clocks, modes,
+constraints, port budgets, resets and scan rules are those of release 1.2, and so are the supply pins, the obstructions
 and the cell name ``potomac`` in every view. If you have placed release 1.2, you
 place the derivative the same way, with its own outline, pin positions, clock
 arrival and scan chains. This section gives those, and everything that it does
 not mention is as described above (specification, Two-butterfly derivative).
 
-The derivative is released as "Two-butterfly derivative release 1.0" from
-commit 20a5022. Its generated tables are written by ``make handoff-docs-b2``
+The derivative is released as "Two-butterfly derivative release 1.1"
+(release notes ``doc/release-b2-1.1.rst``), signed off by the recorded run on
+the build of commit eb3c476; the README gives the commit of its release run. Its generated tables are written by ``make handoff-docs-b2``
 into ``doc/handoff_b2/`` from the views in ``build/potomac_b2/views``, and each
 names those views by the hash of their GDS. ``make b2-release-views`` writes
 the same views as ``make views`` from the derivative's final layout
 (``11_eco``) and its whole sign-off run in ``build/signoff/potomac_b2``, and
 loads each back with the same check. The figures in the text come from the
-release run (run record "Two-butterfly derivative: whole sign-off runs").
+recorded run (run record "Two-butterfly derivative release 1.1").
 
 .. list-table::
    :header-rows: 1
@@ -427,8 +428,8 @@ release run (run record "Two-butterfly derivative: whole sign-off runs").
      - Command
      - Figures
    * - Sign-off
-     - ``make b2-signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit
-       20a5022
+     - ``make b2-signoff SIGNOFF_FLAGS=--record`` on the build of commit
+       eb3c476
      - Power, the IR solution, port slack and the parasitics that the views
        read, the cycle counts, and the project's own checks
    * - Views
@@ -499,9 +500,9 @@ netlist). The spare flops are on no chain.
 Power and IR drop
 -----------------
 
-The sustained run at two butterflies draws 153.8 mW at TT in functional mode,
+The sustained run at two butterflies draws 154.0 mW at TT in functional mode,
 of which 141.9 mW are the SRAMs' estimates, against 151.1 mW for release 1.2.
-The worse rail drops 11.84 mV (1.69%) at that power. The grid is release 1.2's
+The worse rail drops 12.89 mV (1.84%) at that power. The grid is release 1.2's
 with no strap added. The limit and the scaling by 1.25 are those of release
 1.2 (run Views, generated).
 
@@ -561,17 +562,38 @@ are lifted by 16 rows (4.32 um), and the rows under them hold the leaf buffers
 of those clock pins. At placement the capture SRAM nets took 43% less wire
 (35,711 against 62,311 um of half-perimeter), and the worst slack into and out
 of the SRAMs rose (run record "Two-butterfly derivative: first synthesis and
-floorplan").
+floorplan"). The clock reaches those six pins from a tap of their own under
+the bay, beside their leaf buffers, and the rest of the bay from the tap above
+it (run record "Two-butterfly derivative release 1.1").
 
 The spare cells are placed with the standard cells, after legalization and
 before the clock tree, where release 1.2 added its 48 clusters to the routed
 layout. The derivative's RTL was final before its first layout, so the spares
 count in the outline from the start, and the clock tree, repair and router
-build around them. The layout holds 54 clusters, 2,322 spare and tie cells,
+build around them. The layout holds 50 clusters, 2,150 spare and tie cells,
 with the same kit and density rule. As in release 1.2 their inputs are tied,
 their outputs are open and the spare flops' clocks are tied low. They are
 dont_touch, so a metal-only fix must clear that on the spares and tie nets it
 uses ("Functional ECO of release 1.0.1", Spare cells and metal-only fixes).
+
+Changes from the derivative's release 1.0
+-----------------------------------------
+
+Release 1.1 is a new layout, so you replace every view: the GDS, the DEF, the
+abstract, the netlist with its scan chains, the SPEF, the Liberty models and
+the resolved constraints. The outline, the pin edges and layers, the supply
+pins, the port budgets and the bump map are those of release 1.0. The
+floorplan places the pins from the netlist, so 117 of the 235 signal pins stand
+elsewhere along their edge than in release 1.0; take each pin's position from
+the table in Outline and pins or from the abstract. The clock arrival differs
+(Clock arrival above), and the scan chains hold 11,366 flops, 12 more than
+release 1.0's. The layout holds 50 clusters of spare cells, 2,150 spare and tie
+cells, placed anew.
+
+The function change is in summary word 3 alone, as in release 1.4: it is the
+exact error sum of the last pass and can use 52 bits, where release 1.0 kept
+46 and clipped each data symbol at 2^40 - 1. Read word 3 as a 64-bit unsigned
+value (interface specification, Result stream).
 
 Timing models
 -------------
@@ -588,16 +610,16 @@ the bounds of release 1.2 (run Views, generated, ps).
 Known limits of the derivative
 ------------------------------
 
-* Its worst hold margin is +10.6 ps at FF, on a path inside the block, about
-  1.6 ps less than on release 1.2's layout. The capture and result inputs
-  keep +25.7 ps (run record "Derivative: hold at the capture and result
-  inputs").
+* Its worst hold margin is +10.3 ps at FF, on a path inside the block into a
+  scan input, about 1.9 ps less than on release 1.2's layout. The capture and
+  result inputs keep +27.9 ps (run record "Two-butterfly derivative release
+  1.1").
 * Its views name the cell ``potomac`` and the libraries ``potomac_SS``,
   ``potomac_TT`` and ``potomac_FF`` (``potomac_shift_*`` in shift), as release
   1.2's do, so one design can hold only one of the two blocks.
 * DRC is drawn on 216 of the die's 1,080 windows a run. The default draw and
   seeds 29, 4 and 14 hold every one of the 2,322 spare and tie cells (run
   record "Derivative: DRC windows over the spare cells").
-* It has neither release 1.3's flatness floor nor release 1.4's exact error
-  sum, so its word 3 clips each data symbol at 2^40 - 1.
+* It has no flatness floor (release 1.3's change), so flat 0 does not tell a
+  dead tone from a weak one there; read the coefficient as for release 1.2.
 * The other limits of the release listed above apply as well.

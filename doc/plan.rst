@@ -1793,12 +1793,15 @@ about 49 clusters, and about 52 after each tile rounds its own share, at
    * - Die, with the release's 2.16 um margin
      - 394.578 x 264.600 um (104,405 um^2)
 
-The floorplan stage prints the same derivation from the netlist on every run
-and the utilization that the fixed core gives (52.0%). The die lies within 1%
-of the planned 104,300 um^2, and the bumps stay the release's 8 x 5 grid of
-50 um, written to ``signoff/potomac_b2.power_sources.toml`` by the grid stage.
-The placed layout gave 54 clusters and 252.7 um^2 of spare and tie cells, 3%
-over the estimate.
+The table holds the figures of the first synthesis, from which the outline was
+fixed. The floorplan stage prints the same derivation from the netlist on every
+run and the utilization that the fixed core gives: with the exact error sum it
+reads 9,092 um^2 of cells and 829 um^2 of scan on 11,366 flops, 52.0% of the
+fixed core. The die lies within 1% of the planned 104,300 um^2, and the bumps
+stay the release's 8 x 5 grid of 50 um, written to
+``signoff/potomac_b2.power_sources.toml`` by the grid stage. The placed layout
+gives 50 clusters and 234.0 um^2 of spare and tie cells, 4% under the
+estimate.
 
 Floorplan
 ---------
@@ -1810,17 +1813,17 @@ channel, which becomes 63.834 um. The channel holds both butterflies, their
 twiddle tables and the word registers that they share. The second butterfly
 adds 715 um^2 of cells, and the wider channel adds 3.834 x 170.2 um = 653 um^2
 of rows between the working memories, so the channel's density stays near the
-release's. Before the spares joined, the placed layout read a mean density of
-0.367 in the channel (peak bin 0.842), against 0.313 (0.835) in the release.
-With the spares and the clock tree's buffers it reads 0.420 (0.868), and
-global routing of the clock-tree database leaves an overflow of 5 tracks on 7
-full gcell edges, all of them in the channel, which the detailed router clears
-(``make b2-capture-figures``). The placer had judged routability against full
-tracks, while the router keeps a quarter of each layer, so the derivative's
-placement takes the router's layer adjustment, a density of 0.70 and a
-routability aim of 0.9, and both global routes of the routing stage then end
-with no overflow (run record "Derivative: global-route overflow in the
-butterfly channel"). The channel is the tightest place of the
+release's. The placer had judged routability against full tracks, while the
+router keeps a quarter of each layer, and a dense first placement left global
+routing of the clock-tree database with 5 tracks of overflow on 7 full gcell
+edges in the channel. The derivative's placement therefore takes the router's
+layer adjustment, a density of 0.70 and a routability aim of 0.9 (run record
+"Derivative: global-route overflow in the butterfly channel"). On the layout
+with the exact error sum, ``make b2-capture-figures`` reads a mean density of
+0.298 in the channel at placement (peak bin 0.760) and 0.313 (0.763) with the
+spares and the clock tree's buffers, and global routing of the clock-tree
+database ends with no overflow; both global routes of the routing stage end
+without the router's overflow error. The channel is the tightest place of the
 derivative, but no other bay holds congestion that would justify taking width
 from it. The scan pins in the channel's south edge and the taps of the clock
 trunk move with it.
@@ -1833,7 +1836,12 @@ rows under them take the clock leaf buffers. On the derivative's placement
 this cut the capture SRAM nets from 62,311 to 35,711 um of half-perimeter and
 from 63,765 to 36,664 um of global route, and placed setup was +37.1 ps
 against +28.1 ps with the release's orientation (run record "Two-butterfly
-derivative: first synthesis and floorplan").
+derivative: first synthesis and floorplan"). Since their clock pins face the
+bottom of the bay while the bay's clock tap stands above it, the clock-tree
+stage gives them a second tap under the bay, beside their leaf buffers
+(``sram_pin_taps``). Reached from the tap above, around the macros, they had
+set the whole tree's latency at 350 to 379 ps at SS (run record
+"Two-butterfly derivative release 1.1").
 
 The spare cells are designed in: ``spares_at_placement`` puts the release's
 kit, share, grid and windows into the legalized placement before the clock
@@ -1936,6 +1944,15 @@ and the store exactly. The case is written by ``python3 model/make_cases.py
 --metal`` into ``eco/floor_cases/``, beside the cases of release 1.3, and the
 generator refuses it unless a symbol's sum in the model passes 2^40 and word 3
 passes 2^46.
+
+The two-butterfly derivative takes the same RTL patch after its own patches,
+where it applies line for line, and is laid out anew by the release's scripts
+in ``build/potomac_b2``. Its testbench patch
+(``derivative/exact_error_bench.patch``) adds the same run error_sum, and its
+case is written by ``python3 model/make_cases.py --b2`` into
+``derivative/cases/`` with the ECO's arithmetic, since the derivative has no
+flatness floor. ``make b2-bench-old-rtl`` runs it on the derivative's RTL
+without the patch, where it must fail on word 3 alone.
 
 
 Mutants that no test can show

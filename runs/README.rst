@@ -613,3 +613,63 @@ sign-off command writes it (``make signoff SIGNOFF_FLAGS=--record``), and its
      - 0
      - 10,118
      - release-1.4.rst
+   * - Derivative 1.1 bench, error_sum on the RTL without the exact error sum and with it
+     - e1d9833 (``make b2-bench-old-rtl``, ``make b2-bench``)
+     - RTL simulation, sign-off ``--only design,bench``
+     -
+     -
+     -
+     -
+     -
+     -
+     - b2-exact-error.rst
+   * - Derivative 1.1 first layout; clock tree check failed, insertion 354.3 ps at SS
+     - 7b575ff
+     - Whole sign-off with own checks (figures not kept)
+     - +38.0
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 10,966
+     - b2-exact-error.rst
+   * - Derivative 1.1 with the capture SRAMs' own clock tap; views failed on the clock insertion
+     - 0c51b74
+     - Whole sign-off with ``--record`` and own checks, views
+     - +59.9
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 10,961
+     - b2-exact-error.rst
+   * - Derivative 1.1, ECO centring at SS; views failed at TT and FF
+     - 262a98a
+     - Whole sign-off with ``--record`` and own checks, views
+     - +59.9
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 10,961
+     - b2-exact-error.rst
+   * - Derivative 1.1, ECO centring at SS and FF, SIGNOFF PASS
+     - eb3c476
+     - Whole sign-off with ``--record`` and own checks, views, hand-off documents
+     - +59.9
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 10,961
+     - b2-exact-error.rst
+   * - Derivative 1.1 drc draws with seeds 2 and 11
+     - the layout of eb3c476
+     - sign-off ``--only drc --seed N``
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - b2-exact-error.rst

@@ -70,17 +70,17 @@ potomac-metal,wire_length_um,687670
 potomac_b2,bench_butterflies,2
 potomac_b2,bench_floor_db,-62.94
 potomac_b2,bench_symbol_cycles,20695
-potomac_b2,cell_area_um2,10961.2
+potomac_b2,cell_area_um2,10961.5
 potomac_b2,core_area_um2,101366
 potomac_b2,die_area_um2,104405
 potomac_b2,excepted_endpoints,373
 potomac_b2,exceptions,15
-potomac_b2,hold_slack_ns,0.011856
+potomac_b2,hold_slack_ns,0.010264
 potomac_b2,max_delays_ns,13
 potomac_b2,period_ns,1
-potomac_b2,power_mw,153.982
+potomac_b2,power_mw,153.99
 potomac_b2,setup_slack_ns,0.059915
 potomac_b2,symbol_cycles_over_plan,1.0105
 potomac_b2,synth_cells,64989
 potomac_b2,timed_endpoints,50558
-potomac_b2,wire_length_um,711981
+potomac_b2,wire_length_um,711984

@@ -97,62 +97,66 @@ off.
 
 ## Two-butterfly derivative
 
-The derivative `potomac_b2` is release 1.2's function with two butterflies,
-the count that the requirements plan. It has neither release 1.3's flatness
-floor nor release 1.4's exact error sum, so its word 3 clips each data symbol at
-2^40 - 1 as release 1.2's does. It measures a 4,096-point symbol in
-20,695 cycles instead of 32,983, and a four-pass packet in 225,076 instead of
-345,908, at the same 1.0 GHz. Its RTL is the frozen RTL with the ECO's
-patches and `derivative/two_butterflies.patch`, which sets the top's default
-to 2. It is laid out by the release's scripts in `build/potomac_b2`, with its
-own numbers in `flow/settings/potomac_b2.tcl` (the outline from its first
-synthesis, a 63.8 um butterfly channel, the capture SRAMs flipped so that
-their data pins face the capture logic, spare cells placed before the clock
-tree, a placement that keeps to the router's capacity, and port budgets also
-timed against the register that sign-off takes at each corner), and judged by
-`signoff/potomac_b2.toml` (specification, Two-butterfly derivative). Its
-release notes are in `doc/release-b2-1.0.rst`, and the integration notes'
-section "Two-butterfly derivative" tells you how it differs from release 1.2
-in place.
+The derivative `potomac_b2` is release 1.2's function with release 1.4's
+exact error sum and two butterflies, the count that the requirements plan. It
+has no flatness floor (release 1.3's change). It measures a 4,096-point symbol
+in 20,695 cycles instead of 32,983, and a four-pass packet in 225,076 instead
+of 345,908, at the same 1.0 GHz. Its RTL is the frozen RTL with the ECO's
+patches, `derivative/two_butterflies.patch`, which sets the top's default to
+2, and `eco/exact_error.patch`; its testbench takes
+`derivative/exact_error_bench.patch`, whose run error_sum puts each symbol past
+2^40 and word 3 past 2^46, and `make b2-bench-old-rtl` shows that run failing
+on word 3 alone without the RTL patch. It is laid out by the release's scripts
+in `build/potomac_b2`, with its own numbers in `flow/settings/potomac_b2.tcl`
+(the outline from its first synthesis, a 63.8 um butterfly channel, the
+capture SRAMs flipped so that their data pins face the capture logic, with a
+clock tap of their own under them, spare cells placed before the clock tree, a
+placement that keeps to the router's capacity, port budgets also timed against
+the register that sign-off takes at each corner, and the ECO stage's steps that
+balance the SRAM clock pins and centre the timing model's clock insertion), and
+judged by `signoff/potomac_b2.toml` (specification, Two-butterfly derivative).
+Its release notes are in `doc/release-b2-1.1.rst` (release 1.0's in
+`doc/release-b2-1.0.rst`), and the integration notes' section "Two-butterfly
+derivative" tells you how it differs from release 1.2 in place and what
+changes from its release 1.0.
 
-Its status: released as "Two-butterfly derivative release 1.0". A clean clone
-of the release commit 20a5022, with `build/` linked to a new, empty folder,
-ended `make b2-signoff SIGNOFF_FLAGS=--release` in **SIGNOFF PASS** with the
-release bars (29 checks passed, the record check among them; frozen, antenna,
-rebuilt, levels and faults not applicable), and every own check passed.
-`make b2-release-views` then rebuilt no layout stage and passed its check, and
-`make handoff-docs-b2` rewrote the committed files byte for byte. The figures
-had moved from the recorded row, so they were recorded first by a `--record`
-run on the build of commit 53342d4, whose layout is the same by hash (run
-record "Two-butterfly derivative: whole sign-off runs"). On the same
-clone, `make signoff SIGNOFF_FLAGS=--release` then passed both configurations
-of release 1.2 with every own check, with the same final DEF, GDS and netlists
-by hash. The
-figures below come from the release run.
+Its status: release 1.1 is signed off by the recorded run. `make b2-signoff
+SIGNOFF_FLAGS=--record SIGNOFF_CORES=8` on the build of commit eb3c476 ended
+in **SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt, levels,
+faults and record not applicable) with every own check passed, and recorded
+the derivative's rows of `runs/signoff.csv`. `make b2-release-views` then
+passed its check and `make handoff-docs-b2` wrote the committed tables and
+pictures from its views. The drc check with seeds 2 and 11 passed on the same
+layout (run record "Two-butterfly derivative release 1.1"). The release run
+from a clean clone is recorded below once it has run. The figures below come
+from the recorded run. Release 1.0 of the derivative was released from commit
+20a5022, where `make b2-signoff` rebuilds it; release 1.1 uses every script and
+setting that it used, and leaves none of them unused.
 
 Its placed cells, coloured by unit as above, are drawn in `doc/layout_b2.png`
 by `make handoff-docs-b2` from its views. Die 394.578 x 264.600 um.
 
-| Target | Limit | Measured |
+| Target | Limit | Measured (release 1.0 in brackets where it differs) |
 |---|---|---|
 | Butterflies | exactly 2 | 2 |
-| Die outline | 104,355 to 104,455 um^2 | 104,405 um^2 (394.578 x 264.600 um), core 390.258 x 260.280 um, 52.0% at the floorplan, 53.0% in the sign-off run |
-| Core clock setup, SS | 1.0 GHz | +36.4 ps, TNS 0, inside the per-tone unit |
-| Hold, FF, both modes | 8 ps uncertainty | +10.6 ps, a register-to-register path; +25.7 ps at the capture and result inputs |
-| Scan shift | 100 MHz | +4.53 ns setup at SS |
+| Word 3 past 2^40 a symbol | the exact sum | 0x4981B381EBE0 in the case error_sum, equal to the model (0x17FFFFFFFFE8 without the RTL patch) |
+| Die outline | 104,355 to 104,455 um^2 | 104,405 um^2 (394.578 x 264.600 um), core 390.258 x 260.280 um, 52.0% at the floorplan, 53.1% in the sign-off run |
+| Core clock setup, SS | 1.0 GHz | +59.9 ps, TNS 0, inside the per-tone unit (+36.4) |
+| Hold, FF, both modes | 8 ps uncertainty | +10.3 ps, a register path into a scan input (+10.6); +27.9 ps at the capture and result inputs (+25.7) |
+| Scan shift | 100 MHz | +4.47 ns setup at SS (+4.53) |
 | Port budgets | as the release | constrained, sdc, exceptions and clocks passed |
-| `clk` insertion and skew, registers and SRAM clock pins | 350 ps and 80 ps | 289.3 ps and 46.0 ps at SS (227.0 and 41.6 at TT, 193.5 and 38.9 at FF) |
-| SLVT share | 28% | 0.70% of 74,763 cells |
-| Clock gating | | 97.3% of 11,354 flops |
-| Static IR drop per rail | 2.4% (3% at 1.25 times) | 11.84 mV, 1.69%; at 1.25 times, VDD 2.11% and VSS 1.94% |
-| Power of the sustained run, TT | | 153.8 mW, 141.9 mW of it the SRAMs' estimates |
+| `clk` insertion and skew, registers and SRAM clock pins | 350 ps and 80 ps | 280.1 ps and 45.7 ps at SS, 218.2 and 37.0 at TT, 186.3 and 33.6 at FF (289.3 and 46.0 at SS) |
+| SLVT share | 28% | 0.67% of 74,908 cells |
+| Clock gating | | 97.3% of 11,366 flops |
+| Static IR drop per rail | 2.4% (3% at 1.25 times) | 12.89 mV, 1.84%; at 1.25 times, VDD 2.30% and VSS 1.90% (1.69%; 2.11% and 1.94%) |
+| Power of the sustained run, TT | | 154.0 mW, 141.9 mW of it the SRAMs' estimates (153.8 mW) |
 | Cycles per 4,096-point symbol | 1.02 x (8,192 + 24,576 / 2) | 20,695, ratio 1.0105 |
 | Error floor | -50 dB | -62.94 dB |
-| Synthesized cells | 150,000 | 64,628; 74,763 placed, with 2,322 spare and tie cells |
-| Coverage, mutants | 90%; 85% and 70% | 98.6% and 96.7%; 90% and 85% |
-| Global-route overflow | none before detailed routing | none on either global route of the routing stage |
-| Routing, DRC, LVS | no violation | passed; DRC 0 beyond the stock rules on the default draw and on seeds 29, 4 and 14, which together hold every spare and tie cell |
-| Timing models against sign-off | as the release | +0.4 ps most optimistic (`ahb_*` outputs hold at FF), -5.4 ps most pessimistic (`ahb_*` inputs setup at SS); insertion plus the pin's arrival within 3.5 ps of the mean arrival |
+| Synthesized cells | 150,000 | 64,989 with 11,366 registers; 74,908 placed, with 2,150 spare and tie cells |
+| Coverage, mutants | 90%; 85% and 70% | 98.6% and 96.8%; 90% and 85% |
+| Global-route overflow | none before detailed routing | both global routes of the routing stage end without the router's overflow error |
+| Routing, DRC, LVS | no violation | passed; DRC 0 beyond the stock rules on the default draw and on seeds 2 and 11, which together hold every spare and tie cell |
+| Timing models against sign-off | as the release | +0.4 ps most optimistic (`ahb_*` outputs hold at FF), -5.6 ps most pessimistic (`hresetn` hold at SS); insertion plus the pin's arrival within 3.4 ps of the mean arrival |
 
 ## Using the repository
 
@@ -167,9 +171,9 @@ by `make handoff-docs-b2` from its views. Die 394.578 x 264.600 um.
 | `tools/` | The tool commands, the synthesis script and which tool runs each step (see `tools/README.rst`) |
 | `scripts/` | The project's own checks and helper scripts |
 | `signoff/` | The sign-off configurations of release 1.4 (`potomac-exact.toml`) and the two-butterfly derivative, those of releases 1.0.1, 1.2 and 1.3, which run at commit 8c8ef49, the locked limits and the open items |
-| `derivative/` | The two-butterfly derivative's patch to the top and its design file |
+| `derivative/` | The two-butterfly derivative's patch to the top, its testbench patch, its case error_sum (`derivative/cases/`, generated by `model/make_cases.py --b2`) and its design file |
 | `eco/` | The patches of releases 1.2, 1.3 and 1.4 to a copy of the frozen RTL and testbench, the cases of each (`eco/cases/`, and `eco/floor_cases/` for releases 1.3 and 1.4), the design files of their configurations, release 1.3's patch in spare cells (`eco/metal_patch.tcl`, generated at commit 8c8ef49), two hand-made fabric-side changes for the bench (`eco/mutants/`, never built) and the notes |
-| `doc/` | Specification, interface, design review, integration notes and release notes, those of the two-butterfly derivative in `doc/release-b2-1.0.rst`; `doc/handoff/`, `doc/layout.png` and the IR maps (release 1.4's) are generated by `make handoff-docs`, and `doc/handoff_b2/` and the derivative's pictures by `make handoff-docs-b2` |
+| `doc/` | Specification, interface, design review, integration notes and release notes, those of the two-butterfly derivative in `doc/release-b2-1.0.rst` and `doc/release-b2-1.1.rst`; `doc/handoff/`, `doc/layout.png` and the IR maps (release 1.4's) are generated by `make handoff-docs`, and `doc/handoff_b2/` and the derivative's pictures by `make handoff-docs-b2` |
 | `runs/` | The table of runs and a record of each run that decided something |
 
 You need the installed sign-off command `signoff`, the four tools named in
@@ -182,7 +186,7 @@ The test command, which CI runs, is
 
     bash .ci/run
 
-It runs the cases checks, the lock, design, bench, coverage and mutant checks
+It runs the cases checks (the derivative's case among them), the lock, design, bench, coverage and mutant checks
 of the sign-off command on release 1.4's patched copy of the RTL, and on that
 copy the flow through detailed placement, the equivalence proof of the placed
 netlist against the RTL, the early sign-off on the placed DEF, the floorplan
@@ -198,6 +202,7 @@ Other targets:
 | `make exact-rtl`, `make exact-bench` | Release 1.4's patched RTL and testbench in `build/exact`, and its bench in sign-off |
 | `make exact-place`, `make exact-<stage>` | Any stage of the flow on release 1.4's copy: synthesis through detailed placement, `exact-equivalence` (the placed netlist against the RTL), `exact-route` (clock tree, repair and routing), `exact-gds`, `exact-eco` (the timing ECO on the sign-off parasitics), and the own checks such as `exact-reset-x` |
 | `make exact-bench-old-rtl` | The run error_sum on release 1.3's RTL, which must fail on word 3 alone |
+| `make b2-bench`, `make b2-bench-old-rtl` | The derivative's bench in sign-off, and its run error_sum on its RTL without release 1.4's RTL patch, which must fail on word 3 alone |
 | `make signoff` | The whole rebuild from a clean checkout: release 1.4's layout and its whole sign-off run with the project's own checks; fails on a failed or unreadable run. `SIGNOFF_FLAGS` passes `--record` or `--release` |
 | `make views` | Hand-off views after `make signoff`, in `build/exact/views`: GDS, abstract LEF, Liberty of both modes at SS, TT and FF, netlist and scan chains, SPEF, SDC with the clock arrival resolved, IR maps, DEF, and the models' comparison with sign-off (integration notes, Hand-off views) |
 | `make handoff-docs` | After `make views`: the integration notes' generated tables in `doc/handoff/` (pins and scan chains among them), the README's layout picture and `doc/ir_vdd.png` and `doc/ir_vss.png` |
@@ -230,14 +235,14 @@ Nothing stands in `signoff/pending`.
   `derotator.phase_accumulator[5]` into a scan input of the sequencer's CORDIC
   in the functional mode, which the repair margins set; release 1.3 had
   +12.2 ps. It meets the 8 ps uncertainty that it includes.
-- The bench joins the runs flat_floor and error_sum, and ahb and malformed,
-  because the sign-off command takes twelve runs at most. The case error_sum is
-  a clean 1,024-point packet with the LTF scaled down. The input that first
-  showed the clip (4,096 points of 4096-QAM, or QPSK at -4 dBFS with noise 30
-  dB down) was not made a case.
-- The two-butterfly derivative keeps release 1.2's function: it clips word 3
-  at 2^40 - 1 a symbol and has no flatness floor. It takes each change as a
-  layout of its own.
+- The bench joins the runs flat_floor and error_sum, and ahb and malformed
+  (ahb and malformed in the derivative's bench too), because the sign-off
+  command takes twelve runs at most. The case error_sum, the same packet in
+  both benches, is a clean 1,024-point packet with the LTF scaled down. The
+  inputs that showed the clip (4,096 points of 4096-QAM, or 1,024-point QPSK
+  at -4 dBFS with noise 30 dB down, measured 32 times) were not made cases.
+- The two-butterfly derivative has no flatness floor (release 1.3's function
+  change), and takes each change as a layout of its own.
 - Releases 1.2 and 1.3 are no longer built by `make signoff` or CI. Their
   scripts run at commit 8c8ef49, and their open items stand in their release
   notes.
@@ -270,19 +275,27 @@ Nothing stands in `signoff/pending`.
   not measured, because the sign-off run gives voltages at the cell pins only.
 - The project's clock-tree check covers `clk`. The `hclk` insertion and skew
   come from the views stage's timer session only.
-- The derivative's worst hold margin is +10.6 ps at FF on a register path,
-  which the repair margins set. Its flow also times the port budgets against
-  the reference register that sign-off takes at each corner (run record
+- The derivative's worst hold margin is +10.3 ps at FF on a register path
+  into a scan input, which the repair margins and the ECO stage's resized
+  clock buffers set. Its flow also times the port budgets against the
+  reference register that sign-off takes at each corner (run record
   "Derivative: hold at the capture and result inputs").
 - The derivative's placement at a density of 0.70 with the router's capacity
-  removed its global-route overflow and cost 17 ps of setup against the dense
-  placement (+36.4 against +53.4 ps). The last edge moved between trials, so
-  the margin to overflow is small (run record "Derivative: global-route
-  overflow in the butterfly channel").
+  removed its global-route overflow on release 1.0's layout (run record
+  "Derivative: global-route overflow in the butterfly channel"). On release
+  1.1's both global routes of the routing stage end without the router's
+  overflow error, and the router then writes no congestion report, so `make
+  b2-route-overflow` has nothing to read there; the margin to overflow was not
+  measured.
+- The derivative's ECO stage centres the timing model's clock insertion by
+  resizing tree buffers, and ends with the midpoint +2.9 ps after the mean in
+  its own FF timing, above its 2 ps aim; the capture and derotator sinks
+  still arrive about 10 ps after the rest. The views check holds the result
+  (run record "Two-butterfly derivative release 1.1").
 - The derivative's views name the cell `potomac` and its libraries as the
   release's views do, so one design can hold only one of the two blocks.
 - A logic cell of release 1.4 lies at most 66.7 um from its nearest spare
-  cluster (median 9.7 um). The derivative's spares lie up to 193.5 um from the
+  cluster (median 9.7 um). The derivative's spares lie up to 195.4 um from the
   few logic cells of tiles under the floor of 150 cells.
 
 Runs and their records are in `runs/`. The tools, their versions and which tool
