@@ -411,14 +411,15 @@ arrival and scan chains. This section gives those, and everything that it does
 not mention is as described above (specification, Two-butterfly derivative).
 
 The derivative is released as "Two-butterfly derivative release 1.1"
-(release notes ``doc/release-b2-1.1.rst``), signed off by the recorded run on
-the build of commit eb3c476; the README gives the commit of its release run. Its generated tables are written by ``make handoff-docs-b2``
+(release notes ``doc/release-b2-1.1.rst``) from commit 3c4701c, whose release
+run rebuilt the layout of the recorded run on the build of commit eb3c476 by
+hash. Its generated tables are written by ``make handoff-docs-b2``
 into ``doc/handoff_b2/`` from the views in ``build/potomac_b2/views``, and each
 names those views by the hash of their GDS. ``make b2-release-views`` writes
 the same views as ``make views`` from the derivative's final layout
 (``11_eco``) and its whole sign-off run in ``build/signoff/potomac_b2``, and
 loads each back with the same check. The figures in the text come from the
-recorded run (run record "Two-butterfly derivative release 1.1").
+release run (run record "Two-butterfly derivative release 1.1").
 
 .. list-table::
    :header-rows: 1
@@ -428,8 +429,8 @@ recorded run (run record "Two-butterfly derivative release 1.1").
      - Command
      - Figures
    * - Sign-off
-     - ``make b2-signoff SIGNOFF_FLAGS=--record`` on the build of commit
-       eb3c476
+     - ``make b2-signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit
+       3c4701c (the same layout by hash as the recorded run on eb3c476)
      - Power, the IR solution, port slack and the parasitics that the views
        read, the cycle counts, and the project's own checks
    * - Views

@@ -181,7 +181,7 @@ Nothing stands in ``signoff/pending``. New in this release:
 - The drc check draws 216 of the die's 1,080 windows a run. Since every mask
   is new, the die outside the windows of the default draw and seeds 2 and 3
   had no rule check beyond the router's, and those windows were not counted.
-- The two-butterfly derivative keeps release 1.2's function, and its word 3
-  still clips each symbol at 2^40 - 1.
+- The two-butterfly derivative takes the same change in its own release 1.1
+  (``doc/release-b2-1.1.rst``); it has no flatness floor.
 - Releases 1.2 and 1.3 are no longer built by ``make signoff`` or CI. Their
   scripts run at commit 8c8ef49.

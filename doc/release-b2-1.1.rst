@@ -90,10 +90,17 @@ so ``git status`` shows no change after it. The record check compares the
 run's figures with the derivative's rows in ``runs/signoff.csv``, which the
 ``--record`` run on the build of commit eb3c476 wrote from the same layout.
 
-The figures below are those of that recorded run (run record "Two-butterfly
-derivative release 1.1"). It ended in SIGNOFF PASS with 28 checks, every own
-check passed, ``make b2-release-views`` passed its check and ``make
-handoff-docs-b2`` wrote the generated tables from its views. The targets are
+The release run followed on a clean clone of the release commit 3c4701c, with
+``build/`` linked to a new, empty folder. ``make b2-signoff
+SIGNOFF_FLAGS=--release SIGNOFF_CORES=8`` rebuilt every stage and ended in
+SIGNOFF PASS with the release bars, 28 checks with the record check among them
+(19 of 19), and every own check; lock was not applicable there, since the
+clone's folder has no lock beside it, and the recorded run compared it and
+passed. The final DEF, netlist and GDS equal the recorded run's by hash
+(``47ced9a6``, ``3a30c366``, ``3c729c04``). ``make b2-release-views`` rebuilt
+no layout stage and passed its check, and ``make handoff-docs-b2`` left ``git
+status`` clean. The figures below are the release run's, which equal the
+recorded run's (run record "Two-butterfly derivative release 1.1"). The targets are
 those of ``signoff/potomac_b2.limits.toml`` and the sign-off command's bars,
 with the own checks' limits from the specification.
 

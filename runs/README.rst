@@ -673,3 +673,13 @@ sign-off command writes it (``make signoff SIGNOFF_FLAGS=--record``), and its
      - 0
      -
      - b2-exact-error.rst
+   * - Derivative release 1.1 release run, SIGNOFF PASS with the release bars
+     - 3c4701c, clean clone
+     - ``make b2-signoff SIGNOFF_FLAGS=--release``, own checks, views, hand-off documents
+     - +59.9
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 10,961
+     - b2-exact-error.rst

@@ -276,8 +276,35 @@ script fails, with six cells of cluster 44 left. The three draws hold 349
 distinct windows of the 1,080 (32.3%); the rest of the die had no rule check
 beyond the router's.
 
+Release run
+-----------
+
+On a clean clone of the release commit 3c4701c, with ``build/`` linked to a
+new, empty folder::
+
+    make b2-signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=8
+    make b2-release-views
+    make handoff-docs-b2
+
+The first rebuilt every stage and ended in SIGNOFF PASS with the release bars::
+
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS potomac_b2: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    signoff: signoff/potomac_b2.toml SIGNOFF PASS
+
+Every own check passed, with the same figures as the recorded run. The lock
+was not compared there, because the clone's folder has nothing beside it that
+holds the lock; the recorded run in the project's own checkout compared it and
+passed (3 of 3). The final files equal the recorded build's by hash:
+``11_eco.def`` 47ced9a6, ``11_eco.v`` 3a30c366, ``11_eco.gds`` 3c729c04. The
+views stage rebuilt no layout stage and passed its check, and the hand-off
+documents were rewritten byte for byte: ``git status`` printed nothing.
+
 CI
 --
 
 ``.ci/run`` on a clean clone of commit 262a98a passed 16 of 16 steps in 885 s,
-the derivative's case check among them.
+and on a clean clone of 3c4701c 16 of 16 in 1,044 s (beside the release run),
+the derivative's case check among them. In both clones the lock was not
+compared, for the reason above.

@@ -120,16 +120,21 @@ Its release notes are in `doc/release-b2-1.1.rst` (release 1.0's in
 derivative" tells you how it differs from release 1.2 in place and what
 changes from its release 1.0.
 
-Its status: release 1.1 is signed off by the recorded run. `make b2-signoff
-SIGNOFF_FLAGS=--record SIGNOFF_CORES=8` on the build of commit eb3c476 ended
-in **SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt, levels,
-faults and record not applicable) with every own check passed, and recorded
-the derivative's rows of `runs/signoff.csv`. `make b2-release-views` then
-passed its check and `make handoff-docs-b2` wrote the committed tables and
-pictures from its views. The drc check with seeds 2 and 11 passed on the same
-layout (run record "Two-butterfly derivative release 1.1"). The release run
-from a clean clone is recorded below once it has run. The figures below come
-from the recorded run. Release 1.0 of the derivative was released from commit
+Its status: released as "Two-butterfly derivative release 1.1". A clean clone
+of the release commit 3c4701c, with `build/` linked to a new, empty folder,
+ended `make b2-signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=8` in **SIGNOFF
+PASS** with the release bars (28 checks passed, the record check among them,
+19 of 19; frozen, antenna, rebuilt, levels and faults not applicable, and lock
+not applicable there because the clone's folder has no lock beside it), and
+every own check passed. It rebuilt the final DEF, netlist and GDS of the
+recorded run on the build of commit eb3c476 by hash (`47ced9a6`, `3a30c366`,
+`3c729c04`); that recorded run compared the lock and passed it with 28 checks
+and every own check. `make b2-release-views` then rebuilt no layout stage and
+passed its check, and `make handoff-docs-b2` rewrote the committed files byte
+for byte, so `git status` stayed clean. The drc check with seeds 2 and 11
+passed on the same layout (run record "Two-butterfly derivative release
+1.1"). The figures below come from the release run, which equal the recorded
+run's. Release 1.0 of the derivative was released from commit
 20a5022, where `make b2-signoff` rebuilds it; release 1.1 uses every script and
 setting that it used, and leaves none of them unused.
 
