@@ -288,14 +288,13 @@ new, empty folder::
 
 The first rebuilt every stage and ended in SIGNOFF PASS with the release bars::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS potomac_b2: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
     signoff: signoff/potomac_b2.toml SIGNOFF PASS
 
 Every own check passed, with the same figures as the recorded run. The lock
-was not compared there, because the clone's folder has nothing beside it that
-holds the lock; the recorded run in the project's own checkout compared it and
+check was not applicable there, because the clone's folder has nothing beside
+it that holds the lock; the recorded run in the project's own checkout compared it and
 passed (3 of 3). The final files equal the recorded build's by hash:
 ``11_eco.def`` 47ced9a6, ``11_eco.v`` 3a30c366, ``11_eco.gds`` 3c729c04. The
 views stage rebuilt no layout stage and passed its check, and the hand-off
